@@ -101,6 +101,7 @@ signoff: layout-final
 own-checks: checks check-isolation-netlist check-isolation-netlist-bad check-scan check-scan-bad \
     check-skew check-skew-bad check-floorplan
 	python3 scripts/vt_share.py $(BUILD_DIR)/final/oec_top.def
+	$(PYTHON_EXE) scripts/domain_utilization.py --def $(BUILD_DIR)/final/oec_top.def
 
 # ----------------------------------------------------------------------------
 # Continuous integration

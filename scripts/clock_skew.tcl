@@ -124,6 +124,41 @@ foreach clock [all_clocks] {
 }
 
 # ----------------------------------------------------------------------------
+# Latency by power domain
+# ----------------------------------------------------------------------------
+# Reported only. Registers of the fence hang on the region clock gate, so
+# their spread is given apart from the always-on registers.
+set region_group [[ord::get_db_block] findGroup $region_name]
+if {$region_group eq "NULL"} {
+  error "clock_skew: no group $region_name in $database"
+}
+set region_members [dict create]
+foreach inst [$region_group getInsts] {
+  dict set region_members [$inst getName] 1
+}
+
+puts "\nClock latency by power domain at the slow corner (ps)\n"
+puts [format "%-10s %-10s %9s %8s %8s %8s %8s" Clock Domain Registers Min Max Mean Spread]
+foreach clock $clock_names {
+  if {![dict exists $latency_of $clock]} {
+    continue
+  }
+  set by_domain [dict create]
+  dict for {pin latency} [dict get $latency_of $clock] {
+    set inst [get_full_name [get_cells -of_objects [get_pins $pin]]]
+    set domain [expr {[dict exists $region_members $inst] ? $region_name : "always-on"}]
+    dict lappend by_domain $domain $latency
+  }
+  dict for {domain values} $by_domain {
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "%-10s %-10s %9d %8.1f %8.1f %8.1f %8.1f" \
+      $clock $domain [llength $values] $low $high $mean [expr {$high - $low}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
 # Registers whose data pins an input reaches, or whose output reaches an
