@@ -14,6 +14,9 @@ if {[info exists ::shift_period]} {
     set ring_clk_period 10000
 }
 
+# Cleared once read, so that a mode read later in the same session keeps its own periods
+unset -nocomplain ::shift_period
+
 create_clock -name clk      -period $clk_period      [get_ports clk]
 create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
 
@@ -21,9 +24,8 @@ set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold  10 [get_clocks {clk ring_clk}]
 
 # -----------------------------------------------------------------------------
-# Drivers, loads and derates
+# Loads and derates
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

@@ -2,6 +2,7 @@
 # oec_top_flow.sdc  Constraints that synthesis and layout optimize against
 # =============================================================================
 
+source [file join [file dirname [info script]] oec_top_drivers.sdc]
 source [file join [file dirname [info script]] oec_top.sdc]
 
 # test_mode is static: it is set before the clocks run, and every sign-off

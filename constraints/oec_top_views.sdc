@@ -3,19 +3,13 @@
 # =============================================================================
 
 # -----------------------------------------------------------------------------
-# Common constraints without input drivers
+# Common constraints
 # -----------------------------------------------------------------------------
-# The set_driving_cell lines of the common file are left out. A timing model
-# can count the driver of a clock port into every arc, and the chip would then
-# read hold inside the block as better than it is. The chip sets its own
-# drivers on the block's inputs. Clocks, uncertainty, loads, derates and port
-# budgets are read unchanged.
-set common_file [file join [file dirname [info script]] oec_top.sdc]
-set common_channel [open $common_file]
-set common_text [read $common_channel]
-close $common_channel
-
-eval [regsub -all -line {^\s*set_driving_cell\M.*$} $common_text {}]
+# The input drivers are left out. A timing model can count the driver of a
+# clock port into every arc, and the chip would then read hold inside the
+# block as better than it is. The chip sets its own drivers on the block's
+# inputs.
+source [file join [file dirname [info script]] oec_top.sdc]
 
 # -----------------------------------------------------------------------------
 # Static test inputs

@@ -18,15 +18,15 @@ gds   = "build/oec_top/final/oec_top.gds"
 # file count from the clock arrival of that mode.
 [[mode]]
 name = "func"
-sdc  = ["constraints/oec_top_func.sdc", "constraints/oec_top.sdc"]
+sdc  = ["constraints/oec_top_func.sdc", "constraints/oec_top_drivers.sdc", "constraints/oec_top.sdc"]
 
 [[mode]]
 name = "func_off"
-sdc  = ["constraints/oec_top_func_off.sdc", "constraints/oec_top.sdc"]
+sdc  = ["constraints/oec_top_func_off.sdc", "constraints/oec_top_drivers.sdc", "constraints/oec_top.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc  = ["constraints/oec_top_scan_shift.sdc", "constraints/oec_top.sdc"]
+sdc  = ["constraints/oec_top_scan_shift.sdc", "constraints/oec_top_drivers.sdc", "constraints/oec_top.sdc"]
 
 # -----------------------------------------------------------------------------
 # Port budgets of the project

@@ -35,7 +35,7 @@ expect_failure macro "macros .* overlap" \
 expect_failure supply "supply pins unconnected" \
   env RESULTS_DIR=$bad/supply STAGE=place_global $tool -no_init -no_splash -exit flow/check_placed.tcl
 
-sed -e "s#\[file join \[file dirname \[info script\]\] oec_top.sdc\]#$PWD/constraints/oec_top.sdc#" \
+sed -e "s#\[file join \[file dirname \[info script\]\] \(oec_top[a-z_]*\.sdc\)\]#$PWD/constraints/\1#" \
   constraints/oec_top_flow.sdc > $bad/unmatched.sdc
 echo 'set_false_path -from [get_ports no_such_port]' >> $bad/unmatched.sdc
 expect_failure constraint "match nothing" \

@@ -1,0 +1,5 @@
+# =============================================================================
+# oec_top_drivers.sdc  Drivers of the block's inputs
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
