@@ -73,12 +73,25 @@ check-vt: layout-place
 .PHONY: views check-views
 views: layout-views
 
-# The views against the RTL ports and the final die, then bad views that must fail
+SIGNOFF_REPORT ?= build/signoff/oec_top/report.json
+HANDOFF_SPEF   ?= $(VIEWS_DIR)/oec_top.spef
+HANDOFF_BAD    := $(VIEWS_DIR)/mutants/sdc
+check_handoff   = python3 scripts/check_handoff_sdc.py --views $(VIEWS_DIR) --spef '$(HANDOFF_SPEF)' \
+                  --report $(SIGNOFF_REPORT) --def $(LAYOUT_DIR)/final/oec_top.def --jobs $(SIGNOFF_JOBS)
+
+# The views against the RTL ports, the final die and the sign-off slack, then
+# bad views that must fail
 check-views: views
 	python3 scripts/check_views.py --rtl rtl/oec_top.sv --def $(LAYOUT_DIR)/final/oec_top.def \
 	  --lef $(VIEWS_DIR)/oec_top.lef $(foreach corner,$(VIEW_CORNERS),--lib $(VIEWS_DIR)/oec_top_$(corner).lib)
 	python3 tests/cases/check_views_mutants.py --def $(LAYOUT_DIR)/final/oec_top.def \
 	  --lef $(VIEWS_DIR)/oec_top.lef --lib $(VIEWS_DIR)/oec_top_SS.lib --work $(VIEWS_DIR)/mutants
+	$(check_handoff) --modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS)
+	mkdir -p $(HANDOFF_BAD)
+	sed -f tests/cases/handoff_sdc_renamed_port.sed $(VIEWS_DIR)/oec_top_func.sdc > $(HANDOFF_BAD)/oec_top_func.sdc
+	! cmp -s $(VIEWS_DIR)/oec_top_func.sdc $(HANDOFF_BAD)/oec_top_func.sdc
+	! $(check_handoff) --sdc-dir $(HANDOFF_BAD) --logs $(HANDOFF_BAD) --modes func --corners SS > $(HANDOFF_BAD)/check.log
+	grep 'unmatched object' $(HANDOFF_BAD)/check.log
 
 # ----------------------------------------------------------------------------
 # Sign-off command

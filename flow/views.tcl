@@ -25,7 +25,7 @@ if {$view ne "lef"} {
   foreach lib [dict get $corner_libraries $view] {
     read_liberty $lib
   }
-  read_spef $results_dir/final/$design.spef
+  read_spef $views_dir/$design.spef
 
   # Port budgets count from the mean register arrival of the built tree
   set ::clock_tree_built 1
