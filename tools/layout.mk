@@ -12,8 +12,9 @@ LAYOUT_THREADS ?= 4
 
 LAYOUT_COMMON  := flow/settings.tcl
 LAYOUT_SUPPLY  := flow/region_supply.tcl
-LAYOUT_TIMING  := flow/timing.tcl $(wildcard $(LAYOUT_SDC))
-LAYOUT_CORNERS := flow/corners.tcl $(wildcard $(LAYOUT_SDC) constraints/oec_top.sdc)
+LAYOUT_SDCS    := $(wildcard $(LAYOUT_SDC) constraints/oec_top_drivers.sdc constraints/oec_top.sdc)
+LAYOUT_TIMING  := flow/timing.tcl $(LAYOUT_SDCS)
+LAYOUT_CORNERS := flow/corners.tcl $(LAYOUT_SDCS)
 LAYOUT_SCAN    := flow/scan_trace.tcl
 
 OPENROAD       ?= openroad
@@ -98,9 +99,9 @@ $(LAYOUT_DIR)/final/layout.png: $(LAYOUT_DIR)/final/oec_top.def flow/picture.tcl
 VIEWS_DIR     ?= $(LAYOUT_DIR)/views
 VIEWS_SDC     ?= constraints/oec_top_views.sdc
 VIEW_CORNERS  := SS TT FF
-VIEW_COPIES   := v spef gds
-FUNC_SDC      := constraints/oec_top_func.sdc constraints/oec_top.sdc
+VIEW_COPIES   := v gds
 UPF_FILE      ?= upf/oec_top.upf
+SIGNOFF_TOML  ?= signoff/oec_top.toml
 
 # Session command: $(call view_session,VIEW,LOG)
 define view_session
@@ -115,23 +116,46 @@ $(VIEWS_DIR)/oec_top.lef: $(call stamped,flow/views.tcl $(LAYOUT_COMMON) $(LAYOU
 
 # One session a corner, so that no model takes another corner's delays
 $(VIEWS_DIR)/oec_top_%.lib: $(call stamped,flow/views.tcl $(LAYOUT_COMMON) $(VIEWS_SDC) constraints/oec_top.sdc \
-    $(LAYOUT_DIR)/final/oec_top.odb $(LAYOUT_DIR)/final/oec_top.spef)
+    $(LAYOUT_DIR)/final/oec_top.odb $(VIEWS_DIR)/oec_top.spef)
 	$(call view_session,$*,lib_$*)
+
+# The open extractor with the kit's cut resistances, as sign-off extracts. The
+# router's own extraction reads about 8 % more wire capacitance.
+$(VIEWS_DIR)/oec_top.spef: $(call stamped,flow/views_spef.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final/oec_top.def)
+	mkdir -p $(VIEWS_DIR)
+	RESULTS_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/views_spef.tcl \
+	  > $(VIEWS_DIR)/spef.log 2>&1 || { tail -5 $(VIEWS_DIR)/spef.log; rm -f $@; exit 1; }
+	@tail -1 $(VIEWS_DIR)/spef.log
 
 $(addprefix $(VIEWS_DIR)/oec_top.,$(VIEW_COPIES)): $(VIEWS_DIR)/oec_top.%: $(LAYOUT_DIR)/final/oec_top.%
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/oec_top.sdc: $(FUNC_SDC)
-	mkdir -p $(VIEWS_DIR)
-	cat $^ > $@
-
 $(VIEWS_DIR)/oec_top.upf: $(UPF_FILE)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+# ----------------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------------
+# Modes and their constraint files are those of the sign-off configuration
+signoff_modes = $(shell python3 -c 'import tomllib; modes = tomllib.load(open("$(SIGNOFF_TOML)", "rb"))["mode"]; print(" ".join($(1)))' 2>/dev/null || echo PARSE_ERROR)
+HANDOFF_MODES := $(call signoff_modes,mode["name"] for mode in modes)
+HANDOFF_SDCS  := $(call signoff_modes,sorted({file for mode in modes for file in mode["sdc"]}))
+handoff_sdc    = $(call signoff_modes,next(mode["sdc"] for mode in modes if mode["name"] == "$(1)"))
+
+$(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/oec_top_$(mode).sdc): $(VIEWS_DIR)/oec_top_%.sdc: \
+    $(call stamped,flow/handoff_sdc.tcl $(LAYOUT_COMMON) $(HANDOFF_SDCS) \
+    $(LAYOUT_DIR)/final/oec_top.odb $(VIEWS_DIR)/oec_top.spef)
+	mkdir -p $(VIEWS_DIR)
+	MODE=$* MODE_SDC="$(call handoff_sdc,$*)" RESULTS_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) \
+	  -log $(VIEWS_DIR)/sdc_$*.log -exit flow/handoff_sdc.tcl || { rm -f $@; exit 1; }
+
 VIEW_FILES := $(VIEWS_DIR)/oec_top.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oec_top_$(corner).lib) \
-              $(addprefix $(VIEWS_DIR)/oec_top.,$(VIEW_COPIES) sdc upf)
+              $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/oec_top_$(mode).sdc) \
+              $(addprefix $(VIEWS_DIR)/oec_top.,$(VIEW_COPIES) spef upf)
 
 .PHONY: layout-floorplan layout-pdn layout-tapcell layout-scan layout-place-global layout-place
 .PHONY: layout-scan-stitch layout-cts layout-route layout-final layout-views
