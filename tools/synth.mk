@@ -37,7 +37,7 @@ check_rtl_list = @case "$(RTL_FILES) $(RTL_INCLUDE) $(RTL_DEFINES)" in \
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(call stamped,$(filter-out PARSE_ERROR,$(RTL_FILES)) $(wildcard $(DESIGN_JSON)) \
-    tools/synth.tcl constraints/oec_top_flow.sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc)
+    tools/synth.tcl constraints/oec_top_synth.sdc constraints/oec_top_flow.sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc)
 	$(check_rtl_list)
 	mkdir -p $(SYNTH_DIR)
 	RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" \

@@ -58,7 +58,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_sdc -read_dir /opt/signoff constraints/oec_top_flow.sdc
+read_sdc -read_dir /opt/signoff constraints/oec_top_synth.sdc
 
 # -----------------------------------------------------------------------------
 # Cells placed by the RTL
