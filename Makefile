@@ -34,6 +34,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/skew.mk
 include tb/bench.mk
+include tb/power_modes.mk
 
 # ----------------------------------------------------------------------------
 # Layout targets
@@ -109,12 +110,22 @@ RECORD ?=
 .PHONY: signoff own-checks
 signoff: layout-final
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) || status=$$?; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) signoff-power-modes || status=1; exit $$status
 
 own-checks: checks check-isolation-netlist check-isolation-netlist-bad check-scan check-scan-bad \
     check-skew check-skew-bad check-floorplan
 	python3 scripts/vt_share.py $(BUILD_DIR)/final/oec_top.def
 	$(PYTHON_EXE) scripts/domain_utilization.py --def $(BUILD_DIR)/final/oec_top.def
+
+# Timing and IR tables of a run from the outputs of `make signoff` and
+# `make signoff-power-modes`, written into runs/
+RUN ?= current
+.PHONY: tables
+tables:
+	python3 scripts/signoff_tables.py --signoff build/signoff/oec_top \
+	  $(foreach mode,$(POWER_MODES),--power $(POWER_SIGNOFF_DIR)/oec_top_$(mode)_power) \
+	  --run $(RUN) --out runs/$(RUN)_tables.rst
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -122,7 +133,7 @@ own-checks: checks check-isolation-netlist check-isolation-netlist-bad check-sca
 .PHONY: ci checks
 checks: check-sims check-bad-inputs
 
-ci: signoff-function check-placed check-placed-faults check-floorplan check-bumps check-vt equivalence signoff-early checks
+ci: signoff-function bench-power-modes check-placed check-placed-faults check-floorplan check-bumps check-vt equivalence signoff-early checks
 	@echo "ci: every check passed"
 
 .PHONY: clean
