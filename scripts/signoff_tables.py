@@ -156,7 +156,7 @@ def power_rows(folders):
             if name not in checks or checks[name].get("status") not in ("pass", "fail"):
                 raise TableError(f"{folder}: no {name} result")
         total = next((item["text"] for item in checks["power"]["items"] if item["name"] == "total"), None)
-        match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", total or "")
+        match = re.search(r"on the run (.+), mode (\S+), corner (\S+)", total or "")
         if not match:
             raise TableError(f"{folder}: no workload, mode and corner in the power total")
         rails = {}
