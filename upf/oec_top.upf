@@ -38,6 +38,8 @@ create_power_domain PD_BANKHI -elements {u_bank_region}  -supply {primary SS_BAN
 # AND2x2_ASAP7_75t_R (u_and in oec_iso_clamp) in PD_AON, which outputs 0 while clamp_n is 0.
 # This strategy describes those cells so that no tool adds a second clamp. The enable is the clamp
 # output of oec_region_seq, active low. With test_mode at 1 it follows test_iso_en instead.
+# Timing repair may resize a clamp or change its threshold flavour, so every AND2 of the
+# library counts as a clamp cell.
 set_isolation ISO_BANKHI -domain PD_BANKHI \
     -applies_to           outputs \
     -clamp_value          0 \
@@ -47,7 +49,9 @@ set_isolation ISO_BANKHI -domain PD_BANKHI \
     -location             fanout
 
 use_interface_cell ISO_BANKHI_AND2 -strategy ISO_BANKHI -domain PD_BANKHI \
-    -lib_cells {AND2x2_ASAP7_75t_R}
+    -lib_cells {AND2x2_ASAP7_75t_R  AND2x4_ASAP7_75t_R  AND2x6_ASAP7_75t_R
+                AND2x2_ASAP7_75t_L  AND2x4_ASAP7_75t_L  AND2x6_ASAP7_75t_L
+                AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
 
 # Inputs of the region come from PD_AON, which stays on whenever VDD_SW is on, so they need no
 # isolation. Both rails run at the same voltage, so there are no level shifters.
