@@ -65,7 +65,7 @@
       "+test=power",
       "+test=review",
       "+test=backpressure",
-      "+test=config",
+      "+test=config +stuck_macro=u_symtab.u_ram_lo.u_macro +stuck_word=200 +stuck_bit=21 +stuck_value=0 +expect_fail=8",
       "+test=rxpack",
       "+test=random +seed=1"
     ]

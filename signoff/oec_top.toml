@@ -91,12 +91,11 @@ reason = "reserved bits [7:5], [31:16] and [127:120] of the action descriptor"
 # -----------------------------------------------------------------------------
 # Extra bench
 # -----------------------------------------------------------------------------
-# The bench may not reach inside the design, so a failing macro for the MBIST
-# result comes from a macro model with one stuck bit.
+# The config run puts a stuck cell in the symbol table. This bench adds one
+# in bank 6, through the same macro models, and does not count at a release.
 [[extra_bench]]
 top       = "oec_tb"
-files     = ["tests/cases/fakeram_256x128_stuck.sv", "tests/cases/fakeram_256x64_stuck.sv",
-             "tb/oec_model.sv", "tb/oec_scoreboard.sv", "tb/oec_act_driver.sv", "tb/oec_cpl_monitor.sv",
+files     = ["tb/oec_model.sv", "tb/oec_scoreboard.sv", "tb/oec_act_driver.sv", "tb/oec_cpl_monitor.sv",
              "tb/oec_exchange.sv", "tb/oec_ring_master.sv", "tb/oec_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=mbist_fault +stuck_macro=u_bank_region.u_lane6.u_ram.u_macro +expect_fail=6"]
