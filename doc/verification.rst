@@ -13,9 +13,10 @@ The testbench oec_tb drives one instance of oec_top, named dut, through its
 ports only and checks every output against a transaction-level reference
 model. It is built as the sign-off command builds it (Verilator, binary with
 timing) and also runs four-state in the team's simulator. Twelve runs are
-selected by plusargs and take about 2.5 s together in Verilator. A thirteenth
-run, mbist_fault, needs macro models with a stuck cell and is made by a second
-bench of the same top (section 4.1).
+selected by plusargs and take about 2.5 s together in Verilator. The run
+mbist_fault is made by a second bench of the same top (section 4.1), and two
+power workloads, func_off and scan_shift, are run by the power checks of
+those modes (section 4.3).
 
 The units of the bench are listed below.
 
@@ -183,18 +184,26 @@ random            Random mix of actions, report lengths, packet sizes, gaps,    
 4.1 Faulty macros
 -----------------
 
-The run mbist_fault starts MBIST and expects a fail in the macro that the
-plusarg expect_fail names. It needs the stuck-cell models of
-tests/cases/fakeram_256x128_stuck.sv and fakeram_256x64_stuck.sv in place of
-the project's macro models, so it is made by a second bench with these files
-and the bench files of design.json. The plusargs below put bit 37 of word 200
-of bank 6 at 1.
+The project's macro models (sim/) hold one stuck cell in the instance whose
+path ends in the plusarg stuck_macro, at the bit, word and value of the
+plusargs stuck_bit, stuck_word and stuck_value, both when written and when
+read. The path is compared without the backslash and trailing space of the
+netlists' escaped names, so the fault is armed on the RTL and on both
+netlists. Every other instance is fault-free.
+
+The config run of design.json puts bit 21 of word 200 of the low symbol-table
+macro at 0 and expects its MBIST to fail in macro 8. The run writes no symbol
+entry 200, and MBIST leaves the macro at zero, so the rest of the run is not
+affected. The run mbist_fault starts MBIST alone and expects a fail in the
+macro that expect_fail names. It is made by a second bench, which the
+sign-off command does not count at a release, with the plusargs below (bit 37
+of word 200 of bank 6 at 1).
 
 ::
 
     +test=mbist_fault +stuck_macro=u_bank_region.u_lane6.u_ram.u_macro +expect_fail=6
 
-Without a stuck cell the run fails, because MBIST then reports a pass.
+Without a stuck cell either run fails, because MBIST then reports a pass.
 
 4.2 Model cases
 ---------------
@@ -203,6 +212,27 @@ In the model cases the two streams are offset so that both operations issue
 in the cycles the case names. Actions and reports are placed one cycle apart,
 and the sweeps of cases M2 and M8 put the second action 1 to 8 cycles after
 the first. Case M5 is the fill-to-zero case and M6 the freeing report of R1.
+
+4.3 Power workloads
+-------------------
+
+The power and IR checks of func_off and scan_shift run the bench on the
+final netlist with a workload of their mode. They are not runs of
+design.json, and ``make bench-power-modes`` runs both on the RTL in CI.
+
+============  ==================================  ===========================================
+Test          Plusargs                            Stimulus
+============  ==================================  ===========================================
+func_off      +test=func_off                      BANKS written to 4, sequencer OFF checked,
+                                                  then the workload traffic over banks 0 to
+                                                  3, scoreboard and counters checked. The
+                                                  figure func_off_start_ns marks the start
+                                                  of the power window.
+scan_shift    +test=scan_shift +shift_period_ns   test_mode and scan_en at 1, both resets
+              =10                                 high, random scan_in for 5,000 cycles on
+                                                  clk and ring_clk at 10 ns, stream inputs
+                                                  held at 0
+============  ==================================  ===========================================
 
 5 Figures
 =========
@@ -283,9 +313,10 @@ count_q                                       without power_up and held on power
                                               power_up, so POWER_UP starts from 0 as before
 ============================================  ===============================================
 
-The first failing macro number of MBIST (oec_mbist.sv:191) can only be wrong
-when a macro fails, so only the run mbist_fault of section 4.1 catches a
-mutant there.
+The first failing macro number of MBIST (oec_mbist.sv:215) can only be wrong
+when a macro fails. The config run catches such a mutant with its stuck cell
+(section 4.1), which also counts at a release, where the second bench does
+not.
 
 8 Running
 =========
