@@ -118,3 +118,28 @@ own extraction, which carries 94.2 pF of wire capacitance on this layout
 against 87.4 pF from the open extractor with the kit's cut resistances, which
 sign-off uses. The views now extract their SPEF with the open extractor, and
 every mode and corner then agrees with sign-off within 0.4 ps.
+
+6 Release Bars
+==============
+
+``signoff run signoff/oec_top.toml --release`` on the same layout, with its
+own output folder, also gave SIGNOFF PASS. A release counts only the benches
+of design.json and leaves the second bench out, so the figures of the
+function checks moved as listed below.
+
+==============================  ===========  ===========
+Figure                          plain run    release
+==============================  ===========  ===========
+Lines covered                   99.54 %      99.07 %
+Branches covered                97.73 %      97.35 %
+Mutants caught, all             28 of 30     27 of 30
+Mutants caught, control         19 of 20     19 of 20
+==============================  ===========  ===========
+
+The new survivor inverts a bit of the first failing macro number of MBIST
+(oec_mbist.sv:215), which only a failing macro shows, and only the second
+bench had one. The project's macro models now take the stuck cell of the
+test models, and the config run arms one in the low symbol-table macro and
+expects MBIST to name macro 8 (commit 1ff7980). A release run of the function
+checks with that bench then caught 28 of 30 and 19 of 20, with 99.54 % of
+lines and 97.73 % of branches covered.
