@@ -140,6 +140,6 @@ The new survivor inverts a bit of the first failing macro number of MBIST
 (oec_mbist.sv:215), which only a failing macro shows, and only the second
 bench had one. The project's macro models now take the stuck cell of the
 test models, and the config run arms one in the low symbol-table macro and
-expects MBIST to name macro 8 (commit 1ff7980). A release run of the function
-checks with that bench then caught 28 of 30 and 19 of 20, with 99.54 % of
-lines and 97.73 % of branches covered.
+expects MBIST to name macro 8 (commit 1ff7980). A full release run on the
+same layout with that bench gave SIGNOFF PASS, with 28 of 30 and 19 of 20
+mutants caught and 99.54 % of lines and 97.73 % of branches covered.
