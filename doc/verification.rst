@@ -171,7 +171,7 @@ config            Read-only and unmapped addresses, hop and response forwarding,
                   frames of 6 and 8 symbols, SESSION, FIRM, ACCOUNT, symbol
                   writes and a refused BANKS = 3 against traffic, report held
                   after its first beat across a session change and a seed
-                  change, MBIST, RX drop count
+                  change, MBIST failing in macro 8 (section 4.1), RX drop count
 rxpack            Reports at every start lane and of every length 32 to 48, every  R9, S3
                   last-beat tkeep, packets with gaps, length out of range, tlast
                   before a report's end, tuser in a report, core reset in a
