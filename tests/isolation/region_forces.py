@@ -273,18 +273,18 @@ def region_behind(netlist, net, masters, connections):
     return False
 
 
-def contained(netlist, net, masters, seen):
+def contained(netlist, net, masters, seen, clamp_inputs):
     """True when every path from net ends in a region cell or a clamp input."""
     for cell, pin in netlist.loads.get(net, []):
         if in_region(cell) or cell in seen:
             continue
-        if cell is not None and CLAMP_NAME.search(cell) and pin == "A":
+        if (cell, pin) in clamp_inputs:
             continue
         if cell is None or not BUFFER_MASTER.match(masters[cell]):
             return False
         seen.add(cell)
         for _, next_net in netlist.outputs.get(cell, []):
-            if not contained(netlist, next_net, masters, seen):
+            if not contained(netlist, next_net, masters, seen, clamp_inputs):
                 return False
     return True
 
@@ -311,16 +311,23 @@ def select(netlist):
               if not in_region(cell) and CLAMP_NAME.search(cell) and CLAMP_MASTER.match(masters[cell])]
     if not clamps:
         fail("no clamp cell found")
+    # Timing repair may swap the two inputs of a clamp, so its data pin is the
+    # one that the region drives and the other one is the enable
     clamp_inputs = set()
+    clamp_pins = {}
     for cell in clamps:
         pins = connections[cell]
         if not {"A", "B", "Y"} <= set(pins) or None in (pins["A"][0], pins["B"][0], pins["Y"][0]):
             fail(f"clamp {cell} lacks a pin or has a constant on one")
-        if not region_behind(netlist, pins["A"][0], masters, connections):
-            fail(f"clamp {cell} input {pins['A'][0]} is not driven from the region")
-        clamp_inputs.add((cell, "A"))
+        from_region = [pin for pin in ("A", "B") if region_behind(netlist, pins[pin][0], masters, connections)]
+        if len(from_region) != 1:
+            fail(f"clamp {cell} has {len(from_region)} inputs driven from the region, "
+                 f"A {pins['A'][0]} and B {pins['B'][0]}")
+        data = from_region[0]
+        clamp_pins[cell] = (data, "B" if data == "A" else "A")
+        clamp_inputs.add((cell, data))
 
-    clamp_nets = [connections[cell]["A"][0] for cell in clamps]
+    clamp_nets = [connections[cell][clamp_pins[cell][0]][0] for cell in clamps]
     forced = list(dict.fromkeys(leaving + clamp_nets + register_nets))
 
     # Loads past the border: clamp inputs, layout buffers back into the region, or neither
@@ -331,7 +338,8 @@ def select(netlist):
             if in_region(cell) or (cell, pin) in clamp_inputs:
                 continue
             if cell is not None and BUFFER_MASTER.match(masters[cell]) and all(
-                    contained(netlist, output, masters, {cell}) for _, output in netlist.outputs.get(cell, [])):
+                    contained(netlist, output, masters, {cell}, clamp_inputs)
+                    for _, output in netlist.outputs.get(cell, [])):
                 buffered.append((net, cell))
             else:
                 unclamped.append((net, cell or f"port {pin}"))
@@ -363,7 +371,7 @@ def select(netlist):
         "leaving": leaving,
         "registers": region_registers,
         "macros": region_macros,
-        "clamps": [(cell, connections[cell]["B"][0]) for cell in clamps],
+        "clamps": [(cell, connections[cell][clamp_pins[cell][1]][0]) for cell in clamps],
         "buffered": buffered,
         "unclamped": unclamped,
         "probed": list(probed.items()),
