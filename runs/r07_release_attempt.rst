@@ -60,7 +60,7 @@ IR drop VDD, VDD_SW, VSS        0.80, 0.81,  0.84, 0.79,
                                 1.05 %       1.59 %
 ==============================  ===========  ===========
 
-The scan netlist grew by 88 um2 of cells, so the floorplan script widened the
+The scan netlist grew by 13 um2 of cells, so the floorplan script widened the
 core by two sites, 0.108 um, and the die stays below the goal of 37,000 um2.
 The block placed 1,634 fewer cells, because repair had less to do once
 synthesis built the late adders wider. The worst VSS drop moved from a leaf clock buffer (7.3 mV at y = 167.4
