@@ -9,8 +9,8 @@ Irsina-OEC Floorplan
 1 Design
 ========
 
-oec_top is placed flat in ASAP7 with ten fakeram macros and about 50,000
-standard cells. The eight 256x128 banks stand in four columns, two on each
+oec_top is placed flat in ASAP7 with ten fakeram macros and 44,162
+standard cells (run r08). The eight 256x128 banks stand in four columns, two on each
 side, and the pipeline runs north to south in the centre strip between them.
 Banks 4 to 7 and their lanes form PD_BANKHI, an exclusive fence along the east
 edge on VDD_SW. A monitor keep-out takes the north-east corner. Package bumps
@@ -51,20 +51,21 @@ and the fence stand side by side. If the width bound raises the outline,
 utilization falls below 53 % and the floorplan check fails.
 
 The plan's estimate of 7,300 um2 of cells gave a core of 177 x 212 um. The
-first synthesis of the full design gave less, as the table shows for the scan
-netlist of run r02.
+synthesized design has less, as the table shows for the scan netlist of the
+released layout.
 
 ================================  ===============================================
-Quantity                          Value (run r02)
+Quantity                          Value (run r08)
 ================================  ===============================================
-Cells, scan netlist               5,891 um2
+Cells, scan netlist               5,979 um2
 Macros                            8 x 16.72 x 84 + 2 x 16.72 x 42 = 12,640 um2
-Core area                         18,531 / 0.53 = 34,964 um2
-Core at 1.2 to 1                  170.7 x 204.9 um, below the 209 um bound
-Core                              34,964 / 209.25 = 167.09 um, 167.35 on sites,
-                                  by 209.25 um on rows (1.25 to 1)
+Core area                         18,619 / 0.53 = 35,130 um2
+Core at 1.2 to 1                  171.1 x 205.3 um, below the 209 um bound
+Core                              35,130 / 209.25 = 167.89 um, 168.10 on sites,
+                                  by 209.25 um on rows (1.24 to 1)
 Utilization                       52.9 %
 Core to die margin                2.16 um on every side (8 rows, 40 sites)
+Die                               172.42 x 213.57 um, 36,824 um2
 ================================  ===============================================
 
 The symbol pair keeps 8 um between its outlines, the two halos, where the bank
@@ -193,8 +194,10 @@ extends 11 nm past the V7 array at both ends and meets that rule.
 
 The reference sets the spacing of the lowest mesh layer at about ten times the
 average standard-cell width (Proper Planning Assures SoC Power Integrity, Best
-Practices in Power Planning). At 7,300 um2 over 50,000 cells of 0.27 um height
-the average width is 0.54 um, which gives 5.4 um. M5 takes wires on its tracks
+Practices in Power Planning). At the plan's 7,300 um2 over 50,000 cells of
+0.27 um height the average width is 0.54 um, which gives 5.4 um. The placed
+design has 6,679 um2 over 44,162 cells (run r08), 0.56 um on average, and
+ten times that lies within 5 % of the pitch below. M5 takes wires on its tracks
 only, so the pitch is rounded to 112 M5 tracks, 5.376 um, and the pattern starts
 on an M5 track. M8 and M9 use the same pitch. Their 1.6 um straps are 1.088 um
 apart, above the 1.0 um that the technology LEF asks between wide wires, and
@@ -308,24 +311,20 @@ each with the expected message. The pdn stage runs check_power_grid on VDD,
 VDD_SW and VSS, and the tap rule is judged by the early sign-off run on the
 placed DEF.
 
-The flow was run on two netlists with the ports and macro instances of
-oec_top: a trial netlist of 7,474 flops sized to the first estimate, and a
-trial synthesis of the RTL with 8,208 flops. The RTL gives 5,270 um2 of cells on
-the scan netlist, well below the estimate, so both lower bounds of section 2 set
-the outline and the utilization check fails. The results are listed below, with
-the common constraints and scan_en and test_mode left free.
+The released layout gives the figures below. Utilization after routing is
+the sign-off command's measure, cells and macros over the bounding box of the
+rows. The domain figures are those of scripts/domain_utilization.py, whose
+always-on area is the core less the fence and the keep-out, with fill and
+decap cells counted as free area.
 
-==============================  =======================  ===========================
-Result                          Trial netlist            RTL, trial synthesis
-==============================  =======================  ===========================
-Core                            176.47 x 211.95 um       174.91 x 209.25 um
-Utilization at the floorplan    52.9 %                   48.9 %
-Utilization after repair        55.0 %                   50.0 %
-Global placement overflow       0.096                    0.099
-Trial global route              17.7 % of tracks, no     12.8 % of tracks, no
-                                overflow                 overflow
-Worst setup slack, no tree      +20 ps                   -72 ps on a max-delay path
-                                                         from test_mode, +37 ps clk
-Floorplan check                 passed                   utilization fails
-Early sign-off, taps            passed                   passed
-==============================  =======================  ===========================
+==============================  ==============================================
+Result                          Value (run r08)
+==============================  ==============================================
+Utilization at the floorplan    52.9 %
+Global placement overflow       0.099
+Utilization after routing       65.0 %
+Always-on core                  27.4 % cells, 57.3 % with macros
+Fence PD_BANKHI                 3.9 % cells, 54.7 % with macros
+Router violations               0
+Floorplan check                 passed
+==============================  ==============================================

@@ -18,8 +18,9 @@ from the exchange update the records and return to the host as completions.
 Configuration and status travel on a daisy-chained register ring with its own
 clock.
 
-The block is one flat level, oec_top, in ASAP7 at 0.8 GHz, with about 50,000
-standard cells and ten SRAM macros. Banks 4 to 7 of the state table and their
+The block is one flat level, oec_top, in ASAP7 at 0.8 GHz, with ten SRAM
+macros and 36,885 standard cells after synthesis, 44,162 once placed with
+scan, taps, clock trees and repair (run r08). Banks 4 to 7 of the state table and their
 lanes form the switched power domain PD_BANKHI, a fenced region along the east
 edge on the rail VDD_SW, which the card's regulator turns off in products that
 run fewer sessions. The ports, formats, registers and the outcome of every
@@ -53,7 +54,8 @@ Static IR drop                      3 % of each rail at 1.25 times the peak
                                     workload's power (2.4 % at the workload)
 Isolation                           with the region off, no unknown on any
                                     always-on net or port
-Cells                               about 50,000, ceiling 100,000
+Cells                               36,885 synthesized and 44,162 placed
+                                    at W = 12 (run r08), ceiling 100,000
 ==================================  ==============================================
 
 3 Structure
@@ -308,10 +310,13 @@ clears the table after a core reset.
 11.1 Window depth
 -----------------
 
-W is set from the first synthesis, to come nearest the estimate of 50,000
-instances within the range 6 to 12, and is never below the depth that the
-bench run with both streams on one bank pair needs. Every depth synthesizes
-below the estimate, so W is 12 (run r01). The outline is derived from the scan
+W is set from the first synthesis, to come nearest the plan's estimate of
+50,000 instances within the range 6 to 12, and is never below the depth that
+the bench run with both streams on one bank pair needs. Every depth
+synthesized below the estimate in the depth trial (run r01), so W is 12. At
+that depth the block has 36,885 cells after synthesis and 44,162 placed
+(run r08), which is the planned size from here on. Nothing was added to reach
+the estimate, and no function was cut. The outline is derived from the scan
 netlist, so a smaller W would narrow the core until the width bound of the
 floorplan holds it, at 51.3 % utilization with W = 8.
 
@@ -327,8 +332,8 @@ period less 30 ps of uncertainty, about 40 ps of setup and about 60 ps of
 clock-to-output, which leaves about 1100 ps of logic and wire. The merge stage
 is the longest. For each of the two candidates it compares a location of 11
 bits against W entries, selects the one live match, and muxes 128 bits. The
-first review put it at about 1.1 ns at W = 8 with RVT cells. At W = 12 it met
-the period at placement with RVT and LVT cells (run r02). It
+first review put it at about 1.1 ns at W = 8 with RVT cells. At W = 12 it
+meets the period after routing with RVT and LVT cells (run r08). It
 is fixed at one cycle because pipelining it would stall same-ID traffic.
 
 A macro read arrives 240 ps after the clock with its 10 % derate, and the read
@@ -358,8 +363,8 @@ Irsina-OEC Verification.
 13 Floorplan
 ============
 
-The block is a rectangle of 167.35 by 209.25 um of core, 1.25 to 1, at 52.9 %
-utilization on the scan netlist (run r02). The eight banks stand in four
+The block is a rectangle of 168.10 by 209.25 um of core, 1.24 to 1, at 52.9 %
+utilization on the scan netlist (run r08). The eight banks stand in four
 columns, two on each side, each pair of columns facing across a 16 um lane
 channel, and the pipeline runs north to south in the centre strip. The symbol
 pair faces across 8 um at the south of the centre. PD_BANKHI is a fence of
@@ -379,5 +384,5 @@ tap buffer each, ahead of the flops, because the macro inputs need about 50 ps
 of hold. The region's branch runs behind the always-on clock gate
 u_region_clock_gate, with its buffers inside the fence. ring_clk has its own
 tree over the ring node and the ring half of the crossing. Port registers stay
-within 5 % of the period or 30 ps of the mean arrival of their clock. Run r04
-measured 25 ps of skew on clk and 13 ps at the port registers.
+within 5 % of the period or 30 ps of the mean arrival of their clock. Run r07
+measured 22 ps of skew on clk and 13 ps at the port registers.
