@@ -188,7 +188,7 @@ edge), and the 1.97 ns budget of the ring response bit.
 4 Outcome
 =========
 
-The outcome of each cover at run r05 (commit dc1653a) is listed below.
+The outcome of each cover at the release run r08 (commit bdd0306) is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,7 @@ The outcome of each cover at run r05 (commit dc1653a) is listed below.
    * - R10, R11, C1
      - pass: the floorplan check passes on every landing
    * - R12
-     - pass: the bump map script finds no straddling pad; IR drop 1.05 % with
-       the bumps as sources
+     - pass: the bump map script finds no straddling pad; worst IR drop
+       1.59 % (VSS) in func with the bumps as sources
    * - C3, C4
      - no test: a change of wording and a rule of use, as section 3 says

@@ -16,10 +16,11 @@ fence along the east edge on the switched rail VDD_SW, which the card's
 regulator turns off in products that run fewer sessions. Ports and registers
 are defined in Irsina-OEC Interface, and the layout in Irsina-OEC Floorplan.
 
-The block is routed and signed off. The sign-off run r06 gave SIGNOFF PASS,
-and all views and figures here come from that run and its layout until the
-release run replaces it. Figures that depend on the run name it, and most
-stand in the tables of sections 2.5, 3, 4, 5 and 14. The macros have typical
+The block is signed off and released as 1.0. The release run r08 on commit
+bdd0306 gave SIGNOFF PASS, passed the release bars of the sign-off command and
+every own check, and all views and figures here come from that run and its
+layout. Figures that depend on the run name it, and most stand in the tables
+of sections 2.5, 3, 4, 5 and 14. The macros have typical
 views only, so a figure that rests on them (a path through a macro, macro
 power, IR drop) is an estimate and is marked as one.
 
@@ -66,8 +67,8 @@ besides the strap pins, but the chip must route no signals over the block.
 
 The SPEF view is extracted from the final DEF by the open extractor with the
 kit's cut resistances, as sign-off extracts (flow/views_spef.tcl), and serves
-all three corners. The router's extraction reads about 8 % more wire
-capacitance and is not handed off.
+all three corners. The router's extraction reads 7.7 % more wire capacitance
+at run r08 (95.9 pF against 89.1 pF) and is not handed off.
 
 The Liberty models are built on that SPEF, each corner in a separate session
 with only the libraries of that corner, because with several corners loaded
@@ -101,29 +102,30 @@ and each Liberty against the ports of rtl/oec_top.sv and the final die (name,
 direction, width, clock pins, supply pins on M8 or M9). Eight altered LEF and
 Liberty views and an SDC view with a renamed port must each be rejected.
 
-2.5 Figures at Run r06
+2.5 Figures at Run r08
 ----------------------
 
-The views of run r06 give the figures below, from the output of ``make
+The views of run r08 give the figures below, from the output of ``make
 check-views`` and from the SPEF view. Arc values are late values at zero clock
 and input transition, with 5 fF on the output. The slack is that of the model
 session, and the arrival is the mean arrival written into the SDC views. The
 LEF equals the die with 597 signal pins.
 
 =======================================  ===========  ===========  ===========
-Figure at run r06                        SS           TT           FF
+Figure at run r08                        SS           TT           FF
 =======================================  ===========  ===========  ===========
-clk minimum period                       1226.7 ps    849.4 ps     647.3 ps
-ring_clk minimum period                  1126.8 ps    767.3 ps     568.3 ps
-cpl_tvalid clock-to-output               389.0 ps     269.3 ps     202.4 ps
-act_tdata setup, worst bit               83.3 ps      39.8 ps      19.3 ps
-Setup slack of the model session         23.3 ps      268.9 ps     365.7 ps
-Hold slack of the model session          45.4 ps      29.1 ps      16.8 ps
-clk arrival, func and scan_shift         242.4 ps     171.3 ps     131.4 ps
-clk arrival, func_off                    242.0 ps     171.2 ps     131.3 ps
-ring_clk arrival, all modes              158.6 ps     114.0 ps     89.2 ps
-SDC views, difference to sign-off        0.0 ps       0.4 ps       0.2 ps
-SPEF wire capacitance                    87.4 pF      87.4 pF      87.4 pF
+clk minimum period                       1197.6 ps    830.7 ps     644.4 ps
+ring_clk minimum period                  1113.3 ps    765.0 ps     572.6 ps
+cpl_tvalid clock-to-output               426.0 ps     298.6 ps     227.9 ps
+act_tdata setup, worst bit               82.3 ps      32.6 ps      10.9 ps
+Setup slack of the model session         52.4 ps      280.5 ps     367.7 ps
+Hold slack of the model session          37.1 ps      26.8 ps      15.9 ps
+clk arrival, func and scan_shift         220.2 ps     164.8 ps     133.7 ps
+clk arrival, func_off                    219.9 ps     164.9 ps     133.9 ps
+ring_clk arrival, all modes              154.9 ps     118.2 ps     97.7 ps
+SDC views, largest difference to         0.0 ps       0.1 ps       0.1 ps
+sign-off
+SPEF wire capacitance                    89.1 pF      89.1 pF      89.1 pF
 =======================================  ===========  ===========  ===========
 
 3 Outline, Pins and Keep-out
@@ -131,15 +133,15 @@ SPEF wire capacitance                    87.4 pF      87.4 pF      87.4 pF
 
 The floorplan script derives the outline from the netlist, so it can change
 with each synthesis. Coordinates are those of the die and the LEF macro, from
-the south-west corner. The outline of run r06 is given below.
+the south-west corner. The outline of run r08 is given below.
 
 =================  ==============================================================
-Item               Value at run r06
+Item               Value at run r08
 =================  ==============================================================
-Die                172.314 x 213.570 um
-Core               167.994 x 209.250 um, 2.16 um from the die edge on each side
-Fence PD_BANKHI    x 110.106 to 170.154 um, y 2.160 to 186.300 um (60.048 um wide)
-Keep-out           x 145.152 to 172.314 um, y 186.300 to 213.570 um
+Die                172.422 x 213.570 um, 36,824 um2
+Core               168.102 x 209.250 um, 2.16 um from the die edge on each side
+Fence PD_BANKHI    x 110.214 to 170.262 um, y 2.160 to 186.300 um (60.048 um wide)
+Keep-out           x 145.260 to 172.422 um, y 186.300 to 213.570 um
 Bumps              8 VDD, 10 VSS, VDD_SW at (140 um, 60 um) and (140 um, 140 um)
 =================  ==============================================================
 
@@ -151,10 +153,10 @@ top. Pins keep 0.5 um from the segment ends, and the east edge has none. The
 order within a segment follows placement and is taken from the LEF view.
 
 =====  ========================  ======  =====  ====  ========================
-Group  Ports                     Edge    Layer  Pins  Segment at run r06 (um)
+Group  Ports                     Edge    Layer  Pins  Segment at run r08 (um)
 =====  ========================  ======  =====  ====  ========================
-host   clk, rst_n, act_*, cpl_*  north   M5     262   x 59.60 to 145.15
-line   tx_*, rx_*                south   M5     296   x 59.60 to 110.11
+host   clk, rst_n, act_*, cpl_*  north   M5     262   x 59.60 to 145.26
+line   tx_*, rx_*                south   M5     296   x 59.60 to 110.21
 ring   ring_*, test_*, scan_*    west    M4     39    y 186.16 to 211.41
 =====  ========================  ======  =====  ====  ========================
 
@@ -184,7 +186,7 @@ analysis feeds the grid from ideal sources at the bumps of the block
 (signoff/oec_top.bumps.toml). The chip's package and bump drop adds to the
 block's, and the chip must fit the sum in its own budget.
 
-Power and static drop of each mode at run r06 are listed below, at TT with
+Power and static drop of each mode at run r08 are listed below, at TT with
 the workload of each mode. All are estimates, because the macro power is the
 specification's fixed 3.0 mW for each 256x128 macro and 1.5 mW for each 256x64
 macro added to the typical macro views.
@@ -192,9 +194,9 @@ macro added to the typical macro views.
 ==========  =====================================  =======  =======  ======  ======  ======
 Mode        Workload                               Power    Macros   VDD     VDD_SW  VSS
 ==========  =====================================  =======  =======  ======  ======  ======
-func        peak, 8 banks at full rate             59.8 mW  46.0 mW  0.80 %  0.81 %  1.05 %
-func_off    banks 0 to 3 at full rate, 4 to 7 off  56.7 mW  41.9 mW  0.82 %  0.57 %  1.06 %
-scan_shift  random data on 8 chains at 10 ns       35.2 mW  31.2 mW  0.41 %  0.62 %  0.43 %
+func        peak, 8 banks at full rate             60.2 mW  46.0 mW  0.84 %  0.79 %  1.59 %
+func_off    banks 0 to 3 at full rate, 4 to 7 off  57.0 mW  41.9 mW  0.89 %  0.56 %  1.60 %
+scan_shift  random data on 8 chains at 10 ns       35.1 mW  31.2 mW  0.41 %  0.62 %  0.43 %
 ==========  =====================================  =======  =======  ======  ======  ======
 
 In func_off the sign-off command still charges the four region macros' fixed
@@ -215,7 +217,7 @@ them.
 
 The port budgets are listed below. Each is the time outside the block for
 inputs and outputs alike, counted from the clock arrival at the registers of
-the block (section 2.4), and the minimum delay is 0.
+the block (section 2.5), and the minimum delay is 0.
 
 ==========  ==================================  ========  =======  ======
 Group       Ports                               Clock     Outside  Inside
@@ -237,16 +239,16 @@ of logic, and outputs leave a register, except for the following.
 * ring_out_data[6] carries a decode of ring_in_data (section 7).
 * scan_out[7] passes an isolation clamp.
 
-The sign-off timing of each mode at run r06 is listed below in ps, with the
-number of timed endpoints. No worst path of this table or of section 2.5
-passes a macro. The hand-off tables of the run add the worst paths.
+The sign-off timing of each mode at run r08 is listed below in ps, with the
+number of timed endpoints. No worst path of this table passes a macro. The
+hand-off tables of the run add the worst paths.
 
 ==========  ========  ========  ========  =======  =======  =======  =====  =========
 Mode        Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF  TNS    Endpoints
 ==========  ========  ========  ========  =======  =======  =======  =====  =========
-func        +23.7     +258.5    +361.2    +45.4    +29.0    +16.8    0      19,389
-func_off    +23.7     +259.2    +361.5    +45.4    +29.0    +16.8    0      17,729
-scan_shift  +993.9    +1084.6   +1132.0   +45.4    +29.0    +16.8    0      19,386
+func        +53.6     +274.1    +368.3    +46.5    +29.0    +15.9    0      19,388
+func_off    +53.6     +274.1    +368.3    +46.5    +29.0    +15.9    0      17,728
+scan_shift  +944.4    +1053.6   +1110.1   +46.5    +29.0    +15.9    0      19,386
 ==========  ========  ========  ========  =======  =======  =======  =====  =========
 
 6 Resets
@@ -398,7 +400,7 @@ the three copies, and at each falling clk edge any difference in an always-on
 signal fails (in the netlist, register outputs, output ports and clamp
 outputs). The cases are traffic over 4 banks with the region off, a core reset
 in that traffic, and a power-up to 8 banks from an unknown region and back
-(Irsina-OEC Simulation and Layout Checks, section 3). At run r06 the final
+(Irsina-OEC Simulation and Layout Checks, section 3). At run r08 the final
 netlist passed, and a clamp enable tied high (``make
 check-isolation-netlist-bad``) failed on that clamp. Some lines of both runs
 follow.
@@ -425,7 +427,7 @@ without a fault, a stuck cell in bank 5 or in the high symbol half, and 4
 banks with the bank 5 fault, which is skipped (Irsina-OEC Simulation and
 Layout Checks, section 4). As the bad input, the bank 5 fault runs without its
 expected failure, and the testbench must fail and name macro 5. Some lines of
-run r06 follow, the stuck bank 5 case first.
+run r08 follow, the stuck bank 5 case first.
 
 ::
 
@@ -481,7 +483,7 @@ test_mode,      0 in operation                                                  
 scan_en
 test_iso_en     0 in operation. At 1 in test mode it clamps the outputs of         10, 13
                 PD_BANKHI to 0.
-Scan chains     Eight chains. At run r06, chains 0 to 5 on clk with 1,221, 1,220,  10
+Scan chains     Eight chains. At run r08, chains 0 to 5 on clk with 1,221, 1,220,  10
                 1,221, 1,221, 1,220 and 1,221 flops, chain 6 on ring_clk with
                 1,045 and chain 7 on clk in PD_BANKHI with 552. Chains 1, 4 and 7
                 have an even number of inversions, the others an odd number.
@@ -490,12 +492,12 @@ Scan chains     Eight chains. At run r06, chains 0 to 5 on clk with 1,221, 1,220
 15 Known Limits and Open Items
 ==============================
 
-The items below are open at run r06.
+The items below are open at the release, run r08.
 
 * The macro views are typical only. Paths through a macro are estimates at SS
   and FF, and the macro power and the IR drop are estimates at TT.
 * The sign-off DRC deck checks a sample of windows in each draw, 80 of the
-  die's 396 at run r06. Windows that no draw reaches are not checked.
+  die's 396 at run r08. Windows that no draw reaches are not checked.
 * Some mutants of the RTL survive every run because no port can show them
   (Irsina-OEC Verification, section 7).
 * The chip constraint of the ring's series decode path (section 7) is open.
