@@ -9,3 +9,4 @@ r05,dc1653a,final + full sign-off,+24 (SS),0,+17 (FF),0,0,6798,45796 placed,SIGN
 r06,ee556f1,final + full sign-off,+23.7 (SS),0,+16.8 (FF),0,0,6798,45796 placed,SIGNOFF PASS with the outline goal (36801 um2); figures equal to r05
 t1,ee556f1+synthesis margin,final + slack check,+53.6 (SS),0,+15.9 (FF),0,,,36895 synthesized,synthesis times cells 5 % late; judged at route with the sign-off slack check alone
 r07,1ff7980,final + full sign-off + release,+53.6 (SS),0,+15.9 (FF),0,0,6679,44162 placed,SIGNOFF PASS and release PASS; netlist isolation check failed on clamps with swapped inputs (check fixed)
+r08,bdd0306,final + full sign-off + release + views + ci,+53.6 (SS),0,+15.9 (FF),0,0,6679,44162 placed,release 1.0: SIGNOFF PASS and release PASS; every own check passes; layout equal to r07
