@@ -24,7 +24,7 @@ make signoff RECORD=--record                           41.9       SIGNOFF PASS, 
 signoff run signoff/oec_top.toml --release             29.1       SIGNOFF PASS
 make views check-views                                 3.3        every view built and checked
 make tables RUN=r08                                    0.1        runs/r08_tables.rst
-make ci                                                8.1       every check passed
+make ci                                                8.1        every check passed
 =====================================================  =========  ================================
 
 The sign-off command's own lines of the two runs are below.
