@@ -21,7 +21,7 @@ change needs a reason from a report, a review finding or a failing test.
 ## Release 1.0
 
 Release 1.0 is the design of commit bdd0306, built and checked from a clean
-checkout with an empty build folder in run r08 (runs/r08_release.rst): `make
+checkout with an empty build folder in run r08, whose record is in runs/: `make
 signoff` (SIGNOFF PASS, own checks pass, power and IR of func_off and
 scan_shift), `signoff run signoff/oec_top.toml --release` (SIGNOFF PASS),
 `make views check-views` and `make ci`. Later commits change only doc/, runs/
@@ -40,18 +40,18 @@ Closed:
   clock trees and both power grids, proved equal to the RTL
 * the hand-off views (`make views`): GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, one stand-alone SDC per mode, UPF, each checked by `make
-  check-views`; timing and IR tables of every mode (runs/r08_tables.rst)
+  check-views`; timing and IR tables of every mode (`make tables`, in runs/)
 
 Open, with their reasons:
 
 * three mutants that no port can show, listed with their argument in the
-  verification plan (doc/verification.rst, section 7)
+  verification plan (Irsina-OEC Verification, section 7)
 * the macro views are typical only, so every path through a macro, the macro
   power and the IR drop are estimates
 * the DRC deck of the sign-off command runs on 80 of the die's 396 windows a
   draw, so windows that no draw reached are unseen
 * the chip constraint of the ring's series decode path between two copies
-  (doc/integration.rst, section 7)
+  (Irsina-OEC Integration, section 7)
 
 ## Targets and results
 
@@ -62,8 +62,9 @@ The figures come from run r08 on commit bdd0306.
 | Core clock, SS 0.63 V 100 C | 1.25 ns, 30 ps setup uncertainty, 5 % OCV, 10 % on macros | setup slack +53.6 ps (func and func_off), +944.4 ps in scan_shift |
 | Ring clock | 10 ns, asynchronous | met; crossings pass |
 | Hold, SS and FF | 10 ps uncertainty | hold slack +15.9 ps at FF |
-| Port budgets | host 450 ps, TX/RX 550 ps, ring 4.0 ns | met; port skew 13 ps |
-| Modes | func, func_off, scan_shift | all three timed at SS, TT, FF (runs/r08_tables.rst) |
+| Port budgets | host 450 ps, TX/RX 550 ps, ring 4.0 ns | met; port skew 13 ps on clk, 4.4 ps on ring_clk |
+| Clock skew | port registers within 5 % of the period or 30 ps | clk 22 ps (sign-off); latency spread at SS 20.3 ps always-on and 0.8 ps in the fence; ring_clk 7.9 ps |
+| Modes | func, func_off, scan_shift | all three timed at SS, TT, FF; tables of run r08 in runs/ |
 | Throughput | at most 3.0 cycles per action and per report | 3.0 and 3.0 |
 | Latency, no contention | at most 8 cycles | 7 and 7 |
 | Outline | die at most 37,000 um2 | 172.42 x 213.57 um, 36,824 um2 |
@@ -71,7 +72,7 @@ The figures come from run r08 on commit bdd0306.
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power M8, M9 and the lower mesh of M5 and M6 |
 | SLVT share | at most 32 % of instances | 0 % |
 | Static IR drop, func | 3 % at 1.25 x peak (2.4 % at the workload) | VDD 0.84 %, VDD_SW 0.79 %, VSS 1.59 % at 60.2 mW (estimates) |
-| Static IR drop, func_off and scan_shift | as func | worst rail 1.60 % and 0.62 % (estimates, runs/r08_tables.rst) |
+| Static IR drop, func_off and scan_shift | as func | worst rail 1.60 % and 0.62 % (estimates) |
 | Isolation, region off | no unknown on always-on nets or ports | pass on the RTL and on the final netlist |
 | Scan | eight chains, shift at 100 MHz | all eight flushed on the final netlist |
 | MBIST | all ten macros | pass; stuck cells found in banks 5 and 6 and in the symbol table |
@@ -85,7 +86,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It needs the installed tools listed in tools/README.rst (synthesis, layout,
+It needs the installed tools listed in the tool notes under tools/ (synthesis, layout,
 simulation and equivalence tools, with OpenROAD, OpenSTA, Verilator and
 KLayout), the ASAP7 platform under `$FLOW_HOME`, and the sign-off command
 `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts as
