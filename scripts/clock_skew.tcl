@@ -132,9 +132,10 @@ set region_group [[ord::get_db_block] findGroup $region_name]
 if {$region_group eq "NULL"} {
   error "clock_skew: no group $region_name in $database"
 }
+# The database escapes the brackets of bus indices, the timer's names do not
 set region_members [dict create]
 foreach inst [$region_group getInsts] {
-  dict set region_members [$inst getName] 1
+  dict set region_members [string map {\\ {}} [$inst getName]] 1
 }
 
 puts "\nClock latency by power domain at the slow corner (ps)\n"
