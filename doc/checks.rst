@@ -33,10 +33,12 @@ bad-input runs of section 5. check-sims runs the three checks, and
 check-bad-inputs asserts that every bad input fails. Logs are written to
 build/checks/.
 
-Two further checks judge the final layout. The scan shift simulation of
-section 7 runs the final netlist, and the clock skew check of section 8
-measures the final database. Their rules are kept in tools/scan.mk and
-tools/skew.mk, and their logs are written to build/checks_scan/.
+Three further checks judge the final layout and its views. The scan shift
+simulation of section 7 runs the final netlist, and the clock skew check of
+section 8 measures the final database. Their rules are kept in tools/scan.mk
+and tools/skew.mk, and their logs are written to build/checks_scan/. The
+hand-off constraints of each mode are read against the sign-off slack by
+``make check-views``, as section 9 describes.
 
 2 Reset From an Unknown Start
 =============================
@@ -100,13 +102,13 @@ set of aliased names. The aliases of the region outputs and the input pin of
 every oec_iso_clamp are left out, because they lie on the region side of the
 clamps. Memory arrays are not in the dump. An unknown can only enter the
 always-on macros through their enable, write, address and data pins, which
-are compared. The numbers of the present RTL are listed below.
+are compared. The figures of run r08 are listed below.
 
 ==========================================  ===========
 Item                                        Count
 ==========================================  ===========
-Always-on signals compared                  1,063
-Bits compared                               22,982
+Always-on signals compared                  1,092
+Bits compared                               24,330
 Clamp input pins left out                   513
 Region outputs left out                     2
 ==========================================  ===========
@@ -184,25 +186,26 @@ always-on logic. scan_out is left out of the known-value check of copy 0,
 because with scan_en at 0 each bit shows the last flop of its chain, which may
 hold an unknown that nothing reads. The probe still compares all eight bits.
 
-The netlist figures are listed below. A border load on a layout buffer is the
-input of a buffer outside the prefix whose paths lead only back into the region
-or to a clamp input.
+The netlist figures of run r08 are listed below. A border load on a layout
+buffer is the input of a buffer outside the prefix whose paths lead only back
+into the region or to a clamp input.
 
-===============================  ======
-Item                             Count
-===============================  ======
-Cells                            45,806
-Region registers                 552
-Region macros                    4
-Nets leaving the region          1,064
-Nets forced                      1,090
-Border loads on layout buffers   656
-Border loads left unclamped      0
-Clamps                           513
-Register output bits compared    9,013
-Output port bits compared        295
-Clamp outputs compared           513
-===============================  ======
+====================================  ======
+Item                                  Count
+====================================  ======
+Netlist cells, macros included        44,172
+Region registers                      552
+Region macros                         4
+Nets leaving the region               1,053
+Nets forced                           1,195
+Border loads on layout buffers        584
+Border loads left unclamped           0
+Clamps                                513
+Register output bits compared         9,013
+Output port bits compared             295
+Clamp outputs compared                513
+Always-on bits compared in all        9,821
+====================================  ======
 
 check-isolation-netlist-bad copies the netlist with
 tests/cases/clamp_enable_high.sed, which connects the enable of the clamp
@@ -210,14 +213,9 @@ u_read_mux.g_bank[1].g_bit[37].u_clamp.u_and (bit 37 of bank 5) to a TIEHIx1
 cell. The force list and probe are written again from the copy. The target
 passes only when the traffic_off run fails and the probe names that clamp.
 
-The clamp outputs must stay in the probe. With 4 banks the read multiplexer
-never selects bank 5, so the leaked bit reaches no register and no port. A run
-of the bad copy with the clamp outputs taken out of the probe gave 0 probe
-mismatches in 4,129 samples and failed on the enable rule alone.
-
 The results below come from ``make -f tools/checks.mk check-isolation-netlist
-check-isolation-netlist-bad`` with seed 1 on the final netlist at commit
-dc1653a. Each run took under 45 s, compilation included.
+check-isolation-netlist-bad`` as run by ``make signoff`` at run r08, with seed
+1 on the final netlist. Each run took under 35 s, compilation included.
 
 ==================  ======  =================================================
 Run                 Result  Figures
@@ -230,9 +228,18 @@ reset_off           pass    5,890 samples with the region off, reset released
 power_up            pass    4,973 samples off and 1,805 on, 236 messages,
                             369 completions, records in all 8 banks with 8
                             banks, 0 mismatches
-bad netlist         fails   clamp output x/0/1 from 2.5 ns, the first
-                            sample, and the clamp enable open in every sample
+bad netlist         fails   clamp output x/0/1 in all 4,129 probe samples
+                            from 2.5 ns, the first, and the clamp enable open
+                            in each of them
 ==================  ======  =================================================
+
+The traffic figures of every case equal those of the RTL runs in section 6.
+
+The clamp outputs must stay in the probe. With 4 banks the read multiplexer
+never selects bank 5, so the leaked bit reaches no register and no port. The
+clamp output was the only probe mismatch in each sample of the bad run, and a
+repeat of that run on the netlist of run r08 with the clamp outputs taken out
+of the probe gave no probe mismatch and failed on the enable rule alone.
 
 Only seed 1 was run. The uncleared bank of check-isolation-bad-clear has no
 netlist counterpart, and the netlist target is not in check-bad-inputs,
@@ -271,17 +278,18 @@ copy made in build/checks/bad/ by a sed script of tests/cases/, and the copy
 takes the place of the original in the file list. check-bad-inputs runs each
 bad target, requires it to fail, and requires the log to name the fault, so a
 bad run that failed for another reason (a missing file, a crash) is itself a
-failure. The bad inputs are listed below.
+failure. The bad inputs are listed below with the failures seen at run r08.
 
 =========================  ===========================================  ==============================================
-Target                     Fault                                        Failure seen
+Target                     Fault                                        Failure seen at run r08
 =========================  ===========================================  ==============================================
 check-xreset-bad           slot_first of oec_tx_build left out of       tx_tuser unknown from 18.75 ns
                            reset (tx_tuser_unreset.sed)
-check-isolation-bad        bit 37 of bank 5 bypasses its clamp in       bank_read_data[677] x/0/1 from 1.25 ns
+check-isolation-bad        bit 37 of bank 5 bypasses its clamp in       bank_read_data[677] x/0/1 from 2.5 ns
                            oec_read_mux (clamp_bypass.sed)
-check-isolation-bad-clear  power-up clears banks 4 to 6 only            bank_read_data[7] x/0/1 at 5,382.5 ns, the
-                           (high_clear_short.sed)                       first read of bank 7 after the clamps open
+check-isolation-bad-clear  power-up clears banks 4 to 6 only            bank_read_data of bank 7 (bits 896 and up)
+                           (high_clear_short.sed)                       x/0/1 from 5,391.25 ns, once the clamps are
+                                                                        open
 check-mbist-bad            stuck_bank5 run expecting a pass             MBIST fail, macro 5
 =========================  ===========================================  ==============================================
 
@@ -289,21 +297,22 @@ check-mbist-bad            stuck_bank5 run expecting a pass             MBIST fa
 =========
 
 The results below come from ``make -f tools/checks.mk check-sims
-check-bad-inputs`` with seed 1 on the RTL of commit f320960. The whole set ran
-in under 6 s. Twenty seeds of check-isolation and five of check-xreset and
-check-mbist also passed.
+check-bad-inputs`` as run by ``make signoff`` at run r08 (commit bdd0306), with
+seed 1. The whole set ran in under 8 s. Seeds 2 to 20 of check-sims were run
+afterwards on the RTL and benches of the same commit and passed as well, with
+records in all eight banks in every power_up run.
 
 ===================  ======  ==========================================================
 Run                  Result  Figures
 ===================  ======  ==========================================================
-xreset               pass    927 clk and 116 ring_clk cycles checked, ON at 1,053 ns
-traffic_off          pass    4,138 samples with the region off, 134 messages,
-                             211 completions, 0 mismatches
-reset_off            pass    5,906 samples with the region off, reset released at
-                             5,443.75 ns, 462 messages, 698 completions, 0 mismatches
-power_up             pass    4,981 samples off and 1,821 on, 232 messages,
-                             380 completions, records in banks 0, 1, 6 and 7 with 8
-                             banks, 0 mismatches
+xreset               pass    927 clk and 116 ring_clk cycles checked, ON at 1,053.1 ns
+traffic_off          pass    4,130 samples with the region off, 136 messages,
+                             207 completions, 0 mismatches
+reset_off            pass    5,890 samples with the region off, reset released at
+                             5,443.75 ns, 442 messages, 699 completions, 0 mismatches
+power_up             pass    4,973 samples off and 1,805 on, 236 messages,
+                             369 completions, records in all 8 banks with 8 banks,
+                             0 mismatches
 banks8               pass    MBIST 32'h00000200, every macro 2,560 accesses
 stuck_bank5          pass    MBIST 32'h00050600 (fail, macro 5)
 stuck_symbol         pass    MBIST 32'h00090600 (fail, macro 9)
@@ -339,13 +348,14 @@ inversion parity of each chain, and it stops on a line it cannot read, on a
 missing chain and on a chain that is not on its own scan port bit.
 
 All eight chains shift at once. Each chain gets a pattern 128 bits longer than
-the longest chain (1,325 bits), made of 32 ones and 32 zeros at both ends and a
-32-bit LFSR sequence with a seed of its own in between. scan_in changes at the
-falling edge of the clock, and scan_out is sampled at the same edge before the
-change. Bit n must appear at scan_out at falling edge n + L, L being the chain
-length, inverted where the parity is 1. Every bit is compared in four states,
-so an unknown bit fails. For a failing chain the bench searches within 16
-cycles of L for the delay and inversion at which the pattern does arrive.
+the longest chain (1,349 bits at run r08), made of 32 ones and 32 zeros at both
+ends and a 32-bit LFSR sequence with a seed of its own in between. scan_in
+changes at the falling edge of the clock, and scan_out is sampled at the same
+edge before the change. Bit n must appear at scan_out at falling edge n + L, L
+being the chain length, inverted where the parity is 1. Every bit is compared
+in four states, so an unknown bit fails. For a failing chain the bench searches
+within 16 cycles of L for the delay and inversion at which the pattern does
+arrive.
 
 The bench runs twice, as listed below.
 
@@ -364,17 +374,18 @@ models are copies of the RVT files with the suffix changed, written to
 build/checks_scan/scan/cells/ and never committed. No model from the Liberty
 files was needed.
 
-Skew of the zero-delay clock tree did not race the chain in the simulator. Two
-scan flops with 60 buffers between their clocks shifted correctly in it, where
-Icarus Verilog lost the bit with 10 buffers.
+The clock tree of the netlist runs with zero delay. A race between neighbouring
+flops on different branches of the tree would make a pattern arrive early, and
+no chain of run r08 showed one.
 
 7.2 Bad Input
 -------------
 
 check-scan-bad copies the final netlist with tests/cases/scan_drop_flop.py,
-which cuts the flop at position 600 of chain 3 (u_merge.merge_op[88]) out of
-the chain. Its follower (u_read_mux.read_op[88]) takes the SI net of the cut
-flop, so chain 3 becomes one flop shorter and its parity flips. The target
+which cuts the flop at position 600 of chain 3 out of the chain. At run r08
+this is u_rpt_decode.u_rx_align.beat_data[62], and its follower
+(u_rpt_decode.u_rx_align.previous_data[15]) takes the SI net of the cut flop,
+so chain 3 becomes one flop shorter and its parity flips. The target
 passes only when the run fails, names chain 3 and no other, and finds the
 pattern after L - 1 cycles.
 
@@ -382,33 +393,33 @@ pattern after L - 1 cycles.
 -----------
 
 The results below come from ``make -f tools/scan.mk check-scan check-scan-bad``
-on the final views of the layout flow at 43,981 cells. The three runs took
-4 s together, compilation included.
+as run by ``make signoff`` at run r08, on the final layout of that run with
+44,162 cells besides fill and tap cells. The three runs took under 3 s
+together, compilation included.
 
 =====  ========  ======  ======  =============  =======  =============  ======================
 Chain  Clock     Domain  Length  Parity         Unknown  iso_en 0       iso_en 1
 =====  ========  ======  ======  =============  =======  =============  ======================
-0      clk       aon     1,197   inverting      1,196    pass           pass
-1      clk       aon     1,196   not inverting  1,195    pass           pass
-2      clk       aon     1,197   inverting      1,196    pass           pass
-3      clk       aon     1,197   inverting      1,196    pass           pass
-4      clk       aon     1,196   not inverting  1,195    pass           pass
-5      clk       aon     1,197   inverting      1,196    pass           pass
+0      clk       aon     1,221   inverting      1,220    pass           pass
+1      clk       aon     1,220   not inverting  1,219    pass           pass
+2      clk       aon     1,221   inverting      1,220    pass           pass
+3      clk       aon     1,221   inverting      1,220    pass           pass
+4      clk       aon     1,220   not inverting  1,219    pass           pass
+5      clk       aon     1,221   inverting      1,220    pass           pass
 6      ring_clk  aon     1,045   inverting      1,044    pass           pass
-7      clk       region  552     not inverting  551      pass           0 in all 2,521 samples
+7      clk       region  552     not inverting  551      pass           0 in all 2,569 samples
 =====  ========  ======  ======  =============  =======  =============  ======================
 
-Each pass means 1,325 bits with 0 mismatches. The column Unknown counts the
-cycles in which scan_out was unknown before the first pattern bit arrived,
-which shows that the run did not rely on a reset. The columns iso_en 0 and
-iso_en 1 are the runs with test_iso_en at 0 and at 1. In the bad run, chain 3
-had 713 of 1,325 bits wrong and its pattern arrived after 1,196 cycles not
-inverted, while the other seven chains passed.
+Each pass means that every pattern bit arrived with 0 mismatches. The column
+Unknown counts the cycles in which scan_out was unknown before the first
+pattern bit arrived, which shows that the run did not rely on a reset. The
+columns iso_en 0 and iso_en 1 are the runs with test_iso_en at 0 and at 1. In
+the bad run, chain 3 had 727 bits wrong and its pattern arrived after 1,220
+cycles not inverted, while the other seven chains passed.
 
 Only shift is simulated. Capture with scan_en at 0 and the timing of the shift
 paths are not checked here, the latter being left to the scan_shift mode of
-sign-off. The simulator warns that scan_in_tie names both an instance and a
-net in the final netlist, which does not affect the run.
+sign-off.
 
 8 Clock Skew
 ============
@@ -442,9 +453,14 @@ clk         1,250 ps    62.5 ps     62.5 ps
 ring_clk    10,000 ps   500 ps      500 ps
 ==========  ==========  ==========  ==========
 
-The clock pins of the SRAM macros are reported against the mean of the
-registers of their clock and are not judged. The script ends with the line
-PASS clock skew, or with one FAIL line for each finding and exit status 1.
+The latency of each clock is also reported by power domain, because the
+region registers hang on the region clock gate. A register counts as PD_BANKHI
+when the database group PD_BANKHI of the fence holds its instance, and as
+always-on otherwise. The clock pins of the SRAM macros are reported against
+the mean of the registers of their clock, and the clock tree step aims them
+ahead of the registers on purpose. Neither report is judged. The script ends
+with the line PASS clock skew, or with one FAIL line for each finding and exit
+status 1.
 
 8.2 Bad Input
 -------------
@@ -459,53 +475,130 @@ that register and on nothing else.
 -----------
 
 The results below come from ``make -f tools/skew.mk check-skew check-skew-bad``
-on the same final views as section 7.3. Each run took under 3 s. The
-latencies of the registers are listed below.
+as run by ``make signoff`` at run r08, on the same final layout as section 7.3.
+Each run took under 3 s. The latencies of the registers are listed below.
 
 ==========  =========  ========  ========  ========  ========  ==========
 Clock       Registers  Min       Max       Mean      Spread    Tree cells
 ==========  =========  ========  ========  ========  ========  ==========
-clk         7,734      201.3 ps  238.4 ps  216.0 ps  37.1 ps   325
-ring_clk    1,047      141.7 ps  146.5 ps  144.0 ps  4.8 ps    56
+clk         7,878      209.1 ps  229.4 ps  218.7 ps  20.3 ps   280
+ring_clk    1,047      148.7 ps  156.6 ps  153.3 ps  7.9 ps    37
 ==========  =========  ========  ========  ========  ========  ==========
 
-No register hangs on a clock port net. The port registers lie within the
-limits, as the next table shows.
+No register hangs on a clock port net. Every ring_clk register lies in the
+always-on domain. The clk registers by power domain are listed below.
+
+==========  =========  ========  ========  ========  ========
+Domain      Registers  Min       Max       Mean      Spread
+==========  =========  ========  ========  ========  ========
+always-on   7,326      209.1 ps  229.4 ps  218.3 ps  20.3 ps
+PD_BANKHI   552        219.3 ps  229.1 ps  224.0 ps  9.8 ps
+==========  =========  ========  ========  ========  ========
+
+The check of run r08 printed 8 registers in PD_BANKHI, because the database
+escapes the brackets of bus indices (``address_q\[0\]``) and the timer's
+names do not, so only the region registers without a bus index matched. The
+script now drops the escapes, and the table above is its output on the final
+database of run r08. The pass or fail of the check does not depend on the
+domain report.
+
+The port registers lie within the limits, as the next table shows.
 
 ==========  ==============  ========  ========  ========================================
 Clock       Port registers  Min       Max       Furthest
 ==========  ==============  ========  ========  ========================================
-clk         809             -14.2 ps  +18.2 ps  u_lane1.write_data_q[0] (scan_in[0])
-ring_clk    64              -2.1 ps   +2.2 ps   u_control.u_ring_node.position_q[0]
-                                                (ring_in_valid)
+clk         780             -9.5 ps   +8.5 ps   u_cpl_build.slot_data[51] and [76]
+                                                (cpl_tready)
+ring_clk    68              -4.6 ps   +1.9 ps   u_control.u_ring_node.address_q[4:2]
+                                                (ring_in_data[4:2])
 ==========  ==============  ========  ========  ========================================
 
-The SRAM clock pins arrive between 52.0 ps before and 21.3 ps after the clk
-register mean, as listed below.
+The SRAM clock pins are listed below against the clk register mean.
 
 =====================================  ========  ========
 Macro                                  Latency   Offset
 =====================================  ========  ========
-u_lane0.u_ram.u_macro                  199.1 ps  -16.9 ps
-u_lane1.u_ram.u_macro                  167.5 ps  -48.5 ps
-u_lane2.u_ram.u_macro                  181.6 ps  -34.4 ps
-u_lane3.u_ram.u_macro                  182.9 ps  -33.1 ps
-u_bank_region.u_lane4.u_ram.u_macro    208.3 ps  -7.7 ps
-u_bank_region.u_lane5.u_ram.u_macro    208.3 ps  -7.7 ps
-u_bank_region.u_lane6.u_ram.u_macro    237.3 ps  +21.3 ps
-u_bank_region.u_lane7.u_ram.u_macro    210.1 ps  -5.9 ps
-u_symtab.u_ram_lo.u_macro              164.0 ps  -52.0 ps
-u_symtab.u_ram_hi.u_macro              164.2 ps  -51.8 ps
+u_lane0.u_ram.u_macro                  175.1 ps  -43.6 ps
+u_lane1.u_ram.u_macro                  174.6 ps  -44.0 ps
+u_lane2.u_ram.u_macro                  172.0 ps  -46.7 ps
+u_lane3.u_ram.u_macro                  83.3 ps   -135.4 ps
+u_bank_region.u_lane4.u_ram.u_macro    236.4 ps  +17.7 ps
+u_bank_region.u_lane5.u_ram.u_macro    207.1 ps  -11.6 ps
+u_bank_region.u_lane6.u_ram.u_macro    236.2 ps  +17.5 ps
+u_bank_region.u_lane7.u_ram.u_macro    209.7 ps  -9.0 ps
+u_symtab.u_ram_lo.u_macro              181.0 ps  -37.7 ps
+u_symtab.u_ram_hi.u_macro              180.5 ps  -38.2 ps
 =====================================  ========  ========
 
-In the bad run, u_cpl_build.slot_valid[0] came out +220.6 ps from the mean
-against the limit of 62.5 ps, and the check failed on that register alone. A
-database from before the tree (the scan_stitch stage) failed the tree rule for
-both clocks, with no tree cell and 7,182 and 1,047 registers on the port nets.
-The same script run by openroad on the final DEF gave latencies within 0.1 ps
-of these, with 806 port registers on clk, where the walk of the timing graph
-counts the cells of a few paths differently.
+In the bad run, u_cpl_build.slot_valid[0] came out +230.3 ps from the mean
+against its limit, and the check failed on that register alone.
 
 Only the slow corner is measured, while sign-off judges port registers at
 every corner. Registers that a port reaches through more than 6 cells (the
 deep fanout of tx_tready, for example) are not counted as port registers.
+
+9 Hand-off Constraints
+======================
+
+9.1 Method
+----------
+
+The SDC view of each mode (build/oec_top/views/oec_top_<mode>.sdc) is written
+from the final database by flow/handoff_sdc.tcl, as Irsina-OEC Integration,
+section 2.4, describes. ``make check-views`` reads each view in a fresh timer
+session of its own and compares its worst slack with the sign-off report of
+the same layout. The modes are func, func_off and scan_shift and the corners
+SS, TT and FF, so there are nine sessions, four of which run at a time.
+
+scripts/check_handoff_sdc.py takes the setup and hold slack of every mode and
+corner from the report of the sign-off run (build/signoff/oec_top/report.json).
+It stops when a figure is missing or when the digest of the final DEF recorded
+in the report differs from that of build/oec_top/final/oec_top.def. Each
+session reads the libraries of its corner only, then the netlist view, the
+SPEF view and the SDC view, and prints the worst setup and hold slack. A
+session fails on any of the following:
+
+- an exit status other than 0, or a session longer than 900 s,
+- an error line anywhere in the session,
+- a warning anywhere in the session that a name matched no object (not found,
+  unknown, no match and the like),
+- any other warning while the SDC view is read, or an SDC view not read to its
+  end,
+- a missing or unreadable slack line,
+- a setup or hold slack more than 3 ps away from that of sign-off.
+
+The tolerance allows for the single reference register that the view names for
+all corners, where sign-off picks one at each corner.
+
+9.2 Bad Input
+-------------
+
+The target then copies the func view with
+tests/cases/handoff_sdc_renamed_port.sed, which names the port rx_tlast as
+rx_last in the input constraints of the rx interface, and runs the func session
+at SS on the copy. The target passes only when that run fails and its output
+names an unmatched object.
+
+9.3 Results
+-----------
+
+The results below come from ``make check-views`` at run r08, against the
+sign-off report of the same run. The worst slack of each session is listed
+below next to that of sign-off, in ps.
+
+==========  ======  =======  ========  ======  ========
+Mode        Corner  Setup    Sign-off  Hold    Sign-off
+==========  ======  =======  ========  ======  ========
+func        SS      53.6     53.6      46.5    46.5
+func        TT      274.2    274.1     29.0    29.0
+func        FF      368.4    368.3     15.9    15.9
+func_off    SS      53.6     53.6      46.5    46.5
+func_off    TT      274.1    274.1     29.0    29.0
+func_off    FF      368.2    368.3     15.9    15.9
+scan_shift  SS      944.4    944.4     46.5    46.5
+scan_shift  TT      1053.6   1053.6    29.0    29.0
+scan_shift  FF      1110.1   1110.1    15.9    15.9
+==========  ======  =======  ========  ======  ========
+
+The nine sessions agreed with sign-off within 0.1 ps. The bad copy failed on
+one unmatched object, the port rx_last at line 79 of the func view.
