@@ -59,13 +59,16 @@ always-on    23,470.5   6,495.4    7,022.4    27.7       57.6
 PD_BANKHI    11,057.2     488.5    5,617.9     4.4       55.2
 ===========  =========  =========  =========  =========  ========
 
-Clock latency at SS from scripts/clock_skew.tcl is listed below.
+Clock latency at SS from scripts/clock_skew.tcl is listed below, from the
+script as fixed after run r08 (it had matched escaped bus indices against the
+timer's names and counted only 8 fence registers), run on this run's final
+database.
 
 ===========  =========  =========  =========  ========
 Clock        Domain     Registers  Mean ps    Spread ps
 ===========  =========  =========  =========  ========
-clk          always-on  7,870      240.2      30.5
-clk          PD_BANKHI  8          240.5      9.3
+clk          always-on  7,326      239.7      30.5
+clk          PD_BANKHI  552        246.0      18.6
 ring_clk     always-on  1,047      159.8      3.2
 ===========  =========  =========  =========  ========
 

@@ -86,12 +86,17 @@ and scripts/clock_skew.tcl on the final layout, are listed below.
 ===========  =========  =========  =========  ========  =========  =========
 Domain       Area um2   Cells um2  Macros     Total %   clk mean   clk spread
 ===========  =========  =========  =========  ========  =========  =========
-always-on    23,493.1   6,436.8    7,022.4    57.3      218.7 ps   20.3 ps
-PD_BANKHI    11,057.2     427.9    5,617.9    54.7      223.3 ps   0.8 ps
+always-on    23,493.1   6,436.8    7,022.4    57.3      218.3 ps   20.3 ps
+PD_BANKHI    11,057.2     427.9    5,617.9    54.7      224.0 ps   9.8 ps
 ===========  =========  =========  =========  ========  =========  =========
 
-ring_clk reaches its 1,047 registers at 153.3 ps on average with a spread of
-7.9 ps. The sign-off command gives a clock skew of 22 ps and a port skew of
+The clk figures count 7,326 registers in the always-on core and 552 in the
+fence. The skew script of the release commit printed only 8 fence registers,
+because it matched the database's escaped bus indices against the timer's
+names. The figures above come from the fixed script (commit e1acc8a) on the
+final database of this run, and the verdict of the check does not depend on
+them. ring_clk reaches its 1,047 registers at 153.3 ps on average with a
+spread of 7.9 ps. The sign-off command gives a clock skew of 22 ps and a port skew of
 13.0 ps on clk (at most 62.5 ps) and 4.4 ps on ring_clk (at most 500
 ps). The sign-off utilization, cells and macros over the bounding box of the
 rows, is 65.0 %.

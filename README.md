@@ -63,7 +63,7 @@ The figures come from run r08 on commit bdd0306.
 | Ring clock | 10 ns, asynchronous | met; crossings pass |
 | Hold, SS and FF | 10 ps uncertainty | hold slack +15.9 ps at FF |
 | Port budgets | host 450 ps, TX/RX 550 ps, ring 4.0 ns | met; port skew 13 ps on clk, 4.4 ps on ring_clk |
-| Clock skew | port registers within 5 % of the period or 30 ps | clk 22 ps (sign-off); latency spread at SS 20.3 ps always-on and 0.8 ps in the fence; ring_clk 7.9 ps |
+| Clock skew | port registers within 5 % of the period or 30 ps | clk 22 ps (sign-off); latency spread at SS 20.3 ps always-on and 9.8 ps in the fence; ring_clk 7.9 ps |
 | Modes | func, func_off, scan_shift | all three timed at SS, TT, FF; tables of run r08 in runs/ |
 | Throughput | at most 3.0 cycles per action and per report | 3.0 and 3.0 |
 | Latency, no contention | at most 8 cycles | 7 and 7 |
