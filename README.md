@@ -24,8 +24,10 @@ Release 1.0 is the design of commit bdd0306, built and checked from a clean
 checkout with an empty build folder in run r08, whose record is in runs/: `make
 signoff` (SIGNOFF PASS, own checks pass, power and IR of func_off and
 scan_shift), `signoff run signoff/oec_top.toml --release` (SIGNOFF PASS),
-`make views check-views` and `make ci`. Later commits change only doc/, runs/
-and this file. Figures that rest on the typical-only SRAM views are marked as
+`make views check-views` and `make ci`. Later commits change doc/, runs/ and
+this file, and fix the power-domain report of the clock skew script, which
+had counted only 8 of the 552 fence registers; the verdict of that check does
+not depend on the report. Figures that rest on the typical-only SRAM views are marked as
 estimates.
 
 Closed:
