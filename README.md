@@ -26,7 +26,7 @@ signoff` (SIGNOFF PASS, own checks pass, power and IR of func_off and
 scan_shift), `signoff run signoff/oec_top.toml --release` (SIGNOFF PASS),
 `make views check-views` and `make ci`. Later commits change doc/, runs/ and
 this file, and fix the power-domain report of the clock skew script, which
-had counted only 8 of the 552 fence registers; the verdict of that check does
+had counted only 8 of the 552 fence registers. The verdict of that check does
 not depend on the report. Figures that rest on the typical-only SRAM views are marked as
 estimates.
 
