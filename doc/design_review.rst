@@ -11,7 +11,7 @@ Irsina-OEC Design Review
 
 The plan was reviewed before any design work against the requirements alone.
 Each finding below was fixed in the plan, and the specification carries the
-fix. The last column names the test or run that covers it, and section 4 gives
+fix. The last column names the test or run that covers it, and section 5 gives
 the present outcome of each.
 
 .. list-table::
@@ -185,7 +185,40 @@ candidates on 2^20 IDs), the retirement and drain rules in the RTL, the bump
 map with the narrower core (the nearest VDD pad edge is 1.46 um from the fence
 edge), and the 1.97 ns budget of the ring response bit.
 
-4 Outcome
+4 Review of Revision 2
+======================
+
+Revision 2 rejects a NEW or REPLACE of quantity 0 with BAD_QTY and changes the
+block identifier. It is made as an ECO on the routed database of release 1.0.
+The change was reviewed by working concrete cases through the outcome table,
+the pipeline and the ECO plan. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 32 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - Q1
+     - With the quantity checked after the record state, a NEW of quantity 0 on an ID whose ACK_CANCEL is in flight completes DUPLICATE_ID or BAD_QTY, depending on the free order between the two streams.
+     - medium
+     - The quantity is checked first, so a zero-quantity NEW or REPLACE completes BAD_QTY in every order. Interface, section 7.3.
+     - bench zero_qty (precedence runs, report in flight in the window)
+   * - Q2
+     - A rejected zero-quantity REPLACE between two accepted operations on its ID at full rate must leave the window's newest record to the operation before it, or the one after it sees a record that was never written.
+     - medium
+     - None in the design: a rejected action writes no window entry and no word. The case is tested.
+     - bench zero_qty (back-to-back same-ID traffic at full rate)
+   * - Q3
+     - Release 1.0 has no spare cells, so the change cannot be made in the metal layers alone.
+     - low
+     - All-layer ECO: new cells placed in free sites, no start cell moved, every layer may change. Stated in the ECO record.
+     - frozen check of the ECO sign-off run
+
+5 Outcome
 =========
 
 The outcome of each cover at the release run r08 (commit bdd0306) is listed below.

@@ -194,7 +194,25 @@ Bits        Field      Meaning
 Where no record was found (NOT_FOUND, TABLE_FULL, UNKNOWN_OP) the fields
 status, side, sym, leaves, cum, bank and word are zero. Where a record was found
 but left unchanged (DUPLICATE_ID, BAD_STATE, BAD_QTY) they describe the record
-as it stands.
+as it stands. An action rejected with BAD_QTY (section 7.3) follows the same
+rule: the fields describe the order's record if its ID has one, and are zero if
+it has none. The fields of each completion of a rejected action are listed
+below.
+
+=============  ==========================  ========================================
+Result         Record of the ID            status, side, sym, leaves, cum, bank, word
+=============  ==========================  ========================================
+UNKNOWN_OP     any                         zero
+BAD_QTY        none                        zero
+BAD_QTY        found, any status           the record as it stands
+DUPLICATE_ID   found                       the record as it stands
+TABLE_FULL     none                        zero
+NOT_FOUND      none                        zero
+BAD_STATE      found                       the record as it stands
+=============  ==========================  ========================================
+
+In every completion of a rejected action, kind is 1, code is the action's op,
+reason is 0 and id is the action's order ID.
 
 7 Records and Operations
 ========================
@@ -248,6 +266,8 @@ outcomes are listed below.
 =========  ======================================  ==========================================
 Action     Record state                            Outcome
 =========  ======================================  ==========================================
+NEW        any, quantity 0                         reject BAD_QTY, table unchanged
+REPLACE    any, quantity 0                         reject BAD_QTY, table unchanged
 NEW        record found                            reject DUPLICATE_ID
 NEW        none, candidate 0 FREE                  insert at candidate 0, NEW_SENT, message
 NEW        none, candidate 0 used, 1 FREE          insert at candidate 1, NEW_SENT, message
@@ -260,6 +280,16 @@ CANCEL,    none                                    reject NOT_FOUND
 REPLACE
 other op   any                                     reject UNKNOWN_OP, table unchanged
 =========  ======================================  ==========================================
+
+The quantity is checked first. A NEW or REPLACE whose qty field is 0 is
+rejected with BAD_QTY whatever the state of its candidates, and sends no
+message. The rows below the first two therefore apply only to a nonzero
+quantity, and DUPLICATE_ID, TABLE_FULL, NOT_FOUND and BAD_STATE are never given
+to a zero-quantity action. Because the check does not depend on the table, a
+zero-quantity action completes BAD_QTY in any order against reports in flight
+(section 8.2). A CANCEL ignores its qty field, and an unknown op is rejected
+with UNKNOWN_OP whatever its quantity. The exchange penalises a session that
+sends an order or a replace of quantity 0, which is why the block stops them.
 
 An insert writes tag, price, leaves (the quantity), cum 0, side and symbol. A
 REPLACE leaves price and leaves of the record unchanged until the exchange
@@ -333,6 +363,8 @@ Two NEW orders one cycle apart sharing a free   The first takes it; the second s
 word                                            other candidate or is rejected TABLE_FULL
 FILL to zero then REPLACE of that ID next       REPLACE is rejected NOT_FOUND
 cycle
+Zero-quantity NEW or REPLACE next to traffic    Rejected BAD_QTY in every order. Every other operation has
+on its ID                                       the outcome that it would have without it
 Freeing report then NEW on the freed word       The NEW may take the word
 Action and report on one ID in flight together  Order free (8.2); each stream's own order kept
 Configuration change against traffic            Intake stops, hashed operations issue, the window empties,
@@ -393,7 +425,7 @@ the old value.
 =======  ===========  ====  ============  ===================================================
 Addr     Name         Acc   Reset         Content
 =======  ===========  ====  ============  ===================================================
-8'h00    ID           RO    32'h4F454301  block identifier
+8'h00    ID           RO    32'h4F454302  block identifier, revision 2
 8'h04    BANKS        RW    4             [3:0] bank count, 4 or 8
 8'h08    SEED0        RW    32'h9E3779B9  hash seed 0
 8'h0C    SEED1        RW    32'h7F4A7C15  hash seed 1
