@@ -244,6 +244,23 @@ module oec_modify
   end
 
   // ==========================================================================
+  // Zero quantity
+  // ==========================================================================
+  // A NEW or REPLACE of quantity 0 is rejected ahead of every other outcome.
+  // The decision above stays as it was and only its effects are masked here,
+  // so that the change is a small patch on the released layout. Bank, word
+  // and content of an update that is not kept are never read.
+  logic       zero_qty_reject;
+  logic       taken;
+  logic [3:0] result_code;
+  logic [2:0] described_status;
+
+  assign zero_qty_reject  = (is_new || is_replace) && (op.qty == '0);
+  assign taken            = accepted && !zero_qty_reject;
+  assign result_code      = zero_qty_reject ? RES_BAD_QTY : outcome;
+  assign described_status = zero_qty_reject ? record.status : updated.status;
+
+  // ==========================================================================
   // New content
   // ==========================================================================
   record_t inserted;
@@ -260,7 +277,7 @@ module oec_modify
 
   assign update_valid   = merge_valid;
   assign update_entry   = merge_entry;
-  assign update_keep    = insert || change;
+  assign update_keep    = (insert || change) && !zero_qty_reject;
   assign update_bank    = insert ? {op.pair, insert_second} : record_bank;
   assign update_word    = insert ? (insert_second ? op.idx1 : op.idx0) : record_word;
   assign update_content = insert ? inserted : (release_record ? '0 : updated);
@@ -282,10 +299,10 @@ module oec_modify
   // ==========================================================================
   // Credits and occupancy
   // ==========================================================================
-  assign message_credit_return    = merge_valid && !op.is_report && !accepted;
-  assign completion_credit_return = merge_valid && !op.is_report && accepted;
+  assign message_credit_return    = merge_valid && !op.is_report && !taken;
+  assign completion_credit_return = merge_valid && !op.is_report && taken;
 
-  assign occupancy_insert  = merge_valid && insert;
+  assign occupancy_insert  = merge_valid && insert && !zero_qty_reject;
   assign occupancy_release = merge_valid && release_record;
   assign occupancy_bank    = update_bank;
 
@@ -303,13 +320,13 @@ module oec_modify
     completion            = '0;
     completion[3:0]       = op.is_report ? KIND_REPORT : KIND_ACTION;
     completion[7:4]       = op.code[3:0];
-    completion[11:8]      = outcome;
+    completion[11:8]      = result_code;
     completion[63:32]     = op.id;
     if (op.is_report && (op.code == RPT_REJECT)) begin
       completion[31:24]   = op.reason;
     end
     if (describe) begin
-      completion[14:12]   = updated.status;
+      completion[14:12]   = described_status;
       completion[15]      = updated.side;
       completion[23:16]   = updated.sym;
       completion[87:64]   = updated.leaves;
@@ -323,8 +340,8 @@ module oec_modify
 
   always_comb begin
     result                 = '0;
-    result.send_message    = accepted;
-    result.send_completion = !accepted;
+    result.send_message    = taken;
+    result.send_completion = !taken;
     result.message_type    = is_new ? MSG_NEW : (is_cancel ? MSG_CANCEL : MSG_REPLACE);
     result.id              = op.id;
     result.price           = op.price;
