@@ -344,6 +344,13 @@ module oec_top (
     .gated_clk   (region_clk)
   );
 
+  // The gate passes an edge only where its enable, sampled before the edge,
+  // or scan_en was high. A region clock edge outside that, such as with the
+  // sequencer OFF, would drive a running clock into the unpowered region.
+  region_clock_stopped : assert property (
+    @(posedge region_clk) disable iff (!core_reset_n) region_clock_enable || scan_en
+  );
+
   assign region_reset_n = core_reset_n && control_region_reset_n;
 
   oec_bank_region u_bank_region (
