@@ -348,7 +348,7 @@ module oec_top (
   // or scan_en was high. A region clock edge outside that, such as with the
   // sequencer OFF, would drive a running clock into the unpowered region.
   region_clock_stopped : assert property (
-    @(posedge region_clk) disable iff (!core_reset_n) region_clock_enable || scan_en
+    @(posedge region_clk) disable iff (core_reset_n !== 1'b1) region_clock_enable || scan_en
   );
 
   assign region_reset_n = core_reset_n && control_region_reset_n;
