@@ -6,6 +6,7 @@ include scripts/stamps.mk
 
 LAYPNR         ?= laypnr
 LAYOUT_DIR     ?= build/oec_top
+FINAL_DIR      ?= $(LAYOUT_DIR)
 LAYOUT_NETLIST ?= build/oec_top/synth/oec_top.v
 LAYOUT_SDC     ?= constraints/oec_top_flow.sdc
 LAYOUT_THREADS ?= 4
@@ -81,22 +82,22 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(LAYOUT_DIR)/final/oec_top.gds: $(call stamped,$(LAYOUT_DIR)/final/oec_top.def scripts/merge_gds.py)
-	$(GDS_PYTHON) scripts/merge_gds.py --def $(LAYOUT_DIR)/final/oec_top.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(FINAL_DIR)/final/oec_top.gds: $(call stamped,$(FINAL_DIR)/final/oec_top.def scripts/merge_gds.py)
+	$(GDS_PYTHON) scripts/merge_gds.py --def $(FINAL_DIR)/final/oec_top.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-	  --allow-empty 'fakeram_.*' --out $@ > $(LAYOUT_DIR)/final/merge_gds.log 2>&1 \
-	  || { tail -5 $(LAYOUT_DIR)/final/merge_gds.log; rm -f $@; exit 1; }
-	@tail -1 $(LAYOUT_DIR)/final/merge_gds.log
+	  --allow-empty 'fakeram_.*' --out $@ > $(FINAL_DIR)/final/merge_gds.log 2>&1 \
+	  || { tail -5 $(FINAL_DIR)/final/merge_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(FINAL_DIR)/final/merge_gds.log
 
-$(LAYOUT_DIR)/final/layout.png: $(LAYOUT_DIR)/final/oec_top.def flow/picture.tcl
-	STAGE=final RESULTS_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen \
+$(FINAL_DIR)/final/layout.png: $(FINAL_DIR)/final/oec_top.def flow/picture.tcl
+	STAGE=final RESULTS_DIR=$(FINAL_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/picture.tcl \
-	  > $(LAYOUT_DIR)/final/picture.log 2>&1 || { tail -5 $(LAYOUT_DIR)/final/picture.log; exit 1; }
+	  > $(FINAL_DIR)/final/picture.log 2>&1 || { tail -5 $(FINAL_DIR)/final/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-VIEWS_DIR     ?= $(LAYOUT_DIR)/views
+VIEWS_DIR     ?= $(FINAL_DIR)/views
 VIEWS_SDC     ?= constraints/oec_top_views.sdc
 VIEW_CORNERS  := SS TT FF
 VIEW_COPIES   := v gds
@@ -106,29 +107,29 @@ SIGNOFF_TOML  ?= signoff/oec_top.toml
 # Session command: $(call view_session,VIEW,LOG)
 define view_session
 	mkdir -p $(VIEWS_DIR)
-	VIEW=$(1) RESULTS_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC) \
+	VIEW=$(1) RESULTS_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_SDC) \
 	  $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) \
 	  -log $(VIEWS_DIR)/$(2).log -exit flow/views.tcl || { rm -f $@; exit 1; }
 endef
 
-$(VIEWS_DIR)/oec_top.lef: $(call stamped,flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final/oec_top.odb)
+$(VIEWS_DIR)/oec_top.lef: $(call stamped,flow/views.tcl $(LAYOUT_COMMON) $(FINAL_DIR)/final/oec_top.odb)
 	$(call view_session,lef,lef)
 
 # One session a corner, so that no model takes another corner's delays
 $(VIEWS_DIR)/oec_top_%.lib: $(call stamped,flow/views.tcl $(LAYOUT_COMMON) $(VIEWS_SDC) constraints/oec_top.sdc \
-    $(LAYOUT_DIR)/final/oec_top.odb $(VIEWS_DIR)/oec_top.spef)
+    $(FINAL_DIR)/final/oec_top.odb $(VIEWS_DIR)/oec_top.spef)
 	$(call view_session,$*,lib_$*)
 
 # The open extractor with the kit's cut resistances, as sign-off extracts. The
 # router's own extraction reads about 8 % more wire capacitance.
-$(VIEWS_DIR)/oec_top.spef: $(call stamped,flow/views_spef.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final/oec_top.def)
+$(VIEWS_DIR)/oec_top.spef: $(call stamped,flow/views_spef.tcl $(LAYOUT_COMMON) $(FINAL_DIR)/final/oec_top.def)
 	mkdir -p $(VIEWS_DIR)
-	RESULTS_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	RESULTS_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) \
 	  $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/views_spef.tcl \
 	  > $(VIEWS_DIR)/spef.log 2>&1 || { tail -5 $(VIEWS_DIR)/spef.log; rm -f $@; exit 1; }
 	@tail -1 $(VIEWS_DIR)/spef.log
 
-$(addprefix $(VIEWS_DIR)/oec_top.,$(VIEW_COPIES)): $(VIEWS_DIR)/oec_top.%: $(LAYOUT_DIR)/final/oec_top.%
+$(addprefix $(VIEWS_DIR)/oec_top.,$(VIEW_COPIES)): $(VIEWS_DIR)/oec_top.%: $(FINAL_DIR)/final/oec_top.%
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -147,9 +148,9 @@ handoff_sdc    = $(call signoff_modes,next(mode["sdc"] for mode in modes if mode
 
 $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/oec_top_$(mode).sdc): $(VIEWS_DIR)/oec_top_%.sdc: \
     $(call stamped,flow/handoff_sdc.tcl $(LAYOUT_COMMON) $(HANDOFF_SDCS) \
-    $(LAYOUT_DIR)/final/oec_top.odb $(VIEWS_DIR)/oec_top.spef)
+    $(FINAL_DIR)/final/oec_top.odb $(VIEWS_DIR)/oec_top.spef)
 	mkdir -p $(VIEWS_DIR)
-	MODE=$* MODE_SDC="$(call handoff_sdc,$*)" RESULTS_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	MODE=$* MODE_SDC="$(call handoff_sdc,$*)" RESULTS_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) \
 	  $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) \
 	  -log $(VIEWS_DIR)/sdc_$*.log -exit flow/handoff_sdc.tcl || { rm -f $@; exit 1; }
 
@@ -168,7 +169,7 @@ layout-place:        $(LAYOUT_DIR)/place_detail/oec_top.odb
 layout-scan-stitch:  $(LAYOUT_DIR)/scan_stitch/oec_top.odb
 layout-cts:          $(LAYOUT_DIR)/cts/oec_top.odb
 layout-route:        $(LAYOUT_DIR)/route/oec_top.odb
-layout-final:        $(LAYOUT_DIR)/final/oec_top.gds $(LAYOUT_DIR)/final/layout.png
+layout-final:        $(FINAL_DIR)/final/oec_top.gds $(FINAL_DIR)/final/layout.png
 layout-views:        $(VIEW_FILES)
 
 # ----------------------------------------------------------------------------
