@@ -7,7 +7,10 @@ source [file join [file dirname [info script]] region_supply.tcl]
 source [file join [file dirname [info script]] scan_trace.tcl]
 set_thread_count $thread_count
 
-read_db $results_dir/route/$design.odb
+# An ECO finishes its own routed database against the release's chains
+set route_dir       [setting_from_env ROUTE_DIR $results_dir/route]
+set stitched_chains [setting_from_env STITCHED_CHAINS $results_dir/scan_stitch/scan_chains.txt]
+read_db $route_dir/$design.odb
 set timing_corners $report_corners
 source [file join [file dirname [info script]] corners.tcl]
 read_constraints_on_tree
@@ -46,7 +49,7 @@ proc violation_count {file_name} {
 
 drt::check_drc -output_file $final_dir/drc.rpt
 set drc_count   [violation_count $final_dir/drc.rpt]
-set route_count [violation_count $results_dir/route/drc_check.rpt]
+set route_count [violation_count $route_dir/drc_check.rpt]
 puts "finish: $drc_count violations by the rule check, $route_count after routing"
 if {$drc_count > $route_count} {
   error "finish: fill adds rule violations, listed in $final_dir/drc.rpt"
@@ -72,7 +75,7 @@ proc chain_rows {file_name} {
   return $rows
 }
 
-set stitched [chain_rows $results_dir/scan_stitch/scan_chains.txt]
+set stitched [chain_rows $stitched_chains]
 set traced   [chain_rows $final_dir/scan_chains.txt]
 if {$stitched ne $traced} {
   error "finish: final scan chains differ from the stitched ones:\n$stitched\n$traced"
