@@ -6,10 +6,19 @@ include  = ["signoff/oec_top.limits.toml", "signoff/oec_top.bumps.toml"]
 design   = "design.json"
 patience = 3
 
+# Revision 2 is an ECO on release 1.0: the layout is the ECO's, and the
+# netlist that equivalence compares it with is the synthesis of the new RTL.
 [files]
 synth = "build/oec_top/synth/oec_top.v"
-def   = "build/oec_top/final/oec_top.def"
-gds   = "build/oec_top/final/oec_top.gds"
+def   = "build/eco/final/oec_top.def"
+gds   = "build/eco/final/oec_top.gds"
+
+# The start is the final database of release 1.0, rebuilt by make from the
+# release commit. The ECO places new cells in free sites and moves none.
+[frozen]
+start  = "build/release-1.0/src/build/oec_top/final/oec_top.def"
+keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "functional ECO of revision 2 on the routed database of release 1.0"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -11,8 +11,8 @@ patience = 3
 
 [files]
 synth = "build/oec_top/synth/oec_top.v"
-def   = "build/oec_top/final/oec_top.def"
-gds   = "build/oec_top/final/oec_top.gds"
+def   = "build/eco/final/oec_top.def"
+gds   = "build/eco/final/oec_top.gds"
 
 # -----------------------------------------------------------------------------
 # Limits
