@@ -46,6 +46,7 @@ include tb/bench.mk
 include tb/power_modes.mk
 include tools/eco.mk
 include eco/eco.mk
+include tools/ring_pair.mk
 
 # ----------------------------------------------------------------------------
 # Layout targets
@@ -105,6 +106,7 @@ check-views: views
 	! cmp -s $(VIEWS_DIR)/oec_top_func.sdc $(HANDOFF_BAD)/oec_top_func.sdc
 	! $(check_handoff) --sdc-dir $(HANDOFF_BAD) --logs $(HANDOFF_BAD) --modes func --corners SS > $(HANDOFF_BAD)/check.log
 	grep 'unmatched object' $(HANDOFF_BAD)/check.log
+	$(MAKE) check-ring-sdc check-ring-sdc-bad RING_PAIR_BLOCK_LIB=$(VIEWS_DIR)/oec_top_SS.lib
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -145,7 +147,7 @@ tables:
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci checks
-checks: check-sims check-bad-inputs
+checks: check-sims check-bad-inputs check-ring-pair check-ring-pair-bad
 
 ci: signoff-function bench-power-modes check-placed check-placed-faults check-floorplan check-bumps check-vt equivalence signoff-early checks
 	@echo "ci: every check passed"
