@@ -112,3 +112,13 @@ eco-eqcheck-bad: $(RELEASE_FINAL)/oec_top.v $(SYNTH_NETLIST)
 	! RTL_INCLUDE= RTL_DEFINES= tools/eqcheck/run.sh $(RELEASE_FINAL)/oec_top.v $(SYNTH_DIR)/stages \
 	  $(ECO_EQ_DIR)/start $(RTL_LIST) > $(ECO_EQ_DIR)-start.log 2>&1
 	grep -m 1 'Verdict' $(ECO_EQ_DIR)-start.log
+
+# ----------------------------------------------------------------------------
+# Release 1.0 views, for the comparison with the ECO's
+# ----------------------------------------------------------------------------
+RELEASE_VIEWS := $(RELEASE_SRC)/build/oec_top/views
+
+$(RELEASE_VIEWS)/oec_top.lef $(foreach corner,SS TT FF,$(RELEASE_VIEWS)/oec_top_$(corner).lib) &: $(RELEASE_DIR)/checked
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(RELEASE_SRC) views \
+	  LAYOUT_THREADS=$(LAYOUT_THREADS) > $(RELEASE_DIR)/views.log 2>&1 \
+	  || { tail -20 $(RELEASE_DIR)/views.log; exit 1; }
