@@ -38,7 +38,7 @@ $(ECO_JSON_DIR)/reference.json: $(RELEASE_SRC)/Makefile
 ECO_SIGNALS := 'u_modify\.(accepted|update_keep|outcome\[\d\])' '(message_credit_return|completion_credit_return)' \
                'occupancy_insert' 'result\[(8|9|10|13|14|417|418)\]' 'u_control\.u_ring_node\.read_value\[[01]\]'
 
-.PHONY: eco-nets eco-screen eco-screen-bad
+.PHONY: eco-nets eco-screen eco-screen-bad eco-record
 eco-nets: $(ECO_JSON_DIR)/start.json $(ECO_JSON_DIR)/reference.json $(ECO_SCRIPTS)
 	python3 eco/eco_nets.py --start $(ECO_JSON_DIR)/start.json --reference $(ECO_JSON_DIR)/reference.json \
 	  $(addprefix --liberty ,$(ECO_LIBS)) --slots eco/slots.txt $(addprefix --signal ,$(ECO_SIGNALS)) \
@@ -51,3 +51,18 @@ eco-screen: $(ECO_JSON_DIR)/start.json $(ECO_JSON_DIR)/new.json $(ECO_SCRIPTS) $
 
 eco-screen-bad: $(ECO_JSON_DIR)/start.json $(ECO_JSON_DIR)/new.json $(ECO_SCRIPTS)
 	! $(ECO_SCREEN) --report $(ECO_DIR)/screen_without_patch.txt
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+# Layers and nets that the ECO routed again, and the views against release 1.0:
+# LEF unchanged, Liberty tables that moved by 0.5 ps or more
+eco-record: $(ECO_DIR)/final/oec_top.def $(RELEASE_VIEWS)/oec_top.lef layout-views
+	python3 scripts/eco_layers.py --start $(RELEASE_FINAL)/oec_top.def --final $(ECO_DIR)/final/oec_top.def \
+	  > $(ECO_DIR)/layers.txt
+	head -n 12 $(ECO_DIR)/layers.txt
+	diff $(RELEASE_VIEWS)/oec_top.lef $(VIEWS_DIR)/oec_top.lef
+	@echo "eco.mk: LEF of the ECO equals release 1.0's"
+	for corner in SS TT FF; do \
+	  python3 scripts/compare_liberty.py $(RELEASE_VIEWS)/oec_top_$$corner.lib $(VIEWS_DIR)/oec_top_$$corner.lib \
+	    > $(ECO_DIR)/liberty_$$corner.txt; head -n 8 $(ECO_DIR)/liberty_$$corner.txt; done
