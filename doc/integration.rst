@@ -280,9 +280,41 @@ to ring_out_data[6] has 10 - 4.0 - 4.0 = 2.0 ns inside the block. Two copies in
 series form a structural path through both decodes. It is not sensitized,
 because a copy raises the flag only in the cycle in which it sends a command
 symbol, and the second copy sends it one cycle after the first. The ring
-budgets allow 6.0 ns inside each block, so two copies joined directly can
-exceed the period, and the path between them must be timed in the chip timing
-run. How the chip constrains it is not decided (section 15).
+budgets allow 6.0 ns inside each block, so two copies joined directly could
+exceed the period if that path were timed.
+
+The chip therefore declares the path through both decodes false, with the
+lines of constraints/oec_chip_ring.sdc given below. The exception runs from
+the master's launch registers through ring_out_data[6] of the first copy and
+then of the second copy to the master's capture registers, so every path
+through a single decode stays timed. The names of the copies and of the
+master's registers are set at the top of the file to the chip's own.
+
+.. code-block:: tcl
+
+   set ring_copy0   u_oec0
+   set ring_copy1   u_oec1
+   set ring_launch  {u_ring_master/send_*_q*}
+   set ring_capture {u_ring_master/return_*_q*}
+
+   set_false_path -from [get_cells $ring_launch] \
+       -through [get_pins "$ring_copy0/ring_out_data\[6\]"] \
+       -through [get_pins "$ring_copy1/ring_out_data\[6\]"] \
+       -to [get_cells $ring_capture]
+
+A false path needs a proof that it is never sensitized, which a bench gives
+here. ``make check-ring-pair`` runs two copies of the RTL in series with a
+master that reads and writes hop 0, hop 1 and an unused hop, back to back and
+spaced, and asserts in every ring_clk cycle that the two copies never decode
+ring_in_data in the same cycle. In 5,498 ring cycles the copies decoded in 130
+and 139 cycles, never together. ``make check-ring-pair-bad`` joins both copies
+to the master's output, so that they decode in the same cycles, and the
+assertion fails there in 130 cycles. ``make check-ring-sdc`` times the two
+Liberty models of the block with a master of ASAP7 flops at 10 ns and shows
+that the lines remove the series path (1.017 ns of delay, slack 8.955 ns
+without them) and leave the five single-copy path groups at their slack. Three
+bad copies of the lines, with a renamed copy, without one -through and without
+-from, each fail that check.
 
 8 Software Sequences
 ====================
@@ -477,8 +509,8 @@ Resets          rst_n asserted at least 3 clk cycles with clk running, ring_rst_
 Region power    VDD_SW in range before BANKS = 8 is written, or before rst_n is    8.2, 8.3
                 released while BANKS holds 8. Off only after CFG_STATUS reads
                 OFF. VDD on whenever VDD_SW is on.
-Ring path       Path between the decodes of two copies in series timed in the      7
-                chip timing run
+Ring path       The path through the decodes of two copies in series is false,     7
+                with the lines of constraints/oec_chip_ring.sdc
 test_mode,      0 in operation                                                     10
 scan_en
 test_iso_en     0 in operation. At 1 in test mode it clamps the outputs of         10, 13
@@ -500,4 +532,3 @@ The items below are open at the release, run r08.
   die's 396 at run r08. Windows that no draw reaches are not checked.
 * Some mutants of the RTL survive every run because no port can show them
   (Irsina-OEC Verification, section 7).
-* The chip constraint of the ring's series decode path (section 7) is open.
