@@ -13,7 +13,7 @@ The testbench oec_tb drives one instance of oec_top, named dut, through its
 ports only and checks every output against a transaction-level reference
 model. It is built as the sign-off command builds it (Verilator, binary with
 timing) and also runs four-state in the team's simulator. Twelve runs are
-selected by plusargs and take about 2.5 s together in Verilator. The run
+selected by plusargs and take about 4 s together in Verilator. The run
 mbist_fault is made by a second bench of the same top (section 4.1), and two
 power workloads, func_off and scan_shift, are run by the power checks of
 those modes (section 4.3).
@@ -70,7 +70,7 @@ dropped and equal ones are merged. An output that no candidate explains is an
 error, printed with the operations the oldest candidate would take next.
 
 Completions leave in decision order and messages in action order, so the
-search is bounded by the operations in flight. At most 35 candidates were
+search is bounded by the operations in flight. At most 42 candidates were
 open at once in the runs of section 4.
 
 2.3 Configuration changes
@@ -127,9 +127,9 @@ Watchdog                   The run ends within 400 us of simulated time
 ======
 
 The runs are listed below with the findings of the design review (R1 to
-R9), the second review (S1 to S4) and the testbench cases of the protocol
-and pipeline models (M1 to M15, Irsina-OEC Models, section 4) that each one
-covers.
+R9), the second review (S1 to S4), the review of revision 2 (Q1, Q2) and the
+testbench cases of the protocol and pipeline models (M1 to M15, Irsina-OEC
+Models, section 4) that each one covers.
 
 ================  ===============================================================  ===================
 Run               Content                                                          Covers
@@ -158,12 +158,13 @@ power             Power-down refused with records in banks 4 to 7 (reason 2),   
                   reset with a second BANKS write after the release (both
                   applied)
 review            New orders sharing a free word, fill to zero then REPLACE next   R1, R3, R4, R7, R9,
-                  cycle (NOT_FOUND), freeing report then NEW on that word with     S4, M1 to M15
-                  its other candidate taken, action and report alternating on one
+                  cycle (NOT_FOUND), freeing report then NEW on that word with     S4, M1 to M15,
+                  its other candidate taken, action and report alternating on one  Q1, Q2
                   ID at full rate, seed and bank count changes with traffic
                   pending, core reset after an even number of updates and ring
                   reset after an odd number, malformed lengths, core reset in the
-                  middle of a report, and every model case
+                  middle of a report, every model case and the zero-quantity
+                  cases (section 4.4)
 backpressure      Long and random low periods of tx_tready and cpl_tready,         R2
                   actions on consecutive cycles, random report lengths and RX
                   gaps
@@ -176,9 +177,9 @@ rxpack            Reports at every start lane and of every length 32 to 48, ever
                   last-beat tkeep, packets with gaps, length out of range, tlast
                   before a report's end, tuser in a report, core reset in a
                   packet and a whole packet first after a reset
-random            Random mix of actions, report lengths, packet sizes, gaps,       all
-                  ready patterns, configuration changes and a core reset
-                  (plusarg seed)
+random            Random mix of actions with zero quantities (section 4.4),        all
+                  report lengths, packet sizes, gaps, ready patterns,
+                  configuration changes and a core reset (plusarg seed)
 ================  ===============================================================  ===================
 
 4.1 Faulty macros
@@ -234,6 +235,70 @@ scan_shift    +test=scan_shift +shift_period_ns   test_mode and scan_en at 1, bo
                                                   held at 0
 ============  ==================================  ===========================================
 
+4.4 Zero quantities
+-------------------
+
+Revision 2 rejects a NEW or REPLACE of quantity 0 with BAD_QTY ahead of every
+other outcome (interface sections 6 and 7.3). The review run ends with the
+cases below, each on fresh order IDs with every bank freed. Every completion
+of a case is compared in all 128 bits with one built from the record that the
+case itself set up, as well as by the scoreboard. A rejected action must send
+no TX message, and the operations that follow on the ID must see the record
+as it was. The last column gives the outcome of revision 1, which the case
+must tell apart.
+
+====  ==========================================================  ======================
+Case  Stimulus                                                    Revision 1
+====  ==========================================================  ======================
+1     NEW of quantity 0 with no record and candidate 0 free,      message, insert
+      then CANCEL (NOT_FOUND) and NEW of quantity 3 at
+      candidate 0
+2     NEW of quantity 0 on a LIVE record after a fill, then a     DUPLICATE_ID
+      second fill
+3     NEW of quantity 0 with both candidates held by other        TABLE_FULL
+      orders, then NEW of quantity 5 (TABLE_FULL) and REPLACE
+      of quantity 0
+4     REPLACE of quantity 0 with no record, then REPLACE of       NOT_FOUND
+      quantity 5 (NOT_FOUND)
+5     REPLACE and NEW of quantity 0 on NEW_SENT, then ACK_NEW     BAD_STATE, DUPLICATE_ID
+6     The same on CANCEL_SENT, then REJECT                        BAD_STATE, DUPLICATE_ID
+7     The same on REPLACE_SENT, with the record's own price and   BAD_STATE, DUPLICATE_ID
+      leaves until the ACK_REPLACE that follows
+8     REPLACE of quantity 0 on LIVE, then REPLACE of quantity 9   message
+      and its ACK_REPLACE
+9     CANCEL of quantity 0 with no record (NOT_FOUND), on LIVE    message, insert for
+      (message) and on CANCEL_SENT (BAD_STATE), then ACK_CANCEL   the NEW
+      and NEW and REPLACE of quantity 0 on the freed ID
+10    Ops 0, 4, 9, 11 and 15 with quantity 0, on a LIVE record    the same
+      and on an absent ID (UNKNOWN_OP with zero fields), then a
+      fill
+11    Actions alone on one ID at full rate (Q2): NEW, REPLACE 0,  BAD_STATE, DUPLICATE_ID
+      CANCEL, NEW 0, NEW 7 and REPLACE 0, then REPLACE 0 and
+      NEW 0 around an accepted REPLACE and behind a CANCEL
+12    Both streams at full rate on one ID (Q2), 240 actions of    BAD_STATE, DUPLICATE_ID,
+      which 120 have quantity 0, against FILL and ACK_REPLACE     message
+      reports. BAD_QTY completions must number 120
+13    ACK_CANCEL and NEW of quantity 0 (Q1)                       DUPLICATE_ID or message
+14    ACK_NEW and REPLACE of quantity 0                           BAD_STATE or message
+15    FILL to zero and REPLACE of quantity 0                      message or NOT_FOUND
+16    ACK_REPLACE and NEW of quantity 0                           DUPLICATE_ID
+17    Partial FILL and NEW or REPLACE of quantity 0               DUPLICATE_ID or message
+====  ==========================================================  ======================
+
+In cases 13 to 17 the report's last beat and the zero-quantity action are
+taken 1 to 3 cycles apart in either order and in the same cycle, so the
+report is hashed and in the window when the action issues or the reverse.
+Because the order of the two is free, the completion must be BAD_QTY with
+the record as it stood before the report or as the report left it. The run
+prints at how many of the seven distances the action went first. The
+streams of cases 11 and 12 must run at full rate: in case 11 no two actions
+are taken more than 3 cycles apart, and in case 12 the mean distance of
+each stream must be at most 3.05 cycles.
+
+In the random run 1 in 16 of the NEW and REPLACE actions have quantity 0.
+The run prints the number of actions rejected BAD_QTY as the figure
+zero_quantity_rejects and fails when it is 0.
+
 5 Figures
 =========
 
@@ -255,6 +320,7 @@ pair8_action_interval_cycles        pair8                   3.003
 pair8_report_interval_cycles        pair8                   3.003
 pair4_action_interval_cycles        pair4                   3.006
 pair4_report_interval_cycles        pair4                   3.006
+zero_quantity_rejects               random        above 0   51
 ==================================  ============  ========  ====================
 
 6 Interpretations
