@@ -110,6 +110,44 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=mbist_fault +stuck_macro=u_bank_region.u_lane6.u_ram.u_macro +expect_fail=6"]
 
 # -----------------------------------------------------------------------------
+# Faults of revision 2
+# -----------------------------------------------------------------------------
+# Each undoes one part of the zero-quantity rejection or of the new ID, and
+# the last runs the region clock while the sequencer is OFF, so the bench
+# must fail on every one.
+[[fault]]
+patch = "tests/faults/zero_qty_new_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/zero_qty_code_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/zero_qty_status_updated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/zero_qty_taken.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/zero_qty_keep.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/zero_qty_occupancy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/block_id_revision1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/region_clock_test_enable.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 [[crossing]]
