@@ -144,6 +144,41 @@ tables:
 	  --run $(RUN) --out runs/$(RUN)_tables.rst
 
 # ----------------------------------------------------------------------------
+# Timing reports on the sign-off parasitics
+# ----------------------------------------------------------------------------
+# One session per corner and mode, with the sign-off run's parasitics and its
+# copies of the flop libraries, after `make signoff`
+SIGNOFF_OUT   ?= build/signoff/oec_top
+TIMING_DIR    ?= $(FINAL_DIR)/timing
+NLDM_DIR      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+signoff_libs   = $(foreach vt,RVT LVT,$(NLDM_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(NLDM_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                 $(NLDM_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(SIGNOFF_OUT)/liberty$(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                 $(NLDM_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+                 $(NLDM_DIR)/fakeram_256x128.lib $(NLDM_DIR)/fakeram_256x64.lib
+timing_session = TIMING_NETLIST=$(FINAL_DIR)/final/oec_top.v TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef \
+                 TIMING_LIBERTY="$(call signoff_libs,$(1))" TIMING_CORNER=$(1) TIMING_MODE=$(2) \
+                 TIMING_SDC="constraints/oec_top_$(2).sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc"
+
+.PHONY: macro-clock-paths eco-paths
+macro-clock-paths:
+	mkdir -p $(TIMING_DIR)
+	for corner in SS FF; do \
+	  $(call timing_session,$${corner},func) sta -no_init -no_splash -threads 4 -exit scripts/macro_clock_paths.tcl \
+	    > $(TIMING_DIR)/macro_clock_$$corner.log 2>&1 || { tail -5 $(TIMING_DIR)/macro_clock_$$corner.log; exit 1; }; \
+	  sed -n '/^SRAM clock pins/,$$p' $(TIMING_DIR)/macro_clock_$$corner.log; done
+
+# Worst setup and hold path through the cells that the ECO added, each mode
+eco-paths: $(FINAL_DIR)/final/oec_top.v
+	mkdir -p $(TIMING_DIR)
+	for mode in func func_off scan_shift; do for corner in SS FF; do \
+	  $(call timing_session,$${corner},$${mode}) TIMING_ECO_CELLS=$(ECO_DIR)/repair/eco_cells.txt \
+	    sta -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl > $(TIMING_DIR)/eco_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(TIMING_DIR)/eco_$${mode}_$$corner.log; exit 1; }; \
+	  grep '^eco_paths:' $(TIMING_DIR)/eco_$${mode}_$$corner.log; done; done
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci checks
