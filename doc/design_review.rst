@@ -206,12 +206,12 @@ the pipeline and the ECO plan. The faults found are listed below.
      - With the quantity checked after the record state, a NEW of quantity 0 on an ID whose ACK_CANCEL is in flight completes DUPLICATE_ID or BAD_QTY, depending on the free order between the two streams.
      - medium
      - The quantity is checked first, so a zero-quantity NEW or REPLACE completes BAD_QTY in every order. Interface, section 7.3.
-     - bench zero_qty (precedence runs, report in flight in the window)
+     - bench review, zero-quantity cases 1 to 10 and 13 to 17 (Irsina-OEC Verification, section 4.4); bench random
    * - Q2
      - A rejected zero-quantity REPLACE between two accepted operations on its ID at full rate must leave the window's newest record to the operation before it, or the one after it sees a record that was never written.
      - medium
      - None in the design: a rejected action writes no window entry and no word. The case is tested.
-     - bench zero_qty (back-to-back same-ID traffic at full rate)
+     - bench review, zero-quantity cases 11 and 12 (Irsina-OEC Verification, section 4.4)
    * - Q3
      - Release 1.0 has no spare cells, so the change cannot be made in the metal layers alone.
      - low

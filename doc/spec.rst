@@ -20,7 +20,8 @@ clock.
 
 The block is one flat level, oec_top, in ASAP7 at 0.8 GHz, with ten SRAM
 macros and 36,885 standard cells after synthesis, 44,162 once placed with
-scan, taps, clock trees and repair (run r08). Banks 4 to 7 of the state table and their
+scan, taps, clock trees and repair (release 1.0, run r08). Revision 2 adds
+25 cells to that layout by an ECO (section 15). Banks 4 to 7 of the state table and their
 lanes form the switched power domain PD_BANKHI, a fenced region along the east
 edge on the rail VDD_SW, which the card's regulator turns off in products that
 run fewer sessions. The ports, formats, registers and the outcome of every
@@ -386,3 +387,30 @@ u_region_clock_gate, with its buffers inside the fence. ring_clk has its own
 tree over the ring node and the ring half of the crossing. Port registers stay
 within 5 % of the period or 30 ps of the mean arrival of their clock. Run r07
 measured 22 ps of skew on clk and 13 ps at the port registers.
+
+15 Revisions
+============
+
+The revisions of the block are listed below. Software tells them apart by the
+ID register (Irsina-OEC Interface, section 9.2).
+
+========  ============  ===================================================  =================
+Revision  ID            Change                                               Layout
+========  ============  ===================================================  =================
+1         32'h4F454301  first release                                        release 1.0, full
+                                                                             flow (run r08)
+2         32'h4F454302  a NEW or REPLACE of quantity 0 is rejected with     ECO on the routed
+                        BAD_QTY ahead of every other outcome                 database of 1.0
+========  ============  ===================================================  =================
+
+Revision 2 is made as a block owner makes a change after release. The RTL of
+modify keeps the decision of revision 1 and masks only its effects with the
+zero-quantity condition: the window keep, the credits, the occupancy insert,
+the result code and the described status. A new gate on each such net is then
+the whole logic change, 24 cells on the released netlist, with no new
+register. The ECO places them in free sites, moves no cell of 1.0, keeps the
+clock tree, and routes the touched nets again on M1 to M7, so it changes base
+and metal layers alike. Release 1.0 has no spare cells, which a change in the
+metal layers alone would need. The ECO's stages, figures and checks are given
+in Irsina-OEC Simulation and Layout Checks and in the run record of the ECO.
+
