@@ -530,6 +530,58 @@ u_symtab.u_ram_lo.u_macro              181.0 ps  -37.7 ps
 u_symtab.u_ram_hi.u_macro              180.5 ps  -38.2 ps
 =====================================  ========  ========
 
+The clock pin of u_lane3.u_ram.u_macro arrives about 90 ps ahead of those of
+the identical lanes 0 to 2. The clock tree step takes the macro clock pins off
+before the tree is built and then hangs a tap buffer for each macro on one
+branch of the register tree, chosen from the chain that runs from the leaf
+nearest the macro up to the root. It keeps the branch whose macro clock comes
+nearest to 100 ps ahead of the registers of that leaf, and passes over a
+branch whose tap wire would slow those registers by more than 10 ps. In
+release 1.0 an early miss scored the same as a late one, and the root net
+clknet_0_clk was a candidate for every macro. Lane 3 lies 68.5 um from the
+root buffer at the clk port, so its tap wire on the root slowed its leaf
+registers by only 8.6 ps. The root then missed the 100 ps lead by 44.3 ps
+early, against 47.1 ps late for the third-level branch clknet_1_1_0_clk that
+lane 2 uses, and the root was chosen. Lanes 0 to 2 had the root passed over,
+because their longer tap wires to it slowed their registers by 30.7, 26.0 and
+10.9 ps. The stage was run again from the scan_stitch database of run r08 with
+a copy of the script that prints every candidate, and it chose the branches of
+run r08 for all ten macros.
+
+The paths into and out of the macros of lanes 0 and 3 are listed below, with
+the sign-off parasitics of run r08 (``make macro-clock-paths``, which runs
+scripts/macro_clock_paths.tcl in one timer session per corner, mode func, in
+ps). The arrival is the mean of the early and late arrival, and the offset is
+taken from the clk register mean of 220.3 ps at SS and 133.7 ps at FF.
+
+=====  ======  =======  ======  ========  =======  =========  ========
+Lane   Corner  Arrival  Offset  In setup  In hold  Out setup  Out hold
+=====  ======  =======  ======  ========  =======  =========  ========
+0      SS      177.1    -43.2   808.1     109.7    741.5      206.9
+3      SS      84.5     -135.7  723.0     175.7    796.4      93.2
+0      FF      108.0    -25.6   992.7     24.8     839.4      194.7
+3      FF      49.2     -84.5   939.9     67.8     888.9      117.0
+=====  ======  =======  ======  ========  =======  =========  ========
+
+Lane 3 has about 85 ps less setup slack into the macro (write data from
+u_lane3.write_data_q) and 85 ps less hold slack out of it (read data into
+u_read_mux) than lane 0 at SS, and as much more on the other two checks. Every
+such path meets. The smallest is the read-data hold, 93.2 ps at SS and
+117.0 ps at FF. The arrival of 84.5 ps differs from the 83.3 ps of the table
+above, which comes from the flow's own extraction. The ECO of revision 2 keeps
+the released tree, and its layout gives the same figures within 0.1 ps.
+
+The fix is listed for the next full build. The 100 ps lead becomes a bound:
+the tap loop of flow/cts.tcl passes over any branch that would clock the macro
+more than 100 ps ahead of its leaf registers, and keeps the slowdown rule. A
+trial of the clock tree, routing and finish stages with that rule from the
+scan_stitch database of run r08 moved lane 3 alone, to the branch of lane 2,
+where its clock arrives at 171.7 ps at SS, beside 171.3 to 172.2 ps for lanes
+0 to 2. The worst setup slack of that trial came out at 36.4 ps on a register
+path that touches no macro (u_modify.bypass_word[0] to the occupancy counter
+of bank 3), against 53.6 ps in run r08, so the next build must be judged by
+sign-off as usual.
+
 In the bad run, u_cpl_build.slot_valid[0] came out +230.3 ps from the mean
 against its limit, and the check failed on that register alone.
 
@@ -602,3 +654,76 @@ scan_shift  FF      1110.1   1110.1    15.9    15.9
 
 The nine sessions agreed with sign-off within 0.1 ps. The bad copy failed on
 one unmatched object, the port rx_last at line 79 of the func view.
+
+10 ECO of Revision 2
+====================
+
+10.1 Start Database
+-------------------
+
+Revision 2 is an ECO on the routed database of release 1.0, which make
+rebuilds from the release commit and never takes from a kept file. ``make
+eco-start`` extracts the tree of commit bdd0306 into build/release-1.0/src,
+builds its final layout there with its own make, and compares the SHA-256 of
+the final DEF and netlist, and a digest of the GDS, with eco/release-1.0.sha256,
+which holds those of run r08. The GDS digest (scripts/gds_digest.py) leaves out
+the dates that the GDS writer stamps on the library and each structure, the
+only bytes in which two writes of one layout differ. A checkout without the
+release commit in its history stops with a message that names the commit and
+asks for the full history.
+
+10.2 Patch
+----------
+
+The RTL of revision 2 keeps the decision of modify as it was and masks its
+effects with the zero-quantity condition. eco/revision2.patch gives the change
+on the release netlist as cells with their connections, and as nets whose
+loads move to a new cell's output. eco/eco_nets.py found the release nets that
+carry the RTL signals to be masked: it reads the release RTL as plain gates
+with the names of its signals, simulates that and the release netlist over the
+same random values of every register, macro output and input port, and
+matches nets by signature. Slots of patterns that hold a valid action with
+quantity 0, and the ring address of the ID register, reach the rare cases.
+Banks 0 and 2 count inserts from terms of their own, which the screen below
+showed, and those two terms are gated too. The patch adds 24 cells, moves 51
+loads and removes no cell.
+
+Three checks stand behind the patch, each seen to fail on its bad input.
+
+==================  ==================================================  ============================
+Target              Check                                               Bad input
+==================  ==================================================  ============================
+eco-screen          eco/eco_diff.py applies the patch to the release    the release netlist without
+                    netlist and compares every register, macro and      the patch: 3,418 of 9,213
+                    output endpoint with the new synthesis by           endpoints differ
+                    signature: 0 of 9,213 differ
+eco-eqcheck         the equivalence tool proves the ECO's final         the release's final netlist:
+                    netlist equal to the RTL of revision 2              not equivalent
+eco-rtl             eco/rtl.patch applied to a copy of the release's    the release's RTL without
+                    RTL gives rtl/                                      the patch: 3 files differ
+==================  ==================================================  ============================
+
+The sign-off command compares the ECO's netlist with the synthesis of the new
+RTL (equiv) and with the RTL itself (rtl), and its frozen check compares the
+layout with the release's final database.
+
+10.3 Stages
+-----------
+
+Each stage is a script of flow/ and saves a database in build/eco.
+
+=========  ====================  ============================================================
+Stage      Script                Work
+=========  ====================  ============================================================
+patch      flow/eco_patch.tcl    fill out, patch cells and moved loads found by name, one
+                                 driver on every new net
+place      flow/eco_place.tcl    each new cell at the mean place of the cells on its nets, then
+                                 legal sites with every release cell locked; stops if one moved
+repair     flow/eco_repair.tcl   setup and hold repair on global routes with every release
+                                 cell held and only the nets of the change's cone free
+route      flow/eco_route.tcl    the wires of every touched net taken out, incremental global
+                                 route, detailed route, rule check no worse than the release's
+finish     flow/finish.tcl       the release's finish stage: fill, supply and chain checks
+                                 against the release's chains, final views, extraction
+gds        scripts/merge_gds.py  the GDS of the final DEF
+=========  ====================  ============================================================

@@ -394,14 +394,14 @@ measured 22 ps of skew on clk and 13 ps at the port registers.
 The revisions of the block are listed below. Software tells them apart by the
 ID register (Irsina-OEC Interface, section 9.2).
 
-========  ============  ===================================================  =================
-Revision  ID            Change                                               Layout
-========  ============  ===================================================  =================
-1         32'h4F454301  first release                                        release 1.0, full
-                                                                             flow (run r08)
-2         32'h4F454302  a NEW or REPLACE of quantity 0 is rejected with     ECO on the routed
-                        BAD_QTY ahead of every other outcome                 database of 1.0
-========  ============  ===================================================  =================
+========  ============  ====================================================  =================
+Revision  ID            Change                                                Layout
+========  ============  ====================================================  =================
+1         32'h4F454301  first release                                         release 1.0, full
+                                                                              flow (run r08)
+2         32'h4F454302  a NEW or REPLACE of quantity 0 is rejected with       ECO on the routed
+                        BAD_QTY ahead of every other outcome                  database of 1.0
+========  ============  ====================================================  =================
 
 Revision 2 is made as a block owner makes a change after release. The RTL of
 modify keeps the decision of revision 1 and masks only its effects with the
