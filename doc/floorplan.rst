@@ -41,8 +41,13 @@ final                     finish.tcl           fill, final DEF, netlist, SPEF, G
 
 Utilization is standard-cell area plus macro area over core area, 53 % at the
 floorplan. The cell area is that of the scan netlist, so each DFFHQN flop counts
-as its SDFH twin. The floorplan script derives the outline from the netlist.
-It first takes a core 1.2 times as tall as it is wide. Two lower bounds then
+as its SDFH twin. Up to release 1.0 the floorplan script derived the outline
+from the netlist, as described below. The outline of release 1.0 is handed
+off, so later builds keep its core of 168.102 x 209.250 um (core_size in the
+flow's settings) and the floorplan check still holds them to 53 %. A full
+build of revision 2 with the derived outline came out one site wider, and one
+M9 strap fewer left an M5 strap of VDD_SW unjoined. The derivation first took
+a core 1.2 times as tall as it is wide. Two lower bounds then
 hold whatever the cell area. The core is at least 2 x (84 + 2 x 4) + 25 =
 209 um tall, so that two stacked banks with halos fit under the keep-out, and
 a core raised to that height keeps its area and narrows. It is at least

@@ -50,9 +50,8 @@ set bank_width    [$block dbuToMicrons [$bank_master getWidth]]
 set bank_height   [$block dbuToMicrons [$bank_master getHeight]]
 set symbol_width  [$block dbuToMicrons [$symbol_master getWidth]]
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {$core_width * $aspect_ratio}]
+set core_width  [lindex $core_size 0]
+set core_height [lindex $core_size 1]
 
 # Two stacked banks with halos under the keep-out, and the west group, the
 # symbol pair and the fence side by side
@@ -60,15 +59,8 @@ set group_width [expr {2 * $macro_halo + 2 * $bank_width + $lane_channel}]
 set symbol_pair [expr {2 * $macro_halo + 2 * $symbol_width + $symbol_channel}]
 set min_width   [expr {$group_width + $symbol_pair + $fence_width}]
 set min_height  [expr {2 * ($bank_height + 2 * $macro_halo) + $keepout_size}]
-# A core raised to the macro stack keeps its area, so it narrows
-if {$core_height < $min_height} {
-  puts "floorplan: core height raised from [format %.1f $core_height] to $min_height um"
-  set core_height $min_height
-  set core_width  [expr {$core_area / $core_height}]
-}
-if {$core_width < $min_width} {
-  puts "floorplan: core width raised from [format %.1f $core_width] to $min_width um"
-  set core_width $min_width
+if {$core_width < $min_width || $core_height < $min_height} {
+  error "floorplan: core $core_width x $core_height um is below the macro plan's $min_width x $min_height um"
 }
 
 foreach lib [$db getLibs] {

@@ -48,6 +48,9 @@ lappend liberty_files \
 set site              asap7sc7p5t
 set rail_pitch        0.54
 set core_utilization  0.53
+# The outline of release 1.0 is handed off, so later builds keep its core
+# (die 172.422 x 213.570 um), which 53 % of the cell area had sized.
+set core_size         {168.102 209.250}
 set aspect_ratio      1.2
 set core_margin       2.16
 set macro_halo        4.0
