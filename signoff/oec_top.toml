@@ -109,6 +109,17 @@ files     = ["tb/oec_model.sv", "tb/oec_scoreboard.sv", "tb/oec_act_driver.sv", 
 timescale = "1ns/1ps"
 plusargs  = ["+test=mbist_fault +stuck_macro=u_bank_region.u_lane6.u_ram.u_macro +expect_fail=6"]
 
+# The region clock must stop while the sequencer is OFF, and no port shows a
+# clock that runs there, so this bench binds a probe onto the gate's nets and
+# runs the power sequence
+[[extra_bench]]
+top       = "oec_tb"
+files     = ["tb/oec_model.sv", "tb/oec_scoreboard.sv", "tb/oec_act_driver.sv", "tb/oec_cpl_monitor.sv",
+             "tb/oec_exchange.sv", "tb/oec_ring_master.sv", "tb/oec_tb.sv",
+             "tests/region_clock/oec_region_clock_probe.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=power"]
+
 # -----------------------------------------------------------------------------
 # Faults of revision 2
 # -----------------------------------------------------------------------------
