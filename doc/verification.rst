@@ -368,21 +368,38 @@ oec_cfg_sync.sv:98, settle_q cleared to 2     The branch runs only while the rin
                                               within 4 clk edges of the ring side's reset,
                                               which lasts at least 30 ns, so with clk running
                                               the branch is never taken
-oec_clock_gate.sv:12, test enable of          The region clock then runs while the sequencer
-u_region_clock_gate stuck at 1                is OFF. The region reset holds the lane enables
-                                              low, the macros are not accessed and the clamps
-                                              hold every region output at 0, so only power
-                                              changes
 oec_region_seq.sv:59, power_up inverted for   count_q is then cleared in every OFF cycle
 count_q                                       without power_up and held on power_up. Every
                                               OFF period starts with at least one cycle without
                                               power_up, so POWER_UP starts from 0 as before
 ============================================  ===============================================
 
+The test enable of u_region_clock_gate stuck at 1 survived release 1.0. It is
+a real fault: the gate then drives a running clock into the region while the
+sequencer is OFF, which spends always-on power and drives the inputs of an
+unpowered domain, though no port shows it. The RTL now asserts that the
+region clock has no edge unless the gate's enable or scan_en was high, and
+the planted fault region_clock_test_enable of the sign-off configuration fails
+the main bench on that assertion. The sign-off's mutant runs read the RTL
+without assertions and with its nets renamed, so a second bench (top oec_tb,
+run power) binds tests/region_clock/oec_region_clock_probe.sv onto the clock
+gate cell, the one element that keeps its name there. The probe requires every
+edge of the gated clock to follow an enable that was high in the low phase of
+clk, or scan_en high, and it catches the mutant (29 of 30 caught, 19 of 20 in
+control logic). The release bars count the main bench alone, which still
+misses it (28 of 30).
+
 The first failing macro number of MBIST (oec_mbist.sv:215) can only be wrong
 when a macro fails. The config run catches such a mutant with its stuck cell
-(section 4.1), which also counts at a release, where the second bench does
+(section 4.1), which also counts at a release, where the second benches do
 not.
+
+The sign-off draw has no mutant in the lines that revision 2 added. The eight
+planted faults of the sign-off configuration stand for them: six undo one part
+of the zero-quantity rejection each (REPLACE not rejected, result code kept,
+described status from the update, message sent, window kept, occupancy
+counted), one restores the ID of revision 1, and one is the region clock
+fault above. The main bench catches all eight.
 
 8 Running
 =========
