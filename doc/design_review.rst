@@ -11,7 +11,7 @@ Irsina-OEC Design Review
 
 The plan was reviewed before any design work against the requirements alone.
 Each finding below was fixed in the plan, and the specification carries the
-fix. The last column names the test or run that covers it, and section 5 gives
+fix. The last column names the test or run that covers it, and section 6 gives
 the present outcome of each.
 
 .. list-table::
@@ -218,7 +218,38 @@ the pipeline and the ECO plan. The faults found are listed below.
      - All-layer ECO: new cells placed in free sites, no start cell moved, every layer may change. Stated in the ECO record.
      - frozen check of the ECO sign-off run
 
-5 Outcome
+5 Review of Release 1.0
+=======================
+
+Release 1.0 was reviewed after its hand-off. The findings below are covered
+in revision 2 or, where they need a full build, listed for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 32 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - P1
+     - With the test enable of u_region_clock_gate stuck at 1, the always-on gate drives a running clock into the region while the sequencer is OFF, which spends always-on power and drives an unpowered domain's inputs, and no test failed.
+     - medium
+     - RTL assertion that the region clock has no edge unless the gate's enable or scan_en was high, and a probe bench bound onto the gate cell.
+     - fault region_clock_test_enable (main bench); mutant 25 (probe bench)
+   * - P2
+     - Two copies in series form a path through both ring decodes that the chip had no constraint for, and a false path needs a proof.
+     - medium
+     - The chip's SDC lines declare it false (Irsina-OEC Integration, section 7), and a two-copy bench asserts that it is never sensitized.
+     - check-ring-pair, check-ring-pair-bad, check-ring-sdc, check-ring-sdc-bad
+   * - P3
+     - The SRAM clock of u_lane3 arrives about 90 ps ahead of lanes 0 to 2, because the tap choice scored an early miss like a late one and took the root net.
+     - low
+     - Every path of the macro meets (smallest slack 93.2 ps). The tap rule is bounded for the next full build; the ECO keeps the released tree.
+     - macro-clock-paths (Irsina-OEC Simulation and Layout Checks, section 8.3)
+
+6 Outcome
 =========
 
 The outcome of each cover at the release run r08 (commit bdd0306) is listed below.
