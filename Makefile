@@ -118,12 +118,13 @@ signoff-function:
 signoff-early: layout-place
 	signoff run $(CONFIG) --early $(BUILD_DIR)/place_detail/oec_top.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-# Release 1.0 rebuilt, the ECO to GDS, the whole sign-off run and the
-# project's own checks on the ECO layout. RECORD=--record writes the figures
-# to runs/signoff.csv.
+# Release 1.0 rebuilt, the ECO to GDS, the synthesis of the new RTL that
+# equivalence compares the ECO with, the whole sign-off run and the project's
+# own checks on the ECO layout. RECORD=--record writes the figures to
+# runs/signoff.csv.
 RECORD ?=
 .PHONY: signoff own-checks
-signoff: layout-final
+signoff: layout-final $(SYNTH_NETLIST)
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) || status=$$?; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) signoff-power-modes || status=1; exit $$status
