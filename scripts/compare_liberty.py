@@ -19,7 +19,13 @@ def tables(path):
     pin = None
     related = None
     kind = None
+    current = None
+    in_values = False
     for line in text.splitlines():
+        if in_values:
+            found[current].extend(float(value) for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", line))
+            in_values = ");" not in line
+            continue
         match = re.match(r"\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
         if match:
             pin = match.group(1)
@@ -34,15 +40,15 @@ def tables(path):
             continue
         match = re.match(r"\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\s*\(", line)
         if match:
-            table = match.group(1)
-            key = (pin, related, kind, table)
-            found[key] = []
-            current = key
+            # A pin may hold two groups of one kind (early and late), kept apart by number
+            current = (pin, related, kind, match.group(1), 0)
+            while current in found:
+                current = current[:4] + (current[4] + 1,)
+            found[current] = []
             continue
-        if "values" in line or (found and line.strip().startswith('"')):
-            numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", line.split("values")[-1])]
-            if found and numbers:
-                found[current].extend(numbers)
+        if current is not None and "values" in line:
+            found[current].extend(float(value) for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", line.split("values", 1)[1]))
+            in_values = ");" not in line
     if not found:
         raise ValueError(f"{path}: no timing tables")
     return (float(area.group(1)) if area else None), found
@@ -75,9 +81,9 @@ def main():
     changed = [row for row in rows if row[0] >= args.threshold]
     print(f"{len(rows)} tables paired, {len(changed)} differ by {args.threshold} or more")
     for worst, key in sorted(changed, key=lambda row: -row[0]):
-        pin, related, kind, table = key
+        pin, related, kind, table, number = key
         figure = "  shape" if worst == float("inf") else f"{worst:8.2f}"
-        print(f"{figure}  {pin} from {related} {kind} {table}")
+        print(f"{figure}  {pin} from {related} {kind} {table}" + (f" ({number + 1})" if number else ""))
     return 0
 
 
