@@ -727,3 +727,68 @@ finish     flow/finish.tcl       the release's finish stage: fill, supply and ch
                                  against the release's chains, final views, extraction
 gds        scripts/merge_gds.py  the GDS of the final DEF
 =========  ====================  ============================================================
+
+10.4 Results
+------------
+
+The ECO of run r10 rebuilt release 1.0 in 3.8 minutes with the stages above,
+and its start database was that of run r08: the final DEF and netlist hashes
+and the GDS digest equal those in eco/release-1.0.sha256. The sign-off
+command's frozen check found no change of pins, pin order, outline, clock tree
+or placement, and gave the figures below.
+
+==============  =====
+Figure          Value
+==============  =====
+cells added     25
+cells removed   0
+cells resized   0
+cells moved     0
+nets rerouted   67
+==============  =====
+
+The 25 cells are the 24 of the patch and one buffer of setup repair, which
+also resized 14 patch cells. No flop was added, so the eight scan chains and
+their lengths are those of release 1.0 (Irsina-OEC Integration, section 14).
+``make eco-record`` lists the routing of the start and final DEF by layer, in
+wire and via segments.
+
+=====  =======  =====
+Layer  Removed  Added
+=====  =======  =====
+M1     75       165
+M2     382      636
+M3     324      539
+M4     180      360
+M5     96       172
+M6     39       45
+M7     9        8
+=====  =======  =====
+
+M8 and M9 and the supply wiring of every layer are unchanged. With the new
+cells in the base layers, the ECO changes every layer from the devices to M7.
+
+The worst paths through the ECO cells (``make eco-paths``, sign-off
+parasitics) are listed below in ps. The worst setup path of func and func_off
+is also the worst of the block: from the merge register's op field through
+the decision of modify and the new gate eco_insert_n to the occupancy counter
+of bank 3. Release 1.0 had +53.6 ps on its worst path, in the action hash.
+
+==========  ======  =========  ======
+Mode        Corner  Setup      Hold
+==========  ======  =========  ======
+func        SS      +30.4      +203.3
+func        FF      +625.4     +90.0
+func_off    SS      +30.4      +203.3
+func_off    FF      +625.4     +90.0
+scan_shift  SS      +4922.6    +203.3
+scan_shift  FF      +5465.6    +90.0
+==========  ======  =========  ======
+
+The LEF view of the ECO equals that of release 1.0 byte for byte. Of the 3,532
+timing tables of the Liberty views, those that moved by 0.5 ps or more are
+the clk minimum period (22.7 ps longer at SS, 3.3 ps at TT), the
+clock-to-output of scan_out[4] (up to 1.6 ps), and setup checks of
+ring_in_data and the ring decode arc (under 1 ps). At TT one clock-to-output
+table of tx_tdata[43] has another set of load points. The cell area of the
+model grew by 2.7 um2.

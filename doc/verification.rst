@@ -316,10 +316,10 @@ action_interval_cycles              workload      3.0       3.000
 report_interval_cycles              workload      3.0       3.000
 action_latency_cycles               latency       8         7
 report_latency_cycles               latency       8         7
-pair8_action_interval_cycles        pair8                   3.003
-pair8_report_interval_cycles        pair8                   3.003
-pair4_action_interval_cycles        pair4                   3.006
-pair4_report_interval_cycles        pair4                   3.006
+pair8_action_interval_cycles        pair8                   3.000
+pair8_report_interval_cycles        pair8                   3.000
+pair4_action_interval_cycles        pair4                   3.000
+pair4_report_interval_cycles        pair4                   3.000
 zero_quantity_rejects               random        above 0   51
 ==================================  ============  ========  ====================
 
