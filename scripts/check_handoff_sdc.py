@@ -16,7 +16,6 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 SESSION = ROOT / "scripts" / "check_handoff_sdc.tcl"
 DESIGN = "oec_top"
-DEF_KEY = f"build/{DESIGN}/final/{DESIGN}.def"
 
 # Warnings of an object that a name does not reach, in any file of the session
 UNMATCHED = re.compile(r"not found|unknown|no match|does nothing|not defined|unresolved", re.I)
@@ -48,9 +47,11 @@ def parse_arguments():
 def signoff_figures(report_file, def_file, modes, corners):
     """Setup and hold slack in ps by mode and corner, from a report of this layout."""
     report = json.loads(report_file.read_text())
-    recorded = report.get("inputs", {}).get(DEF_KEY)
+    # The report keys its inputs by their paths from the project's root
+    key = os.path.normpath(str(def_file))
+    recorded = report.get("inputs", {}).get(key)
     if recorded is None:
-        raise ValueError(f"{report_file} names no digest of {DEF_KEY}")
+        raise ValueError(f"{report_file} names no digest of {key}")
     actual = hashlib.sha256(def_file.read_bytes()).hexdigest()
     if recorded != actual:
         raise ValueError(f"{report_file} is of another layout than {def_file}")
