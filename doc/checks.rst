@@ -731,7 +731,7 @@ gds        scripts/merge_gds.py  the GDS of the final DEF
 10.4 Results
 ------------
 
-The ECO of run r10 rebuilt release 1.0 in 3.8 minutes with the stages above,
+The ECO of run r12 rebuilt release 1.0 and ran the stages above in a few minutes,
 and its start database was that of run r08: the final DEF and netlist hashes
 and the GDS digest equal those in eco/release-1.0.sha256. The sign-off
 command's frozen check found no change of pins, pin order, outline, clock tree

@@ -252,7 +252,7 @@ in revision 2 or, where they need a full build, listed for it.
 6 Outcome
 =========
 
-The outcome of each cover at the release run r08 (commit bdd0306) is listed below.
+The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9) is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +281,18 @@ The outcome of each cover at the release run r08 (commit bdd0306) is listed belo
        1.59 % (VSS) in func with the bumps as sources
    * - C3, C4
      - no test: a change of wording and a rule of use, as section 3 says
+   * - Q1, Q2
+     - pass: bench review passes with its 17 zero-quantity cases, bench random
+       with 51 zero-quantity rejections; the cases fail on revision 1
+   * - Q3
+     - pass: the frozen check finds 25 cells added and none moved, removed or
+       resized; every layer from the devices to M7 changed
+   * - P1
+     - pass: the fault region_clock_test_enable fails the main bench; the
+       probe bench catches mutant 25
+   * - P2
+     - pass: check-ring-pair and check-ring-sdc pass, and their bad inputs fail
+   * - P3
+     - open for the next full build: every path of the lane 3 macro meets,
+       smallest slack 93.2 ps
+

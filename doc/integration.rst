@@ -16,13 +16,24 @@ fence along the east edge on the switched rail VDD_SW, which the card's
 regulator turns off in products that run fewer sessions. Ports and registers
 are defined in Irsina-OEC Interface, and the layout in Irsina-OEC Floorplan.
 
-The block is signed off and released as 1.0. The release run r08 on commit
-bdd0306 gave SIGNOFF PASS, passed the release bars of the sign-off command and
-every own check, and all views and figures here come from that run and its
-layout. Figures that depend on the run name it, and most stand in the tables
-of sections 2.5, 3, 4, 5 and 14. The macros have typical
-views only, so a figure that rests on them (a path through a macro, macro
-power, IR drop) is an estimate and is marked as one.
+The block is signed off and released as 1.1, which is revision 2 of the
+design (Irsina-OEC Specification, section 15). Revision 2 rejects a NEW or
+REPLACE of quantity 0 and reads 32'h4F454302 in its ID register. Its layout
+is an ECO on the routed database of release 1.0: 25 cells added in free
+sites, no cell of 1.0 moved, removed or resized, the clock tree, pins and
+outline kept. The release run r12 on commit e6d73d9 gave SIGNOFF PASS,
+passed the release bars of the sign-off command and every own check, and the
+views and timing, power and drop figures here come from that run. Outline,
+pins, bump map, grid and scan chains are those of release 1.0 (run r08), which
+the ECO keeps, and are named so. The macros have typical views only, so a
+figure that rests on them (a path through a macro, macro power, IR drop) is an
+estimate and is marked as one.
+
+The chip sees the following differences from release 1.0. The LEF is the
+same file. The Liberty models differ by the clk minimum period, 22.7 ps longer
+at SS and 3.3 ps at TT, and by less than 2 ps on every arc and check. The
+ID register reads 32'h4F454302, and a zero-quantity NEW or REPLACE completes
+with BAD_QTY (Irsina-OEC Interface, section 7.3).
 
 2 Views
 =======
@@ -31,8 +42,8 @@ power, IR drop) is an estimate and is marked as one.
 ----------------
 
 Chip integration takes the block as the views and results below. ``make
-views`` writes the views to build/oec_top/views/ (views/ in the table) from the
-final layout, and a single view can be made by its path.
+views`` writes the views to build/eco/views/ (views/ in the table) from the
+final layout of the ECO, and a single view can be made by its path.
 
 ====================  ==============================================  ===============================
 Item                  Location                                        Target
@@ -102,37 +113,36 @@ and each Liberty against the ports of rtl/oec_top.sv and the final die (name,
 direction, width, clock pins, supply pins on M8 or M9). Eight altered LEF and
 Liberty views and an SDC view with a renamed port must each be rejected.
 
-2.5 Figures at Run r08
+2.5 Figures at Run r12
 ----------------------
 
-The views of run r08 give the figures below, from the output of ``make
+The views of run r12 give the figures below, from the output of ``make
 check-views`` and from the SPEF view. Arc values are late values at zero clock
 and input transition, with 5 fF on the output. The slack is that of the model
 session, and the arrival is the mean arrival written into the SDC views. The
-LEF equals the die with 597 signal pins.
+LEF equals the die with 597 signal pins, and is the file of release 1.0.
 
 =======================================  ===========  ===========  ===========
-Figure at run r08                        SS           TT           FF
+Figure at run r12                        SS           TT           FF
 =======================================  ===========  ===========  ===========
-clk minimum period                       1197.6 ps    830.7 ps     644.4 ps
+clk minimum period                       1220.3 ps    834.0 ps     644.5 ps
 ring_clk minimum period                  1113.3 ps    765.0 ps     572.6 ps
-cpl_tvalid clock-to-output               426.0 ps     298.6 ps     227.9 ps
-act_tdata setup, worst bit               82.3 ps      32.6 ps      10.9 ps
-Setup slack of the model session         52.4 ps      280.5 ps     367.7 ps
-Hold slack of the model session          37.1 ps      26.8 ps      15.9 ps
+cpl_tvalid clock-to-output               426.1 ps     298.7 ps     227.9 ps
+act_tdata setup, worst bit               82.2 ps      32.6 ps      10.9 ps
+Setup slack of the model session         29.7 ps      280.5 ps     367.6 ps
+Hold slack of the model session          37.3 ps      26.8 ps      15.9 ps
 clk arrival, func and scan_shift         220.2 ps     164.8 ps     133.7 ps
 clk arrival, func_off                    219.9 ps     164.9 ps     133.9 ps
 ring_clk arrival, all modes              154.9 ps     118.2 ps     97.7 ps
-SDC views, largest difference to         0.0 ps       0.1 ps       0.1 ps
+SDC views, largest difference to         0.0 ps       0.0 ps       0.1 ps
 sign-off
-SPEF wire capacitance                    89.1 pF      89.1 pF      89.1 pF
 =======================================  ===========  ===========  ===========
 
 3 Outline, Pins and Keep-out
 ============================
 
-The floorplan script derives the outline from the netlist, so it can change
-with each synthesis. Coordinates are those of the die and the LEF macro, from
+The outline is that of release 1.0, which the ECO keeps and later full builds
+keep too (Irsina-OEC Floorplan, section 2). Coordinates are those of the die and the LEF macro, from
 the south-west corner. The outline of run r08 is given below.
 
 =================  ==============================================================
@@ -186,7 +196,7 @@ analysis feeds the grid from ideal sources at the bumps of the block
 (signoff/oec_top.bumps.toml). The chip's package and bump drop adds to the
 block's, and the chip must fit the sum in its own budget.
 
-Power and static drop of each mode at run r08 are listed below, at TT with
+Power and static drop of each mode at run r12 are listed below, at TT with
 the workload of each mode. All are estimates, because the macro power is the
 specification's fixed 3.0 mW for each 256x128 macro and 1.5 mW for each 256x64
 macro added to the typical macro views.
@@ -195,8 +205,8 @@ macro added to the typical macro views.
 Mode        Workload                               Power    Macros   VDD     VDD_SW  VSS
 ==========  =====================================  =======  =======  ======  ======  ======
 func        peak, 8 banks at full rate             60.2 mW  46.0 mW  0.84 %  0.79 %  1.59 %
-func_off    banks 0 to 3 at full rate, 4 to 7 off  57.0 mW  41.9 mW  0.89 %  0.56 %  1.60 %
-scan_shift  random data on 8 chains at 10 ns       35.1 mW  31.2 mW  0.41 %  0.62 %  0.43 %
+func_off    banks 0 to 3 at full rate, 4 to 7 off  57.1 mW  41.9 mW  0.89 %  0.56 %  1.60 %
+scan_shift  random data on 8 chains at 10 ns       35.2 mW  31.2 mW  0.41 %  0.62 %  0.43 %
 ==========  =====================================  =======  =======  ======  ======  ======
 
 In func_off the sign-off command still charges the four region macros' fixed
@@ -239,15 +249,18 @@ of logic, and outputs leave a register, except for the following.
 * ring_out_data[6] carries a decode of ring_in_data (section 7).
 * scan_out[7] passes an isolation clamp.
 
-The sign-off timing of each mode at run r08 is listed below in ps, with the
+The sign-off timing of each mode at run r12 is listed below in ps, with the
 number of timed endpoints. No worst path of this table passes a macro. The
-hand-off tables of the run add the worst paths.
+worst setup path of func and func_off runs through a cell of the ECO, from
+the merge register to the occupancy counter of bank 3, and was +53.6 ps at
+release 1.0 in the action hash. The hand-off tables of the run add the worst
+paths.
 
 ==========  ========  ========  ========  =======  =======  =======  =====  =========
 Mode        Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF  TNS    Endpoints
 ==========  ========  ========  ========  =======  =======  =======  =====  =========
-func        +53.6     +274.1    +368.3    +46.5    +29.0    +15.9    0      19,388
-func_off    +53.6     +274.1    +368.3    +46.5    +29.0    +15.9    0      17,728
+func        +30.4     +274.1    +368.4    +46.5    +29.0    +15.9    0      19,388
+func_off    +30.4     +274.0    +368.2    +46.5    +29.0    +15.9    0      17,728
 scan_shift  +944.4    +1053.6   +1110.1   +46.5    +29.0    +15.9    0      19,386
 ==========  ========  ========  ========  =======  =======  =======  =====  =========
 
@@ -432,8 +445,8 @@ the three copies, and at each falling clk edge any difference in an always-on
 signal fails (in the netlist, register outputs, output ports and clamp
 outputs). The cases are traffic over 4 banks with the region off, a core reset
 in that traffic, and a power-up to 8 banks from an unknown region and back
-(Irsina-OEC Simulation and Layout Checks, section 3). At run r08 the final
-netlist passed, and a clamp enable tied high (``make
+(Irsina-OEC Simulation and Layout Checks, section 3). At run r12 the final
+netlist of the ECO passed, and a clamp enable tied high (``make
 check-isolation-netlist-bad``) failed on that clamp. Some lines of both runs
 follow.
 
@@ -459,7 +472,7 @@ without a fault, a stuck cell in bank 5 or in the high symbol half, and 4
 banks with the bank 5 fault, which is skipped (Irsina-OEC Simulation and
 Layout Checks, section 4). As the bad input, the bank 5 fault runs without its
 expected failure, and the testbench must fail and name macro 5. Some lines of
-run r08 follow, the stuck bank 5 case first.
+run r12 follow, the stuck bank 5 case first.
 
 ::
 
@@ -515,20 +528,25 @@ test_mode,      0 in operation                                                  
 scan_en
 test_iso_en     0 in operation. At 1 in test mode it clamps the outputs of         10, 13
                 PD_BANKHI to 0.
-Scan chains     Eight chains. At run r08, chains 0 to 5 on clk with 1,221, 1,220,  10
-                1,221, 1,221, 1,220 and 1,221 flops, chain 6 on ring_clk with
-                1,045 and chain 7 on clk in PD_BANKHI with 552. Chains 1, 4 and 7
-                have an even number of inversions, the others an odd number.
+Scan chains     Eight chains, the same at runs r08 and r12. Chains 0 to 5 on clk   10
+                with 1,221, 1,220, 1,221, 1,221, 1,220 and 1,221 flops, chain
+                6 on ring_clk with 1,045 and chain 7 on clk in PD_BANKHI with
+                552. Chains 1, 4 and 7 have an even number of inversions, the
+                others an odd number.
 ==============  =================================================================  ========
 
 15 Known Limits and Open Items
 ==============================
 
-The items below are open at the release, run r08.
+The items below are open at release 1.1, run r12.
 
 * The macro views are typical only. Paths through a macro are estimates at SS
   and FF, and the macro power and the IR drop are estimates at TT.
 * The sign-off DRC deck checks a sample of windows in each draw, 80 of the
-  die's 396 at run r08. Windows that no draw reaches are not checked.
+  die's 396 at run r12. Windows that no draw reaches are not checked.
 * Some mutants of the RTL survive every run because no port can show them
   (Irsina-OEC Verification, section 7).
+* The SRAM clock of lane 3 arrives about 90 ps ahead of lanes 0 to 2. Every
+  path of that macro meets, and the tap rule that bounds the macro clock lead
+  is listed for the next full build (Irsina-OEC Simulation and Layout Checks,
+  section 8.3).

@@ -10,3 +10,7 @@ r06,ee556f1,final + full sign-off,+23.7 (SS),0,+16.8 (FF),0,0,6798,45796 placed,
 t1,ee556f1+synthesis margin,final + slack check,+53.6 (SS),0,+15.9 (FF),0,,,36895 synthesized,synthesis times cells 5 % late; judged at route with the sign-off slack check alone
 r07,1ff7980,final + full sign-off + release,+53.6 (SS),0,+15.9 (FF),0,0,6679,44162 placed,SIGNOFF PASS and release PASS; netlist isolation check failed on clamps with swapped inputs (check fixed)
 r08,bdd0306,final + full sign-off + release + views + ci,+53.6 (SS),0,+15.9 (FF),0,0,6679,44162 placed,release 1.0: SIGNOFF PASS and release PASS; every own check passes; layout equal to r07
+r09,f5aba4b,ECO final + full sign-off + release,+30.4 (SS),0,+15.9 (FF),0,0,6681,44187 placed,first release run of revision 2: FAIL on size; equiv; gatesim (no synthesis of the new RTL); every other check passed
+r10,a366a55,ECO final + full sign-off + release,+30.4 (SS),0,+15.9 (FF),0,0,6681,44187 placed,SIGNOFF PASS; release FAIL on record alone (new figure not in runs/signoff.csv); figures recorded
+r11,148db10,ECO final + full sign-off + release + views,+30.4 (SS),0,+15.9 (FF),0,0,6681,44187 placed,SIGNOFF PASS and release PASS; own checks pass; check-views stopped on the flow's DEF path (script fixed)
+r12,e6d73d9,ECO final + full sign-off + release + views + ci,+30.4 (SS),0,+15.9 (FF),0,0,6681,44187 placed,release 1.1 (revision 2 by ECO on release 1.0): SIGNOFF PASS and release PASS; every own check passes
