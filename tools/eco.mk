@@ -101,14 +101,14 @@ $(ECO_DIR)/final/oec_top.spef: $(ECO_DIR)/final/oec_top.odb
 ECO_EQ_DIR := $(ECO_DIR)/eqcheck
 RTL_LIST    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: eco eco-eqcheck eco-eqcheck-bad
+.PHONY: eco eco-equivalence eco-equivalence-bad
 eco: $(ECO_DIR)/final/oec_top.gds $(ECO_DIR)/final/layout.png
 
-eco-eqcheck: $(ECO_DIR)/final/oec_top.v $(SYNTH_NETLIST)
+eco-equivalence: $(ECO_DIR)/final/oec_top.v $(SYNTH_NETLIST)
 	RTL_INCLUDE= RTL_DEFINES= tools/eqcheck/run.sh $(ECO_DIR)/final/oec_top.v $(SYNTH_DIR)/stages \
 	  $(ECO_EQ_DIR)/final $(RTL_LIST)
 
-eco-eqcheck-bad: $(RELEASE_FINAL)/oec_top.v $(SYNTH_NETLIST)
+eco-equivalence-bad: $(RELEASE_FINAL)/oec_top.v $(SYNTH_NETLIST)
 	! RTL_INCLUDE= RTL_DEFINES= tools/eqcheck/run.sh $(RELEASE_FINAL)/oec_top.v $(SYNTH_DIR)/stages \
 	  $(ECO_EQ_DIR)/start $(RTL_LIST) > $(ECO_EQ_DIR)-start.log 2>&1
 	grep -m 1 'Verdict' $(ECO_EQ_DIR)-start.log
