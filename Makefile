@@ -130,7 +130,7 @@ signoff: layout-final $(SYNTH_NETLIST)
 	  $(MAKE) signoff-power-modes || status=1; exit $$status
 
 own-checks: checks check-isolation-netlist check-isolation-netlist-bad check-scan check-scan-bad \
-    check-skew check-skew-bad check-floorplan eco-rtl eco-rtl-bad eco-eqcheck eco-eqcheck-bad eco-screen eco-screen-bad
+    check-skew check-skew-bad check-floorplan eco-rtl eco-rtl-bad eco-equivalence eco-equivalence-bad eco-screen eco-screen-bad
 	$(PYTHON_EXE) scripts/check_floorplan.py --def $(RELEASE_SRC)/build/oec_top/place_detail/oec_top.def
 	python3 scripts/vt_share.py $(FINAL_DIR)/final/oec_top.def
 	$(PYTHON_EXE) scripts/domain_utilization.py --def $(FINAL_DIR)/final/oec_top.def
