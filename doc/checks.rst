@@ -697,7 +697,7 @@ eco-screen          eco/eco_diff.py applies the patch to the release    the rele
                     netlist and compares every register, macro and      the patch: 3,418 of 9,213
                     output endpoint with the new synthesis by           endpoints differ
                     signature: 0 of 9,213 differ
-eco-eqcheck         the equivalence tool proves the ECO's final         the release's final netlist:
+eco-equivalence     the equivalence tool proves the ECO's final         the release's final netlist:
                     netlist equal to the RTL of revision 2              not equivalent
 eco-rtl             eco/rtl.patch applied to a copy of the release's    the release's RTL without
                     RTL gives rtl/                                      the patch: 3 files differ
