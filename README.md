@@ -38,7 +38,9 @@ lacked the new figure of zero-quantity rejections; the figures it recorded
 were committed. The third (r11, commit 148db10) passed both sign-off runs and
 the own checks, and stopped in the hand-off SDC check, which looked for the
 flow's final DEF instead of the ECO's. Later commits change doc/, runs/ and
-this file only. Figures that rest on the typical-only SRAM views are estimates.
+this file, and rename the two make targets of the ECO's equivalence proof
+(eco-equivalence), which neither the layout nor the sign-off reads. Figures
+that rest on the typical-only SRAM views are estimates.
 
 The ECO adds 24 patch cells and one repair buffer in free sites, moves, removes
 and resizes no cell of 1.0, keeps pins, outline and clock tree, and routes
