@@ -47,6 +47,7 @@ include tb/power_modes.mk
 include tools/eco.mk
 include eco/eco.mk
 include tools/ring_pair.mk
+include releases/releases.mk
 
 # ----------------------------------------------------------------------------
 # Layout targets
