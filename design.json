@@ -74,7 +74,7 @@
   "model": "tb/oec_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/oec_top.sdc"]},
+  "flow": {"config": null, "sdc": ["constraints/oec_top_period.sdc", "constraints/oec_top.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

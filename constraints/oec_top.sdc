@@ -6,11 +6,17 @@
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
+# The core period is the grade's, from its period file, which every mode reads first.
+if {![info exists ::core_period]} {
+    error "oec_top.sdc: no core period; read the grade's period file first"
+}
+set core_period $::core_period
+
 if {[info exists ::shift_period]} {
     set clk_period      $::shift_period
     set ring_clk_period $::shift_period
 } else {
-    set clk_period      1250
+    set clk_period      $core_period
     set ring_clk_period 10000
 }
 
@@ -73,7 +79,7 @@ set_output_delay {*}$ring_outside -min 0    $ring_outputs
 # The budget is a fifth of the core period. Chain 6 holds the ring_clk flops and every other chain
 # is on clk. test_mode goes on ring_clk because the ring reset bypass reaches ring_out_valid,
 # whose budget counts from ring_clk.
-set test_budget       250
+set test_budget       [expr {$core_period / 5.0}]
 set core_test_inputs  [get_ports {scan_en test_iso_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                                   scan_in[4] scan_in[5] scan_in[7]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
@@ -105,7 +111,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # -----------------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # -----------------------------------------------------------------------------
-set crossing_bound 1250
+set crossing_bound $core_period
 
 # The clocks are asynchronous. Configuration and status cross as held data behind a request and
 # acknowledge that two-flop synchronizers carry. Each path between the clocks is bounded to one core

@@ -2,6 +2,11 @@
 # oec_top_flow.sdc  Constraints that synthesis and layout optimize against
 # =============================================================================
 
+# Release 1.1's core period, unless a speed grade's constraints set their own first
+if {![info exists ::core_period]} {
+    source [file join [file dirname [info script]] oec_top_period.sdc]
+}
+
 source [file join [file dirname [info script]] oec_top_drivers.sdc]
 source [file join [file dirname [info script]] oec_top.sdc]
 

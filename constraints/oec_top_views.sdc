@@ -2,6 +2,11 @@
 # oec_top_views.sdc  Constraints for the block's Liberty timing models
 # =============================================================================
 
+# Release 1.1's core period, unless a speed grade's constraints set their own first
+if {![info exists ::core_period]} {
+    source [file join [file dirname [info script]] oec_top_period.sdc]
+}
+
 # -----------------------------------------------------------------------------
 # Common constraints
 # -----------------------------------------------------------------------------

@@ -27,15 +27,15 @@ reason = "functional ECO of revision 2 on the routed database of release 1.0"
 # file count from the clock arrival of that mode.
 [[mode]]
 name = "func"
-sdc  = ["constraints/oec_top_func.sdc", "constraints/oec_top_drivers.sdc", "constraints/oec_top.sdc"]
+sdc  = ["constraints/oec_top_period.sdc", "constraints/oec_top_func.sdc", "constraints/oec_top_drivers.sdc", "constraints/oec_top.sdc"]
 
 [[mode]]
 name = "func_off"
-sdc  = ["constraints/oec_top_func_off.sdc", "constraints/oec_top_drivers.sdc", "constraints/oec_top.sdc"]
+sdc  = ["constraints/oec_top_period.sdc", "constraints/oec_top_func_off.sdc", "constraints/oec_top_drivers.sdc", "constraints/oec_top.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc  = ["constraints/oec_top_scan_shift.sdc", "constraints/oec_top_drivers.sdc", "constraints/oec_top.sdc"]
+sdc  = ["constraints/oec_top_period.sdc", "constraints/oec_top_scan_shift.sdc", "constraints/oec_top_drivers.sdc", "constraints/oec_top.sdc"]
 
 # -----------------------------------------------------------------------------
 # Port budgets of the project

@@ -44,7 +44,7 @@ top_supply_layer = "M9"
 # -----------------------------------------------------------------------------
 [[mode]]
 name = "func_off"
-sdc  = ["constraints/oec_top_func_off.sdc", "constraints/oec_top_drivers.sdc", "constraints/oec_top.sdc"]
+sdc  = ["constraints/oec_top_period.sdc", "constraints/oec_top_func_off.sdc", "constraints/oec_top_drivers.sdc", "constraints/oec_top.sdc"]
 
 [[timing.clock]]
 name           = "clk"

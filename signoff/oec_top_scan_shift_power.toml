@@ -42,7 +42,7 @@ top_supply_layer = "M9"
 # -----------------------------------------------------------------------------
 [[mode]]
 name = "scan_shift"
-sdc  = ["constraints/oec_top_scan_shift.sdc", "constraints/oec_top_drivers.sdc", "constraints/oec_top.sdc"]
+sdc  = ["constraints/oec_top_period.sdc", "constraints/oec_top_scan_shift.sdc", "constraints/oec_top_drivers.sdc", "constraints/oec_top.sdc"]
 
 [[timing.clock]]
 name           = "*"

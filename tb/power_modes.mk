@@ -3,6 +3,7 @@
 # =============================================================================
 
 POWER_MODES        := func_off scan_shift
+POWER_PREFIX       ?= signoff/oec_top_
 POWER_SIGNOFF_DIR  := build/signoff
 
 # Plusargs of a configuration's workload
@@ -18,7 +19,7 @@ endef
 bench-power-modes: $(BENCH_VL_BIN)
 	@failed=0; \
 	for mode in $(POWER_MODES); do \
-	  config=signoff/oec_top_$${mode}_power.toml; \
+	  config=$(POWER_PREFIX)$${mode}_power.toml; \
 	  if ! plusargs=$$($(call power_workload,$$config)); then \
 	    echo "power_modes.mk: FAIL $$mode, no workload in $$config"; \
 	    failed=$$((failed + 1)); \
@@ -45,7 +46,7 @@ bench-power-modes: $(BENCH_VL_BIN)
 signoff-power-modes:
 	status=0; \
 	for mode in $(POWER_MODES); do \
-	  signoff run signoff/oec_top_$${mode}_power.toml --only power,ir \
-	    --out $(POWER_SIGNOFF_DIR)/oec_top_$${mode}_power -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run $(POWER_PREFIX)$${mode}_power.toml --only power,ir \
+	    --out $(POWER_SIGNOFF_DIR)/$(notdir $(POWER_PREFIX))$${mode}_power -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	exit $$status
