@@ -10,14 +10,42 @@ export PDK_ROOT   ?= /opt/pdk
 export TMPDIR     := /tmp
 PYTHON_EXE        ?= /opt/eda/bin/python
 
-CONFIG       := signoff/oec_top.toml
-BUILD_DIR    := build/oec_top
 SIGNOFF_JOBS ?= 4
 
-# The product is revision 2, an ECO on the routed database of release 1.0, so
-# the final layout and every check of it come from the ECO's folder. The
-# flow's own stages in build/oec_top serve the checks of each landing.
-FINAL_DIR           := build/eco
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# Release 1.1 (0.8 GHz) by default: revision 2 as an ECO on the routed database
+# of release 1.0, so its final layout and every check of it come from the
+# ECO's folder. GRADE=g900 selects the 0.9 GHz grade, a full build of its own
+# with its own design file, constraints and sign-off configurations.
+GRADE ?=
+ifeq ($(GRADE),)
+CONFIG         := signoff/oec_top.toml
+BUILD_DIR      := build/oec_top
+FINAL_DIR      := build/eco
+PERIOD_SDC     := constraints/oec_top_period.sdc
+POWER_PREFIX   := signoff/oec_top_
+else ifeq ($(GRADE),g900)
+CONFIG         := signoff/oec_top_g900.toml
+BUILD_DIR      := build/g900
+FINAL_DIR      := build/g900
+PERIOD_SDC     := constraints/g900/oec_top_period.sdc
+POWER_PREFIX   := signoff/oec_top_g900_
+DESIGN_JSON    := design_g900.json
+BENCH_PERIOD   := 1.111
+BENCH_DIR      := build/g900/tb
+CHECKS_DIR     := build/g900/checks
+LAYOUT_DIR     := build/g900
+LAYOUT_NETLIST := build/g900/synth/oec_top.v
+LAYOUT_SDC     := constraints/g900/oec_top_flow.sdc
+SYNTH_SDC      := constraints/g900/oec_top_synth.sdc
+VIEWS_SDC      := constraints/g900/oec_top_views.sdc
+SIGNOFF_TOML   := $(CONFIG)
+else
+$(error unknown speed grade $(GRADE): leave it empty for release 1.1, or g900)
+endif
+SIGNOFF_NAME        := $(basename $(notdir $(CONFIG)))
 SCAN_FINAL          := $(FINAL_DIR)/final
 SKEW_FINAL          := $(FINAL_DIR)/final
 NETLIST_ISO_NETLIST := $(FINAL_DIR)/final/oec_top.v
@@ -76,11 +104,17 @@ check-bumps: $(BUILD_DIR)/pdn/oec_top.def
 	$(PYTHON_EXE) scripts/bump_map.py --def $< --output $(BUILD_DIR)/bumps.toml
 	diff signoff/oec_top.bumps.toml $(BUILD_DIR)/bumps.toml
 
-# SLVT share of instances, and the same script on a case that must fail
+# SLVT share of the logic cells, two cases that must fail on the share and one
+# with SLVT fillers that must pass
+VT_BAD_CASES := tests/cases/vt_share_slvt.def tests/cases/vt_share_hidden_slvt.def
 .PHONY: check-vt
 check-vt: layout-place
 	python3 scripts/vt_share.py $(BUILD_DIR)/place_detail/oec_top.def
-	! python3 scripts/vt_share.py tests/cases/vt_share_slvt.def > /dev/null
+	mkdir -p $(BUILD_DIR)/vt_bad
+	for bad in $(VT_BAD_CASES); do \
+	  ! python3 scripts/vt_share.py $$bad > $(BUILD_DIR)/vt_bad/$$(basename $$bad .def).log || exit 1; \
+	  grep -q 'FAIL SLVT share' $(BUILD_DIR)/vt_bad/$$(basename $$bad .def).log || exit 1; done
+	python3 scripts/vt_share.py tests/cases/vt_share_slvt_fill.def
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -88,7 +122,7 @@ check-vt: layout-place
 .PHONY: views check-views
 views: layout-views
 
-SIGNOFF_REPORT ?= build/signoff/oec_top/report.json
+SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 HANDOFF_SPEF   ?= $(VIEWS_DIR)/oec_top.spef
 HANDOFF_BAD    := $(VIEWS_DIR)/mutants/sdc
 check_handoff   = python3 scripts/check_handoff_sdc.py --views $(VIEWS_DIR) --spef '$(HANDOFF_SPEF)' \
@@ -141,8 +175,8 @@ own-checks: checks check-isolation-netlist check-isolation-netlist-bad check-sca
 RUN ?= current
 .PHONY: tables
 tables:
-	python3 scripts/signoff_tables.py --signoff build/signoff/oec_top \
-	  $(foreach mode,$(POWER_MODES),--power $(POWER_SIGNOFF_DIR)/oec_top_$(mode)_power) \
+	python3 scripts/signoff_tables.py --signoff build/signoff/$(SIGNOFF_NAME) \
+	  $(foreach mode,$(POWER_MODES),--power $(POWER_SIGNOFF_DIR)/$(notdir $(POWER_PREFIX))$(mode)_power) \
 	  --run $(RUN) --out runs/$(RUN)_tables.rst
 
 # ----------------------------------------------------------------------------
@@ -150,7 +184,7 @@ tables:
 # ----------------------------------------------------------------------------
 # One session per corner and mode, with the sign-off run's parasitics and its
 # copies of the flop libraries, after `make signoff`
-SIGNOFF_OUT   ?= build/signoff/oec_top
+SIGNOFF_OUT   ?= build/signoff/$(SIGNOFF_NAME)
 TIMING_DIR    ?= $(FINAL_DIR)/timing
 NLDM_DIR      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 signoff_libs   = $(foreach vt,RVT LVT,$(NLDM_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -161,7 +195,7 @@ signoff_libs   = $(foreach vt,RVT LVT,$(NLDM_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm
                  $(NLDM_DIR)/fakeram_256x128.lib $(NLDM_DIR)/fakeram_256x64.lib
 timing_session = TIMING_NETLIST=$(FINAL_DIR)/final/oec_top.v TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef \
                  TIMING_LIBERTY="$(call signoff_libs,$(1))" TIMING_CORNER=$(1) TIMING_MODE=$(2) \
-                 TIMING_SDC="constraints/oec_top_$(2).sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc"
+                 TIMING_SDC="$(PERIOD_SDC) constraints/oec_top_$(2).sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc"
 
 .PHONY: macro-clock-paths eco-paths
 macro-clock-paths:
