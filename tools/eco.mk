@@ -53,7 +53,7 @@ eco-start: $(RELEASE_DIR)/checked
 ECO_DIR    ?= build/eco
 ECO_PATCH  := eco/revision2.patch
 ECO_COMMON := flow/settings.tcl flow/region_supply.tcl flow/eco_common.tcl
-ECO_SDCS   := constraints/oec_top_flow.sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc
+ECO_SDCS   := constraints/oec_top_period.sdc constraints/oec_top_flow.sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc
 
 # Stage command: $(call eco_stage,STAGE)
 define eco_stage

@@ -13,7 +13,8 @@ LAYOUT_THREADS ?= 4
 
 LAYOUT_COMMON  := flow/settings.tcl
 LAYOUT_SUPPLY  := flow/region_supply.tcl
-LAYOUT_SDCS    := $(wildcard $(LAYOUT_SDC) constraints/oec_top_drivers.sdc constraints/oec_top.sdc)
+LAYOUT_SDCS    := $(wildcard $(sort $(LAYOUT_SDC) constraints/oec_top_flow.sdc) $(dir $(LAYOUT_SDC))oec_top_period.sdc \
+                  constraints/oec_top_period.sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc)
 LAYOUT_TIMING  := flow/timing.tcl $(LAYOUT_SDCS)
 LAYOUT_CORNERS := flow/corners.tcl $(LAYOUT_SDCS)
 LAYOUT_SCAN    := flow/scan_trace.tcl
@@ -116,7 +117,8 @@ $(VIEWS_DIR)/oec_top.lef: $(call stamped,flow/views.tcl $(LAYOUT_COMMON) $(FINAL
 	$(call view_session,lef,lef)
 
 # One session a corner, so that no model takes another corner's delays
-$(VIEWS_DIR)/oec_top_%.lib: $(call stamped,flow/views.tcl $(LAYOUT_COMMON) $(VIEWS_SDC) constraints/oec_top.sdc \
+$(VIEWS_DIR)/oec_top_%.lib: $(call stamped,flow/views.tcl $(LAYOUT_COMMON) $(sort $(VIEWS_SDC) constraints/oec_top_views.sdc) \
+    $(sort $(dir $(VIEWS_SDC))oec_top_period.sdc constraints/oec_top_period.sdc) constraints/oec_top.sdc \
     $(FINAL_DIR)/final/oec_top.odb $(VIEWS_DIR)/oec_top.spef)
 	$(call view_session,$*,lib_$*)
 

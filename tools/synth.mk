@@ -8,6 +8,7 @@ BUILD_DIR     ?= build/oec_top
 SYNTH_DIR     := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/oec_top.v
 DESIGN_JSON   ?= design.json
+SYNTH_SDC     ?= constraints/oec_top_synth.sdc
 
 # -----------------------------------------------------------------------------
 # RTL list
@@ -37,13 +38,16 @@ check_rtl_list = @case "$(RTL_FILES) $(RTL_INCLUDE) $(RTL_DEFINES)" in \
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(call stamped,$(filter-out PARSE_ERROR,$(RTL_FILES)) $(wildcard $(DESIGN_JSON)) \
-    tools/synth.tcl constraints/oec_top_synth.sdc constraints/oec_top_flow.sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc)
+    tools/synth.tcl $(sort $(SYNTH_SDC) constraints/oec_top_synth.sdc) constraints/oec_top_flow.sdc constraints/oec_top_drivers.sdc \
+    constraints/oec_top.sdc $(wildcard $(dir $(SYNTH_SDC))oec_top_period.sdc))
 	$(check_rtl_list)
 	mkdir -p $(SYNTH_DIR)
-	RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" \
+	RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(SYNTH_SDC) \
 	    gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|Register check' $(SYNTH_DIR)/synth.log
+	@! grep -E 'SDC-002.*couldn.t read|no path is timed' $(SYNTH_DIR)/synth.log || \
+	  { echo "synth.mk: the constraints were not read whole"; rm -f $@; exit 1; }
 	@echo "synth.mk: cell counts in $(SYNTH_DIR)/cells.rpt"
 
 # -----------------------------------------------------------------------------

@@ -58,7 +58,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_sdc -read_dir /opt/signoff constraints/oec_top_synth.sdc
+# The speed grade's constraints come from SYNTH_SDC; release 1.1's otherwise
+set synth_sdc constraints/oec_top_synth.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set synth_sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $synth_sdc
 
 # -----------------------------------------------------------------------------
 # Cells placed by the RTL
