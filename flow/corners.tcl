@@ -31,6 +31,16 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 
+# Timing repair after the tree may take the threshold voltages that
+# placement and the tree were kept from
+proc allow_repair_threshold {} {
+  if {$::repair_threshold_cells eq ""} {
+    return
+  }
+  unset_dont_use [get_lib_cells $::repair_threshold_cells]
+  set_dont_use [lsearch -all -inline -not -exact $::dont_use_cells $::repair_threshold_cells]
+}
+
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again once the tree stands.
 proc read_constraints_on_tree {} {

@@ -52,10 +52,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Each macro gets a tap buffer at its clock pin, driven from the branch above
 # its nearest leaf that brings the macro clock nearest to macro_clock_lead
-# ahead of that leaf's registers at ss. That early clock covers much of the 50 ps hold
-# of the macro inputs, and the write paths can spare it. A branch whose tap
+# ahead of that leaf's registers at ss, and never further ahead. That early
+# clock covers much of the 50 ps hold of the macro inputs, and the write paths
+# can spare it, but a larger lead comes off the read paths. A branch whose tap
 # wire slows those registers by over macro_tap_slowdown is passed over, since
-# it slows the whole subtree.
+# it slows the whole subtree. Where every branch leads by more, the one with
+# the smallest lead is taken.
 proc tree_parent {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
@@ -143,16 +145,21 @@ foreach {iterm root} $macro_clocks {
     lappend branches $net
   }
   set branch ""
-  set best_miss 0
+  set best_score 0
   foreach net $branches {
     $tap_input disconnect
     $tap_input connect $net
     estimate_parasitics -placement
     set slowdown [expr {[register_arrival $leaf] - $reference}]
-    set miss     [expr {abs([pin_arrival $iterm] - $reference + $macro_clock_lead)}]
-    if {$branch eq "" || ($slowdown <= $macro_tap_slowdown && $miss < $best_miss)} {
-      set branch    $net
-      set best_miss $miss
+    set lead     [expr {$reference - [pin_arrival $iterm]}]
+    if {$lead <= $macro_clock_lead} {
+      set score [expr {$macro_clock_lead - $lead}]
+    } else {
+      set score [expr {1e6 + $lead}]
+    }
+    if {$branch eq "" || ($slowdown <= $macro_tap_slowdown && $score < $best_score)} {
+      set branch     $net
+      set best_score $score
     }
   }
   $tap_input disconnect
@@ -181,6 +188,7 @@ foreach inst [$block getInsts] {
   dict set existing $inst 1
 }
 
+allow_repair_threshold
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

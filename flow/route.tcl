@@ -9,6 +9,7 @@ set_thread_count $thread_count
 read_db $results_dir/cts/$design.odb
 source [file join [file dirname [info script]] corners.tcl]
 read_constraints_on_tree
+allow_repair_threshold
 set block [ord::get_db_block]
 file mkdir $results_dir/route
 

@@ -144,13 +144,12 @@ set scan_tie_pin      L
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set clock_period_ps   1250
-set ring_period_ps    10000
 set place_density     0.65
 set max_displacement  {50 20}
 
 # SLVT cells are left to timing repair after the clock tree
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+set repair_threshold_cells *_SL
 
 # ----------------------------------------------------------------------------
 # Scan stitching
