@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] region_supply.tcl]
+source [file join [file dirname [info script]] rail_ends.tcl]
 set_thread_count $thread_count
 
 read_db $results_dir/floorplan/$design.odb
@@ -129,6 +130,13 @@ foreach {name domain m5_width m6_width} $macro_grids {
 }
 pdngen
 unsuppress_message PSM 9098
+
+# ----------------------------------------------------------------------------
+# Rail ends at the keep-out
+# ----------------------------------------------------------------------------
+# The keep-out's lower edge lies on the VSS rail of the fence top, so that
+# rail ends at the keep-out's corner.
+pull_back_rail_ends M2 $m2_eol_keepout $m2_eol_side
 
 # ----------------------------------------------------------------------------
 # Ground across the fence edges

@@ -98,12 +98,21 @@ proc route_in_detail {} {
   write_def $::results_dir/route/$::design.def
 }
 
-proc drc_count {file_name} {
+# The router leaves supplies against blockages out of its own count and
+# report, so the separate rule check decides, and any violation stops the stage.
+proc check_rules {file_name} {
+  file delete $file_name
   drt::check_drc -output_file $file_name
+  if {![file exists $file_name]} {
+    error "route: the rule check wrote no report $file_name"
+  }
   set file  [open $file_name]
   set count [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
-  return $count
+  if {$count > 0} {
+    error "route: $count violations by the rule check, listed in $file_name"
+  }
+  puts "route: no violation by the rule check"
 }
 
 proc extract_and_report {stage} {
@@ -115,8 +124,7 @@ proc extract_and_report {stage} {
 }
 
 route_in_detail
-set first_drc [drc_count $results_dir/route/drc_check.rpt]
-puts "route: $first_drc violations by the rule check"
+check_rules $results_dir/route/drc_check.rpt
 
 # ----------------------------------------------------------------------------
 # Routed timing
@@ -129,7 +137,7 @@ lassign [extract_and_report route] setup_slack hold_slack
 # each corner alone, and at ff its port budgets count from another reference
 # register than the two corners of the flow give (0.6 ps short on scan_in[7]
 # with 8 ps in the flow). Extraction has dropped the patches of the first
-# route, so the round must end with no more violations than that route left.
+# route, so the round is checked again.
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
   set existing [dict create]
   foreach inst [$block getInsts] {
@@ -150,10 +158,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
   check_region_supply
 
   route_in_detail
-  set repair_drc [drc_count $results_dir/route/drc_check.rpt]
-  if {$repair_drc > $first_drc} {
-    error "route: $repair_drc violations after the repair round, $first_drc before, listed in $results_dir/route/drc_check.rpt"
-  }
+  check_rules $results_dir/route/drc_check.rpt
   extract_and_report route_repair
 }
 

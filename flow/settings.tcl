@@ -104,6 +104,10 @@ set cut_pitch_m6_m7    0.078
 set cut_pitch_m8_m9    0.114
 set ground_join_reach  12.0
 
+# End-of-line keep-out of M2 in the kit, ahead of a line end and to its sides
+set m2_eol_keepout     0.031
+set m2_eol_side        0.0125
+
 # Eight rows keep the M6 landing of an M5 to M8 stack at 0.6 um, under the
 # 0.64 um maximum width of M6, and let the V6 landing enclose the V7 cuts,
 # which the kit's V7 via rule leaves flush with their own M7.
