@@ -30,5 +30,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 file mkdir $results_dir/place_global
 write_db $results_dir/place_global/$design.odb

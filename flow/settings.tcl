@@ -223,3 +223,33 @@ foreach vt {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 set netlist_removed_cells [concat $fill_cells $tap_master]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One group in each square of spare_pitch um that holds rows of its domain,
+# placed after global placement. Mix: kind, master, count.
+set spare_prefix         spare_
+set spare_region_prefix  spare_bankhi_
+set spare_pitch          24.0
+set spare_margin         1.0
+set spare_tie_master     TIELOx1_ASAP7_75t_R
+set spare_tie_pin        L
+
+# The kit has no 2-input mux, so an AO22 stands for one and takes the
+# select and its inverse, the latter from a spare inverter of the group.
+set spare_mix {
+  inv    INVx2_ASAP7_75t_R    2
+  buf    BUFx2_ASAP7_75t_R    2
+  nand2  NAND2x1_ASAP7_75t_R  2
+  nor2   NOR2x1_ASAP7_75t_R   2
+  aoi21  AOI21x1_ASAP7_75t_R  1
+  aoi22  AOI22x1_ASAP7_75t_R  1
+  mux2   AO22x1_ASAP7_75t_R   1
+  sdfh   SDFHx1_ASAP7_75t_R   1
+}
+
+# Fence spares join the region by their name, and spare flops stay off the
+# scan chains
+append region_pattern "|^$spare_region_prefix"
+append scan_exclude   "|^$spare_prefix"
