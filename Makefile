@@ -42,8 +42,19 @@ LAYOUT_SDC     := constraints/g900/oec_top_flow.sdc
 SYNTH_SDC      := constraints/g900/oec_top_synth.sdc
 VIEWS_SDC      := constraints/g900/oec_top_views.sdc
 SIGNOFF_TOML   := $(CONFIG)
+NETLIST_ISO_DIR := build/g900/checks_netlist
+SCAN_DIR       := build/g900/checks_scan/scan
+SKEW_DIR       := build/g900/checks_scan/skew
 else
 $(error unknown speed grade $(GRADE): leave it empty for release 1.1, or g900)
+endif
+ifeq ($(GRADE),)
+SIGNOFF_START  :=
+GRADE_CHECKS   := eco-rtl eco-rtl-bad eco-equivalence eco-equivalence-bad eco-screen eco-screen-bad \
+                  release-1.1-start-floorplan
+else
+SIGNOFF_START  := build/release-1.1/checked
+GRADE_CHECKS   := release-1.1 check-lef-grade check-lef-grade-bad check-bumps check-bumps-bad check-spares check-spares-bad
 endif
 SIGNOFF_NAME        := $(basename $(notdir $(CONFIG)))
 SCAN_FINAL          := $(FINAL_DIR)/final
@@ -76,6 +87,7 @@ include tools/eco.mk
 include eco/eco.mk
 include tools/ring_pair.mk
 include releases/releases.mk
+include tests/cases/lef_compare.mk
 
 # ----------------------------------------------------------------------------
 # Layout targets
@@ -85,7 +97,7 @@ place-global: layout-place-global
 place: layout-place
 
 check-floorplan: layout-place
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(BUILD_DIR)/place_detail/oec_top.def
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(BUILD_DIR)/place_detail/oec_top.def --scan-def $(BUILD_DIR)/scan/oec_top.def
 	$(PYTHON_EXE) tests/cases/check_floorplan_mutants.py
 
 # The README picture is generated: this rule writes it, and says so inside it
@@ -102,7 +114,7 @@ picture: $(PICTURE_DIR)/$(PICTURE_STAGE)/oec_top.def
 .PHONY: check-bumps
 check-bumps: $(BUILD_DIR)/pdn/oec_top.def
 	$(PYTHON_EXE) scripts/bump_map.py --def $< --output $(BUILD_DIR)/bumps.toml
-	diff signoff/oec_top.bumps.toml $(BUILD_DIR)/bumps.toml
+	diff <(grep -v '^#' signoff/oec_top.bumps.toml) <(grep -v '^#' $(BUILD_DIR)/bumps.toml)
 
 # SLVT share of the logic cells, two cases that must fail on the share and one
 # with SLVT fillers that must pass
@@ -115,6 +127,19 @@ check-vt: layout-place
 	  ! python3 scripts/vt_share.py $$bad > $(BUILD_DIR)/vt_bad/$$(basename $$bad .def).log || exit 1; \
 	  grep -q 'FAIL SLVT share' $(BUILD_DIR)/vt_bad/$$(basename $$bad .def).log || exit 1; done
 	python3 scripts/vt_share.py tests/cases/vt_share_slvt_fill.def
+
+# Spare cells of the final layout, against the committed list, and bad wiring
+# that must fail
+.PHONY: check-spares check-spares-bad spare-list
+check-spares: $(FINAL_DIR)/final/oec_top.def
+	python3 scripts/spare_list.py --def $< --out $(BUILD_DIR)/spare_cells.csv
+	diff <(grep -v '^#' doc/spare_cells.csv) <(grep -v '^#' $(BUILD_DIR)/spare_cells.csv)
+
+check-spares-bad: $(FINAL_DIR)/final/oec_top.def
+	python3 tests/cases/spare_list_mutants.py --def $< --work $(BUILD_DIR)/spare_mutants
+
+spare-list: $(FINAL_DIR)/final/oec_top.def
+	python3 scripts/spare_list.py --def $< --out doc/spare_cells.csv
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -148,10 +173,10 @@ check-views: views
 # ----------------------------------------------------------------------------
 .PHONY: signoff-function signoff-early
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(SIGNOFF_NAME)_function -j $(SIGNOFF_JOBS)
 
 signoff-early: layout-place
-	signoff run $(CONFIG) --early $(BUILD_DIR)/place_detail/oec_top.def --out build/signoff/early -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) --early $(BUILD_DIR)/place_detail/oec_top.def --out build/signoff/$(SIGNOFF_NAME)_early -j $(SIGNOFF_JOBS)
 
 # Release 1.0 rebuilt, the ECO to GDS, the synthesis of the new RTL that
 # equivalence compares the ECO with, the whole sign-off run and the project's
@@ -159,16 +184,23 @@ signoff-early: layout-place
 # runs/signoff.csv.
 RECORD ?=
 .PHONY: signoff own-checks
-signoff: layout-final $(SYNTH_NETLIST)
+signoff: layout-final $(SYNTH_NETLIST) $(SIGNOFF_START)
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) || status=$$?; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) signoff-power-modes || status=1; exit $$status
 
+# Release 1.1 adds the checks of its ECO and the floorplan of its start; the
+# grade adds its abstract and bump map against release 1.1's, its spare cells
+# and the rebuild of release 1.1
 own-checks: checks check-isolation-netlist check-isolation-netlist-bad check-scan check-scan-bad \
-    check-skew check-skew-bad check-floorplan eco-rtl eco-rtl-bad eco-equivalence eco-equivalence-bad eco-screen eco-screen-bad
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(RELEASE_SRC)/build/oec_top/place_detail/oec_top.def
+    check-skew check-skew-bad check-floorplan $(GRADE_CHECKS)
 	python3 scripts/vt_share.py $(FINAL_DIR)/final/oec_top.def
 	$(PYTHON_EXE) scripts/domain_utilization.py --def $(FINAL_DIR)/final/oec_top.def
+
+.PHONY: release-1.1-start-floorplan
+release-1.1-start-floorplan:
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(RELEASE_SRC)/build/oec_top/place_detail/oec_top.def \
+	  --scan-def $(RELEASE_SRC)/build/oec_top/scan/oec_top.def
 
 # Timing and IR tables of a run from the outputs of `make signoff` and
 # `make signoff-power-modes`, written into runs/
@@ -220,8 +252,17 @@ eco-paths: $(FINAL_DIR)/final/oec_top.v
 .PHONY: ci checks
 checks: check-sims check-bad-inputs check-ring-pair check-ring-pair-bad
 
-ci: signoff-function bench-power-modes check-placed check-placed-faults check-floorplan check-bumps check-vt equivalence signoff-early checks
+# The layout checks run on the grade, whose flow is the one built in full;
+# release 1.1's layout is rebuilt from its own commit, and its bench runs here
+# at its own period.
+ci:
+	$(MAKE) GRADE=g900 ci-grade
+	$(MAKE) bench
 	@echo "ci: every check passed"
+
+.PHONY: ci-grade
+ci-grade: signoff-function bench-power-modes check-placed check-placed-faults check-floorplan check-bumps check-bumps-bad \
+    check-vt equivalence signoff-early checks
 
 .PHONY: clean
 clean:

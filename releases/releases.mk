@@ -50,6 +50,12 @@ $(RELEASE_1_1_DIR)/checked: $(RELEASE_1_1_BUILD)/eco/final/oec_top.gds releases/
 	@echo "releases.mk: the rebuilt release 1.1 is the layout of run r12"
 	touch $@
 
+# The abstract that a speed grade must match
+$(RELEASE_1_1_BUILD)/eco/views/oec_top.lef: $(RELEASE_1_1_DIR)/checked
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS GIT_DIR=$(RELEASE_GIT_DIR) \
+	  $(MAKE) -C $(RELEASE_1_1_SRC) build/eco/views/oec_top.lef LAYOUT_THREADS=$(RELEASE_1_1_THREADS) \
+	  > $(RELEASE_1_1_DIR)/lef.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/lef.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------

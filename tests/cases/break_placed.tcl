@@ -4,7 +4,7 @@
 # FAULT selects the fault: macro (two banks overlap) or supply (a cell's VDD
 # pin left open). The result goes to $BAD_DIR/place_global/oec_top.odb.
 
-read_db build/oec_top/place_global/oec_top.odb
+read_db $::env(PLACED_DIR)/place_global/oec_top.odb
 set block [ord::get_db_block]
 set fault $::env(FAULT)
 

@@ -2,14 +2,15 @@
 # ============================================================================
 # check_placed_faults.sh  The placement gate must fail on planted faults
 # ============================================================================
-# Usage: check_placed_faults.sh LAYOUT_TOOL
+# Usage: check_placed_faults.sh LAYOUT_TOOL [PLACED_DIR]
 # Plants each fault in a copy of the placed database, and a constraint that
 # matches nothing in a copy of the flow constraints, and requires the gate to
 # fail on each with its own message.
 set -euo pipefail
 
 tool=$1
-bad=build/oec_top_faults
+placed=${2:-build/oec_top}
+bad=${placed}_faults
 mkdir -p "$bad"
 
 expect_failure() {
@@ -27,7 +28,7 @@ expect_failure() {
 }
 
 for fault in macro supply; do
-  FAULT=$fault BAD_DIR=$bad/$fault $tool -no_init -no_splash -exit tests/cases/break_placed.tcl > "$bad/break_$fault.log" 2>&1
+  FAULT=$fault BAD_DIR=$bad/$fault PLACED_DIR=$placed $tool -no_init -no_splash -exit tests/cases/break_placed.tcl > "$bad/break_$fault.log" 2>&1
 done
 
 expect_failure macro "macros .* overlap" \
@@ -39,11 +40,11 @@ sed -e "s#\[file join \[file dirname \[info script\]\] \(oec_top[a-z_]*\.sdc\)\]
   constraints/oec_top_flow.sdc > $bad/unmatched.sdc
 echo 'set_false_path -from [get_ports no_such_port]' >> $bad/unmatched.sdc
 expect_failure constraint "match nothing" \
-  env RESULTS_DIR=build/oec_top STAGE=place_global SDC_FILE=$bad/unmatched.sdc \
+  env RESULTS_DIR=$placed STAGE=place_global SDC_FILE=$bad/unmatched.sdc \
   $tool -no_init -no_splash -exit flow/check_placed.tcl
 
 # Constraints that forget ring_clk leave the ring registers unclocked
 echo 'create_clock -name clk -period 1250 [get_ports clk]' > $bad/unclocked.sdc
 expect_failure endpoint "unconstrained endpoints" \
-  env RESULTS_DIR=build/oec_top STAGE=place_global SDC_FILE=$bad/unclocked.sdc \
+  env RESULTS_DIR=$placed STAGE=place_global SDC_FILE=$bad/unclocked.sdc \
   $tool -no_init -no_splash -exit flow/check_placed.tcl
