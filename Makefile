@@ -45,6 +45,7 @@ SIGNOFF_TOML   := $(CONFIG)
 NETLIST_ISO_DIR := build/g900/checks_netlist
 SCAN_DIR       := build/g900/checks_scan/scan
 SKEW_DIR       := build/g900/checks_scan/skew
+export SDC_FILE := $(LAYOUT_SDC)
 else
 $(error unknown speed grade $(GRADE): leave it empty for release 1.1, or g900)
 endif

@@ -330,6 +330,8 @@ Global placement overflow       0.099
 Utilization after routing       65.0 %
 Always-on core                  27.4 % cells, 57.3 % with macros
 Fence PD_BANKHI                 3.9 % cells, 54.7 % with macros
-Router violations               0
+Router violations               0 in the router's own report; 1 by its
+                                separate rule check (M2 end-of-line keep-out
+                                of the VSS rail end at the fence top)
 Floorplan check                 passed
 ==============================  ==============================================

@@ -17,7 +17,12 @@ output folder.
 =====================================================  =========  ================================
 Step                                                   Minutes    Result
 =====================================================  =========  ================================
-make layout-final                                      2.3        GDS, no router violation
+make layout-final                                      2.3        GDS; the router's own report
+                                                                  is empty, and its separate
+                                                                  rule check lists one M2
+                                                                  end-of-line keep-out marker
+                                                                  at the fence top, which the
+                                                                  route stage did not stop on
 make signoff RECORD=--record                           41.9       SIGNOFF PASS, every own check
                                                                   passes, power and IR of
                                                                   func_off and scan_shift pass

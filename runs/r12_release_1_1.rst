@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =========================================
-R11 Release Run 1.1
+R12 Release Run 1.1
 =========================================
 
 1 Run
