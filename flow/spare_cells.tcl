@@ -134,7 +134,7 @@ set number 0
 foreach place $places {
   lassign $place domain group_x group_y lower_orient upper_orient
   set prefix [format "%sg%02d_" [expr {$domain eq "region" ? $spare_region_prefix : $spare_prefix}] $number]
-  set tie_net [odb::dbNet_create $block ${prefix}tie]
+  set tie_net [odb::dbNet_create $block ${prefix}low]
   lappend held $tie_net
   incr number
 

@@ -54,7 +54,7 @@ def output_loaded(text):
 def tied_across(text):
     """A fence NAND2 input moved to an always-on tie net."""
     spare = first_spare(text, "nand2", region=True)
-    tie = first_spare(text, "tie")
+    tie = first_spare(text, "low")
     if not spare or not tie:
         return text, 0
     head, nets = split_nets(text)
