@@ -55,7 +55,8 @@ GRADE_CHECKS   := eco-rtl eco-rtl-bad eco-equivalence eco-equivalence-bad eco-sc
                   release-1.1-start-floorplan
 else
 SIGNOFF_START  := build/release-1.1/checked
-GRADE_CHECKS   := release-1.1 check-lef-grade check-lef-grade-bad check-bumps check-bumps-bad check-spares check-spares-bad
+GRADE_CHECKS   := release-1.1 check-lef-grade check-lef-grade-bad check-bumps check-bumps-bad check-spares check-spares-bad \
+                  check-bench-period
 endif
 SIGNOFF_NAME        := $(basename $(notdir $(CONFIG)))
 SCAN_FINAL          := $(FINAL_DIR)/final
@@ -128,6 +129,17 @@ check-vt: layout-place
 	  ! python3 scripts/vt_share.py $$bad > $(BUILD_DIR)/vt_bad/$$(basename $$bad .def).log || exit 1; \
 	  grep -q 'FAIL SLVT share' $(BUILD_DIR)/vt_bad/$$(basename $$bad .def).log || exit 1; done
 	python3 scripts/vt_share.py tests/cases/vt_share_slvt_fill.def
+
+# Every bench run of the sign-off run at the grade's period, which must not
+# also be read as 1.25 ns
+bench_period_runs = cmds=$$(ls build/signoff/$(SIGNOFF_NAME)/bench/run.*.log.cmd); \
+  total=$$(echo "$$cmds" | wc -l); \
+  found=$$(grep -l -E -- '\+period_ns=$(1)( |$$)' $$cmds | wc -l); \
+  echo "bench runs at $(1) ns: $$found of $$total"; test $$total -gt 0 -a $$found -eq $$total
+.PHONY: check-bench-period
+check-bench-period:
+	$(call bench_period_runs,$(BENCH_PERIOD))
+	! { $(call bench_period_runs,1.25); }
 
 # Spare cells of the final layout, against the committed list, and bad wiring
 # that must fail

@@ -792,3 +792,206 @@ clock-to-output of scan_out[4] (up to 1.6 ps), and setup checks of
 ring_in_data and the ring decode arc (under 1 ps). At TT one clock-to-output
 table of tx_tdata[43] has another set of load points. The cell area of the
 model grew by 2.7 um2.
+
+11 Speed Grade 0.9 GHz
+======================
+
+11.1 Plan Run
+-------------
+
+The grade is revision 2 at a core period of 1.111 ns, built in full in the
+outline, pins, fence and M8/M9 grid of release 1.1. Before any change to the
+RTL, the plan was taken from run r13: revision 2 synthesized against the
+grade's constraints and built through the clock tree and its repair in
+build/g900, with propagated clocks, scan flops, the clock gates, the 5 %
+derates and 30 ps of setup uncertainty, the bounded macro tap rule of
+section 11.4 and SLVT cells allowed in the repair after the tree. The slack of
+that stage is listed below (ps, placement parasitics).
+
+===================================  ==========  ==========  ==========  ==========
+Point in run r13                     SS setup    Failing     FF hold     Failing
+===================================  ==========  ==========  ==========  ==========
+Placement, ideal clocks              +62.5       0           -           -
+Tree built, before repair            +1.2        0           -17.4       307
+After repair                         +32.8       0           +14.3       0
+===================================  ==========  ==========  ==========  ==========
+
+No endpoint fails at SS once the tree is built, so the classes below are
+counted among the endpoints within 60 ps of failing (``make`` runs
+scripts/path_classes.tcl, which takes the first class whose pattern matches
+the start or end point). The depth counts the cells between the launching and
+the capturing register. The SLVT share of the repaired run was 3.0 %
+(1,302 of 43,641 logic cells).
+
+==========================================  =======  ====  =======  =====  =================================================
+Class                                       Failing  Near  Worst    Depth  Worst path
+==========================================  =======  ====  =======  =====  =================================================
+Occupancy counter after the decision        0        5     +32.8    19     u_merge.merge_op[125] to u_occupancy.occupancy[24]
+Action hash                                 0        2     +52.8    17     u_act_in.action[77] to u_act_in.hashed[16]
+Same-ID compare and newest-record select    0        32    +40.4    14     u_read_mux.read_op[5] to u_merge.merge_word1[42]
+Bank crossbar and clamps across the fence   0        2     +40.3    21     u_window.state[5] to u_bank_region.u_lane5.address_q[5]
+Into and out of the SRAMs                   0        0     -        -      none within 60 ps
+Ports                                       0        0     -        -      none within 60 ps
+Other (report hash)                         0        11    +34.3    22     u_rpt_decode.u_rx_align.report_id[1] to u_rpt_decode.hashed[14]
+==========================================  =======  ====  =======  =====  =================================================
+
+11.2 Plan
+---------
+
+Synthesis at the grade's period is what recovers most of the 139 ps, with
+repair after the tree. At 1.25 ns the occupancy path of release 1.1 ran
+through a ripple of six full adders after the decision of modify, and the
+action hash through seven. Synthesized against 1.111 ns, the netlist has
+37,202 cells and 177 full adders (36,923 and 175 at 1.25 ns) and 36.1 um2
+more cell area than release 1.1's synthesis (5,113.3 against 5,077.2 um2 of
+logic, both with the same 12,640 um2 of macros and 8,925 registers). The
+scan netlist has 6,021 um2 of cells and 53.1 % utilization at the floorplan,
+so 344 um2 of the grade's 380 um2 area budget are left. Each class takes the
+cheapest fix that the run supports:
+
+* Occupancy counter after the decision (depth 19): synthesis at the grade's
+  period and threshold voltage on the path in repair. No RTL change, since
+  the class meets after the tree with 32.8 ps.
+* Action hash (depth 17): synthesis alone. It meets with 52.8 ps, where it was
+  the worst path of release 1.0 at 1.25 ns.
+* Same-ID compare and newest-record select (depth 14): sizing and threshold
+  voltage in repair. The select stays one cycle, as the specification requires.
+* Bank crossbar and clamps across the fence (depth 21): the macros, channels
+  and fence of release 1.1 are kept, so the crossing keeps its wire length.
+  Sizing in repair; the clamps are kept as the RTL places them.
+* Into and out of the SRAMs: the bounded tap rule only. No path lies within
+  60 ps.
+* Ports: nothing. The budgets are absolute and the host streams fit the
+  shorter period.
+
+No class needs more logic depth removed than repair can give, so the RTL of
+revision 2 stays as it is, and the floorplan of release 1.1 is kept with no
+macro moved. SLVT goes only where repair puts it after the tree (section
+11.3).
+
+11.3 Threshold Voltage
+----------------------
+
+Synthesis maps to RVT and LVT, and placement and the clock tree keep SLVT
+out (dont_use in flow/settings.tcl). Only the timing repair after the tree, in
+the clock tree and route stages, may take SLVT cells of the same footprint,
+and it does so only on paths that fail or fall under the setup margin. The
+flow sets no cap of its own. The share is judged by scripts/vt_share.py, which
+counts logic cells only: fill, tap, decap and spare cells and the macros are
+in neither the total nor the SLVT figure. It runs on the placed database in CI
+and on the final layout in the own checks, and fails above 32 %. Two bad
+inputs must fail on the share: three cells of which two are SLVT, and a case
+whose logic is 33.3 % SLVT among many RVT fillers, taps, spare cells and a
+macro, which the earlier count of every instance passed at 13.6 %. A case
+with 30.8 % SLVT logic and many SLVT fillers must pass. The share of the
+final layout of run r14 is listed below.
+
+==========  ===========  ======  =====  =====  ======
+Domain      Logic cells  RVT     LVT    SLVT   Share
+==========  ===========  ======  =====  =====  ======
+PD_AON      43,753       39,008  3,544  1,201  2.7 %
+PD_BANKHI   1,112        1,099   13     0      0.0 %
+Total       44,865       40,107  3,557  1,201  2.7 %
+==========  ===========  ======  =====  =====  ======
+
+Left out of the count were 241,779 fillers, 6,376 taps, 494 spare and spare
+tie cells and the 10 macros.
+
+11.5 Spare Cells
+----------------
+
+Spare cells are placed after global placement by flow/spare_cells.tcl, in
+groups on a 24 um grid of each domain's own, one group where both of its rows
+lie at least 1 um from a row end, and none over a macro or the keep-out. A
+group holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one AOI21x1, one
+AOI22x1, one AO22x1 (the kit has no 2-input multiplexer, so an AO22 with a
+spare inverter for the select stands for one) and one SDFHx1, all RVT, and a
+TIELOx1 of the group that ties every input low, the flop's clock, D, SI and
+SE included. Outputs are left open. The logic spares, their tie and its net
+are dont_touch; the spare flops are not, since the tree builder stops on a
+dont_touch flop. A spare in the fence is named spare_bankhi_*, which puts it
+in the region's group, so it is placed inside the fence and supplied by
+VDD_SW with the tie of its own group. Spare flops are left off the scan
+chains by the stitching stage.
+
+==========  ======  ===  ===  =====  ====  =====  =====  ====  ====  ======  ====
+Domain      Groups  INV  BUF  NAND2  NOR2  AOI21  AOI22  AO22  SDFH  Spares  Ties
+==========  ======  ===  ===  =====  ====  =====  =====  ====  ====  ======  ====
+PD_AON      31      62   62   62     62    31     31     31    31    372     31
+PD_BANKHI   7       14   14   14     14    7      7      7     7     84      7
+==========  ======  ===  ===  =====  ====  =====  =====  ====  ====  ======  ====
+
+The 456 spares and 38 ties are 1.1 % of the logic cells. Because the pitch is
+the same in both domains, the fence holds about 6 % of its own cell count.
+doc/spare_cells.csv lists each with its position and domain, written by
+scripts/spare_list.py from the final DEF (``make GRADE=g900 spare-list``).
+``make check-spares`` writes the list again and compares it, and fails when a
+spare output drives a net, when an input is not on the tie net of its own
+domain, when a spare flop takes or drives another flop's SI or D, or when a
+spare lies on the wrong side of the fence. ``make check-spares-bad`` writes
+four bad DEFs (tests/cases/spare_list_mutants.py), and each must fail with
+its own message.
+
+The sign-off checks treat them as follows. Structure sees tied inputs and
+unconnected outputs, and needs no entry. Equivalence compares the layout's
+netlist with the synthesis netlist, in which the spares do not exist: no
+output or matched register depends on them. The scan chains and their flush
+are unchanged, the spare flops being on no chain. The spare clocks are tie
+nets, so the tree and the skew check do not see them, and no timed path
+starts or ends at a spare. Placement, the fence and the supply checks take
+them as ordinary cells. Power and IR count their leakage only (about 54 um2
+of RVT cells). LVS and DRC see ordinary kit cells and routed tie nets.
+
+11.6 Router Rule Check
+----------------------
+
+Releases 1.0 and 1.1 carry one violation that the route stage let through.
+The router's own report was empty, and its log said why:
+
+::
+
+  [WARNING DRT-9916] 1 violation(s) among cells, or of supplies at pads, fill
+  and blockages, are not counted (first: Lef58EolKeepOut on M2); check_drc
+  lists them.
+
+The separate rule check (drt::check_drc) listed it after the first route, after
+the repair round, after the ECO's route and at the finish stage, in the same
+report each time:
+
+::
+
+  violation type: Lef58EolKeepOut
+      srcs: net:VSS obstruction:
+      bbox = (145.2420, 186.3000) - (145.2600, 186.3000) on Layer M2
+
+It is the kit's end-of-line keep-out on M2 (a line end up to 25 nm wide needs
+31 nm clear ahead of it and 12.5 nm to its sides, corners only). The VSS
+follow-pin rail shared by the top row of the fence and the always-on row above
+it ends at x = 145.242 um, one M2 spacing short of the block's keep-out
+obstruction on M1 to M7, which starts at x = 145.260 um. The fence top, which
+is also the keep-out's lower edge, lies on that rail's centre line at
+y = 186.300 um, so the obstruction's corner falls inside the rail end's
+keep-out. The 93 rails above it end at the same x but face only the
+obstruction's straight edge, which the corner-only rule does not flag. The
+violation is already in the power grid, before any routing.
+
+The route stage of release 1.0 stopped only when the repair round ended with
+more violations than the first route, and the ECO's route and the finish stage
+only when they had more than the start. One was never more than one, so run
+r12's record (one violation by the router's check, as in release 1.0) is
+right, and run r08's (no router violation) stated only the router's own
+report. The sign-off DRC of run r12 did not reach the place either: its 80
+windows of the 18 by 22 grid of 396 lay in other cells, none in the cell at
+x 143.7 to 153.3 um, y 184.4 to 194.2 um or its eight neighbours. The GDS also
+holds no shape of the keep-out obstruction, so a window there would have found
+only the drawn rail.
+
+The power grid stage now ends each follow-pin rail whose end lies beside an
+obstruction corner a whole keep-out short of it (flow/rail_ends.tcl), which
+moves the one VSS rail end to x = 145.229 um, still over the tap cell's VSS
+pin and the last V1 cut. The route stage now stops on any violation of the
+separate check after each detailed route. Run r13, built before the fix,
+stopped there on that marker; run r14 routed with none, and its finish stage
+found none. Still open: in the top fence row, one tap cell and two fillers
+at x = 145.260 to 145.530 um have their M1 VSS pin 9 nm inside the M1 keep-out
+obstruction, which the rule check does not list.

@@ -11,7 +11,7 @@ Irsina-OEC Design Review
 
 The plan was reviewed before any design work against the requirements alone.
 Each finding below was fixed in the plan, and the specification carries the
-fix. The last column names the test or run that covers it, and section 6 gives
+fix. The last column names the test or run that covers it, and section 7 gives
 the present outcome of each.
 
 .. list-table::
@@ -249,7 +249,69 @@ in revision 2 or, where they need a full build, listed for it.
      - Every path of the macro meets (smallest slack 93.2 ps). The tap rule is bounded for the next full build; the ECO keeps the released tree.
      - macro-clock-paths (Irsina-OEC Simulation and Layout Checks, section 8.3)
 
-6 Outcome
+6 Review of Release 1.1 and of the Speed Grade
+==============================================
+
+Release 1.1 was reviewed after its hand-off (V1 to V4), and the plan of the
+0.9 GHz speed grade before any work on it (G1 to G5). Each finding is covered
+in the grade, release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 32 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - V1
+     - Run r12 says the ECO's route ended with one violation by the router's check as in release 1.0, and run r08 says no router violation.
+     - medium
+     - Both releases carry one M2 end-of-line marker at the fence top, which the router left out of its own report and the route stage let through. The rail end is pulled back in the power grid, and the route stage stops on any violation of the rule check (Irsina-OEC Simulation and Layout Checks, section 11.6).
+     - run r14: rule check 0 after detailed routing and at the finish stage
+   * - V2
+     - The record of run r12 is titled R11.
+     - low
+     - Title corrected.
+     - record of run r12
+   * - V3
+     - The worst path moved from the action hash (+53.6 ps, 1.0) to the occupancy counter through the ECO gate (+30.4 ps, 1.1).
+     - medium
+     - Both are classes of the grade's plan, judged before and after.
+     - path classes of runs r13 and r14 (Irsina-OEC Simulation and Layout Checks, sections 11.1 and 11.7)
+   * - V4
+     - The Vt check counted fillers, taps and macros in the total, which made no difference at 0 % SLVT and does with SLVT in repair.
+     - high
+     - Logic cells only, in total and by domain.
+     - check-vt with two bad inputs and a good one with SLVT fillers
+   * - G1
+     - Same outline with sizing and RTL fixes but no area budget: the floorplan check's 53 % plus or minus 1 % leaves about 380 um2 of cell growth.
+     - high
+     - Area budget of the synthesized scan netlist stated; threshold voltage before sizing and RTL; no RTL fix was needed.
+     - floorplan check of the grade in CI; synthesized cell area beside 1.1's in the record of run r14
+   * - G2
+     - The Vt check counts macros, taps and fillers, and fillers come in an SLVT flavour, so the share could pass at 32 % with far more of the logic on SLVT.
+     - high
+     - Share of SLVT logic cells over logic cells, in total and by domain.
+     - check-vt fails on the bad input with SLVT hidden by fillers; share of the final layout in the record of run r14
+   * - G3
+     - A plan from a placed run can't see what SLVT and skew recover, and the plan named the wrong 1.0 path.
+     - high
+     - Plan from a run through the tree and its repair with propagated clocks, the bounded tap rule and SLVT allowed; action hash and occupancy counter as separate classes.
+     - run r13 and the classes of run r14 (Irsina-OEC Simulation and Layout Checks, sections 11.1 and 11.7)
+   * - G4
+     - Letting the fence move contradicts a LEF with the same pins, since the LEF carries the M8/M9 straps as pins and the bumps over the fence are VDD_SW's.
+     - high
+     - Fence box, macros and M8/M9 grid of 1.1 kept.
+     - check-lef-grade (fails on a moved signal pin and a moved VDD_SW strap), check-bumps and check-bumps-bad, frozen check of pins, pin order and outline against 1.1
+   * - G5
+     - The design file, constraints and power configurations carry 1.25 ns, so the grade's bench, gate simulations and power runs would run at 0.8 GHz and pass.
+     - high
+     - The grade's own design file, period file and power configurations; 1.1's unchanged in period; 1.1 rebuilt from e6d73d9 and checked against committed digests before the flow changed.
+     - sign-off bench and power runs of the grade at +period_ns=1.111; make release-1.1 in the release run of run r14
+
+7 Outcome
 =========
 
 The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9) is listed below.
