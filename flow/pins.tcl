@@ -1,36 +1,47 @@
 # ============================================================================
-# pins.tcl  Port groups on their edge segments
+# pins.tcl  Signal pins at the positions of release 1.1
 # ============================================================================
 
+# The chip holds the pins of release 1.1, so every build puts each signal pin
+# on its handed-off shape, generated from that release's final DEF into
+# pin_positions.txt, and fixes it there.
 set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set fence [lindex [[$block findRegion $region_name] getBoundaries] 0]
-set core_llx    [$block dbuToMicrons [$core xMin]]
-set core_lly    [$block dbuToMicrons [$core yMin]]
-set core_ury    [$block dbuToMicrons [$core yMax]]
-set fence_llx   [$block dbuToMicrons [$fence xMin]]
-set keepout_llx [$block dbuToMicrons [$core xMax]]
-foreach blockage [$block getBlockages] {
-  set keepout_llx [expr {min($keepout_llx, [$block dbuToMicrons [[$blockage getBBox] xMin]])}]
+set tech  [ord::get_db_tech]
+set pin_file [file join [file dirname [info script]] pin_positions.txt]
+
+set placed [dict create]
+set file [open $pin_file]
+foreach line [split [read $file] "\n"] {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[llength $line] != 6} {
+    error "pins: unparsed line in $pin_file: $line"
+  }
+  lassign $line name layer_name llx lly urx ury
+  set bterm [$block findBTerm $name]
+  set layer [$tech findLayer $layer_name]
+  if {$bterm eq "NULL" || $layer eq "NULL"} {
+    error "pins: $name on $layer_name in $pin_file is not in the design"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [$block micronsToDbu $llx] [$block micronsToDbu $lly] \
+    [$block micronsToDbu $urx] [$block micronsToDbu $ury]
+  $bpin setPlacementStatus FIRM
+  dict set placed $name 1
 }
+close $file
 
-set bank_master  [[ord::get_db] findMaster fakeram_256x128]
-set bank_width   [$block dbuToMicrons [$bank_master getWidth]]
-set bank_height  [$block dbuToMicrons [$bank_master getHeight]]
-set group_width  [expr {2 * $macro_halo + 2 * $bank_width + $lane_channel}]
-set column_top   [expr {$core_lly + 2 * ($bank_height + 2 * $macro_halo)}]
-
-# Segments along each edge, in um
-set pin_segments [dict create \
-  host [list [expr {$core_llx + $group_width}] $keepout_llx] \
-  line [list [expr {$core_llx + $group_width}] $fence_llx] \
-  ring [list $column_top $core_ury]]
-
-# Pins keep clear of the segment ends, so that no pin shape crosses one
-foreach {edge segment patterns} $pin_plan {
-  lassign [dict get $pin_segments $segment] low high
-  set_io_pin_constraint -pin_names [get_ports $patterns] \
-    -region [format "%s:%.3f-%.3f" $edge [expr {$low + $pin_end_margin}] [expr {$high - $pin_end_margin}]]
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+    lappend missing [$bterm getName]
+  }
 }
-
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance 0
+if {[llength $missing] > 0} {
+  error "pins: [llength $missing] signal pins have no position in $pin_file, such as [lindex $missing 0]"
+}
+puts "pins: [dict size $placed] signal pins at the positions of release 1.1"

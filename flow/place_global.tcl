@@ -15,12 +15,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Pins from a first placement
-# ----------------------------------------------------------------------------
-global_placement -skip_io -density $place_density
-source [file join [file dirname [info script]] pins.tcl]
-
-# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
