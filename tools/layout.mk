@@ -37,7 +37,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-$(LAYOUT_DIR)/floorplan/oec_top.odb: $(call stamped,flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST))
+$(LAYOUT_DIR)/floorplan/oec_top.odb: $(call stamped,flow/floorplan.tcl flow/pins.tcl flow/pin_positions.txt $(LAYOUT_COMMON) $(LAYOUT_NETLIST))
 	$(call layout_stage,floorplan)
 
 $(LAYOUT_DIR)/pdn/oec_top.odb: $(call stamped,flow/pdn.tcl flow/rail_ends.tcl $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_DIR)/floorplan/oec_top.odb)
@@ -49,7 +49,7 @@ $(LAYOUT_DIR)/tapcell/oec_top.odb: $(call stamped,flow/tapcell.tcl $(LAYOUT_COMM
 $(LAYOUT_DIR)/scan/oec_top.odb: $(call stamped,flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_DIR)/tapcell/oec_top.odb)
 	$(call layout_stage,scan)
 
-$(LAYOUT_DIR)/place_global/oec_top.odb: $(call stamped,flow/place_global.tcl flow/spare_cells.tcl flow/pins.tcl $(LAYOUT_COMMON) $(LAYOUT_TIMING) $(LAYOUT_DIR)/scan/oec_top.odb)
+$(LAYOUT_DIR)/place_global/oec_top.odb: $(call stamped,flow/place_global.tcl flow/spare_cells.tcl $(LAYOUT_COMMON) $(LAYOUT_TIMING) $(LAYOUT_DIR)/scan/oec_top.odb)
 	$(call layout_stage,place_global)
 
 $(LAYOUT_DIR)/place_detail/oec_top.odb: $(call stamped,flow/place_detail.tcl $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_TIMING) $(LAYOUT_DIR)/place_global/oec_top.odb)
