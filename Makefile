@@ -35,7 +35,6 @@ POWER_PREFIX   := signoff/oec_top_g900_
 DESIGN_JSON    := design_g900.json
 BENCH_PERIOD   := 1.111
 BENCH_DIR      := build/g900/tb
-CHECKS_DIR     := build/g900/checks
 LAYOUT_DIR     := build/g900
 LAYOUT_NETLIST := build/g900/synth/oec_top.v
 LAYOUT_SDC     := constraints/g900/oec_top_flow.sdc
@@ -100,7 +99,8 @@ place: layout-place
 
 check-floorplan: layout-place
 	$(PYTHON_EXE) scripts/check_floorplan.py --def $(BUILD_DIR)/place_detail/oec_top.def --scan-def $(BUILD_DIR)/scan/oec_top.def
-	$(PYTHON_EXE) tests/cases/check_floorplan_mutants.py
+	$(PYTHON_EXE) tests/cases/check_floorplan_mutants.py --def $(BUILD_DIR)/place_detail/oec_top.def \
+	  --scan-def $(BUILD_DIR)/scan/oec_top.def --work $(BUILD_DIR)/check_floorplan
 
 # The README picture is generated: this rule writes it, and says so inside it
 PICTURE_STAGE ?= place_detail

@@ -26,7 +26,7 @@ def flip_macro(text):
 def move_pin(text):
     """A host input moved from the north edge to the east edge."""
     pattern = re.compile(r"(- act_tdata\[0\] .*?\+ LAYER )M5 \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)"
-                         r"(\s+\+ PLACED \( )\d+ \d+ \) N", re.S)
+                         r"(\s+\+ (?:PLACED|FIXED) \( )\d+ \d+ \) N", re.S)
     die = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text)
     east = int(die.group(1)) - 42
     return pattern.subn(rf"\1M4 ( -42 -12 ) ( 42 12 )\g<2>{east} 100000 ) N", text, count=1)
