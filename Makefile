@@ -51,7 +51,7 @@ endif
 ifeq ($(GRADE),)
 SIGNOFF_START  :=
 GRADE_CHECKS   := eco-rtl eco-rtl-bad eco-equivalence eco-equivalence-bad eco-screen eco-screen-bad \
-                  release-1.1-start-floorplan
+                  release-1.1-start-floorplan check-release-1.1-eco
 else
 SIGNOFF_START  := build/release-1.1/checked
 GRADE_CHECKS   := release-1.1 check-lef-grade check-lef-grade-bad check-bumps check-bumps-bad check-spares check-spares-bad \

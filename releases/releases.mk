@@ -71,3 +71,15 @@ release-1.1-signoff: $(RELEASE_1_1_DIR)/checked
 release-1.1-views: $(RELEASE_1_1_DIR)/checked
 	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS GIT_DIR=$(RELEASE_GIT_DIR) \
 	  $(MAKE) -C $(RELEASE_1_1_SRC) views check-views LAYOUT_THREADS=$(RELEASE_1_1_THREADS)
+
+# ----------------------------------------------------------------------------
+# Release 1.1 from this tree
+# ----------------------------------------------------------------------------
+# The ECO stages of this tree read the present flow files, and must still give
+# the layout of release 1.1
+.PHONY: check-release-1.1-eco
+check-release-1.1-eco: build/eco/final/oec_top.gds build/oec_top/synth/oec_top.v
+	{ python3 scripts/gds_digest.py build/eco/final/oec_top.gds | cut -d ' ' -f 1 | sed 's|$$|  eco/final/oec_top.gds|'; \
+	  cd build && sha256sum eco/final/oec_top.def eco/final/oec_top.v oec_top/synth/oec_top.v; } > build/release-1.1-eco.sha256
+	diff releases/release-1.1.sha256 build/release-1.1-eco.sha256
+	@echo "releases.mk: the ECO of this tree gives the layout of release 1.1"
