@@ -10,18 +10,74 @@ ring with its own clock. The block is one flat level in ASAP7 at 0.8 GHz with
 ten SRAM macros. Banks 4 to 7 and their lanes sit in PD_BANKHI, a fenced region
 along the east edge on the switched rail VDD_SW.
 
-The block is **signed off and released as 1.1**, which is revision 2 of the
-design: a NEW or REPLACE of quantity 0 is rejected with BAD_QTY, and the ID
-register reads 32'h4F454302. Revision 2 is an ECO on the routed database of
-release 1.0, which make rebuilds from the release commit bdd0306. `make
-signoff` on a clean checkout of commit e6d73d9 built the layout and passed
-every own check, and the sign-off command gave SIGNOFF PASS on it and passed
-its release bars (run r12; its first pair of sign-off runs failed only the
-faults check, whose copies of the project filled the disk, and both were run
-again on the same checkout). The RTL of revision 2 is frozen at
-commit 7ac82eb.
+The block has two releases, which take the same place on the chip with the
+same outline, pins and abstract:
 
-![oec_top after the ECO of revision 2](doc/images/oec_top_final.png)
+* **Release 2.0**, the 0.9 GHz speed grade: revision 2 closed at a core
+  period of 1.111 ns in a full build of its own, with spare cells. `make
+  GRADE=g900 signoff` gave SIGNOFF PASS with every own check (run r14, the
+  development build); the release run from a clean checkout is run r15
+  (section Release 2.0).
+* **Release 1.1**, 0.8 GHz: revision 2 (a NEW or REPLACE of quantity 0 is
+  rejected with BAD_QTY, ID 32'h4F454302) as an ECO on the routed database of
+  release 1.0, signed off in run r12 on commit e6d73d9. It stays a product
+  and is rebuilt by `make release-1.1` from that commit and checked against
+  committed digests.
+
+The RTL is that of revision 2 in both, frozen at commit 7ac82eb; the grade
+changed no line of it.
+
+![oec_top, release 2.0](doc/images/oec_top_final.png)
+
+## Release 2.0, speed grade 0.9 GHz
+
+Release 2.0 is revision 2 built in full against the grade's constraints:
+clk at 1.111 ns, the same uncertainties, derates and absolute port budgets as
+1.1, the macro power scaled with the clock (3.4 and 1.7 mW). The grade has
+its own design file (design_g900.json), period file (constraints/g900/),
+sign-off configuration (signoff/oec_top_g900.toml, with the locked limits of
+the grade) and power configurations, so that the bench, the gate simulations
+and the power workloads run at 1.111 ns; a check fails unless every bench run
+of the sign-off was at that period. `GRADE=g900` on make's command line
+selects the grade; without it, make works on release 1.1 as before.
+
+What differs from release 1.1:
+
+* clock: 1.111 ns. Synthesis at that period and timing repair after the clock
+  tree met it with no change of RTL or floorplan; the plan and the endpoints
+  by path class, before and after, are in Irsina-OEC Simulation and Layout
+  Checks, section 11.
+* threshold voltage: SLVT only in the repair after the tree, 2.7 % of the
+  logic cells (fill, tap, spare cells and macros counted in neither figure),
+  none in PD_BANKHI. The Vt check now counts logic cells, by domain.
+* spare cells: 456 spares and 38 tie cells in 38 groups on a 24 um pitch
+  over the always-on core and the fence, tied in their own domain, outputs
+  open, no spare flop on a chain (doc/spare_cells.csv).
+* clock tree: the macro clock tap never leads its registers by more than
+  100 ps, which fixes the early clock of lane 3 in 1.0 and 1.1.
+* power grid and routing: the VSS rail end at the fence top is pulled back
+  from the keep-out corner, which removes the one M2 end-of-line marker that
+  1.0 and 1.1 carried; the route stage stops on any violation of the router's
+  rule check.
+* a full build: every cell is placed anew inside the outline, fence and M8/M9
+  grid of 1.1; pins are put on 1.1's shapes, and the grade's LEF equals
+  1.1's byte for byte. The sign-off's frozen check holds pins, pin order and
+  outline against the rebuilt 1.1.
+
+Closed for 2.0: every target of the grade (table below), SIGNOFF PASS with
+all 30 checks of the grade's configuration in run r14, the own checks, the
+power and IR of func_off and scan_shift, the hand-off views with their checks
+and the LEF comparison, the spare list and its checks.
+
+Open for 2.0, with their reasons:
+
+* the same mutants as 1.1: two that no port can show, and the region clock
+  gate mutant, which only the probe bench catches
+* the macro views are typical only, so paths through a macro, the macro power
+  and the IR drop are estimates
+* the sign-off DRC runs on 80 of the 396 windows a draw
+* one tap cell and two fillers of the top fence row reach 9 nm into the M1
+  keep-out obstruction at the fence top, which the rule check does not list
 
 ## Release 1.1
 
@@ -30,48 +86,32 @@ checkout with an empty build folder in run r12, whose record is in runs/:
 `make signoff` (release 1.0 rebuilt and found equal to run r08, the ECO to
 GDS, SIGNOFF PASS, own checks pass, power and IR of func_off and scan_shift),
 `signoff run signoff/oec_top.toml --release` (SIGNOFF PASS), `make views
-check-views` and `make ci`. A first release run (r09, commit f5aba4b) failed
-on three checks that found no synthesis netlist of the new RTL, which `make
-signoff` did not yet build. The second (r10, commit a366a55) passed `make
-signoff`, and its release bars failed only on the record of figures, which
-lacked the new figure of zero-quantity rejections; the figures it recorded
-were committed. The third (r11, commit 148db10) passed both sign-off runs and
-the own checks, and stopped in the hand-off SDC check, which looked for the
-flow's final DEF instead of the ECO's. Later commits change doc/, runs/ and
-this file, and rename the two make targets of the ECO's equivalence proof
-(eco-equivalence), which neither the layout nor the sign-off reads. Figures
-that rest on the typical-only SRAM views are estimates.
+check-views` and `make ci`. Earlier release runs (r09 to r11) and their
+causes are in their records. Figures that rest on the typical-only SRAM views
+are estimates.
 
 The ECO adds 24 patch cells and one repair buffer in free sites, moves, removes
 and resizes no cell of 1.0, keeps pins, outline and clock tree, and routes
 67 nets again on M1 to M7. 1.0 has no spare cells, so this is an all-layer
 ECO. The equivalence tool proves the ECO netlist equal to the new RTL, and
-the release netlist not. The worst setup path of the block now runs through
-the new occupancy gate, at +30.4 ps.
+the release netlist not. The worst setup path of the block runs through the
+new occupancy gate, at +30.4 ps.
 
-Release 1.0 (run r08, commit bdd0306) remains the start of the ECO and is
-rebuilt by `make eco-start`.
+How each release is rebuilt:
 
-Closed:
+* release 1.1: `make release-1.1` extracts commit e6d73d9 into
+  build/release-1.1 and builds it with its own make (which extracts and
+  builds release 1.0 from bdd0306 in turn), then compares the GDS (without
+  its dates), the final DEF and netlist and the synthesis netlist with
+  releases/release-1.1.sha256; the rebuild on this machine equals run r12.
+  `make release-1.1-signoff` runs that tree's own sign-off and checks.
+* release 1.0: `make eco-start`, checked against eco/release-1.0.sha256.
+* release 2.0: `make GRADE=g900 signoff` from this tree.
 
-* specification, interface, review tables, floorplan, integration notes with
-  the hand-off list and the chip's rules, formal models (`make model`) and the
-  project's own checks (doc/)
-* full RTL at W = 12, revision 2; testbench and reference model (12 runs, all
-  pass; 99.5 % of lines and 97.7 % of branches covered; 29 of 30 and 19 of 20
-  mutants caught with the second benches, 28 of 30 by the main bench alone;
-  eight planted faults of revision 2 caught)
-* the flow from synthesis to a routed, filled GDS with eight scan chains,
-  clock trees and both power grids (release 1.0), and the ECO stages of
-  revision 2 on its database (eco/, flow/eco_*.tcl)
-* the hand-off views (`make views`): GDS, LEF (equal to 1.0's), Liberty at SS,
-  TT and FF, netlist, SPEF, one stand-alone SDC per mode, UPF, each checked by
-  `make check-views`; timing and IR tables of every mode (`make tables`, in
-  runs/)
-* the chip's SDC lines for the ring's series decode path between two copies,
-  with a two-copy bench that asserts the path is never sensitized
+The ECO stages of 1.1 (eco/, flow/eco_*.tcl) and `make signoff` without a
+grade remain, and read the present flow files.
 
-Open, with their reasons:
+Open for 1.1, with their reasons:
 
 * two mutants that no port can show, and the region clock gate mutant, which
   only the probe bench catches and which the release bars, counting the main
@@ -79,13 +119,27 @@ Open, with their reasons:
 * the sign-off draw of mutants holds none in the lines of revision 2; the eight
   planted faults stand for them
 * the SRAM clock of lane 3 arrives about 90 ps ahead of lanes 0 to 2; every
-  path meets (smallest slack 93.2 ps), the ECO keeps the tree, and the bounded
-  tap rule is listed for the next full build (Irsina-OEC Simulation and Layout
-  Checks, section 8.3)
-* the macro views are typical only, so every path through a macro, the macro
-  power and the IR drop are estimates
-* the DRC deck of the sign-off command runs on 80 of the die's 396 windows a
-  draw, so windows that no draw reached are unseen
+  path meets (smallest slack 93.2 ps). Fixed in release 2.0, not in 1.1.
+* one M2 end-of-line marker at the fence top, left out of the router's own
+  report and let through by the route stage; the sign-off DRC windows did not
+  reach it (Irsina-OEC Simulation and Layout Checks, section 11.6). Fixed in
+  release 2.0, not in 1.1.
+* typical-only macro views; DRC on 80 of 396 windows a draw
+
+Closed in the project as a whole:
+
+* specification, interface, review tables, floorplan, integration notes with
+  the hand-off list and the chip's rules, formal models (`make model`) and the
+  project's own checks (doc/)
+* full RTL at W = 12, revision 2; testbench and reference model (12 runs, all
+  pass; 99.5 % of lines and 97.4 to 97.7 % of branches covered; 29 of 30 and
+  19 of 20 mutants caught with the second benches; eight planted faults of
+  revision 2 caught)
+* the flow from synthesis to a routed, filled GDS with eight scan chains,
+  clock trees, both power grids and spare cells, and the ECO stages
+* the hand-off views of each release, each checked
+* the chip's SDC lines for the ring's series decode path between two copies,
+  with a two-copy bench that asserts the path is never sensitized
 
 ## Targets and results
 
