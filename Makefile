@@ -232,7 +232,7 @@ tables:
 SIGNOFF_OUT   ?= build/signoff/$(SIGNOFF_NAME)
 TIMING_DIR    ?= $(FINAL_DIR)/timing
 NLDM_DIR      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-signoff_libs   = $(foreach vt,RVT LVT,$(NLDM_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+signoff_libs   = $(foreach vt,RVT LVT SLVT,$(NLDM_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                  $(NLDM_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                  $(NLDM_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
                  $(SIGNOFF_OUT)/liberty$(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \

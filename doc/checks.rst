@@ -866,8 +866,8 @@ cheapest fix that the run supports:
 
 No class needs more logic depth removed than repair can give, so the RTL of
 revision 2 stays as it is, and the floorplan of release 1.1 is kept with no
-macro moved. SLVT goes only where repair puts it after the tree (section
-11.3).
+macro moved. SLVT goes only where repair puts it after the tree, as
+section 11.3 describes.
 
 11.3 Threshold Voltage
 ----------------------
@@ -889,13 +889,53 @@ final layout of run r14 is listed below.
 ==========  ===========  ======  =====  =====  ======
 Domain      Logic cells  RVT     LVT    SLVT   Share
 ==========  ===========  ======  =====  =====  ======
-PD_AON      43,753       39,008  3,544  1,201  2.7 %
-PD_BANKHI   1,112        1,099   13     0      0.0 %
-Total       44,865       40,107  3,557  1,201  2.7 %
+PD_AON      43,908       38,148  3,903  1,857  4.2 %
+PD_BANKHI   1,112        1,105   7      0      0.0 %
+Total       45,020       39,253  3,910  1,857  4.1 %
 ==========  ===========  ======  =====  =====  ======
 
-Left out of the count were 241,779 fillers, 6,376 taps, 494 spare and spare
-tie cells and the 10 macros.
+Left out of the count were 242,808 fillers, 6,376 taps, 494 spare and spare
+tie cells and the 10 macros. Leakage at the sign-off's power corner (TT) is
+listed by mode in the power table of the run record.
+
+11.4 Clock Tree
+---------------
+
+The tap rule of section 8.3 is now bounded: a branch that would clock the
+macro more than 100 ps ahead of its leaf registers is passed over, and of the
+rest the one that comes nearest to 100 ps ahead is kept, unless its tap wire
+slows the leaf registers by more than 10 ps. The SRAM clock pins of run r14
+are listed below at SS against the clk register mean of 204.9 ps (``make
+GRADE=g900 macro-clock-paths``, sign-off parasitics, mode func, ps), with
+the branch that the tree stage chose.
+
+=====================================  ========================  ======  =======  ========  =======  =========  ========
+Macro                                  Branch                    Mid     Offset   In setup  In hold  Out setup  Out hold
+=====================================  ========================  ======  =======  ========  =======  =========  ========
+u_lane0.u_ram.u_macro                  clknet_3_0_0_clk          198.4   -6.5     711.6     113.7    584.0      200.5
+u_lane1.u_ram.u_macro                  clknet_1_0_0_clk          157.8   -47.1    715.7     106.3    627.2      162.3
+u_lane2.u_ram.u_macro                  clknet_3_4_0_clk          180.8   -24.1    672.7     106.5    603.0      182.1
+u_lane3.u_ram.u_macro                  clknet_1_1_0_clk          140.2   -64.7    624.9     104.9    664.9      150.0
+u_bank_region.u_lane4.u_ram.u_macro    clknet_0__09525_          194.0   -10.9    756.7     101.3    531.1      247.6
+u_bank_region.u_lane5.u_ram.u_macro    clknet_0__09525_          193.1   -11.8    723.2     107.5    513.8      240.9
+u_bank_region.u_lane6.u_ram.u_macro    clknet_2_4__f__09525_     220.0   +15.1    715.9     116.3    545.8      228.7
+u_bank_region.u_lane7.u_ram.u_macro    clknet_0__09525_          194.3   -10.6    737.5     109.5    554.6      197.0
+u_symtab.u_ram_hi.u_macro              clknet_3_0_0_clk          200.2   -4.7     302.8     117.2    577.1      220.4
+u_symtab.u_ram_lo.u_macro              clknet_1_0_0_clk          159.7   -45.2    185.5     164.1    509.5      172.0
+=====================================  ========================  ======  =======  ========  =======  =========  ========
+
+No macro leads its registers by more than 64.7 ps, against 135.4 ps for lane 3
+in releases 1.0 and 1.1. The identical always-on lanes 0 to 3 still spread
+over 58.2 ps, and the region lanes 4 to 7 over 26.9 ps. The rule picks a
+branch for each macro from the chain above its own nearest leaf, and the
+chains differ: lanes 1 and 3 hang on second-level branches, whose taps the
+flow put 63 and 72 ps ahead of their leaves, while for lanes 0 and 2 every
+branch above the third level either led by more than 100 ps or slowed the
+leaf registers by more than 10 ps, so they hang 19 and 24 ps ahead. In the
+region, lane 6 alone was passed over for the region clock's root. The spread
+costs no check: every path into and out of a macro meets by 100 ps or more
+at SS, and the smallest hold slack at FF is 24.2 ps (lane 7 inputs), where
+the macro inputs' own 50 ps of hold dominate.
 
 11.5 Spare Cells
 ----------------
@@ -995,3 +1035,57 @@ stopped there on that marker; run r14 routed with none, and its finish stage
 found none. Still open: in the top fence row, one tap cell and two fillers
 at x = 145.260 to 145.530 um have their M1 VSS pin 9 nm inside the M1 keep-out
 obstruction, which the rule check does not list.
+
+11.7 Results
+------------
+
+Run r14 is the full build of the grade with spare cells, the pins of release
+1.1 and the fixed rail end, on the flow of commit 09b1fee. Its sign-off gave SIGNOFF PASS
+with 30 checks, with these figures beside those of release 1.1 (run r12).
+
+==============================  ==================  ==================
+Figure                          Release 1.1 (r12)   Grade (r14)
+==============================  ==================  ==================
+Core period                     1.25 ns             1.111 ns
+Setup slack, SS                 +30.4 ps            +48.3 ps
+Hold slack, FF                  +15.9 ps            +16.4 ps
+Clock skew, clk                 22 ps               33.0 ps
+Port skew                       13.0 ps             21.4 ps
+Synthesized cells               36,913              37,192
+Synthesized cell area           5,077.2 um2         5,113.3 um2
+Cell area after routing         6,681 um2           6,733.6 um2
+Placed cells                    44,187              45,514 (494 spare)
+SLVT share of logic cells       0 %                 4.1 %
+Utilization after routing       65.0 %              65.2 %
+Power, func                     60.2 mW             66.8 mW
+IR drop, worst rail, func       1.59 % (VSS)        1.30 % (VSS)
+Router rule check               1 marker            0
+==============================  ==================  ==================
+
+The endpoints of each class of section 11.1 are listed below at SS in mode
+func, with sign-off parasitics: release 1.1's layout timed at 1.111 ns, the
+plan run r13 after the tree (placement parasitics), and the grade's final
+layout. Failing counts endpoints under 0 ps; the worst slack and depth are
+those of the class's worst endpoint.
+
+==========================================  ================  ================  ================  =====
+Class                                       1.1 at 1.111 ns   Run r13           Run r14           Depth
+                                            failing, worst    failing, worst    failing, worst    r14
+==========================================  ================  ================  ================  =====
+Occupancy counter after the decision        10, -109.3        0, +32.8          0, +146.0         24
+Action hash                                 12, -86.6         0, +52.8          0, +48.3          18
+Same-ID compare and newest-record select    591, -67.0        0, +40.4          0, +65.1          22
+Bank crossbar and clamps across the fence   807, -72.8        0, +40.3          0, +112.3         21
+Record decision and update                  3, -26.5          0, above 60       0, +103.1         21
+Into and out of the SRAMs                   0, above 60       0, above 60       0, +185.8         9
+Ports                                       17, -41.3         0, above 60       0, +91.8          4
+Other (report hash)                         126, -85.1        0, +34.3          0, +64.3          27
+==========================================  ================  ================  ================  =====
+
+The worst path of the grade is the action hash, from u_act_in.action[77] to
+u_act_in.hashed[17] through 18 cells, at +48.3 ps; the occupancy counter that
+bound release 1.1 has +146.0 ps. The threshold share, utilization by domain
+and the spare list are in sections 11.3 and 11.5. The grade's LEF is equal to
+release 1.1's byte for byte, and scripts/compare_lef.py finds its 600 pins
+and every shape on M4, M5, M8, M9 and V8 the same; it fails on the bad copies
+with a signal pin and a VDD_SW strap moved by one track.

@@ -16,7 +16,8 @@ fence along the east edge on the switched rail VDD_SW, which the card's
 regulator turns off in products that run fewer sessions. Ports and registers
 are defined in Irsina-OEC Interface, and the layout in Irsina-OEC Floorplan.
 
-The block is signed off and released as 1.1, which is revision 2 of the
+The block is signed off and released as 1.1 at 0.8 GHz, and as 2.0 at 0.9 GHz
+(section 9). Release 1.1 is revision 2 of the
 design (Irsina-OEC Specification, section 15). Revision 2 rejects a NEW or
 REPLACE of quantity 0 and reads 32'h4F454302 in its ID register. Its layout
 is an ECO on the routed database of release 1.0: 25 cells added in free
@@ -546,7 +547,51 @@ The items below are open at release 1.1, run r12.
   die's 396 at run r12. Windows that no draw reaches are not checked.
 * Some mutants of the RTL survive every run because no port can show them
   (Irsina-OEC Verification, section 7).
-* The SRAM clock of lane 3 arrives about 90 ps ahead of lanes 0 to 2. Every
-  path of that macro meets, and the tap rule that bounds the macro clock lead
-  is listed for the next full build (Irsina-OEC Simulation and Layout Checks,
-  section 8.3).
+* In release 1.1 the SRAM clock of lane 3 arrives about 90 ps ahead of lanes
+  0 to 2. Every path of that macro meets. Release 2.0 bounds the macro clock
+  lead (Irsina-OEC Simulation and Layout Checks, section 11.4).
+
+9 Speed Grade 0.9 GHz
+=====================
+
+Release 2.0 is the same block closed at a core period of 1.111 ns, for the
+exchange ports that need it. It takes the place of release 1.1 on the chip:
+its LEF is the file of release 1.1 byte for byte, so outline, signal pins,
+supply strap pins, keep-out and bump map are those of sections 3 and 4, and
+the chip can take either part. Function, ports, registers, resets and
+software sequences are those of revision 2 in both.
+
+``make GRADE=g900 views`` writes the grade's views to build/g900/views/ from
+its own final layout, and ``make GRADE=g900 check-views`` checks them as in
+section 2.4. The chip must take the grade's Liberty, SDC, SPEF, netlist and GDS
+together. The SDC views carry the grade's period file, so clk is 1.111 ns in
+func and func_off; ring_clk and the scan shift clocks stay at 10 ns, and the
+port budgets keep the absolute values of section 5. The test-port budget is a
+fifth of the core period, 222.2 ps. The figures of the grade's views at run
+r14 are listed below.
+
+=======================================  ===========  ===========  ===========
+Figure at run r14                        SS           TT           FF
+=======================================  ===========  ===========  ===========
+clk minimum period                       1062.7 ps    744.1 ps     583.7 ps
+ring_clk minimum period                  975.9 ps     667.7 ps     500.2 ps
+cpl_tvalid clock-to-output               376.8 ps     259.9 ps     194.9 ps
+act_tdata setup, worst bit               83.3 ps      38.1 ps      17.1 ps
+Setup slack, func, sign-off              48.3 ps      212.8 ps     276.6 ps
+Hold slack, func, sign-off               43.9 ps      26.8 ps      16.4 ps
+SDC views, largest difference to         0.0 ps       0.6 ps       1.4 ps
+sign-off
+=======================================  ===========  ===========  ===========
+
+At 0.9 GHz the block takes 66.8 mW in func with the macros at 3.4 and 1.7 mW,
+63.9 mW in func_off and 38.8 mW in scan_shift. The worst static drop is
+1.30 % (VSS, func), 1.33 % (VSS, func_off) and 0.69 % (VDD_SW, scan_shift),
+estimates like those of section 4.
+
+The grade carries 456 spare cells and 38 tie cells for metal-only changes,
+listed with their positions and domains in doc/spare_cells.csv. Each group of
+12 spares (two inverters, two buffers, two NAND2, two NOR2, an AOI21, an
+AOI22, an AO22 that serves as a multiplexer, and a scan flop) is tied low by
+its own tie cell. A spare in the fence takes VDD_SW and serves only logic of
+PD_BANKHI. The spare flops are on no scan chain, and one taken into use stays
+off the chains unless the chain table is written again.

@@ -401,7 +401,17 @@ Revision  ID            Change                                                La
                                                                               flow (run r08)
 2         32'h4F454302  a NEW or REPLACE of quantity 0 is rejected with       ECO on the routed
                         BAD_QTY ahead of every other outcome                  database of 1.0
+                                                                              (release 1.1);
+                                                                              full build at
+                                                                              1.111 ns with
+                                                                              spare cells
+                                                                              (release 2.0)
 ========  ============  ====================================================  =================
+
+The 0.9 GHz speed grade (release 2.0) is revision 2 at a core period of
+1.111 ns with every other target of this specification. It changes no line of
+the RTL, so it keeps the ID of revision 2; software tells the grades apart by
+the part, not by the ID register.
 
 Revision 2 is made as a block owner makes a change after release. The RTL of
 modify keeps the decision of revision 1 and masks only its effects with the
