@@ -47,7 +47,7 @@ What differs from release 1.1:
   tree met it with no change of RTL or floorplan; the plan and the endpoints
   by path class, before and after, are in Irsina-OEC Simulation and Layout
   Checks, section 11.
-* threshold voltage: SLVT only in the repair after the tree, 2.7 % of the
+* threshold voltage: SLVT only in the repair after the tree, 4.1 % of the
   logic cells (fill, tap, spare cells and macros counted in neither figure),
   none in PD_BANKHI. The Vt check now counts logic cells, by domain.
 * spare cells: 456 spares and 38 tie cells in 38 groups on a 24 um pitch
@@ -143,31 +143,36 @@ Closed in the project as a whole:
 
 ## Targets and results
 
-The figures come from run r12 on commit e6d73d9. Release 1.0 (run r08) is
-given where the ECO moved a figure.
+The figures of release 2.0 come from run r15 on commit bf88612 (the release
+run; its layout equals that of the development build r14), those of
+release 1.1 from run r12 on commit e6d73d9. Figures that rest on the
+typical-only macro views are estimates.
 
-| Target | Specification | Measured (run r12) |
-|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.25 ns, 30 ps setup uncertainty, 5 % OCV, 10 % on macros | setup slack +30.4 ps (func and func_off; +53.6 ps at 1.0), +944.4 ps in scan_shift |
-| Ring clock | 10 ns, asynchronous | met; crossings pass |
-| Hold, SS and FF | 10 ps uncertainty | hold slack +15.9 ps at FF |
-| Port budgets | host 450 ps, TX/RX 550 ps, ring 4.0 ns | met; port skew 13 ps on clk |
-| Clock skew | port registers within 5 % of the period or 30 ps | clk 22 ps (sign-off) |
-| Modes | func, func_off, scan_shift | all three timed at SS, TT, FF; tables of runs r08 and r12 in runs/ |
-| Throughput | at most 3.0 cycles per action and per report | 3.0 and 3.0 |
-| Latency, no contention | at most 8 cycles | 7 and 7 |
-| Outline | die at most 37,000 um2 | 172.42 x 213.57 um, 36,824 um2, equal to 1.0 |
-| Utilization | 53 % at the floorplan | 52.9 %; 65.0 % after routing (sign-off's measure); always-on core 57.3 %, fence 54.7 % with macros |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; power M8, M9 and the lower mesh of M5 and M6 |
-| SLVT share | at most 32 % of instances | 0 % |
-| Static IR drop, func | 3 % at 1.25 x peak (2.4 % at the workload) | VDD 0.84 %, VDD_SW 0.79 %, VSS 1.59 % at 60.2 mW (estimates) |
-| Static IR drop, func_off and scan_shift | as func | worst rail 1.60 % (VSS, 57.1 mW) and 0.62 % (VDD_SW, 35.2 mW) (estimates) |
-| Isolation, region off | no unknown on always-on nets or ports | pass on the RTL and on the final netlist |
-| Scan | eight chains, shift at 100 MHz | all eight flushed on the final netlist, chains of 1.0 |
-| MBIST | all ten macros | pass; stuck cells found in banks 5 and 6 and in the symbol table |
-| DRC, LVS | no class beyond a stock block's | pass, pass |
-| Window depth | 6 to 12, nearest 50,000 instances | W = 12 |
-| Cells | planned size, ceiling 100,000 | 36,913 synthesized (revision 2), 44,187 placed (44,162 at 1.0) |
+| Target | Specification | Release 1.1 (run r12) | Release 2.0 (run r15) |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.25 ns (1.1), 1.111 ns (2.0); 30 ps setup uncertainty, 5 % OCV, 10 % on macros | setup slack +30.4 ps (func and func_off), +944.4 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift |
+| Ring clock | 10 ns, asynchronous | met; crossings pass | met; crossings pass |
+| Hold, SS and FF | 10 ps uncertainty | +15.9 ps at FF | +16.4 ps at FF |
+| Port budgets | host 450 ps, TX/RX 550 ps, ring 4.0 ns | met; port skew 13.0 ps | met; port skew 21.4 ps |
+| Clock skew | port registers within 5 % of the period or 30 ps | clk 22 ps | clk 33.0 ps |
+| Modes | func, func_off, scan_shift | all three at SS, TT, FF | all three at SS, TT, FF |
+| Throughput | at most 3.0 cycles per action and per report | 3.0 and 3.0 | 3.0 and 3.0 |
+| Latency, no contention | at most 8 cycles | 7 and 7 | 7 and 7 |
+| Outline | die at most 37,000 um2 | 172.42 x 213.57 um, 36,824 um2 | the same; LEF equal to 1.1's |
+| Utilization | 53 % at the floorplan | 52.9 %; 65.0 % after routing | 53.1 %; 65.2 % after routing; always-on core 57.5 %, fence 54.8 % with macros |
+| Area budget of the grade | scan netlist cell area at most about 380 um2 over 1.1's | - | +36.1 um2 (synthesized logic 5,113.3 against 5,077.2 um2) |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 |
+| SLVT share | at most 32 % of logic cells | 0 % | 4.1 % (PD_AON 4.2 %, PD_BANKHI 0 %) |
+| Static IR drop, func | 3 % at 1.25 x peak (2.4 % at the workload) | worst 1.59 % (VSS) at 60.2 mW | worst 1.30 % (VSS) at 66.8 mW |
+| Static IR drop, func_off and scan_shift | as func | 1.60 % (57.1 mW) and 0.62 % (35.2 mW) | 1.33 % (63.9 mW) and 0.69 % (38.8 mW) |
+| Leakage, TT, every mode | - | 1.30 mW | 1.32 mW |
+| Isolation, region off | no unknown on always-on nets or ports | pass, RTL and final netlist | pass, RTL and final netlist |
+| Scan | eight chains, shift at 100 MHz | all eight flushed, chains of 1.0 | all eight flushed; spare flops on no chain |
+| MBIST | all ten macros | pass | pass |
+| DRC, LVS | no class beyond a stock block's | pass, pass; 1 rule-check marker left by the router | pass, pass; router rule check 0 |
+| Spare cells | about 1 % of instances (2.0) | none | 456 spares and 38 ties (1.1 %) |
+| Window depth | 6 to 12, nearest 50,000 instances | W = 12 | W = 12 |
+| Cells | planned size, ceiling 100,000 | 36,913 synthesized, 44,187 placed | 37,192 synthesized, 45,514 placed |
 
 ## Tests
 
@@ -183,13 +188,19 @@ signed off. Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds release 1.0 from its commit and checks it against run r08, runs the ECO of revision 2 to GDS, the full sign-off, the project's own checks on the ECO layout, and the power and IR runs of func_off and scan_shift |
-| `make eco-start`, `make eco` | release 1.0 rebuilt and checked; the ECO to GDS in build/eco |
-| `make eco-record eco-paths macro-clock-paths` | layers and nets the ECO changed, views against 1.0, worst paths through the ECO cells, SRAM clock paths (after `make signoff`) |
-| `signoff run signoff/oec_top.toml --release --out build/signoff/release` | the release bars on the same layout |
-| `make views check-views` | the hand-off views, each checked; the SDC check compares with the sign-off slack of `make signoff` |
-| `make tables RUN=name` | the timing and IR tables of every mode into runs/ |
+| `make GRADE=g900 signoff` | release 2.0: synthesis and the full flow to GDS in build/g900, release 1.1 rebuilt and checked (the frozen start), the sign-off of signoff/oec_top_g900.toml, the own checks (LEF and bump map against 1.1, spare list, bench period, Vt share, scan, skew, isolation, floorplan) and the power and IR runs of func_off and scan_shift |
+| `signoff run signoff/oec_top_g900.toml --release --out build/signoff/release_g900` | the release bars of 2.0 on the same layout |
+| `make GRADE=g900 views check-views` | the hand-off views of 2.0, each checked |
+| `make release-1.1`, `make release-1.1-signoff` | release 1.1 rebuilt from e6d73d9 and checked against its digests; that tree's own sign-off and checks |
+| `make signoff` | release 1.1 from this tree: release 1.0 rebuilt, the ECO of revision 2 to GDS, checked against 1.1's digests, the full sign-off and own checks |
+| `make eco-record eco-paths macro-clock-paths` | the ECO's layers and paths; SRAM clock paths (`GRADE=g900` for the grade) |
+| `make views check-views` | the hand-off views of 1.1 |
+| `make tables RUN=name` | the timing and IR tables of every mode into runs/ (`GRADE=g900` for the grade) |
 | `make model` | the Murphi models |
+
+`make ci` runs the function checks, the placement, floorplan, bump map and
+Vt checks, equivalence and the early sign-off on the grade, and the bench of
+release 1.1 at its own period.
 
 ## Layout of the repository
 
@@ -200,9 +211,10 @@ signed off. Outside CI:
 | tb/ | self-checking testbench and reference model |
 | tests/ | own checks; tests/cases holds inputs the project writes |
 | model/ | Murphi models |
-| constraints/, upf/ | SDC by mode, power intent |
-| flow/ | layout scripts, one per stage, and the ECO stages |
+| constraints/, upf/ | SDC by mode and the period file of each grade (constraints/g900/), power intent |
+| flow/ | layout scripts, one per stage, the ECO stages, and the pin list of release 1.1 |
 | eco/ | the ECO's patch, its generators and screen, the RTL patch and the checksums of release 1.0 |
+| releases/ | the rebuild of release 1.1 from its commit and its checksums |
 | scripts/ | floorplan, bump map and threshold checks |
 | tools/ | everything specific to the team's tools: make includes, synthesis script, notes |
 | signoff/ | sign-off configuration, locked limits, pending items |
