@@ -314,7 +314,7 @@ in the grade, release 2.0.
 7 Outcome
 =========
 
-The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9) is listed below.
+The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9), and of the later rows at the runs of release 2.0, is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +355,34 @@ The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9)
    * - P2
      - pass: check-ring-pair and check-ring-sdc pass, and their bad inputs fail
    * - P3
-     - open for the next full build: every path of the lane 3 macro meets,
-       smallest slack 93.2 ps
+     - open in release 1.1 (every path of the lane 3 macro meets, smallest
+       slack 93.2 ps); fixed in release 2.0, where no macro leads its
+       registers by more than 64.7 ps at SS
+   * - V1
+     - pass in release 2.0: the rule check finds no violation after detailed
+       routing and at the finish stage of runs r14 and r15; run r13 stopped
+       on the marker before the fix. Release 1.1 keeps its marker.
+   * - V2
+     - pass: the record of run r12 is titled R12
+   * - V3
+     - pass: the occupancy counter has +146.0 ps and the action hash +48.3 ps
+       in run r14 (section 11.7 of the checks document)
+   * - V4, G2
+     - pass: check-vt fails on both bad inputs and passes the case with SLVT
+       fillers; the grade's share is 4.1 % of logic cells, 0 % in PD_BANKHI
+   * - G1
+     - pass: the floorplan check gives 53.1 % for the grade's scan netlist,
+       whose synthesized logic is 36.1 um2 over release 1.1's
+   * - G3
+     - pass: classes from run r13 after the tree, and before and after in run
+       r14 against release 1.1's layout timed at 1.111 ns
+   * - G4
+     - pass: the grade's LEF equals 1.1's, check-lef-grade passes and fails on
+       both bad copies, check-bumps passes and check-bumps-bad fails, and the
+       frozen check finds no change of pins, pin order or outline
+   * - G5
+     - pass: every bench run of the grade's sign-off ran at +period_ns=1.111
+       (check-bench-period, which fails when read as 1.25 ns), the power runs
+       read the grade's configurations, and release 1.1 was rebuilt and equal
+       to its digests in the release run
 

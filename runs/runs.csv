@@ -15,3 +15,5 @@ r10,a366a55,ECO final + full sign-off + release,+30.4 (SS),0,+15.9 (FF),0,0,6681
 r11,148db10,ECO final + full sign-off + release + views,+30.4 (SS),0,+15.9 (FF),0,0,6681,44187 placed,SIGNOFF PASS and release PASS; own checks pass; check-views stopped on the flow's DEF path (script fixed)
 r12,e6d73d9,ECO final + full sign-off + release + views + ci,+30.4 (SS),0,+15.9 (FF),0,0,6681,44187 placed,release 1.1 (revision 2 by ECO on release 1.0): SIGNOFF PASS and release PASS; every own check passes
 r13,8fac18d,grade synthesis + placement + tree + route (trial),+32.8 (SS after tree repair; +26.3 at global route),0,+14.3 (FF),0,1 (rule check),6021 scan netlist,37202 synthesized,plan run of the 0.9 GHz grade: no endpoint fails at SS after the tree; route stopped on the rule-check marker of releases 1.0 and 1.1
+r14,09b1fee,grade full build + full sign-off (development),+48.3 (SS),0,+16.4 (FF),0,0,6734,45514 placed,SIGNOFF PASS (30 checks) after two fixed stops (tie net name; pins placed anew); own checks pass after their folders were fixed; figures recorded
+r15,bf88612,grade full build + full sign-off + release + views + ci,+48.3 (SS),0,+16.4 (FF),0,0,6734,45514 placed,release 2.0 (0.9 GHz grade): SIGNOFF PASS and release PASS; every own check passes; release 1.1 rebuilt equal to its digests

@@ -14,10 +14,11 @@ The block has two releases, which take the same place on the chip with the
 same outline, pins and abstract:
 
 * **Release 2.0**, the 0.9 GHz speed grade: revision 2 closed at a core
-  period of 1.111 ns in a full build of its own, with spare cells. `make
-  GRADE=g900 signoff` gave SIGNOFF PASS with every own check (run r14, the
-  development build); the release run from a clean checkout is run r15
-  (section Release 2.0).
+  period of 1.111 ns in a full build of its own, with spare cells. On a
+  clean checkout of commit bf88612, `make GRADE=g900 signoff` built the layout
+  and passed every own check, the sign-off command gave SIGNOFF PASS and
+  passed its release bars, the views were built and checked, release 1.1 was
+  rebuilt equal to its digests, and `make ci` passed (run r15).
 * **Release 1.1**, 0.8 GHz: revision 2 (a NEW or REPLACE of quantity 0 is
   rejected with BAD_QTY, ID 32'h4F454302) as an ECO on the routed database of
   release 1.0, signed off in run r12 on commit e6d73d9. It stays a product
@@ -65,9 +66,12 @@ What differs from release 1.1:
   outline against the rebuilt 1.1.
 
 Closed for 2.0: every target of the grade (table below), SIGNOFF PASS with
-all 30 checks of the grade's configuration in run r14, the own checks, the
-power and IR of func_off and scan_shift, the hand-off views with their checks
-and the LEF comparison, the spare list and its checks.
+all 30 checks of the grade's configuration and its release bars in run r15,
+the own checks, the power and IR of func_off and scan_shift, the hand-off
+views with their checks and the LEF comparison, the spare list and its
+checks. Later commits change doc/, runs/, this file and the library list of
+the timing-report sessions (for `make macro-clock-paths` on SLVT cells), which
+neither the layout nor the sign-off reads.
 
 Open for 2.0, with their reasons:
 
