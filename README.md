@@ -28,7 +28,9 @@ same outline, pins and abstract:
 The RTL is that of revision 2 in both, frozen at commit 7ac82eb; the grade
 changed no line of it.
 
-![oec_top, release 2.0](doc/images/oec_top_final.png)
+![oec_top, release 2.0, final layout of run r15](doc/images/oec_top_g900_final.png)
+
+![oec_top, release 1.1 after the ECO of revision 2](doc/images/oec_top_final.png)
 
 ## Release 2.0, speed grade 0.9 GHz
 
