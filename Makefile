@@ -34,6 +34,9 @@ PERIOD_SDC     := constraints/g900/oec_top_period.sdc
 POWER_PREFIX   := signoff/oec_top_g900_
 DESIGN_JSON    := design_g900.json
 BENCH_PERIOD   := 1.111
+# Release 2.0 was built at 8 layout threads, and the layout repeats exactly only
+# at a fixed count, so the grade pins it
+override LAYOUT_THREADS := 8
 BENCH_DIR      := build/g900/tb
 LAYOUT_DIR     := build/g900
 LAYOUT_NETLIST := build/g900/synth/oec_top.v

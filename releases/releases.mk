@@ -83,3 +83,21 @@ check-release-1.1-eco: build/eco/final/oec_top.gds build/oec_top/synth/oec_top.v
 	  cd build && sha256sum eco/final/oec_top.def eco/final/oec_top.v oec_top/synth/oec_top.v; } > build/release-1.1-eco.sha256
 	diff releases/release-1.1.sha256 build/release-1.1-eco.sha256
 	@echo "releases.mk: the ECO of this tree gives the layout of release 1.1"
+
+# ----------------------------------------------------------------------------
+# Release 2.0 from this tree
+# ----------------------------------------------------------------------------
+# The grade's layout of this tree, built at its pinned thread count, must be
+# the layout of run r15. Paths count from the build folder.
+RELEASE_2_0_FILES := g900/final/oec_top.def g900/final/oec_top.v g900/synth/oec_top.v
+
+build/release-2.0.sha256: build/g900/final/oec_top.gds build/g900/final/oec_top.def build/g900/synth/oec_top.v \
+    releases/release-2.0.sha256 scripts/gds_digest.py
+	{ python3 scripts/gds_digest.py build/g900/final/oec_top.gds | cut -d ' ' -f 1 | sed 's|$$|  g900/final/oec_top.gds|'; \
+	  cd build && sha256sum $(RELEASE_2_0_FILES); } > $@.found
+	diff <(grep -v "^#" releases/release-2.0.sha256) $@.found
+	mv $@.found $@
+	@echo "releases.mk: the layout of this tree is release 2.0, the layout of run r15"
+
+.PHONY: release-2.0
+release-2.0: build/release-2.0.sha256
