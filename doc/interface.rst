@@ -194,7 +194,10 @@ Bits        Field      Meaning
 Where no record was found (NOT_FOUND, TABLE_FULL, UNKNOWN_OP) the fields
 status, side, sym, leaves, cum, bank and word are zero. Where a record was found
 but left unchanged (DUPLICATE_ID, BAD_STATE, BAD_QTY) they describe the record
-as it stands. An action rejected with BAD_QTY (section 7.3) follows the same
+as it stands. A report rejected with BAD_QTY (a FILL above leaves, or from
+revision 3 a FILL of quantity 0) always has a record, since a report without
+one completes NOT_FOUND; its kind is 2, code the report type, reason 0 and id
+the report's order ID. An action rejected with BAD_QTY (section 7.3) follows the same
 rule: the fields describe the order's record if its ID has one, and are zero if
 it has none. The fields of each completion of a rejected action are listed
 below.
@@ -315,8 +318,10 @@ ACK_NEW       NEW_SENT                        LIVE
 ACK_CANCEL    any                             record freed (status FREE, fields kept as last seen
                                               in the completion, word written as zeros)
 ACK_REPLACE   REPLACE_SENT                    LIVE, price and leaves from the report
-FILL q        any, q at most leaves           leaves minus q, cum plus q, freed when leaves reach 0
+FILL q        any, q from 1 to leaves         leaves minus q, cum plus q, freed when leaves reach 0
 FILL q        any, q above leaves             BAD_QTY, unchanged
+FILL 0        any, leaves 0 included          BAD_QTY, unchanged (revision 3; revision 2 answers OK,
+                                              and frees a LIVE record whose leaves are 0)
 REJECT        NEW_SENT                        freed
 REJECT        CANCEL_SENT or REPLACE_SENT     LIVE
 ACK_NEW,      other                           BAD_STATE, unchanged
@@ -327,6 +332,18 @@ REJECT
 A freed record is written as zeros. Its completion reports status FREE with the
 leaves and cum that the record had after the operation, and the bank and word
 that it occupied.
+
+A FILL of quantity 0 is malformed. From revision 3 it completes BAD_QTY with
+the record unchanged, as a FILL above leaves does, and its completion
+describes the record as it stands (section 6). That holds for a LIVE record
+whose leaves are 0, which an ACK_REPLACE may write: the record stays, and its
+bank's occupancy count does not fall. A FILL of quantity 0 whose order has no
+record completes NOT_FOUND, as every report without a record does. As a
+rejected operation it writes nothing into the window, so it supersedes no
+older entry for its word, and an operation behind it on the same ID, in the
+next cycle, sees the record as it was. Revision 2 answers a FILL of 0 with OK,
+leaves and cum unchanged, and frees a record whose leaves are 0 with an
+occupancy release.
 
 8 Ordering
 ==========
@@ -359,6 +376,9 @@ listed below.
 Case                                            Outcome
 ==============================================  ==============================================================
 Same ID in adjacent cycles, either stream       The second sees the first's result through the window
+FILL of quantity 0 next to a partial FILL or    Revision 3: the FILL of 0 completes BAD_QTY with the record
+an ACK_CANCEL of its ID, in adjacent cycles     as the operation ahead left it, and the operation behind
+                                                sees that record unchanged by the FILL of 0
 Two NEW orders one cycle apart sharing a free   The first takes it; the second sees it used and takes its
 word                                            other candidate or is rejected TABLE_FULL
 FILL to zero then REPLACE of that ID next       REPLACE is rejected NOT_FOUND
@@ -425,7 +445,7 @@ the old value.
 =======  ===========  ====  ============  ===================================================
 Addr     Name         Acc   Reset         Content
 =======  ===========  ====  ============  ===================================================
-8'h00    ID           RO    32'h4F454302  block identifier, revision 2
+8'h00    ID           RO    32'h4F454303  block identifier, revision 3 (32'h4F454302 in revision 2)
 8'h04    BANKS        RW    4             [3:0] bank count, 4 or 8
 8'h08    SEED0        RW    32'h9E3779B9  hash seed 0
 8'h0C    SEED1        RW    32'h7F4A7C15  hash seed 1

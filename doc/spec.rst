@@ -406,6 +406,13 @@ Revision  ID            Change                                                La
                                                                               1.111 ns with
                                                                               spare cells
                                                                               (release 2.0)
+3         32'h4F454303  a FILL report of quantity 0 is rejected with          metal-only ECO
+                        BAD_QTY and the record unchanged, a LIVE record of    on the routed
+                        leaves 0 included; without a record it completes      database of 2.0
+                        NOT_FOUND                                             with its spare
+                                                                              cells (release
+                                                                              2.1, 0.9 GHz
+                                                                              part only)
 ========  ============  ====================================================  =================
 
 The 0.9 GHz speed grade (release 2.0) is revision 2 at a core period of
@@ -423,4 +430,17 @@ clock tree, and routes the touched nets again on M1 to M7, so it changes base
 and metal layers alike. Release 1.0 has no spare cells, which a change in the
 metal layers alone would need. The ECO's stages, figures and checks are given
 in Irsina-OEC Simulation and Layout Checks and in the run record of the ECO.
+
+Revision 3 is made on the 0.9 GHz part only, as a block owner makes a late
+change on a part whose masks are cut: on the routed database of release 2.0,
+in the wiring layers alone, with the spare cells that 2.0 placed. No cell is
+added, removed, resized or moved, fill and taps included; only M1 to M7 wires
+and vias change. In the RTL the overfill condition of a FILL takes the
+zero-quantity term, so that the decision, the window keep, the occupancy
+release and the completion follow it, and the ID constant becomes
+32'h4F454303; actions, the other reports, credits, intervals (3.0 cycles) and
+latencies (7 cycles) are those of revision 2. The RTL and bench changes are
+patches that make applies to copies of the revision 2 RTL and bench, which
+stay as they are and keep judging releases 1.1 and 2.0. The 0.8 GHz part has
+no spare cells and stays revision 2 (release 1.1).
 
