@@ -19,7 +19,13 @@ SIGNOFF_JOBS ?= 4
 # of release 1.0, so its final layout and every check of it come from the
 # ECO's folder. GRADE=g900 selects the 0.9 GHz grade, a full build of its own
 # with its own design file, constraints and sign-off configurations.
-GRADE ?=
+GRADE    ?=
+REVISION ?=
+ifneq ($(REVISION),)
+ifneq ($(GRADE)-$(REVISION),g900-3)
+$(error revision $(REVISION) is made on the 0.9 GHz part only: make GRADE=g900 REVISION=3)
+endif
+endif
 ifeq ($(GRADE),)
 CONFIG         := signoff/oec_top.toml
 BUILD_DIR      := build/oec_top
@@ -48,6 +54,24 @@ NETLIST_ISO_DIR := build/g900/checks_netlist
 SCAN_DIR       := build/g900/checks_scan/scan
 SKEW_DIR       := build/g900/checks_scan/skew
 export SDC_FILE := $(LAYOUT_SDC)
+# Release 2.1: revision 3 by a metal-only ECO on the layout of release 2.0,
+# which a make of its own rebuilds and checks. Synthesis of the revision 3
+# copies and the ECO's stages use folders of their own.
+ifeq ($(REVISION),3)
+CONFIG         := signoff/oec_top_g900_eco.toml
+BUILD_DIR      := build/g900eco
+FINAL_DIR      := build/g900eco
+POWER_PREFIX   := signoff/oec_top_g900_eco_
+DESIGN_JSON    := design_g900_eco.json
+BENCH_DIR      := build/g900eco/tb
+LAYOUT_DIR     := build/g900eco
+LAYOUT_NETLIST := build/g900eco/synth/oec_top.v
+SIGNOFF_TOML   := $(CONFIG)
+NETLIST_ISO_DIR := build/g900eco/checks_netlist
+SCAN_DIR       := build/g900eco/checks_scan/scan
+SKEW_DIR       := build/g900eco/checks_scan/skew
+override BENCH_LIST := build/rev3/bench.f
+endif
 else
 $(error unknown speed grade $(GRADE): leave it empty for release 1.1, or g900)
 endif
@@ -85,6 +109,7 @@ include model/model.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/skew.mk
+include eco/revision3.mk
 include tb/bench.mk
 include tb/power_modes.mk
 include tools/eco.mk
