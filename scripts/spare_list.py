@@ -152,12 +152,29 @@ def read_statement(layout, section, statement):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+def read_used(path):
+    """Spares that a metal-only patch rewires, from its 'spare NAME ...' lines."""
+    used = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#", 1)[0].split()
+            if words and words[0] == "spare":
+                if len(words) < 3:
+                    raise CheckError(f"{path}: can't read '{line.strip()}'")
+                used.add(words[1])
+    if not used:
+        raise CheckError(f"{path} names no spare")
+    return used
+
+
 class SpareList:
-    def __init__(self, layout, cells, prefix, region_name):
+    def __init__(self, layout, cells, prefix, region_name, used=None):
         self.layout = layout
         self.cells = cells
         self.prefix = prefix
         self.region_name = region_name
+        self.used = used
+        self.drives = {}
         self.failures = []
         if region_name not in layout.regions or region_name not in layout.groups:
             raise CheckError(f"no region or group {region_name} in the DEF")
@@ -233,20 +250,48 @@ class SpareList:
                 else:
                     self.failures.append(f"{name}/{pin} drives {load}/{load_pin}")
 
+    # A used spare keeps its place and domain, and its output drives a net of
+    # the design. Inputs that the patch left tied stay on a tie of its domain.
+    def check_used(self, name):
+        cell = self.cell(name)
+        for pin in inputs_of(cell):
+            net = self.layout.pin_nets.get((name, pin))
+            if net is None:
+                self.failures.append(f"{name}/{pin} is open")
+                continue
+            drivers, ports = self.driver(net)
+            if not ports and len(drivers) == 1 and is_tie(self.cell(drivers[0][0])) \
+                    and self.domain(drivers[0][0]) != self.domain(name):
+                self.failures.append(f"{name}/{pin} of {self.domain(name)} is tied by {drivers[0][0]} "
+                                     f"of {self.domain(drivers[0][0])}")
+        nets = [self.layout.pin_nets.get((name, pin)) for pin in outputs_of(cell)]
+        loaded = [net for net in nets if net and len(self.layout.net_pins[net]) > 1]
+        if len(loaded) != 1:
+            self.failures.append(f"{name} is listed as used but drives {len(loaded)} loaded nets")
+        else:
+            self.drives[name] = loaded[0]
+
     def rows(self):
         names = sorted((name for name in self.layout.components if name.startswith(self.prefix)),
                        key=lambda name: (self.domain(name) != ALWAYS_ON, name))
         if not names:
             raise CheckError(f"no instance named {self.prefix}* in the DEF")
+        if self.used is not None and not self.used <= set(names):
+            raise CheckError(f"used spares not in the DEF: {sorted(self.used - set(names))}")
         rows = []
         for name in names:
             place = self.check_place(name)
-            if not is_tie(self.cell(name)):
+            if self.used is not None and name in self.used:
+                self.check_used(name)
+            elif not is_tie(self.cell(name)):
                 self.check_inputs(name)
                 self.check_outputs(name)
             if place:
-                rows.append((name, self.layout.components[name][0], f"{place[0]:.3f}",
-                             f"{place[1]:.3f}", self.domain(name)))
+                row = (name, self.layout.components[name][0], f"{place[0]:.3f}", f"{place[1]:.3f}",
+                       self.domain(name))
+                if self.used is not None:
+                    row += (self.drives.get(name, ""),)
+                rows.append(row)
         return rows
 
 
@@ -266,13 +311,15 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", default="doc/spare_cells.csv")
     parser.add_argument("--lef", action="append", help="cell and macro LEF; the kit's by default")
+    parser.add_argument("--used", help="metal-only patch whose spare lines name the spares in use")
     args = parser.parse_args()
 
     try:
         settings = floorplan.read_settings(floorplan.SETTINGS)
         cells = read_lef_cells(args.lef or default_lefs())
         layout = read_def(args.def_path)
-        spares = SpareList(layout, cells, settings["spare_prefix"], settings["region_name"])
+        used = read_used(args.used) if args.used else None
+        spares = SpareList(layout, cells, settings["spare_prefix"], settings["region_name"], used)
         rows = spares.rows()
     except (CheckError, OSError, tkinter.TclError) as error:
         print(f"FAIL spare_list: {error}")
@@ -288,7 +335,7 @@ def main():
     with open(args.out, "w", newline="") as handle:
         handle.write(f"# Generated by `{command}`, do not edit\n")
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["instance", "master", "x_um", "y_um", "domain"])
+        writer.writerow(["instance", "master", "x_um", "y_um", "domain"] + (["drives"] if used is not None else []))
         writer.writerows(rows)
 
     counts = {}
@@ -298,7 +345,10 @@ def main():
     summary = ", ".join(f"{domain} {counts.get((domain, 'spares'), 0)} spares and "
                         f"{counts.get((domain, 'ties'), 0)} ties"
                         for domain in (ALWAYS_ON, settings["region_name"]))
-    print(f"spare_list: {summary}, every input tied in its domain, every output open; "
+    in_use = f", {len(used)} in use ({', '.join(f'{name} drives {spares.drives[name]}' for name in sorted(used))})" \
+        if used is not None else ""
+    other = " other" if used is not None else ""
+    print(f"spare_list: {summary}{in_use}; every{other} input tied in its domain, every{other} output open; "
           f"written to {args.out}")
     return 0
 

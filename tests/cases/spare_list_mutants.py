@@ -93,9 +93,11 @@ MUTANTS = [
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-def run_check(def_path, out_path):
-    result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_path), "--out", str(out_path)],
-                            capture_output=True, text=True, check=False)
+def run_check(def_path, out_path, used=None):
+    command = [sys.executable, str(CHECK), "--def", str(def_path), "--out", str(out_path)]
+    if used:
+        command += ["--used", used]
+    result = subprocess.run(command, capture_output=True, text=True, check=False)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -103,6 +105,7 @@ def main():
     parser = argparse.ArgumentParser(description="Feed bad spare wiring to spare_list.py")
     parser.add_argument("--def", dest="def_path", default="build/oec_top/place_detail/oec_top.def")
     parser.add_argument("--work", default="build/oec_top/spare_mutants")
+    parser.add_argument("--used", help="metal-only patch whose spares are in use in the DEF")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -110,7 +113,7 @@ def main():
     placed = Path(args.def_path).read_text()
     failures = []
 
-    code, output = run_check(args.def_path, work / "unchanged.csv")
+    code, output = run_check(args.def_path, work / "unchanged.csv", args.used)
     if code != 0:
         failures.append(f"the unchanged DEF fails the check:\n{output}")
 
@@ -121,7 +124,7 @@ def main():
             continue
         path = work / f"{name}.def"
         path.write_text(text)
-        code, output = run_check(path, work / f"{name}.csv")
+        code, output = run_check(path, work / f"{name}.csv", args.used)
         lines = [line for line in output.splitlines() if line.startswith("FAIL")]
         if code != 1 or not any(expected in line for line in lines):
             failures.append(f"{name}: exit {code}, no failure line with '{expected}'")
