@@ -352,8 +352,10 @@ def cut_generator(seed, slots):
 # Patch
 # ----------------------------------------------------------------------------
 def read_patch(path):
-    """Patch lines: 'cell NAME MASTER PIN=REF ...' and 'move REF new:NAME',
-    where REF is net:NAME, pin:INSTANCE/PIN or new:NAME."""
+    """Patch lines: 'cell NAME MASTER PIN=REF ...', 'spare NAME PIN=REF ...'
+    and 'move REF new:NAME', where REF is net:NAME, pin:INSTANCE/PIN or
+    new:NAME. A spare is a cell of the start netlist whose listed pins are
+    connected anew; its master is None."""
     cells = []
     moves = []
     for number, line in enumerate(open(path), 1):
@@ -363,6 +365,9 @@ def read_patch(path):
         if words[0] == "cell" and len(words) >= 4:
             pins = dict(word.split("=", 1) for word in words[3:])
             cells.append((words[1], words[2], pins))
+        elif words[0] == "spare" and len(words) >= 3:
+            pins = dict(word.split("=", 1) for word in words[2:])
+            cells.append((words[1], None, pins))
         elif words[0] == "move" and len(words) == 3 and words[2].startswith("new:"):
             moves.append((words[1], words[2]))
         else:
@@ -416,6 +421,16 @@ def apply_patch(design, library, cells, moves):
             design["cells"][cell_name]["connections"][pin][index] = target_bit
             moved += 1
     for name, master_name, pins in cells:
+        if master_name is None:
+            if name not in design["cells"]:
+                raise ValueError(f"spare {name}: no such cell in the start netlist")
+            connections = design["cells"][name]["connections"]
+            master = library.get(design["cells"][name]["type"], {"pins": {}})
+            for pin, reference in pins.items():
+                if pin not in connections and pin not in master["pins"]:
+                    raise ValueError(f"spare {name}: no pin {pin}")
+                connections[pin] = [resolve(reference)]
+            continue
         if master_name not in library:
             raise ValueError(f"cell {name}: no Liberty cell {master_name}")
         if name in design["cells"]:
