@@ -64,7 +64,7 @@ FINAL_DIR      := build/g900eco
 POWER_PREFIX   := signoff/oec_top_g900_eco_
 DESIGN_JSON    := design_g900_eco.json
 BENCH_DIR      := build/g900eco/tb
-LAYOUT_DIR     := build/g900eco
+LAYOUT_DIR     := build/g900eco/unused
 LAYOUT_NETLIST := build/g900eco/synth/oec_top.v
 SIGNOFF_TOML   := $(CONFIG)
 NETLIST_ISO_DIR := build/g900eco/checks_netlist
@@ -113,6 +113,9 @@ include eco/revision3.mk
 include tb/bench.mk
 include tb/power_modes.mk
 include tools/eco.mk
+ifeq ($(REVISION),3)
+include tools/metal_eco.mk
+endif
 include eco/eco.mk
 include tools/ring_pair.mk
 include releases/releases.mk
