@@ -128,10 +128,12 @@ include tests/cases/lef_compare.mk
 place-global: layout-place-global
 place: layout-place
 
-check-floorplan: layout-place
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(BUILD_DIR)/place_detail/oec_top.def --scan-def $(BUILD_DIR)/scan/oec_top.def
+check-floorplan: layout-place $(FINAL_DIR)/final/oec_top.def
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(BUILD_DIR)/place_detail/oec_top.def --scan-def $(BUILD_DIR)/scan/oec_top.def \
+	  --final-def $(FINAL_DIR)/final/oec_top.def $(if $(GRADE),--known-misses scripts/keepout_known.toml)
 	$(PYTHON_EXE) tests/cases/check_floorplan_mutants.py --def $(BUILD_DIR)/place_detail/oec_top.def \
-	  --scan-def $(BUILD_DIR)/scan/oec_top.def --work $(BUILD_DIR)/check_floorplan
+	  --scan-def $(BUILD_DIR)/scan/oec_top.def --final-def $(FINAL_DIR)/final/oec_top.def \
+	  $(if $(GRADE),--known-misses scripts/keepout_known.toml) --work $(BUILD_DIR)/check_floorplan
 
 # The README picture is generated: this rule writes it, and says so inside it
 PICTURE_STAGE ?= place_detail
@@ -255,6 +257,17 @@ tables:
 	python3 scripts/signoff_tables.py --signoff build/signoff/$(SIGNOFF_NAME) \
 	  $(foreach mode,$(POWER_MODES),--power $(POWER_SIGNOFF_DIR)/$(notdir $(POWER_PREFIX))$(mode)_power) \
 	  --run $(RUN) --out runs/$(RUN)_tables.rst
+
+# Power of every mode by power domain from the sign-off power reports, and
+# bad copies of the func report that must fail
+.PHONY: leakage-domains leakage-domains-bad
+leakage-domains:
+	$(PYTHON_EXE) scripts/leakage_domains.py $(POWER_SIGNOFF_DIR)/$(SIGNOFF_NAME)/power \
+	  $(foreach mode,$(POWER_MODES),$(POWER_SIGNOFF_DIR)/$(notdir $(POWER_PREFIX))$(mode)_power/power)
+
+leakage-domains-bad:
+	$(PYTHON_EXE) tests/cases/leakage_domains_bad.py --power $(POWER_SIGNOFF_DIR)/$(SIGNOFF_NAME)/power \
+	  --work $(BUILD_DIR)/leakage_bad
 
 # ----------------------------------------------------------------------------
 # Timing reports on the sign-off parasitics
