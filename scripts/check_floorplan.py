@@ -9,6 +9,7 @@ import gzip
 import re
 import sys
 import tkinter
+import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -18,6 +19,8 @@ SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
 UTILIZATION_TOLERANCE = 0.01
 PLACE_TOLERANCE = 0.1
 ORIENTATIONS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+SHAPE_REACH = 1.0
+SHAPE_BIN = 10.0
 
 
 # ----------------------------------------------------------------------------
@@ -85,6 +88,150 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def lef_rect(words, path, name):
+    """Box of a LEF RECT or POLYGON statement, in um."""
+    # A polygon is taken as its bounding box, which can add hits but never lose one
+    values = words[1:]
+    if values[:1] == ["MASK"]:
+        values = values[2:]
+    numbers = [float(value) for value in values]
+    if len(numbers) < 4 or len(numbers) % 2 or (words[0] == "RECT" and len(numbers) != 4):
+        raise ValueError(f"{path}: {words[0]} of {name} has {len(numbers)} values")
+    xs, ys = numbers[0::2], numbers[1::2]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def read_lef_shapes(paths):
+    """Size, origin and port and OBS rectangles of every LEF macro, in um."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            name = pin = layer = group = None
+            pending = []
+            for line in handle:
+                words = line.split("#", 1)[0].replace(";", " ; ").split()
+                if pending or (group in ("PORT", "OBS") and words[:1] in (["RECT"], ["POLYGON"])):
+                    pending += words
+                    if ";" not in pending:
+                        continue
+                    statement, pending = pending[:pending.index(";")], []
+                    if layer is None:
+                        raise ValueError(f"{path}: {statement[0]} of {name} has no LAYER")
+                    owner = pin if group == "PORT" else "OBS"
+                    cells[name]["shapes"].append((owner, layer, lef_rect(statement, path, name)))
+                    continue
+                if not words:
+                    continue
+                keyword = words[0]
+                if group == "PROPERTYDEFINITIONS":
+                    if words[:2] == ["END", "PROPERTYDEFINITIONS"]:
+                        group = None
+                elif keyword == "PROPERTYDEFINITIONS":
+                    group = "PROPERTYDEFINITIONS"
+                elif keyword == "MACRO":
+                    name, group = words[1], None
+                    cells[name] = {"size": None, "origin": (0.0, 0.0), "shapes": []}
+                elif name is None:
+                    continue
+                elif keyword == "SIZE" and group is None:
+                    cells[name]["size"] = (float(words[1]), float(words[3]))
+                elif keyword == "ORIGIN" and group is None:
+                    cells[name]["origin"] = (float(words[1]), float(words[2]))
+                elif keyword == "PIN":
+                    pin, group = words[1], "PIN"
+                elif keyword in ("PORT", "OBS"):
+                    group, layer = keyword, None
+                elif keyword == "LAYER" and group in ("PORT", "OBS"):
+                    layer = words[1]
+                elif keyword == "VIA" and group in ("PORT", "OBS"):
+                    raise ValueError(f"{path}: {name} has a VIA in its geometry, which is not read")
+                elif keyword == "END":
+                    if group == "PORT":
+                        group = "PIN"
+                    elif group == "OBS":
+                        group = None
+                    elif group == "PIN" and words[1:2] == [pin]:
+                        group = pin = None
+                    elif words[1:2] == [name]:
+                        if cells[name]["size"] is None:
+                            raise ValueError(f"{path}: macro {name} has no SIZE")
+                        name = None
+    return cells
+
+
+class Layout:
+    """Placed components and blockages of a DEF, without its nets."""
+
+    def __init__(self, path):
+        self.path = path
+        self.components = []
+        self.blockages = []
+        text = Path(path).read_text()
+        units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+        if units is None:
+            raise bump_map.DefError(f"{path}: no UNITS")
+        self.units = int(units.group(1))
+        components = self.section(text, "COMPONENTS")
+        if components is None:
+            raise bump_map.DefError(f"{path}: no COMPONENTS")
+        for match in re.finditer(r"-\s+(\S+)\s+(\S+)([^;]*);", components):
+            place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)",
+                              match.group(3))
+            if place:
+                self.components.append((match.group(1), match.group(2), int(place.group(1)),
+                                        int(place.group(2)), place.group(3)))
+        for statement in (self.section(text, "BLOCKAGES") or "").split(";"):
+            self.read_blockage(statement.split())
+
+    def section(self, text, name):
+        start = re.search(rf"^\s*{name}\s+\d+\s*;", text, re.M)
+        if start is None:
+            return None
+        end = text.find(f"END {name}", start.end())
+        if end < 0:
+            raise bump_map.DefError(f"{self.path}: no END {name}")
+        return re.sub(r"#[^\n]*", "", text[start.end():end])
+
+    def read_blockage(self, tokens):
+        if not tokens:
+            return
+        if tokens[0] != "-" or len(tokens) < 2 or tokens[1] not in ("LAYER", "PLACEMENT"):
+            raise bump_map.DefError(f"{self.path}: blockage {' '.join(tokens[:4])} is not read")
+        layer = tokens[2] if tokens[1] == "LAYER" else None
+        # Fill and slot blockages keep out fill only, and soft or partial
+        # placement blockages admit cells, so neither is a keep-out
+        if {"FILLS", "SLOTS", "SOFT", "PARTIAL"} & set(tokens):
+            return
+        owner = tokens[tokens.index("COMPONENT") + 1] if "COMPONENT" in tokens else None
+        for position, token in enumerate(tokens):
+            if token not in ("RECT", "POLYGON"):
+                continue
+            points = []
+            index = position + 1
+            while index + 3 < len(tokens) and tokens[index] == "(":
+                points.append((int(tokens[index + 1]), int(tokens[index + 2])))
+                index += 4
+            if len(points) < 2:
+                raise bump_map.DefError(f"{self.path}: {token} of a blockage has {len(points)} points")
+            # A polygon is taken as its bounding box, as in the LEF
+            xs = [point[0] for point in points]
+            ys = [point[1] for point in points]
+            self.blockages.append((layer, (min(xs), min(ys), max(xs), max(ys)), owner))
+
+
+def read_known_misses(path):
+    """Listed cell shapes inside the keep-out, by instance, master, layer and pin."""
+    with open(path, "rb") as handle:
+        data = tomllib.load(handle)
+    reason = data["reason"]
+    misses = {}
+    for entry in data["shapes"]:
+        instance, master, layer, pin, width, depth = entry
+        misses[(instance, master, layer, pin)] = (int(width), int(depth))
+    return reason, misses
+
+
 # ----------------------------------------------------------------------------
 # Geometry
 # ----------------------------------------------------------------------------
@@ -127,6 +274,46 @@ def layer_index(name):
     return int(match.group(1)) if match else None
 
 
+def place_rect(rect, width, height, x, y, orient):
+    """A master's rectangle at a DEF placement, in database units."""
+    x1, y1, x2, y2 = rect
+    corners = {
+        "N": (x1, y1, x2, y2),
+        "S": (width - x2, height - y2, width - x1, height - y1),
+        "FN": (width - x2, y1, width - x1, y2),
+        "FS": (x1, height - y2, x2, height - y1),
+        "W": (height - y2, x1, height - y1, x2),
+        "E": (y1, width - x2, y2, width - x1),
+        "FE": (height - y2, width - x2, height - y1, width - x1),
+        "FW": (y1, x1, y2, x2),
+    }[orient]
+    return (x + corners[0], y + corners[1], x + corners[2], y + corners[3])
+
+
+def master_geometry(cell, units):
+    """Size, extent and shapes of a LEF macro, in database units from its corner."""
+    def scaled(rect):
+        return tuple(round((value + cell["origin"][axis % 2]) * units) for axis, value in enumerate(rect))
+    width, height = (round(value * units) for value in cell["size"])
+    shapes = [(owner, layer, scaled(rect)) for owner, layer, rect in cell["shapes"]]
+    boxes = [(0, 0, width, height)] + [rect for _, _, rect in shapes]
+    extent = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+              max(box[2] for box in boxes), max(box[3] for box in boxes))
+    return width, height, extent, shapes
+
+
+def bins(box, size):
+    return [(column, row)
+            for column in range(int(box[0] // size), int(box[2] // size) + 1)
+            for row in range(int(box[1] // size), int(box[3] // size) + 1)]
+
+
+def intersection(first, second):
+    box = (max(first[0], second[0]), max(first[1], second[1]),
+           min(first[2], second[2]), min(first[3], second[3]))
+    return box if box[0] < box[2] and box[1] < box[3] else None
+
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -137,6 +324,7 @@ class Checker:
         self.design = design
         self.failures = []
         self.notes = []
+        self.known = []
         margin = float(settings["core_margin"])
         die = to_um(design, design.die)
         self.die = die
@@ -272,6 +460,83 @@ class Checker:
         for layer in tcl_list(self.settings, "keepout_layers"):
             if layer not in covered:
                 self.fail(f"keep-out: no routing obstruction on {layer} covers it")
+
+    # Cell shapes of the final layout inside the obstructions
+    def keepout_shapes(self, layout, cells, reason, listed):
+        units = layout.units
+        blockages = layout.blockages
+        if not any(layer for layer, _, _ in blockages):
+            self.fail(f"keep-out shapes: {layout.path} holds no routing obstruction")
+            return
+        reach = round(SHAPE_REACH * units)
+        size = SHAPE_BIN * units
+        index = {}
+        for number, (_, box, _) in enumerate(blockages):
+            for key in bins(grow(box, reach), size):
+                index.setdefault(key, []).append(number)
+
+        # Cells within reach of an obstruction, their shapes on its layer
+        geometry = {}
+        missing = set()
+        found = {}
+        near = 0
+        for name, master, x, y, orient in layout.components:
+            if master not in geometry:
+                if master not in cells:
+                    missing.add(master)
+                    continue
+                geometry[master] = master_geometry(cells[master], units)
+            width, height, extent, shapes = geometry[master]
+            box = place_rect(extent, width, height, x, y, orient)
+            numbers = {number for key in bins(box, size) for number in index.get(key, ())}
+            numbers = [number for number in numbers if blockages[number][2] != name
+                       and overlaps(grow(box, reach), blockages[number][1])]
+            if not numbers:
+                continue
+            near += 1
+            for number in numbers:
+                layer, blockage, _ = blockages[number]
+                if layer is None:
+                    hits = [("PLACEMENT", "outline", (0, 0, width, height))]
+                else:
+                    hits = [(layer, owner, rect) for owner, shape_layer, rect in shapes
+                            if shape_layer == layer]
+                for hit_layer, owner, rect in hits:
+                    cut = intersection(place_rect(rect, width, height, x, y, orient), blockage)
+                    if cut is None:
+                        continue
+                    key = (name, master, hit_layer, owner)
+                    before = found.get(key, cut)
+                    found[key] = (min(before[0], cut[0]), min(before[1], cut[1]),
+                                  max(before[2], cut[2]), max(before[3], cut[3]))
+        if missing:
+            self.fail(f"keep-out shapes: no LEF geometry for {len(missing)} masters, "
+                      f"such as {sorted(missing)[:3]}")
+        self.notes.append(f"keep-out shapes: {len(layout.components)} placed components in "
+                          f"{layout.path}, {near} within {SHAPE_REACH:g} um of an obstruction")
+
+        # Found shapes against the list
+        def nanometres(cut):
+            return (round((cut[2] - cut[0]) * 1000 / units), round((cut[3] - cut[1]) * 1000 / units))
+
+        for key, cut in sorted(found.items()):
+            name, master, layer, owner = key
+            overlap = nanometres(cut)
+            where = "placement blockage" if layer == "PLACEMENT" else f"{layer} obstruction"
+            text = (f"keep-out: {layer} {owner} of {name} ({master}) is {overlap[0]} x {overlap[1]} nm "
+                    f"inside the {where}, x {cut[0] / units:.3f} to {cut[2] / units:.3f} um, "
+                    f"y {cut[1] / units:.3f} to {cut[3] / units:.3f} um")
+            if listed.get(key) == overlap:
+                self.known.append(f"{text} ({reason})")
+            else:
+                self.fail(text)
+        for key, overlap in sorted(listed.items()):
+            name, master, layer, owner = key
+            now = nanometres(found[key]) if key in found else None
+            if now != overlap:
+                now = f"{now[0]} x {now[1]} nm" if now else "none"
+                self.fail(f"keep-out: known miss {layer} {owner} of {name} ({master}), "
+                          f"{overlap[0]} x {overlap[1]} nm, is no longer found as listed (found {now})")
 
     # Macro columns, orientations and halos
     def macros_plan(self):
@@ -469,8 +734,12 @@ def main():
     parser.add_argument("--def", dest="def_path", default="build/oec_top/place_detail/oec_top.def")
     parser.add_argument("--scan-def", default="build/oec_top/scan/oec_top.def",
                         help="DEF of the scan netlist at the floorplan, for utilization")
+    parser.add_argument("--final-def", help="final DEF with fill and taps, for cell shapes in the keep-out")
+    parser.add_argument("--known-misses", help="TOML list of cell shapes known inside the keep-out")
     parser.add_argument("--settings", default=str(SETTINGS))
     args = parser.parse_args()
+    if args.known_misses and not args.final_def:
+        parser.error("--known-misses needs --final-def")
 
     try:
         settings = read_settings(args.settings)
@@ -481,13 +750,23 @@ def main():
         design = bump_map.read_def(args.def_path, tech_vias)
         scan_design = bump_map.read_def(args.scan_def, tech_vias)
         checker = Checker(settings, sizes, design)
-    except (OSError, tkinter.TclError, bump_map.DefError, KeyError, ValueError, IndexError) as error:
+        if args.final_def:
+            cells = read_lef_shapes(tcl_list(settings, "cell_lefs") + tcl_list(settings, "macro_lefs"))
+            layout = Layout(args.final_def)
+            reason, listed = read_known_misses(args.known_misses) if args.known_misses else ("", {})
+    except (OSError, tkinter.TclError, bump_map.DefError, KeyError, ValueError, IndexError,
+            TypeError, tomllib.TOMLDecodeError) as error:
         print(f"check_floorplan: cannot run: {error}")
         return 1
 
-    for check in (lambda: checker.utilization(scan_design), checker.fence_box, checker.keepout,
-                  checker.macros_plan, checker.pins, checker.signal_layers,
-                  checker.power_layers, checker.bumps):
+    checks = [lambda: checker.utilization(scan_design), checker.fence_box, checker.keepout,
+              checker.macros_plan, checker.pins, checker.signal_layers,
+              checker.power_layers, checker.bumps]
+    if args.final_def:
+        checks.append(lambda: checker.keepout_shapes(layout, cells, reason, listed))
+    else:
+        checker.notes.append("keep-out shapes: no final DEF given, cell shapes not checked")
+    for check in checks:
         try:
             check()
         except (KeyError, ValueError, IndexError, TypeError, bump_map.DefError) as error:
@@ -495,12 +774,17 @@ def main():
 
     for note in checker.notes:
         print(f"check_floorplan: {note}")
+    for miss in checker.known:
+        print(f"KNOWN MISS {miss}")
     for failure in checker.failures:
         print(f"FAIL {failure}")
+    checked = args.def_path + (f" and {args.final_def}" if args.final_def else "")
     if checker.failures:
-        print(f"check_floorplan: {len(checker.failures)} failures in {args.def_path}")
+        print(f"check_floorplan: {len(checker.failures)} failures in {checked}")
         return 1
-    print(f"check_floorplan: {args.def_path} meets the floorplan")
+    verb = "meet" if args.final_def else "meets"
+    known = f", with {len(checker.known)} known misses" if checker.known else ""
+    print(f"check_floorplan: {checked} {verb} the floorplan{known}")
     return 0
 
 

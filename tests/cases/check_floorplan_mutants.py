@@ -7,6 +7,7 @@ import argparse
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -77,6 +78,26 @@ MUTANTS = [
 
 
 # ----------------------------------------------------------------------------
+# Mutations of the final DEF
+# ----------------------------------------------------------------------------
+def cell_under_keepout(text):
+    """A cell east of the row end under the keep-out, its outline just outside."""
+    blockage = re.search(r"- LAYER M1 RECT \( (\d+) (\d+) \)", text)
+    if blockage is None:
+        return text, 0
+    x, y = int(blockage.group(1)) + 1080, int(blockage.group(2)) - 270
+    pattern = re.compile(r"(- \S+ (?:INV|BUF)\S*_ASAP7_75t_\S+ \+ (?:SOURCE \S+ \+ )?"
+                         r"PLACED \( )\d+ \d+ \) \w+")
+    return pattern.subn(rf"\g<1>{x} {y} ) FS", text, count=1)
+
+
+def known_miss_moved(text, instance):
+    """The instance of a known miss moved two rows down, out of the keep-out."""
+    pattern = re.compile(rf"(- {re.escape(instance)} \S+ .*?(?:PLACED|FIXED) \( \d+ )(\d+)")
+    return pattern.subn(lambda match: f"{match.group(1)}{int(match.group(2)) - 540}", text, count=1)
+
+
+# ----------------------------------------------------------------------------
 # Mutation of the scan-stage DEF
 # ----------------------------------------------------------------------------
 def widen_die(text):
@@ -89,10 +110,13 @@ def widen_die(text):
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-def run_check(def_path, scan_def):
-    result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_path),
-                             "--scan-def", str(scan_def)],
-                            capture_output=True, text=True, check=False)
+def run_check(def_path, scan_def, final_def=None, known_misses=None):
+    command = [sys.executable, str(CHECK), "--def", str(def_path), "--scan-def", str(scan_def)]
+    if final_def:
+        command += ["--final-def", str(final_def)]
+    if known_misses:
+        command += ["--known-misses", str(known_misses)]
+    result = subprocess.run(command, capture_output=True, text=True, check=False)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -100,6 +124,8 @@ def main():
     parser = argparse.ArgumentParser(description="Feed bad DEFs to check_floorplan.py")
     parser.add_argument("--def", dest="def_path", default="build/oec_top/place_detail/oec_top.def")
     parser.add_argument("--scan-def", default="build/oec_top/scan/oec_top.def")
+    parser.add_argument("--final-def", required=True)
+    parser.add_argument("--known-misses")
     parser.add_argument("--work", default="build/oec_top/check_floorplan")
     args = parser.parse_args()
 
@@ -107,24 +133,35 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     placed = Path(args.def_path).read_text()
     scan = Path(args.scan_def).read_text()
+    final = Path(args.final_def).read_text()
     failures = []
 
-    code, output = run_check(args.def_path, args.scan_def)
+    code, output = run_check(args.def_path, args.scan_def, args.final_def, args.known_misses)
     if code != 0:
-        failures.append(f"the unchanged DEF fails the check:\n{output}")
+        failures.append(f"the unchanged DEFs fail the check:\n{output}")
 
-    cases = [(name, change, expected, placed, True) for name, change, expected in MUTANTS]
-    cases.append(("utilization_low", widen_die, "utilization:", scan, False))
-    for name, change, expected, source, is_placed in cases:
+    cases = [(name, change, expected, placed, "placed") for name, change, expected in MUTANTS]
+    cases.append(("utilization_low", widen_die, "utilization:", scan, "scan"))
+    cases.append(("cell_under_keepout", cell_under_keepout, "keep-out: M1 VSS of", final, "final"))
+    if args.known_misses:
+        with open(args.known_misses, "rb") as handle:
+            instance, _, layer, pin = tomllib.load(handle)["shapes"][0][:4]
+        cases.append(("known_miss_moved", lambda text: known_miss_moved(text, instance),
+                      f"known miss {layer} {pin} of {instance} (", final, "final"))
+    else:
+        print("known_miss_moved: no known misses given, so none can go missing")
+    for name, change, expected, source, kind in cases:
         text, count = change(source)
         if count != 1:
             failures.append(f"{name}: the mutation found nothing to change")
             continue
         path = work / f"{name}.def"
         path.write_text(text)
-        placed_path = path if is_placed else Path(args.def_path)
-        scan_path = Path(args.scan_def) if is_placed else path
-        code, output = run_check(placed_path, scan_path)
+        placed_path = path if kind == "placed" else Path(args.def_path)
+        scan_path = path if kind == "scan" else Path(args.scan_def)
+        final_path = path if kind == "final" else None
+        code, output = run_check(placed_path, scan_path, final_path,
+                                 args.known_misses if final_path else None)
         lines = [line for line in output.splitlines() if line.startswith("FAIL")]
         if code != 1 or not any(expected in line for line in lines):
             failures.append(f"{name}: exit {code}, no failure line with '{expected}'")
