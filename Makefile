@@ -84,6 +84,20 @@ SIGNOFF_START  := build/release-1.1/checked
 GRADE_CHECKS   := release-1.1 check-lef-grade check-lef-grade-bad check-bumps check-bumps-bad check-spares check-spares-bad \
                   check-bench-period
 endif
+# Release 2.1 checks its start against release 2.0's digests, the patch by
+# its screen and proof, its spares, and its abstract against release 2.0's
+ifeq ($(REVISION),3)
+SIGNOFF_START  := build/g900eco/start.sha256 build/g900/views/oec_top.lef
+GRADE_CHECKS   := release-1.1 rev3-start spare-choice spare-screen spare-screen-bad spare-equivalence-bad \
+                  check-lef-grade check-lef-grade-bad check-bumps check-bumps-bad check-spares check-spares-bad \
+                  check-bench-period
+SPARE_LIST     := doc/spare_cells_2_1.csv
+SPARE_USED     := --used eco/revision3_spares.patch
+REFERENCE_LEF  := build/g900/views/oec_top.lef
+BUMPS_DEF      := build/g900eco/final/oec_top.def
+FLOORPLAN_DIR  := build/g900
+FLOORPLAN_START := build/g900eco/start.sha256
+endif
 SIGNOFF_NAME        := $(basename $(notdir $(CONFIG)))
 SCAN_FINAL          := $(FINAL_DIR)/final
 SKEW_FINAL          := $(FINAL_DIR)/final
@@ -128,12 +142,17 @@ include tests/cases/lef_compare.mk
 place-global: layout-place-global
 place: layout-place
 
-check-floorplan: layout-place $(FINAL_DIR)/final/oec_top.def
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(BUILD_DIR)/place_detail/oec_top.def --scan-def $(BUILD_DIR)/scan/oec_top.def \
-	  --final-def $(FINAL_DIR)/final/oec_top.def $(if $(GRADE),--known-misses scripts/keepout_known.toml)
-	$(PYTHON_EXE) tests/cases/check_floorplan_mutants.py --def $(BUILD_DIR)/place_detail/oec_top.def \
-	  --scan-def $(BUILD_DIR)/scan/oec_top.def --final-def $(FINAL_DIR)/final/oec_top.def \
-	  $(if $(GRADE),--known-misses scripts/keepout_known.toml) --work $(BUILD_DIR)/check_floorplan
+# A metal-only release keeps the placement of its start, whose stages it
+# checks
+FLOORPLAN_DIR   ?= $(BUILD_DIR)
+FLOORPLAN_START ?= layout-place
+check-floorplan: $(FLOORPLAN_START) $(FINAL_DIR)/final/oec_top.def
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(FLOORPLAN_DIR)/place_detail/oec_top.def \
+	  --scan-def $(FLOORPLAN_DIR)/scan/oec_top.def --final-def $(FINAL_DIR)/final/oec_top.def \
+	  --known-misses scripts/keepout_known.toml
+	$(PYTHON_EXE) tests/cases/check_floorplan_mutants.py --def $(FLOORPLAN_DIR)/place_detail/oec_top.def \
+	  --scan-def $(FLOORPLAN_DIR)/scan/oec_top.def --final-def $(FINAL_DIR)/final/oec_top.def \
+	  --known-misses scripts/keepout_known.toml --work $(BUILD_DIR)/check_floorplan
 
 # The README picture is generated: this rule writes it, and says so inside it
 PICTURE_STAGE ?= place_detail
@@ -178,15 +197,17 @@ check-bench-period:
 # Spare cells of the final layout, against the committed list, and bad wiring
 # that must fail
 .PHONY: check-spares check-spares-bad spare-list
+SPARE_LIST ?= doc/spare_cells.csv
+SPARE_USED ?=
 check-spares: $(FINAL_DIR)/final/oec_top.def
-	python3 scripts/spare_list.py --def $< --out $(BUILD_DIR)/spare_cells.csv
-	diff <(grep -v '^#' doc/spare_cells.csv) <(grep -v '^#' $(BUILD_DIR)/spare_cells.csv)
+	python3 scripts/spare_list.py --def $< $(SPARE_USED) --out $(BUILD_DIR)/spare_cells.csv
+	diff <(grep -v '^#' $(SPARE_LIST)) <(grep -v '^#' $(BUILD_DIR)/spare_cells.csv)
 
 check-spares-bad: $(FINAL_DIR)/final/oec_top.def
-	python3 tests/cases/spare_list_mutants.py --def $< --work $(BUILD_DIR)/spare_mutants
+	python3 tests/cases/spare_list_mutants.py --def $< $(SPARE_USED) --work $(BUILD_DIR)/spare_mutants
 
 spare-list: $(FINAL_DIR)/final/oec_top.def
-	python3 scripts/spare_list.py --def $< --out doc/spare_cells.csv
+	python3 scripts/spare_list.py --def $< $(SPARE_USED) --out $(SPARE_LIST)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
