@@ -54,3 +54,21 @@ $(ECO3_DIR)/final/oec_top.spef: $(ECO3_DIR)/final/oec_top.odb
 
 .PHONY: spare-eco
 spare-eco: $(ECO3_DIR)/final/oec_top.gds
+
+# ----------------------------------------------------------------------------
+# Patch proof
+# ----------------------------------------------------------------------------
+# Sign-off proves the ECO netlist equal to the synthesis of revision 3. The
+# netlist of release 2.0, the bad input here, must not be.
+REV3_EQ_DIR := $(ECO3_DIR)/eqcheck
+
+.PHONY: spare-equivalence spare-equivalence-bad
+spare-equivalence: $(ECO3_DIR)/final/oec_top.v $(SYNTH_NETLIST)
+	RTL_INCLUDE= RTL_DEFINES= tools/eqcheck/run.sh $(ECO3_DIR)/final/oec_top.v $(SYNTH_DIR)/stages \
+	  $(REV3_EQ_DIR)/final $(RTL_FILES)
+
+spare-equivalence-bad: $(ECO3_DIR)/start.sha256 $(SYNTH_NETLIST)
+	mkdir -p $(REV3_EQ_DIR)
+	! RTL_INCLUDE= RTL_DEFINES= tools/eqcheck/run.sh $(ECO3_START)/oec_top.v $(SYNTH_DIR)/stages \
+	  $(REV3_EQ_DIR)/start $(RTL_FILES) > $(REV3_EQ_DIR)/start.log 2>&1
+	grep -m 1 'Verdict' $(REV3_EQ_DIR)/start.log
