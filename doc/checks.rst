@@ -446,12 +446,20 @@ A port register fails when its latency lies further from the mean latency of
 its clock than both 5 % of the period and 30 ps, which is the ASAP7 rule of the
 clocks check of sign-off. The limits are listed below.
 
-==========  ==========  ==========  ==========
-Clock       Period      5 %         Limit
-==========  ==========  ==========  ==========
-clk         1,250 ps    62.5 ps     62.5 ps
-ring_clk    10,000 ps   500 ps      500 ps
-==========  ==========  ==========  ==========
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+Clock       Period      5 %         Limit       Period      5 %         Limit
+            0.8 GHz     0.8 GHz     0.8 GHz     0.9 GHz     0.9 GHz     0.9 GHz
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+clk         1,250 ps    62.5 ps     62.5 ps     1,111 ps    55.6 ps     55.6 ps
+ring_clk    10,000 ps   500 ps      500 ps      10,000 ps   500 ps      500 ps
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The 30 ps floor takes over only below a period of 600 ps, so at both grades
+the limit is 5 % of the period. In scan_shift every clock runs at 10,000 ps
+and is judged against 500 ps. Release 2.0 (run r15) has a port skew of
+21.4 ps on clk, 38 % of the grade's limit, and -1.6 to +1.0 ps on ring_clk
+(the skew check of the same run). The spread of all clk registers, 33.0 ps
+in run r15, is not judged against these limits.
 
 The latency of each clock is also reported by power domain, because the
 region registers hang on the region clock gate. A register counts as PD_BANKHI
@@ -1035,6 +1043,37 @@ stopped there on that marker; run r14 routed with none, and its finish stage
 found none. Still open: in the top fence row, one tap cell and two fillers
 at x = 145.260 to 145.530 um have their M1 VSS pin 9 nm inside the M1 keep-out
 obstruction, which the rule check does not list.
+
+The floorplan check therefore also reads the final DEF, because only that DEF
+holds the fill and the taps. Every placed cell whose outline comes within
+1 um of a blockage is taken with the pin and OBS rectangles of its LEF,
+placed and oriented. Each rectangle is intersected with the routing
+obstructions of its own layer, and the outline with the placement blockages.
+A shape inside fails the check unless scripts/keepout_known.toml lists it
+with the same instance, master, layer, pin and overlap, and a listed shape
+that is not found exactly so fails too. The final DEFs of releases 1.1 and
+2.0 hold the three shapes below, each from y 186.300 to 186.309 um, and no
+other. They are listed as known misses: base layers of both releases, kept
+by the metal-only release 2.1 and fixed in the next full build.
+
+=============================  =====================  =====  ===  ============  ==================
+Instance                       Master                 Layer  Pin  Overlap (nm)  x (um)
+=============================  =====================  =====  ===  ============  ==================
+FILLER_681_2650                FILLER_ASAP7_75t_R     M1     VSS  108 x 9       145.260 to 145.368
+FILLER_681_2652                FILLERxp5_ASAP7_75t_R  M1     VSS  54 x 9        145.368 to 145.422
+PHY_EDGE_ROW_681_4_Right_5455  TAPCELL_ASAP7_75t_R    M1     VSS  108 x 9       145.422 to 145.530
+=============================  =====================  =====  ===  ============  ==================
+
+The obstruction is the monitor keep-out, x 145.260 to 172.422 um and
+y 186.300 to 213.570 um, obstructed on M1 to M7 and blocked for placement.
+The LEF abstract leaves it open on M1 to M7 for the wiring of the chip's
+process and temperature monitor, and its M1 obstruction stops at
+y = 186.300 um, so it does not show the three shapes that the GDS holds.
+Irsina-OEC Integration, section 14, states the chip rule that follows. The
+bad inputs of tests/cases/check_floorplan_mutants.py add two final DEFs. In
+one a cell is moved east of the row end below the keep-out, so that its
+outline stays outside and its VSS pin reaches 9 nm in, and in the other the
+first listed filler is moved two rows down. The check rejects both.
 
 11.7 Results
 ------------
