@@ -516,7 +516,7 @@ Bump phase      Block point (20 um, 20 um) on a VDD bump of the chip's 40 um gri
 Over the block  No chip signals. M1 to M7 hold the block's signals and M8 and M9   2.2, 3
                 its grid. Chip wiring enters the keep-out on M1 to M7 only, to
                 reach the monitor.
-Keep-out M1     No chip M1 in x 145.260 to 145.561 um, y 186.300 to 186.327 um   3
+Keep-out M1     No chip M1 in x 145.260 to 145.561 um, y 186.300 to 186.327 um     3
                 of the block in releases 1.1, 2.0 and 2.1. The M1 VSS pins of a
                 tap cell and two fillers reach 9 nm into the keep-out there,
                 which the LEF abstract does not show. The box adds the M1
