@@ -17,3 +17,4 @@ r12,e6d73d9,ECO final + full sign-off + release + views + ci,+30.4 (SS),0,+15.9 
 r13,8fac18d,grade synthesis + placement + tree + route (trial),+32.8 (SS after tree repair; +26.3 at global route),0,+14.3 (FF),0,1 (rule check),6021 scan netlist,37202 synthesized,plan run of the 0.9 GHz grade: no endpoint fails at SS after the tree; route stopped on the rule-check marker of releases 1.0 and 1.1
 r14,09b1fee,grade full build + full sign-off (development),+48.3 (SS),0,+16.4 (FF),0,0,6734,45514 placed,SIGNOFF PASS (30 checks) after two fixed stops (tie net name; pins placed anew); own checks pass after their folders were fixed; figures recorded
 r15,bf88612,grade full build + full sign-off + release + views + ci,+48.3 (SS),0,+16.4 (FF),0,0,6734,45514 placed,release 2.0 (0.9 GHz grade): SIGNOFF PASS and release PASS; every own check passes; release 1.1 rebuilt equal to its digests
+r16,0ab02f4,grade rebuilt at 8 threads from a clean clone (make GRADE=g900 release-2.0),+33.8 (SS flow estimate),0,+17.0 (FF flow estimate),0,0,6734,45514 placed,release 2.0 rebuilt equal to the digests of run r15
