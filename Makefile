@@ -97,6 +97,7 @@ REFERENCE_LEF  := build/g900/views/oec_top.lef
 BUMPS_DEF      := build/g900eco/final/oec_top.def
 FLOORPLAN_DIR  := build/g900
 FLOORPLAN_START := build/g900eco/start.sha256
+ECO_CELLS_FILE := build/g900eco/rewire/eco_cells.txt
 endif
 SIGNOFF_NAME        := $(basename $(notdir $(CONFIG)))
 SCAN_FINAL          := $(FINAL_DIR)/final
@@ -317,10 +318,11 @@ macro-clock-paths:
 	  sed -n '/^SRAM clock pins/,$$p' $(TIMING_DIR)/macro_clock_$$corner.log; done
 
 # Worst setup and hold path through the cells that the ECO added, each mode
+ECO_CELLS_FILE ?= $(ECO_DIR)/repair/eco_cells.txt
 eco-paths: $(FINAL_DIR)/final/oec_top.v
 	mkdir -p $(TIMING_DIR)
 	for mode in func func_off scan_shift; do for corner in SS FF; do \
-	  $(call timing_session,$${corner},$${mode}) TIMING_ECO_CELLS=$(ECO_DIR)/repair/eco_cells.txt \
+	  $(call timing_session,$${corner},$${mode}) TIMING_ECO_CELLS=$(ECO_CELLS_FILE) \
 	    sta -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl > $(TIMING_DIR)/eco_$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(TIMING_DIR)/eco_$${mode}_$$corner.log; exit 1; }; \
 	  grep '^eco_paths:' $(TIMING_DIR)/eco_$${mode}_$$corner.log; done; done
@@ -333,9 +335,10 @@ checks: check-sims check-bad-inputs check-ring-pair check-ring-pair-bad
 
 # The layout checks run on the grade, whose flow is the one built in full;
 # release 1.1's layout is rebuilt from its own commit, and its bench runs here
-# at its own period.
+# at its own period, as does the bench of revision 3 at the grade's.
 ci:
 	$(MAKE) GRADE=g900 ci-grade
+	$(MAKE) GRADE=g900 REVISION=3 bench
 	$(MAKE) bench
 	@echo "ci: every check passed"
 

@@ -21,3 +21,7 @@ port:ring_in_data\[\d\]=0
 # valid FILL report (code 8'h14) with quantity 0, and with any quantity
 u_merge\.merge_valid/Q\[0\]=1;u_merge\.merge_op\[131\]/Q\[0\]=1;u_merge\.merge_op\[(130|129|128|126|124|123)\]/Q\[0\]=0;u_merge\.merge_op\[(127|125)\]/Q\[0\]=1;u_merge\.merge_op\[(3[5-9]|4\d|5[0-8])\]/Q\[0\]=0
 u_merge\.merge_valid/Q\[0\]=1;u_merge\.merge_op\[131\]/Q\[0\]=1;u_merge\.merge_op\[(130|129|128|126|124|123)\]/Q\[0\]=0;u_merge\.merge_op\[(127|125)\]/Q\[0\]=1
+
+# valid FILL of quantity 0 whose first candidate holds this ID with leaves 0,
+# not bypassed, so that emptied and the zero quantity meet
+u_merge\.merge_valid/Q\[0\]=1;u_merge\.merge_op\[131\]/Q\[0\]=1;u_merge\.merge_op\[(130|129|128|126|124|123)\]/Q\[0\]=0;u_merge\.merge_op\[(127|125)\]/Q\[0\]=1;u_merge\.merge_op\[(3[5-9]|4\d|5[0-8])\]/Q\[0\]=0;u_merge\.merge_tag_equal0/Q\[0\]=1;u_merge\.merge_word0\[(6[4-9]|7\d|8[0-7])\]/Q\[0\]=0;u_merge\.merge_word0\[121\]/Q\[0\]=1

@@ -62,15 +62,32 @@ def main():
     spares, moves = read_patch(args.patch)
     used = {name for name, _ in spares}
     failures = []
+
+    # A new net is driven by the spare whose output names it, and read by the
+    # spares whose inputs name it and by the loads moved onto it
+    drivers, readers = {}, {}
+    for name, pins in spares:
+        outputs = spare_list.outputs_of(cells[layout.components[name][0]])
+        for pin, reference in pins.items():
+            if reference.startswith("new:"):
+                (drivers if pin in outputs else readers.setdefault(reference, {}))[reference if pin in outputs
+                                                                                 else name] = name
+
     for name, pins in spares:
         master = layout.components[name][0]
+        outputs = spare_list.outputs_of(cells[master])
         joined = {reference.split(":", 1)[1] for reference in pins.values() if reference.startswith("net:")}
-        new_nets = [reference for reference in pins.values() if reference.startswith("new:")]
+        fixed = [centre(drivers[reference]) for pin, reference in pins.items()
+                 if reference.startswith("new:") and pin not in outputs and reference in drivers]
+        new_nets = [reference for pin, reference in pins.items() if reference.startswith("new:") and pin in outputs]
         loads = []
         for reference in new_nets:
+            loads += [centre(reader) for reader in readers.get(reference, {})]
             source = moves.get(reference)
-            if source is None or not source.startswith("net:"):
-                failures.append(f"{name}: no move onto {reference}")
+            if source is None and reference not in readers:
+                failures.append(f"{name}: nothing reads {reference}")
+                continue
+            if source is None:
                 continue
             net = source.split(":", 1)[1]
             loads += [centre(load) for load, pin in layout.net_pins[net]
@@ -86,12 +103,13 @@ def main():
                 continue
             here = centre(other)
             added = sum(half_perimeter(points(net) + [here]) - half_perimeter(points(net)) for net in joined)
+            added += sum(half_perimeter([point, here]) for point in fixed)
             added += half_perimeter(loads + [here])
             reach = max(abs(here[0] - x) + abs(here[1] - y) for x, y in loads) if loads else 0.0
             candidates.append((added, other, here, reach))
         candidates.sort()
-        print(f"{name} ({master}, {checker.domain(name)}) joins {', '.join(sorted(joined))} "
-              f"and drives {len(loads)} moved loads")
+        print(f"{name} ({master}, {checker.domain(name)}) joins {', '.join(sorted(joined)) or 'no start net'}"
+              f"{' and ' + str(len(fixed)) + ' patch spares' if fixed else ''}, and drives {len(loads)} loads")
         for rank, (added, other, here, reach) in enumerate(candidates[:args.count], 1):
             mark = "  <- patch" if other == name else ""
             print(f"  {rank}. {other:<22} at ({here[0]:7.2f}, {here[1]:7.2f})  added wire {added:6.1f} um  "

@@ -155,7 +155,8 @@ foreach move $moves {
 # Spares by pin
 # ----------------------------------------------------------------------------
 # A pin that the patch leaves out stays on its tie net
-set used_file [open $eco_dir/rewire/used_spares.txt w]
+set used_file  [open $eco_dir/rewire/used_spares.txt w]
+set names_file [open $eco_dir/rewire/eco_cells.txt w]
 foreach spare $spares {
   lassign $spare name pins
   set inst [find_object Inst $name]
@@ -189,8 +190,10 @@ foreach spare $spares {
     error "spare_rewire: $name drives nothing"
   }
   puts $used_file "$name [[$inst getMaster] getName] [$output getName]"
+  puts $names_file $name
 }
 close $used_file
+close $names_file
 
 # Every new net has exactly one driver and some load
 dict for {name net} $new_nets {

@@ -48,6 +48,7 @@ set classes {
   window     "same-ID compare and newest-record select"
   crossbar   "bank crossbar and clamps across the fence"
   decision   "record decision and update"
+  completion "completion register"
   other      "other"
 }
 
@@ -77,6 +78,9 @@ proc path_class {path_end} {
   }
   if {[string match u_modify.* $end]} {
     return decision
+  }
+  if {[string match u_cpl_build.* $end]} {
+    return completion
   }
   return other
 }
