@@ -321,7 +321,7 @@ ACK_REPLACE   REPLACE_SENT                    LIVE, price and leaves from the re
 FILL q        any, q from 1 to leaves         leaves minus q, cum plus q, freed when leaves reach 0
 FILL q        any, q above leaves             BAD_QTY, unchanged
 FILL 0        any, leaves 0 included          BAD_QTY, unchanged (revision 3; revision 2 answers OK,
-                                              and frees a LIVE record whose leaves are 0)
+                                              and frees a record whose leaves are 0)
 REJECT        NEW_SENT                        freed
 REJECT        CANCEL_SENT or REPLACE_SENT     LIVE
 ACK_NEW,      other                           BAD_STATE, unchanged
@@ -377,8 +377,9 @@ Case                                            Outcome
 ==============================================  ==============================================================
 Same ID in adjacent cycles, either stream       The second sees the first's result through the window
 FILL of quantity 0 next to a partial FILL or    Revision 3: the FILL of 0 completes BAD_QTY with the record
-an ACK_CANCEL of its ID, in adjacent cycles     as the operation ahead left it, and the operation behind
-                                                sees that record unchanged by the FILL of 0
+an ACK_CANCEL of its ID, issued in adjacent     as the operation ahead left it, or NOT_FOUND if that
+cycles                                          operation freed it, and the operation behind sees the
+                                                record unchanged by the FILL of 0
 Two NEW orders one cycle apart sharing a free   The first takes it; the second sees it used and takes its
 word                                            other candidate or is rejected TABLE_FULL
 FILL to zero then REPLACE of that ID next       REPLACE is rejected NOT_FOUND
