@@ -412,3 +412,165 @@ figures and fails if any run failed. The same runs in the team's simulator
 are a target of the make include in tools/. A run that fails on the design
 is kept as an open item of the sign-off, with the cycle, the output seen, the
 output expected and the clause of the interface.
+
+9 Revision 3
+============
+
+Revision 3 completes a FILL report of quantity 0 with BAD_QTY and the record
+unchanged, a LIVE record of leaves 0 included, and reads 32'h4F454303 in ID
+(interface sections 6, 7.4, 8.3 and 9.2). A FILL of quantity 0 without a
+record completes NOT_FOUND, as in revision 2. The bench of revision 3 is the
+bench of sections 1 to 8 with eco/tb_revision3.patch applied to a copy of tb/,
+which ``make GRADE=g900 REVISION=3 rev3-copies`` places in build/rev3. tb/
+stays the bench of revision 2. The runs of revision 3 are those of section 4
+and the run revision3, listed in design_g900_eco.json.
+
+9.1 Changes
+-----------
+
+The changes of the patch are listed below.
+
+=======================  ===========================================================
+Unit                     Change
+=======================  ===========================================================
+oec_model_pkg            A FILL of quantity 0 completes BAD_QTY and describes the
+                         record as it stands, whatever its status and leaves. The
+                         table, the counters and later operations are unchanged.
+                         BLOCK_ID is 32'h4F454303
+oec_exchange             Shares of FILL reports of quantity 0 and of ACK_REPLACE
+                         answers of leaves 0, drawn only when set (random run).
+                         Count of FILL reports of quantity 0 taken on RX
+oec_tb, bring-up         ID[31:8] compared, the block identifier. ID[7:0] holds the
+                         revision and is compared in config, ring_reset and
+                         revision3, so the other runs fail only on what they cover
+oec_tb, config           Starts with a read of every readable register
+oec_tb, random           Quantity 0 shares on, figure fill_zero_reports
+oec_tb, revision3        New run (section 9.2)
+=======================  ===========================================================
+
+The register map check reads the 24 readable registers (all but SYM_WRITE,
+which is write-only) at a quiet point after an applied change. Each must
+equal the value that the bench holds: ID, the applied image, CFG_STATUS with
+the change count, the bank count, the sequencer state and bits [15:7] at 0,
+MBIST at 0, SYM_INDEX and SYM_DATA0 to SYM_DATA3 as last written, RX_DROPS
+from the aligner and OCC0 to OCC7 from the model. Config makes it after
+bring-up, and revision3 at the end of each bank count.
+
+9.2 Run revision3
+-----------------
+
+Every case starts on an empty table with fresh order IDs. Each completion is
+compared in all 128 bits with one built from the record that the case set up,
+as well as by the scoreboard, and the operations that follow on the ID must
+see the record as it was. The cases run first with 8 banks, the IDs taken from
+the four pairs in turn so that records fall into banks 4 to 7 as well. BANKS
+is then written to 4, which powers the region down, and the cases run again
+on pairs 0 and 1. The last column gives the outcome of revision 2.
+
+====  ============================================================  ======================
+Case  Stimulus                                                      Revision 2
+====  ============================================================  ======================
+1     FILL of 0 twice on NEW_SENT, with random price and reason     OK
+      bytes, then ACK_NEW and a FILL of 0 on LIVE
+2     The same on LIVE after a partial fill, then a FILL of 1       OK
+3     The same on CANCEL_SENT, then ACK_CANCEL and a FILL of 0 on   OK
+      the freed ID (NOT_FOUND)
+4     The same on REPLACE_SENT, the record keeping its price and    OK
+      leaves, then ACK_REPLACE
+5     In each pair, a LIVE record of leaves 0 written by an         OK, record freed,
+      ACK_REPLACE of leaves 0: OCC0 to OCC7 read before and after   counter falls, CANCEL
+      a FILL of 0, which must count the record in its bank and      NOT_FOUND
+      nothing elsewhere, a FILL of 1 (BAD_QTY), a CANCEL sending
+      leaves 0, a FILL of 0 on CANCEL_SENT, then ACK_CANCEL and
+      the counter back at 0
+6     FILL of 0 on a fresh ID, and on an ID whose two candidate     NOT_FOUND
+      words hold other orders (NOT_FOUND)
+7     A record in candidate 0, and a second order sharing that      OK
+      word placed in its candidate 1, a FILL of 0 and a partial
+      fill on each, then candidate 0 freed and a FILL of 0 on the
+      order in candidate 1
+8     Reports of one ID back to back on RX: partial FILL then       OK; in 8e the record
+      FILL of 0 (8a), the reverse (8b), FILL of 0 then ACK_CANCEL   freed and ACK_CANCEL
+      on CANCEL_SENT (8c), the reverse (8d, NOT_FOUND), FILL of 0   NOT_FOUND; 8d the same
+      then ACK_CANCEL on LIVE of leaves 0 (8e), partial FILL,
+      FILL of 0 and partial FILL (8f), each followed by a FILL
+      once the window is empty
+9     FILL of 0 and a CANCEL or a NEW of its ID, the action taken   OK; on leaves 0 the
+      2 cycles before to 2 cycles after the report's last beat,     record freed, and a
+      on LIVE with leaves 20 and with leaves 0                      CANCEL behind it
+                                                                    NOT_FOUND, a NEW sent
+====  ============================================================  ======================
+
+Two reports are at least 32 bytes long, so their last beats are at least 2
+cycles apart on RX. Case 8 takes them 2, 3 and 4 cycles apart (32-byte reports
+in one packet, a 48-byte report behind a 32-byte one, separate packets), and
+checks each distance. In a fourth form, four reports on unknown IDs fill the
+completion buffer with cpl_tready low, and the case's reports are taken while
+it stays low, so they wait inside the core and issue as credits return. The
+third report of 8f is taken only after cpl_tready rises.
+
+The order of a report and an action in flight together is free (interface section
+8.2). In case 9 a CANCEL must therefore send its message whichever goes
+first, and the FILL of 0 complete BAD_QTY with status LIVE or CANCEL_SENT. A
+NEW must be rejected DUPLICATE_ID with the record as it stands, in either
+order.
+
+9.3 Random run
+--------------
+
+In the random run 1 in 16 of the FILL reports that the exchange draws have
+quantity 0, on orders of its book, after an ACK_NEW and on unknown IDs. 1 in 16
+of its ACK_REPLACE answers carry leaves 0, and a FILL of such an order has
+quantity 0 as well, so some FILL reports of 0 meet a LIVE record of leaves 0.
+The shares are drawn only in the random run, and every other run keeps the
+stimulus of revision 2. The run prints the number of FILL reports of
+quantity 0 taken on RX as the figure below and fails when it is 0. With both
+shares at 0 the random run draws the stimulus of revision 2 again (figure
+zero_quantity_rejects 57) and fails on that check.
+
+====================  ======  ========  ========================================
+Figure                Run     Goal      Result (Verilator)
+====================  ======  ========  ========================================
+fill_zero_reports     random  above 0   61 with the model of revision 2 (9.4)
+====================  ======  ========  ========================================
+
+9.4 Runs on revision 2
+----------------------
+
+The bench of revision 3 was run on the RTL of revision 2 with
+``make GRADE=g900 REVISION=3 REV3_RTL_PATCH= bench`` at 1.111 ns. Nine runs
+pass and four fail, with the first errors below. A run stops at its first
+error, because the simulator ends on the first ``$error``.
+
+===========  ==============================================================================
+Run          First error
+===========  ==============================================================================
+ring_reset   first read after ring reset: 7 symbols, command 82 (ID reads 32'h4F454302)
+config       register map after bring-up: register 00 reads 4f454302, expected 4f454303
+random       completion at cycle 11942 matches no serial order: kind 2 code 4 result 0
+             status 2 ... leaves 2253 cum 0 bank 4 word 129, a FILL of 0 answered OK
+revision3    completion at cycle 10834 matches no serial order: kind 2 code 4 result 0
+             status 1 ... leaves 30 cum 0 bank 0 word 217, case 1, expected result 6
+===========  ==============================================================================
+
+In a second trial the model's FILL rule was set back to revision 2's, with the
+revision 3 ID, so that the scoreboard follows revision 2 and only the cases'
+own expectations and the ID can fail. The random run then passes with 61 FILL
+reports of quantity 0, and ring_reset and config fail on the ID alone, also
+with the simulator set to go on after errors. Revision3 runs to its end in
+about 131,000 cycles and fails in cases 1 to 5, 7, 8a, 8b, 8c, 8e, 8f and 9
+and in both register map checks. Cases 6 and 8d pass because revision 2 also
+answers NOT_FOUND there. No distance, placement or counter check fails on a
+case that revision 2 answers as revision 3 does.
+
+9.5 Runs on revision 3
+----------------------
+
+On the RTL of revision 3 (eco/rtl_revision3.patch applied), every run of the
+bench of revision 3 passes at 1.111 ns with ``make GRADE=g900 REVISION=3
+bench``: the twelve runs of section 4 and revision3. The intervals stay
+3.013 (pair8) and 3.002 (pair4) cycles and the latencies 7 cycles; the random
+run prints zero_quantity_rejects 55 and fill_zero_reports 61. The sign-off's
+coverage, mutants and planted faults of revision 3 are given in the record
+of release 2.1.
+
