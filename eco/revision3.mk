@@ -48,6 +48,8 @@ $(REV3_BENCH_F): $(REV3_DIR)/tb/.copied $(REV3_DIR)/rtl/.copied
 rev3-copies: $(REV3_RTL) $(REV3_TB) $(REV3_BENCH_F)
 	@echo "revision3.mk: RTL and bench of revision 3 in $(REV3_DIR)"
 
+ifeq ($(REVISION),3)
+
 # ----------------------------------------------------------------------------
 # Release 2.0 as the start
 # ----------------------------------------------------------------------------
@@ -108,3 +110,5 @@ rev3-record: build/g900eco/final/oec_top.def build/g900/views/oec_top.lef layout
 	for corner in SS TT FF; do \
 	  python3 scripts/compare_liberty.py build/g900/views/oec_top_$$corner.lib $(VIEWS_DIR)/oec_top_$$corner.lib \
 	    > $(REV3_WORK)/liberty_$$corner.txt; head -n 8 $(REV3_WORK)/liberty_$$corner.txt; done
+
+endif
