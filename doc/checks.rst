@@ -1128,3 +1128,110 @@ and the spare list are in sections 11.3 and 11.5. The grade's LEF is equal to
 release 1.1's byte for byte, and scripts/compare_lef.py finds its 600 pins
 and every shape on M4, M5, M8, M9 and V8 the same; it fails on the bad copies
 with a signal pin and a VDD_SW strap moved by one track.
+
+12 Revision 3 by Metal-only ECO
+===============================
+
+12.1 Start Database
+-------------------
+
+Revision 3 is made on the routed database of release 2.0 in the wiring layers
+alone. ``make GRADE=g900 REVISION=3`` first runs a make of the grade alone,
+which builds release 2.0 at its pinned 8 layout threads and compares the
+date-free GDS digest and the SHA-256 of the final DEF, the final netlist and
+the synthesis netlist with releases/release-2.0.sha256, the figures of run
+r15. The stages below read that database only after the comparison passes.
+The same make builds release 2.0's views, which the LEF and Liberty of 2.1
+are compared with.
+
+12.2 Patch
+----------
+
+The RTL change is eco/rtl_revision3.patch, applied by make to a copy of rtl/
+in build/rev3, and the netlist change is eco/revision3_spares.patch, four
+spares of release 2.0 rewired by pin (run r17). No net of 2.0's netlist
+means "quantity is zero" alone, but the rejection of a zero-quantity NEW or
+REPLACE in revision 2 is the AND of an op term and two zero detects, one of
+quantity bits 7:0 and one of bits 23:8. The patch reads those two.
+
+================  =========  ===================================================  ==========
+Spare             Kind       Function                                             Group
+================  =========  ===================================================  ==========
+spare_g19_mux2    AO22x1     overfill OR quantity zero, onto the three loads of   g19
+                             the overfill net
+spare_g19_inv_0   INVx2      emptied compare inverted                             g19
+spare_g19_aoi21   AOI21x1    emptied AND NOT quantity zero, onto the release      g19
+spare_g27_mux2    AO22x1     read value bit 0 OR ID address, both taken inverted  g27
+================  =========  ===================================================  ==========
+
+Synthesis frees a record on the emptied compare alone, since an equal
+quantity implies no overfill, so the overfill term alone would still free a
+record of leaves 0 on a FILL of 0. The first patch, without the two middle
+spares, passed the random screen and failed the equivalence on 188
+registers, and a screen slot with leaves 0 and quantity 0 now rejects it.
+The checks that stand behind the patch are listed below, each seen to fail
+on its bad input.
+
+=====================  ==================================================  ============================
+Target                 Check                                               Bad input
+=====================  ==================================================  ============================
+spare-screen           eco/eco_diff.py applies the patch to 2.0's          2.0's netlist without the
+                       netlist and compares 9,213 endpoints with the       patch: 1,691 endpoints
+                       synthesis of revision 3 by signature: 0 differ      differ; the patch without
+                                                                           the emptied mask: 146
+spare-equivalence      the equivalence tool proves the ECO's final         spare-equivalence-bad: 2.0's
+                       netlist equal to the synthesis of revision 3        final netlist, not
+                                                                           equivalent
+spare-choice           each spare is the unused one of its kind and        a spare that is not first
+                       domain that adds least wire (half-perimeter)        fails
+check-spares           the spare list with the used spares and the net     spare_list_mutants.py: an
+                       each drives (doc/spare_cells_2_1.csv)               unused spare that drives a
+                                                                           net, and three more
+=====================  ==================================================  ============================
+
+The sign-off command compares the ECO's netlist with the synthesis of the
+revision 3 copy (equiv) and with that RTL (rtl), and its frozen check holds
+base layers, pins, pin order, outline and clock tree against 2.0's final DEF.
+
+12.3 Stages
+-----------
+
+Each stage is a script of flow/ and saves a database in build/g900eco. The
+ECO stages of release 1.1 stay as they are, since make checks that they
+still give 1.1's digests.
+
+=========  ======================  ============================================================
+Stage      Script                  Work
+=========  ======================  ============================================================
+rewire     flow/spare_rewire.tcl   each listed spare checked unused (inputs tied, output open),
+                                   loads moved onto the new nets, spare pins connected; the
+                                   instance table (master, place, orientation, status) must
+                                   equal the start's
+route      flow/spare_route.tcl    the wires of the touched nets taken out, incremental global
+                                   route, detailed route on M2 to M7; stops on any antenna or
+                                   rule-check violation
+finish     flow/spare_finish.tcl   no fill placed; supply, placement, rule check and chains
+                                   against 2.0's, final views, extraction
+gds        scripts/merge_gds.py    the GDS of the final DEF
+=========  ======================  ============================================================
+
+Twelve nets are routed again: the six start nets that the spares read or
+whose loads moved, the four new nets, and the tie nets of groups g19 and g27
+that lost pins. scripts/eco_layers.py compares the final DEF with 2.0's:
+those 12 nets of 46,693 are routed differently (4 of them new), no other net
+changed, and the wire statements changed on M1 to M7 only. The supply wiring
+and M8 and M9 are unchanged.
+
+=====  =======  =====
+Layer  Removed  Added
+=====  =======  =====
+M1     31       35
+M2     78       108
+M3     39       87
+M4     15       49
+M5     14       41
+M6     2        9
+M7     0        1
+M8     0        0
+M9     0        0
+=====  =======  =====
