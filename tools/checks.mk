@@ -56,10 +56,11 @@ define patch_copy
 	@if cmp -s $(2) $(3); then echo "checks.mk: $(1) changed nothing in $(2)"; rm -f $(3); exit 1; fi
 endef
 
-# RTL list with one file swapped: $(call swap_list,RTL FILE,COPY,TARGET)
+# RTL list with one file swapped, found by its name in any folder (a revision
+# copy): $(call swap_list,RTL FILE,COPY,TARGET)
 define swap_list
 	@mkdir -p $(dir $(3))
-	sed 's#^$(1)$$#$(2)#' $(CHECKS_RTL) > $(3)
+	sed 's#^\(.*/\)\{0,1\}$(notdir $(1))$$#$(2)#' $(CHECKS_RTL) > $(3)
 	@grep -qx '$(2)' $(3) || { echo "checks.mk: $(1) not in $(CHECKS_RTL)"; rm -f $(3); exit 1; }
 endef
 
