@@ -71,6 +71,8 @@ NETLIST_ISO_DIR := build/g900eco/checks_netlist
 SCAN_DIR       := build/g900eco/checks_scan/scan
 SKEW_DIR       := build/g900eco/checks_scan/skew
 override BENCH_LIST := build/rev3/bench.f
+export CHECKS_DIR := build/g900eco/checks
+export DESIGN_JSON
 endif
 else
 $(error unknown speed grade $(GRADE): leave it empty for release 1.1, or g900)
