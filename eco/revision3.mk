@@ -17,6 +17,7 @@ REV3_TB_PATCH  ?= eco/tb_revision3.patch
 REV3_RTL       := $(patsubst rtl/%,$(REV3_DIR)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 REV3_TB        := $(patsubst tb/%,$(REV3_DIR)/tb/%,$(sort $(wildcard tb/*.sv)))
 REV3_BENCH_F   := $(REV3_DIR)/bench.f
+uppercase       = $(subst rtl,RTL,$(subst tb,TB,$(1)))
 
 # Stage command: $(call rev3_copy,FOLDER,PATCH)
 define rev3_copy
@@ -30,10 +31,16 @@ define rev3_copy
 	touch $(REV3_DIR)/$(1)/.copied
 endef
 
-$(REV3_DIR)/rtl/.copied: $(call stamped,$(sort $(wildcard rtl/*.sv)) $(REV3_RTL_PATCH))
+# The name of each patch is kept in a file of its own, so that a copy made
+# with another patch, or none, is made again
+$(REV3_DIR)/rtl.patch-name $(REV3_DIR)/tb.patch-name: $(REV3_DIR)/%.patch-name: FORCE
+	@mkdir -p $(REV3_DIR)
+	@echo '$(REV3_$(call uppercase,$*)_PATCH)' | cmp -s - $@ || echo '$(REV3_$(call uppercase,$*)_PATCH)' > $@
+
+$(REV3_DIR)/rtl/.copied: $(call stamped,$(sort $(wildcard rtl/*.sv)) $(REV3_RTL_PATCH)) $(REV3_DIR)/rtl.patch-name
 	$(call rev3_copy,rtl,$(REV3_RTL_PATCH))
 
-$(REV3_DIR)/tb/.copied: $(call stamped,$(sort $(wildcard tb/*.sv tb/bench.f)) $(REV3_TB_PATCH))
+$(REV3_DIR)/tb/.copied: $(call stamped,$(sort $(wildcard tb/*.sv tb/bench.f)) $(REV3_TB_PATCH)) $(REV3_DIR)/tb.patch-name
 	$(call rev3_copy,tb,$(REV3_TB_PATCH))
 
 $(REV3_RTL): $(REV3_DIR)/rtl/.copied
