@@ -422,8 +422,9 @@ unchanged, a LIVE record of leaves 0 included, and reads 32'h4F454303 in ID
 record completes NOT_FOUND, as in revision 2. The bench of revision 3 is the
 bench of sections 1 to 8 with eco/tb_revision3.patch applied to a copy of tb/,
 which ``make GRADE=g900 REVISION=3 rev3-copies`` places in build/rev3. tb/
-stays the bench of revision 2. The runs of revision 3 are those of section 4
-and the run revision3, listed in design_g900_eco.json.
+stays the bench of revision 2. The runs of revision 3 are the twelve runs of
+section 4, listed in design_g900_eco.json, and the review run makes the cases
+of section 9.2 after its own.
 
 9.1 Changes
 -----------
@@ -442,23 +443,27 @@ oec_exchange             Shares of FILL reports of quantity 0 and of ACK_REPLACE
                          Count of FILL reports of quantity 0 taken on RX
 oec_tb, bring-up         ID[31:8] compared, the block identifier. ID[7:0] holds the
                          revision and is compared in config, ring_reset and
-                         revision3, so the other runs fail only on what they cover
+                         review, so the other runs fail only on what they cover
 oec_tb, config           Starts with a read of every readable register
 oec_tb, random           Quantity 0 shares on, figure fill_zero_reports
-oec_tb, revision3        New run (section 9.2)
+oec_tb, revision3        Cases of section 9.2, made at the end of review (and alone
+                         by +test=revision3)
 =======================  ===========================================================
 
 The register map check reads the 24 readable registers (all but SYM_WRITE,
 which is write-only) at a quiet point after an applied change. Each must
 equal the value that the bench holds: ID, the applied image, CFG_STATUS with
 the change count, the bank count, the sequencer state and bits [15:7] at 0,
-MBIST at 0, SYM_INDEX and SYM_DATA0 to SYM_DATA3 as last written, RX_DROPS
-from the aligner and OCC0 to OCC7 from the model. Config makes it after
-bring-up, and revision3 at the end of each bank count.
+MBIST at 0, SYM_INDEX and SYM_DATA0 to SYM_DATA3 as last written or 0 after a
+ring reset, RX_DROPS from the aligner and OCC0 to OCC7 from the model. Config
+makes it after bring-up, and review at the end of each bank count of the
+revision 3 cases.
 
-9.2 Run revision3
------------------
+9.2 Revision 3 cases
+--------------------
 
+The review run makes the cases below after its revision 2 cases, in the same
+simulation, and first writes BANKS back to 8 because review ends with 4 banks.
 Every case starts on an empty table with fresh order IDs. Each completion is
 compared in all 128 bits with one built from the record that the case set up,
 as well as by the scoreboard, and the operations that follow on the ID must
@@ -538,7 +543,7 @@ fill_zero_reports     random  above 0   61 with the model of revision 2 (9.4)
 ----------------------
 
 The bench of revision 3 was run on the RTL of revision 2 with
-``make GRADE=g900 REVISION=3 REV3_RTL_PATCH= bench`` at 1.111 ns. Nine runs
+``make GRADE=g900 REVISION=3 REV3_RTL_PATCH= bench`` at 1.111 ns. Eight runs
 pass and four fail, with the first errors below. A run stops at its first
 error, because the simulator ends on the first ``$error``.
 
@@ -549,28 +554,30 @@ ring_reset   first read after ring reset: 7 symbols, command 82 (ID reads 32'h4F
 config       register map after bring-up: register 00 reads 4f454302, expected 4f454303
 random       completion at cycle 11942 matches no serial order: kind 2 code 4 result 0
              status 2 ... leaves 2253 cum 0 bank 4 word 129, a FILL of 0 answered OK
-revision3    completion at cycle 10834 matches no serial order: kind 2 code 4 result 0
-             status 1 ... leaves 30 cum 0 bank 0 word 217, case 1, expected result 6
+review       completion at cycle 47336 matches no serial order: kind 2 code 4 result 0
+             status 1 ... leaves 30 cum 0 bank 0 word 93, case 1, expected result 6
 ===========  ==============================================================================
 
 In a second trial the model's FILL rule was set back to revision 2's, with the
 revision 3 ID, so that the scoreboard follows revision 2 and only the cases'
 own expectations and the ID can fail. The random run then passes with 61 FILL
 reports of quantity 0, and ring_reset and config fail on the ID alone, also
-with the simulator set to go on after errors. Revision3 runs to its end in
-about 131,000 cycles and fails in cases 1 to 5, 7, 8a, 8b, 8c, 8e, 8f and 9
-and in both register map checks. Cases 6 and 8d pass because revision 2 also
-answers NOT_FOUND there. No distance, placement or counter check fails on a
-case that revision 2 answers as revision 3 does.
+with the simulator set to go on after errors. The revision 3 cases alone
+(+test=revision3) run to their end in about 131,000 cycles and fail in cases
+1 to 5, 7, 8a, 8b, 8c, 8e, 8f and 9 and in both register map checks. Cases
+6 and 8d pass because revision 2 also answers NOT_FOUND there. No distance,
+placement or counter check fails on a case that revision 2 answers as
+revision 3 does.
 
 9.5 Runs on revision 3
 ----------------------
 
 On the RTL of revision 3 (eco/rtl_revision3.patch applied), every run of the
 bench of revision 3 passes at 1.111 ns with ``make GRADE=g900 REVISION=3
-bench``: the twelve runs of section 4 and revision3. The intervals stay
-3.013 (pair8) and 3.002 (pair4) cycles and the latencies 7 cycles; the random
-run prints zero_quantity_rejects 55 and fill_zero_reports 61. The sign-off's
-coverage, mutants and planted faults of revision 3 are given in the record
-of release 2.1.
+bench``. Review makes the revision 3 cases after its own and ends at 138 us,
+well inside its 400 us watchdog. The intervals stay 3.013 (pair8) and 3.002
+(pair4) cycles and the latencies 7 cycles; the random run prints
+zero_quantity_rejects 55 and fill_zero_reports 61. The sign-off's coverage,
+mutants and planted faults of revision 3 are given in the record of release
+2.1.
 

@@ -114,23 +114,36 @@ index 53fb062..64f33b1 100644
              updated[111:88] = rec[111:88] + r.qty;
              if (updated[87:64] == 24'd0) freed = 1'b1;
 diff --git a/tb/oec_tb.sv b/tb/oec_tb.sv
-index c48c1a7..1156ffe 100644
+index c48c1a7..fd2b6b8 100644
 --- a/tb/oec_tb.sv
 +++ b/tb/oec_tb.sv
-@@ -500,8 +500,10 @@ module oec_tb;
+@@ -195,6 +195,12 @@ module oec_tb;
+   bit           traffic_done;
+   bit [63:0]    reset_cycle;
+ 
++  // Symbol staging registers return to 0 with a ring reset
++  always @(negedge ring_rst_n) begin
++    sym_index = '0;
++    sym_data = '0;
++  end
++
+   function automatic void fail(string text);
+     errors++;
+     $display("BENCH ERROR at cycle %0d: %s", cycle, text);
+@@ -500,8 +506,10 @@ module oec_tb;
      rst_n = 1'b1;
      wait_ready(20000);
  
 -    // Reset values
 -    expect_register(REG_ID, BLOCK_ID);
 +    // Reset values. ID[7:0] holds the revision, which is compared in the
-+    // register map of config and revision3 and in the reads after a ring
-+    // reset, so the other runs check the block identifier alone.
++    // register map of config and review and in the reads after a ring reset,
++    // so the other runs check the block identifier alone.
 +    expect_register(REG_ID, BLOCK_ID, 32'hFFFFFF00);
      read_status(value);
      change_count = value[31:16];
      if (value[15:0] != 16'h0004) fail($sformatf("CFG_STATUS %08h after reset", value));
-@@ -2372,6 +2374,550 @@ module oec_tb;
+@@ -2372,6 +2380,557 @@ module oec_tb;
      check_counters();
    endtask
  
@@ -668,6 +681,13 @@ index c48c1a7..1156ffe 100644
 +    u_exchange.answer_mode = 0;
 +    u_exchange.filler = 1'b0;
 +    u_exchange.report_length = 0;
++
++    // Review ends with 4 banks
++    if (image[REG_BANKS] != 8) begin
++      free_banks(0, 7);
++      change_register(REG_BANKS, 32'd8, result, REFUSE_NONE);
++      expect_sequencer(1'b1);
++    end
 +    revision3_cases();
 +    check_register_map("register map with 8 banks");
 +
@@ -681,7 +701,7 @@ index c48c1a7..1156ffe 100644
    // --------------------------------------------------------------------------
    // Back-pressure on TX and completions
    // --------------------------------------------------------------------------
-@@ -2414,6 +2960,8 @@ module oec_tb;
+@@ -2414,6 +2973,8 @@ module oec_tb;
      int unsigned reports;
      int        fail_macro;
  
@@ -690,7 +710,7 @@ index c48c1a7..1156ffe 100644
      // Read-only and unmapped registers
      u_ring.write(REG_ID, 32'h12345678, 1'b1);
      u_ring.write(REG_OCC0, 32'h0000_0001, 1'b1);
-@@ -2644,6 +3192,7 @@ module oec_tb;
+@@ -2644,6 +3205,7 @@ module oec_tb;
    task automatic run_random();
      bit [2:0]    result;
      int unsigned rejects;
@@ -698,7 +718,7 @@ index c48c1a7..1156ffe 100644
      u_exchange.answer_mode = 1;
      u_exchange.filler = 1'($urandom);
      u_exchange.report_length = ($urandom_range(1) == 0) ? 48 : 0;
-@@ -2657,6 +3206,8 @@ module oec_tb;
+@@ -2657,6 +3219,8 @@ module oec_tb;
      bad_percent = $urandom_range(5);
      zero_one_in = 16;
      zero_sent = 0;
@@ -707,7 +727,7 @@ index c48c1a7..1156ffe 100644
      for (int phase = 0; phase < 6; phase++) begin
        u_act.gap_percent = $urandom_range(2) * 20;
        u_exchange.rx_gap_percent = $urandom_range(2) * 15;
-@@ -2682,6 +3233,8 @@ module oec_tb;
+@@ -2682,6 +3246,8 @@ module oec_tb;
      u_exchange.tx_ready_mode = 0;
      u_cpl.ready_mode = 0;
      zero_one_in = 0;
@@ -716,7 +736,7 @@ index c48c1a7..1156ffe 100644
      wait_quiet();
  
      // Zero-quantity rejections, so that a run without any cannot pass
-@@ -2692,6 +3245,20 @@ module oec_tb;
+@@ -2692,6 +3258,20 @@ module oec_tb;
      $display("zero-quantity actions sent %0d", zero_sent);
      $display("FIGURE zero_quantity_rejects %0d", rejects);
      if (rejects == 0) fail("no zero-quantity action was rejected BAD_QTY");
@@ -737,7 +757,23 @@ index c48c1a7..1156ffe 100644
    endtask
  
    initial begin
-@@ -2735,6 +3302,7 @@ module oec_tb;
+@@ -2721,6 +3301,9 @@ module oec_tb;
+     end
+ 
+     bring_up(!(test == "pair4" || test == "rxpack" || (test == "random" && $urandom_range(1) == 0)));
++
++    // Review also runs the revision 3 cases, because sign-off allows 12 runs.
++    // The run revision3 holds them alone, for debugging.
+     case (test)
+       "workload":     run_workload();
+       "func_off":     run_func_off();
+@@ -2730,11 +3313,12 @@ module oec_tb;
+       "core_reset":   run_core_reset();
+       "ring_reset":   run_ring_reset();
+       "power":        run_power();
+-      "review":       run_review();
++      "review":       begin run_review(); run_revision3(); end
+       "backpressure": run_backpressure();
        "config":       run_config();
        "rxpack":       run_rxpack();
        "random":       run_random();
