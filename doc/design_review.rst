@@ -311,7 +311,74 @@ in the grade, release 2.0.
      - The grade's own design file, period file and power configurations; 1.1's unchanged in period; 1.1 rebuilt from e6d73d9 and checked against committed digests before the flow changed.
      - sign-off bench and power runs of the grade at +period_ns=1.111; make release-1.1 in the release run of run r14
 
-7 Outcome
+7 Review of Release 2.0 and of Revision 3
+==========================================
+
+Release 2.0 was reviewed after its hand-off (W1 to W5), and the plan of
+revision 3 by a metal-only ECO before any work on it (E1 to E5). Each
+finding is covered in release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 32 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - W1
+     - In run r15, make GRADE=g900 macro-clock-paths failed and was fixed in a later commit, and the SRAM clock table came from run r14.
+     - medium
+     - Every step of the release run of 2.1 must pass in that run.
+     - release run of 2.1
+   * - W2
+     - make built at 4 layout threads and release 2.0 at 8, so a plain make of the grade did not repeat run r15.
+     - high
+     - The grade pins 8 layout threads, and the digests of run r15 are committed (releases/release-2.0.sha256).
+     - make GRADE=g900 release-2.0 in run r16 and in the release run of 2.1
+   * - W3
+     - func_off's leakage includes PD_BANKHI, because the sign-off power run takes every supply as on.
+     - medium
+     - Power by domain of every mode from the sign-off report's instance list, and func_off's leakage without PD_BANKHI as a figure of the project.
+     - make leakage-domains, with four bad reports in leakage-domains-bad
+   * - W4
+     - One tap cell and two fillers of the top fence row reach 9 nm into the M1 keep-out obstruction, and no check lists it.
+     - medium
+     - The floorplan check finds any cell shape inside a keep-out obstruction and lists these three as known misses of releases 1.1, 2.0 and 2.1. The integration rules keep chip M1 out of the box. They are base layers, so 2.1 keeps them; the next full build fixes them.
+     - check-floorplan on the final layout, with two bad final DEFs
+   * - W5
+     - The checks document gives the skew limits at 1,250 ps only.
+     - low
+     - Limits at 1,111 ps beside them.
+     - Irsina-OEC Simulation and Layout Checks, section 8.1
+   * - E1
+     - The ECO's configuration must include a locked limits file of its own, and none existed; the ECO had no targets of its own.
+     - high
+     - Locked limits with the grade's limits and goals of zero cells added, removed, resized and moved. The bench patch is written from the specification by someone other than the RTL patch's author.
+     - signoff lock; the four figures at 0 in the ECO's sign-off
+   * - E2
+     - A plain make built 2.0 at 4 threads, so its rebuild was not run r15's layout; 1.1's ECO stages remove and place fill, create cells and route from a repair database.
+     - high
+     - 2.0 rebuilt at 8 threads and checked against r15's digests, committed first. New metal-only stages in files of their own: rewire spares by pin, incremental route, finish without fill.
+     - digest check of the 2.0 rebuild in the release run; frozen base_layers
+   * - E3
+     - Bit 0 of the ID has no term in 2.0's netlist; a spare tied to 1 would set bit 0 of every ring read.
+     - medium
+     - Bit 0 of the read value is ORed with 2.0's decode of the ID address.
+     - the bench reads the ID and every other register over the ring; faults block_id_revision2 and read_bit0_set
+   * - E4
+     - ACK_REPLACE may write leaves 0, and revision 2 frees such a LIVE record on a FILL of 0; a patch of keep and result code alone would leave the occupancy counter decremented.
+     - medium
+     - The overfill condition takes the zero term. In 2.0's netlist the release follows the equal compare alone, so the patch masks that compare too.
+     - directed case with leaves 0 and a read of the occupancy counters; fault fill0_frees_empty_record; equivalence
+   * - E5
+     - The plan judged the change against the occupancy class, but its endpoints are in the same-ID class, the completion register and the decision class.
+     - medium
+     - The planned gates were timed on 2.0's database before the patch was committed, and an existing zero-quantity net was looked for first.
+     - worst path through the ECO gates and each class's worst before and after, at SS
+
+8 Outcome
 =========
 
 The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9), and of the later rows at the runs of release 2.0, is listed below.
