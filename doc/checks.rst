@@ -1235,3 +1235,65 @@ M7     0        1
 M8     0        0
 M9     0        0
 =====  =======  =====
+
+12.4 Power by Domain
+--------------------
+
+The sign-off power run of each mode lists every leaf instance of the final
+layout with its internal, switching and leakage power. scripts/leakage_domains.py
+reads that list, places each instance in PD_AON or PD_BANKHI and sums the
+power of standard cells and macros by domain. An instance belongs to
+PD_BANKHI when the centre of its cell lies inside the fence, the rule of
+scripts/domain_utilization.py. The script also requires that the VDD pin of
+every instance in the final DEF is on the supply of its domain (VDD or
+VDD_SW) and that every instance under u_bank_region lies in the fence.
+
+The fence holds more than the hierarchy of u_bank_region. The buffers that
+placement, repair and the clock tree added on the region's nets (1,495 in run
+r15, 72 of them SLVT), the taps, the fill and the spare cells of the region sit on
+VDD_SW rails, so they are off with the region and count as PD_BANKHI. The DEF
+lists no supply pin of the spare cells, since they were connected pin by pin
+and not as special wiring. The database connects every one of them, and the
+sign-off grid check finds every supply pin on a supply net, so the spares
+take the domain of the fence alone.
+
+The script fails on a line it cannot parse, on a missing column, on an
+instance that the layout does not place in a domain and on column sums that
+differ from the power figures of the sign-off report by more than one part in
+a million. The power log of the run holds no totals, so the report is the
+reference. ``make leakage-domains`` runs it on the func run and on the
+func_off and scan_shift runs. ``make leakage-domains-bad`` writes four bad
+copies of the func list (a line cut short, the leakage column left out, an
+instance renamed, 1 uW added to one macro's leakage) and passes only when each
+copy is rejected.
+
+The power by domain of release 2.0 (run r15) is listed below. Every mode was
+run at the TT corner (0.70 V, 25 C), which is the corner named by the
+libraries of each power log and by the sign-off report.
+
+==========  =========  ============  ============  ============  ==========  ==========
+Mode        Domain     Cell          Macro         Leakage       Internal    Switching
+                       leakage (uW)  leakage (uW)  (uW)          (mW)        (mW)
+==========  =========  ============  ============  ============  ==========  ==========
+func        PD_AON     33.1          773.4         806.5         24.569      4.756
+func        PD_BANKHI  1.3           515.6         516.9         5.249       0.310
+func        total      34.5          1,289.0       1,323.5       29.817      5.067
+func_off    PD_AON     31.7          773.4         805.1         25.330      6.570
+func_off    PD_BANKHI  1.5           515.6         517.1         0.040       0.068
+func_off    total      33.2          1,289.0       1,322.2       25.370      6.638
+scan_shift  PD_AON     29.5          773.4         802.9         3.751       1.686
+scan_shift  PD_BANKHI  1.2           515.6         516.8         1.236       0.174
+scan_shift  total      30.7          1,289.0       1,319.7       4.986       1.860
+==========  =========  ============  ============  ============  ==========  ==========
+
+The sign-off command takes every supply as on, so its leakage in func_off
+includes PD_BANKHI. With VDD_SW off, the leakage of the block in func_off is
+805.1 uW, the total of 1,322.2 uW less the 517.1 uW of PD_BANKHI. The
+internal and switching power that func_off still charges to PD_BANKHI comes
+from region inputs that keep toggling. It is not drawn while VDD_SW is off,
+and neither is the macro power estimate of 3.4 mW per bank that the sign-off
+configuration adds to banks 4 to 7 in this mode.
+
+Note that the macros carry 97 % of the leakage. The kit Liberty gives each
+macro 128.9 uW whatever its size, so the leakage figures are estimates, like
+the macro power of the sign-off report.
