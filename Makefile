@@ -89,7 +89,7 @@ endif
 # Release 2.1 checks its start against release 2.0's digests, the patch by
 # its screen and proof, its spares, and its abstract against release 2.0's
 ifeq ($(REVISION),3)
-SIGNOFF_START  := build/g900eco/start.sha256 build/g900/views/oec_top.lef
+SIGNOFF_START  := build/g900eco/start.sha256 build/g900/views/oec_top.lef rev3-copies
 GRADE_CHECKS   := release-1.1 rev3-start spare-choice spare-screen spare-screen-bad spare-equivalence-bad \
                   check-lef-grade check-lef-grade-bad check-bumps check-bumps-bad check-spares check-spares-bad \
                   check-bench-period
