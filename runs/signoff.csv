@@ -43,3 +43,25 @@ oec_top_g900,setup_slack_ns,0.048326
 oec_top_g900,synth_cells,37192
 oec_top_g900,timed_endpoints,56502
 oec_top_g900,wire_length_um,524951
+oec_top_g900_eco,bench_action_interval_cycles,3
+oec_top_g900_eco,bench_action_latency_cycles,7
+oec_top_g900_eco,bench_fill_zero_reports,61
+oec_top_g900_eco,bench_pair4_action_interval_cycles,3.002
+oec_top_g900_eco,bench_pair4_report_interval_cycles,3.001
+oec_top_g900_eco,bench_pair8_action_interval_cycles,3.013
+oec_top_g900_eco,bench_pair8_report_interval_cycles,3.013
+oec_top_g900_eco,bench_report_interval_cycles,3
+oec_top_g900_eco,bench_report_latency_cycles,7
+oec_top_g900_eco,bench_zero_quantity_rejects,55
+oec_top_g900_eco,cell_area_um2,6733.57
+oec_top_g900_eco,core_area_um2,30000.2
+oec_top_g900_eco,die_area_um2,36824.2
+oec_top_g900_eco,excepted_endpoints,7274
+oec_top_g900_eco,exceptions,15
+oec_top_g900_eco,hold_slack_ns,0.016413
+oec_top_g900_eco,max_delays_ns,11.111
+oec_top_g900_eco,period_ns,1.111
+oec_top_g900_eco,power_mw,66.8078
+oec_top_g900_eco,setup_slack_ns,0.048326
+oec_top_g900_eco,synth_cells,37064
+oec_top_g900_eco,timed_endpoints,56502
