@@ -557,8 +557,8 @@ The items below are open at release 1.1, run r12.
   0 to 2. Every path of that macro meets. Release 2.0 bounds the macro clock
   lead (Irsina-OEC Simulation and Layout Checks, section 11.4).
 
-9 Speed Grade 0.9 GHz
-=====================
+16 Speed Grade 0.9 GHz
+======================
 
 Release 2.0 is the same block closed at a core period of 1.111 ns, for the
 exchange ports that need it. It takes the place of release 1.1 on the chip:
@@ -601,3 +601,23 @@ AOI22, an AO22 that serves as a multiplexer, and a scan flop) is tied low by
 its own tie cell. A spare in the fence takes VDD_SW and serves only logic of
 PD_BANKHI. The spare flops are on no scan chain, and one taken into use stays
 off the chains unless the chain table is written again.
+
+17 Release 2.1, Revision 3
+==========================
+
+Release 2.1 is revision 3 of the 0.9 GHz part, made on release 2.0's routed
+database in the wiring layers alone, with four of the spare cells of section
+16. It takes the place of release 2.0 on the chip: no cell was added,
+removed, resized or moved, fill and taps included, the M8/M9 grid and the
+supply wiring are unchanged, and its LEF equals 2.0's. A FILL report of
+quantity 0 completes BAD_QTY with the record unchanged, and the ID register
+reads 32'h4F454303, by which software tells revision 3 from revision 2.
+Everything else, software sequences included, is that of revision 2.
+
+``make GRADE=g900 REVISION=3 views`` writes the views of 2.1 to
+build/g900eco/views/ from the ECO's final layout, and ``make GRADE=g900
+REVISION=3 check-views`` checks them as in section 2.4. ``make GRADE=g900
+REVISION=3 rev3-record`` compares the LEF with 2.0's and lists the Liberty
+tables that moved. The chip takes the Liberty, SDC, SPEF, netlist and GDS of
+2.1 together. The four spares in use are marked with the net each drives in
+doc/spare_cells_2_1.csv; the other 452 spares stay tied for a later change.
