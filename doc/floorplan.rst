@@ -297,7 +297,9 @@ fence           60 um wide (plus one site) at the east edge, from the south
                 and inside the fence
 keep-out        no cell, pin, row, wire or via below M8 in the north-east
                 25 x 25 um of the core and on to the die corner, a placement
-                blockage and obstructions on M1 to M7 over it
+                blockage and obstructions on M1 to M7 over it; on the final
+                layout no cell shape inside an obstruction of its layer but
+                the three listed known misses
 macros          orientation and column of the plan within 0.1 um, halos inside
                 the core, halos of banks 4 to 7 inside the fence
 pins            each port in one group, on its edge and segment, on M7 or below
@@ -311,7 +313,8 @@ bumps           no VDD pad straddling the fence edge, every supply fed
 tests/cases/check_floorplan_mutants.py writes bad copies of the DEFs (a bank
 flipped, a host pin moved to the east edge, a cell in the keep-out, bank 5
 moved out of the fence, a VDD wire on M7, a signal on M8, the fence edge under
-a bump column and a die 20 um wider) and passes only when the check rejects
+a bump column and a die 20 um wider, and two final DEFs: a cell whose VSS
+pin reaches into the keep-out, and a listed filler moved) and passes only when the check rejects
 each with the expected message. The pdn stage runs check_power_grid on VDD,
 VDD_SW and VSS, and the tap rule is judged by the early sign-off run on the
 placed DEF.
