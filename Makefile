@@ -159,7 +159,7 @@ check-floorplan: $(FLOORPLAN_START) $(FINAL_DIR)/final/oec_top.def
 
 # The README picture is generated: this rule writes it, and says so inside it
 PICTURE_STAGE ?= place_detail
-PICTURE_NAME  := $(if $(GRADE),oec_top_$(GRADE),oec_top)
+PICTURE_NAME  := $(if $(GRADE),oec_top_$(GRADE)$(if $(REVISION),_rev$(REVISION)),oec_top)
 PICTURE_DIR    = $(if $(filter final,$(PICTURE_STAGE)),$(FINAL_DIR),$(BUILD_DIR))
 picture: $(PICTURE_DIR)/$(PICTURE_STAGE)/oec_top.def
 	QT_QPA_PLATFORM=offscreen STAGE=$(PICTURE_STAGE) RESULTS_DIR=$(PICTURE_DIR) \
