@@ -65,3 +65,4 @@ oec_top_g900_eco,power_mw,66.8078
 oec_top_g900_eco,setup_slack_ns,0.048326
 oec_top_g900_eco,synth_cells,37064
 oec_top_g900_eco,timed_endpoints,56502
+oec_top_g900_eco,wire_length_um,525048
