@@ -170,7 +170,7 @@ picture: $(PICTURE_DIR)/$(PICTURE_STAGE)/oec_top.def
 
 # The committed bump map must be the one that the grid gives
 .PHONY: check-bumps
-check-bumps: $(BUILD_DIR)/pdn/oec_top.def
+check-bumps: $(BUMPS_DEF)
 	$(PYTHON_EXE) scripts/bump_map.py --def $< --output $(BUILD_DIR)/bumps.toml
 	diff <(grep -v '^#' signoff/oec_top.bumps.toml) <(grep -v '^#' $(BUILD_DIR)/bumps.toml)
 
