@@ -1176,7 +1176,7 @@ on its bad input.
 Target                 Check                                               Bad input
 =====================  ==================================================  ============================
 spare-screen           eco/eco_diff.py applies the patch to 2.0's          2.0's netlist without the
-                       netlist and compares 9,213 endpoints with the       patch: 1,691 endpoints
+                       netlist and compares 9,213 endpoints with the       patch: 1,837 endpoints
                        synthesis of revision 3 by signature: 0 differ      differ; the patch without
                                                                            the emptied mask: 146
 spare-equivalence      the equivalence tool proves the ECO's final         spare-equivalence-bad: 2.0's
@@ -1297,3 +1297,37 @@ configuration adds to banks 4 to 7 in this mode.
 Note that the macros carry 97 % of the leakage. The kit Liberty gives each
 macro 128.9 uW whatever its size, so the leakage figures are estimates, like
 the macro power of the sign-off report.
+
+Release 2.1 (run r18) gives the same leakage in every mode, since its cells
+are those of 2.0: 1.32 mW at TT, of which PD_BANKHI holds 0.517 mW, so
+0.805 mW in func_off with VDD_SW off.
+
+12.5 Timing by Class
+--------------------
+
+The endpoints of each class are listed below at SS in mode func, with the
+sign-off parasitics of release 2.0 (run r15) and of release 2.1 (run r18),
+by scripts/path_classes.tcl. The ECO moves the same-ID class, the completion
+register and the occupancy counter, whose endpoints the new terms reach; the
+worst path of the block, the action hash, is untouched.
+
+==========================================  ================  ================  =====
+Class                                       Release 2.0       Release 2.1       Depth
+                                            failing, worst    failing, worst    2.1
+==========================================  ================  ================  =====
+Same-ID compare and newest-record select    0, +65.1          0, +53.9          23
+Completion register                         0, +74.1          0, +63.1          26
+Record decision and update                  0, +103.1         0, +103.0         21
+Occupancy counter after the decision        0, +146.0         0, +101.1         23
+Action hash                                 0, +48.3          0, +48.3          18
+Bank crossbar and clamps across the fence   0, +112.3         0, +112.3         21
+Into and out of the SRAMs                   0, +185.8         0, +185.8         9
+Ports                                       0, +91.8          0, +91.8          4
+Other (report hash)                         0, +64.3          0, +64.3          27
+==========================================  ================  ================  =====
+
+The worst same-ID endpoint of 2.1 is u_window.entry_content[1154] from
+u_modify.bypass_word[0], through the emptied compare and the two spares of
+its mask. The completion register's worst path runs through the same mask to
+the status field of a completion slot, and the occupancy counter's through
+it to the release.

@@ -381,7 +381,7 @@ finding is covered in release 2.1.
 8 Outcome
 =========
 
-The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9), and of the later rows at the runs of release 2.0, is listed below.
+The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9), of the rows of section 6 at the runs of release 2.0, and of the rows of section 7 at the runs of release 2.1, is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -452,4 +452,37 @@ The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9)
        (check-bench-period, which fails when read as 1.25 ns), the power runs
        read the grade's configurations, and release 1.1 was rebuilt and equal
        to its digests in the release run
-
+   * - W1
+     - pass: every step of the release run r18 of 2.1 passed in that run,
+       macro-clock-paths included
+   * - W2
+     - pass: make pins 8 threads for the grade; a clean clone rebuilt 2.0
+       equal to the digests of run r15 in runs r16 and r18
+   * - W3
+     - pass: leakage by domain of every mode; func_off without PD_BANKHI
+       805.1 uW of 1,322.2 uW at TT in release 2.0 (run r15); the bad
+       reports fail
+   * - W4
+     - pass: the floorplan check lists the three shapes as known misses on
+       the final layouts of 1.1, 2.0 and 2.1 and rejects both bad final DEFs;
+       the integration rules keep chip M1 out of the box; fix listed for the
+       next full build
+   * - W5
+     - pass: section 8.1 of the checks document gives both grades' limits
+   * - E1
+     - pass: signoff lock passes with the ECO's limits; cells added,
+       removed, resized and moved are 0 in the sign-off of run r18
+   * - E2
+     - pass: release 2.0 rebuilt equal to its digests in run r18; frozen
+       base_layers passes; 1.1's ECO stages still give 1.1's digests
+   * - E3
+     - pass: config and review read all 24 readable registers, ID included;
+       faults block_id_revision2 and read_bit0_set fail the bench
+   * - E4
+     - pass: the review run's case with leaves 0 reads the occupancy
+       counters; fault fill0_frees_empty_record fails the bench; the first
+       patch, without the emptied mask, failed the equivalence on 188
+       registers and the screen slot of leaves 0 on 146 endpoints
+   * - E5
+     - pass: planned gates timed before the patch was committed (run r17);
+       the classes before and after at sign-off are in the record of run r18

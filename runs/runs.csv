@@ -18,3 +18,5 @@ r13,8fac18d,grade synthesis + placement + tree + route (trial),+32.8 (SS after t
 r14,09b1fee,grade full build + full sign-off (development),+48.3 (SS),0,+16.4 (FF),0,0,6734,45514 placed,SIGNOFF PASS (30 checks) after two fixed stops (tie net name; pins placed anew); own checks pass after their folders were fixed; figures recorded
 r15,bf88612,grade full build + full sign-off + release + views + ci,+48.3 (SS),0,+16.4 (FF),0,0,6734,45514 placed,release 2.0 (0.9 GHz grade): SIGNOFF PASS and release PASS; every own check passes; release 1.1 rebuilt equal to its digests
 r16,0ab02f4,grade rebuilt at 8 threads from a clean clone (make GRADE=g900 release-2.0),+33.8 (SS flow estimate),0,+17.0 (FF flow estimate),0,0,6734,45514 placed,release 2.0 rebuilt equal to the digests of run r15
+r17,16c78d9,ECO plan: nets of 2.0 and trial metal-only ECO timed before the netlist patch,+43.9 (SS through the spares; flow extraction),0,+134.0 (FF through the spares),0,0,6734,45514 placed,first patch failed equivalence on 188 registers (release on the emptied compare); second patch with the emptied mask passed screen and equivalence
+r18,5d422ce,metal-only ECO of revision 3 + full sign-off + release + views + ci,+48.3 (SS; +53.9 through the spares),0,+16.4 (FF),0,0,6734,45514 placed,release 2.1 (revision 3 on four spares of 2.0): SIGNOFF PASS and release PASS in the second pair after the record of the wire length; 0 cells added/removed/resized/moved; every own check passes; releases 2.0 and 1.1 rebuilt equal to their digests
