@@ -89,10 +89,11 @@ revision 3 (E1 to E5), each with its cover in doc/design_review.rst.
 
 Open for 2.1, with their reasons:
 
-* the mutants of 2.0 (the sign-off draw on the revision 3 copy left one
-  survivor in each draw, as in 2.0); the draw reaches none of the changed
-  lines, so seven planted faults of revision 3 stand for them, and the bench
-  catches all seven
+* the survivors of 2.0's mutant draw, drawn again on the revision 3 copy:
+  two mutants that no port can show, and the region clock gate mutant, which
+  only the probe bench catches; the draw reaches none of the changed lines,
+  so seven planted faults of revision 3 stand for them, and the bench catches
+  all seven
 * one tap cell and two fillers reach 9 nm into the M1 keep-out obstruction;
   they are base layers of 2.0, so 2.1 keeps them, the floorplan check lists
   them as known misses, and the integration rules keep chip M1 out of that
@@ -102,8 +103,12 @@ Open for 2.1, with their reasons:
   PD_BANKHI counts the hierarchy of u_bank_region, where there is none
 * the sign-off power run takes every supply as on, so its func_off figures
   include PD_BANKHI; the project's own figure without it is 805.1 uW of
-  leakage at TT (2.0, run r15)
+  leakage at TT (2.0 in run r15 and 2.1 in run r18 alike)
 * the macro views are typical only; DRC on 80 of the 396 windows a draw
+* in run r18 the first pair of sign-off runs failed the record check alone,
+  since the recording of 2.1's figures had left the wire length out; the
+  figure was recorded from the same layout and the second pair passed on the
+  same build folder (runs/r18_release_2_1.rst)
 
 ## Release 2.0, speed grade 0.9 GHz
 
