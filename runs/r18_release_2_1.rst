@@ -51,8 +51,7 @@ make GRADE=g900 REVISION=3 views check-views           4          every view bui
 make GRADE=g900 REVISION=3 tables RUN=r18, eco-paths,  10         every step passes
 macro-clock-paths, rev3-record, leakage-domains,
 leakage-domains-bad, spare-equivalence
-make ci (empty HOME)                                   -          running when this record was
-                                                                  first committed, see section 6
+make ci (empty HOME)                                   28         every check passed
 =====================================================  =========  ================================
 
 The sign-off command's own lines, second pair:
@@ -209,8 +208,9 @@ that the steps above built: the grade's function checks, power-mode
 workloads, placement gate and its planted faults, floorplan check with its
 bad DEFs, bump map, Vt check, equivalence of the placed netlist, early
 sign-off, four-state and ring-pair checks, the bench of revision 3 at
-1.111 ns and release 1.1's bench at 1.25 ns. It had not finished when this
-record was first committed; its result is added below when it ends.
+1.111 ns and release 1.1's bench at 1.25 ns. It passed in 28 minutes
+(``ci: every check passed``); most of the time went to building the two
+benches in Verilator while the second sign-off pair still ran.
 
 7 Not Checked
 =============
