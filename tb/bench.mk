@@ -2,18 +2,26 @@
 # bench.mk  Testbench build and runs in Verilator
 # =============================================================================
 
+include scripts/stamps.mk
+
 BENCH_DIR      ?= build/tb
 BENCH_LIST     := tb/bench.f
 BENCH_PERIOD   ?= 1.25
 BENCH_THREADS  ?= 4
 BENCH_TIMEOUT  ?= 120
+# The model's evaluation is one C++ file of about 13 MB, which gcc compiles on
+# one core: about 17 minutes at Verilator's default -Os, 1.5 at -O0. The twelve
+# runs then take about 30 s in place of 5.
+BENCH_CXX_OPT  ?= -O0
 VERILATOR      ?= verilator
 PYTHON         ?= python3
 DESIGN_JSON    ?= design.json
 
 BENCH_VL_DIR   := $(BENCH_DIR)/verilator
 BENCH_VL_BIN   := $(BENCH_VL_DIR)/Voec_tb
-BENCH_SOURCES  := $(shell grep -v '^//' $(BENCH_LIST))
+# A generated list may not exist yet: its rule makes it, and the bench binary,
+# missing then, is built from it
+BENCH_SOURCES  := $(if $(wildcard $(BENCH_LIST)),$(shell grep -v '^//' $(BENCH_LIST)))
 
 # Plusargs of every run, one run a line, as sign-off runs them
 define bench_runs
@@ -24,9 +32,11 @@ endef
 # -----------------------------------------------------------------------------
 # File list
 # -----------------------------------------------------------------------------
-# Every RTL and bench file of design.json must be in the list
+# Every RTL and bench file of design.json must be in the list. The list is a
+# prerequisite, so that a list which make generates (revision 3's copies) is
+# made before it is read.
 .PHONY: bench-list
-bench-list:
+bench-list: $(BENCH_LIST)
 	@$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	    listed = [line.strip() for line in open(sys.argv[2]) if line.strip() and not line.startswith("//")]; \
 	    missing = [path for path in design["files"] + design["bench"]["files"] if path not in listed]; \
@@ -36,11 +46,12 @@ bench-list:
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
-$(BENCH_VL_BIN): $(BENCH_LIST) $(BENCH_SOURCES)
+$(BENCH_VL_BIN): $(BENCH_LIST) $(BENCH_SOURCES) $(call stamped,tb/bench.mk)
 	mkdir -p $(BENCH_VL_DIR)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
 	    --top-module oec_tb -f $(BENCH_LIST) -Mdir $(BENCH_VL_DIR) -j $(BENCH_THREADS) \
-	    --build-jobs $(BENCH_THREADS) > $(BENCH_VL_DIR)/build.log 2>&1 || \
+	    --build-jobs $(BENCH_THREADS) -MAKEFLAGS "OPT_FAST=$(BENCH_CXX_OPT) OPT_SLOW=$(BENCH_CXX_OPT)" \
+	    > $(BENCH_VL_DIR)/build.log 2>&1 || \
 	    { grep -m 10 '%Error' $(BENCH_VL_DIR)/build.log; exit 1; }
 
 # -----------------------------------------------------------------------------
