@@ -101,3 +101,26 @@ build/release-2.0.sha256: build/g900/final/oec_top.gds build/g900/final/oec_top.
 
 .PHONY: release-2.0
 release-2.0: build/release-2.0.sha256
+
+# ----------------------------------------------------------------------------
+# Release 2.1 from this tree
+# ----------------------------------------------------------------------------
+# The ECO of revision 3 on release 2.0 must give the layout of runs r18 and
+# r19, which were equal. Paths count from the build folder.
+RELEASE_2_1_FILES := g900eco/final/oec_top.def g900eco/final/oec_top.v g900eco/synth/oec_top.v
+
+.PHONY: release-2.1
+ifeq ($(REVISION),3)
+build/release-2.1.sha256: build/g900eco/final/oec_top.gds build/g900eco/final/oec_top.def build/g900eco/final/oec_top.v \
+    build/g900eco/synth/oec_top.v releases/release-2.1.sha256 scripts/gds_digest.py
+	{ python3 scripts/gds_digest.py build/g900eco/final/oec_top.gds | cut -d ' ' -f 1 | sed 's|$$|  g900eco/final/oec_top.gds|'; \
+	  cd build && sha256sum $(RELEASE_2_1_FILES); } > $@.found
+	diff <(grep -v "^#" releases/release-2.1.sha256) $@.found
+	mv $@.found $@
+	@echo "releases.mk: the ECO of this tree is release 2.1, the layout of runs r18 and r19"
+
+release-2.1: build/release-2.1.sha256
+else
+release-2.1:
+	@echo "releases.mk: release 2.1 is revision 3: make GRADE=g900 REVISION=3 release-2.1"; exit 1
+endif
