@@ -454,10 +454,14 @@ The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9)
        to its digests in the release run
    * - W1
      - pass: every step of the release run r18 of 2.1 passed in that run,
-       macro-clock-paths included
+       macro-clock-paths included; its ``make ci`` had found the revision 3
+       copies made by earlier steps and stopped on a clean checkout, so run
+       r19 repeated every step on the fixed commit e1b7fdb, ``make ci`` in a
+       clean clone of its own, and every step passed at its first attempt
+       with the layout and figures of run r18
    * - W2
      - pass: make pins 8 threads for the grade; a clean clone rebuilt 2.0
-       equal to the digests of run r15 in runs r16 and r18
+       equal to the digests of run r15 in runs r16, r18 and r19
    * - W3
      - pass: leakage by domain of every mode; func_off without PD_BANKHI
        805.1 uW of 1,322.2 uW at TT in release 2.0 (run r15); the bad

@@ -406,7 +406,12 @@ fault above. The main bench catches all eight.
 
 ``make bench`` builds the bench in Verilator into build/tb/verilator and
 makes every run of the bench entry of design.json, with +period_ns=1.25
-added last as the sign-off command adds it. A run passes when the last line
+added last as the sign-off command adds it. The model is compiled at -O0:
+its evaluation is one C++ file of about 13 MB, which the compiler takes about
+17 minutes over at Verilator's default -Os and about 1.5 at -O0, while the
+twelve runs take about 30 s in place of 5. The sign-off command builds its
+own model. ``make GRADE=g900 REVISION=3 bench`` makes the revision 3 copies
+and their file list first, then the same runs. A run passes when the last line
 it prints is BENCH PASS and it printed no error. The target prints the
 figures and fails if any run failed. The same runs in the team's simulator
 are a target of the make include in tools/. A run that fails on the design

@@ -212,6 +212,15 @@ sign-off, four-state and ring-pair checks, the bench of revision 3 at
 (``ci: every check passed``); most of the time went to building the two
 benches in Verilator while the second sign-off pair still ran.
 
+This step did not stand for a clean checkout. The copies of revision 3 in
+build/rev3, which earlier steps of the run had made, were already there. On
+a clean checkout with no build folder, ``make ci`` stopped at the bench of
+revision 3: its file-list check read build/rev3/bench.f before any rule had
+made it (``No such file or directory``, exit status 2, after 802 s). Commit
+e1b7fdb makes the file list a prerequisite of that check and of the bench
+build; run r19 repeats the release steps on that commit and runs ``make ci``
+in a clone of its own.
+
 7 Not Checked
 =============
 

@@ -17,7 +17,9 @@ same outline, pins and abstract:
   is rejected with BAD_QTY and the record unchanged (ID 32'h4F454303), made
   as a metal-only ECO on the routed database of release 2.0 with four of its
   spare cells. No cell is added, removed, resized or moved; only M1 to M7
-  wiring changes. Signed off in run r18 on commit 5d422ce (see below).
+  wiring changes. Signed off in run r18 on commit 5d422ce and again, with
+  the same layout and figures, in run r19 on commit e1b7fdb, whose `make ci`
+  ran on a clean checkout (see below).
 * **Release 2.0**, the 0.9 GHz speed grade: revision 2 closed at a core
   period of 1.111 ns in a full build of its own, with spare cells. On a
   clean checkout of commit bf88612, `make GRADE=g900 signoff` built the layout
@@ -77,13 +79,17 @@ How it is made, with `make GRADE=g900 REVISION=3 ...`:
 
 Figures of 2.1 are from run r18 in the table below; its record is
 runs/r18_release_2_1.rst, and the plan with the timing of the planned gates
-on 2.0's database is run r17.
+on 2.0's database is run r17. Run r19 (runs/r19_release_2_1.rst) repeated
+every release step on commit e1b7fdb in clean clones, with `make ci` in a
+clone of its own: its layout digests and all its sign-off figures equal run
+r18's. Release 2.1 is commit e1b7fdb; releases/release-2.1.sha256 holds the
+digests of its layout.
 
-Closed for 2.1: SIGNOFF PASS with its release bars in run r18 (cells added,
+Closed for 2.1: SIGNOFF PASS with its release bars in runs r18 and r19 (cells added,
 removed, resized and moved all 0, frozen base layers), every own check, the
 power and IR of func_off and scan_shift, the views with their checks and the
 comparison with 2.0's, the rebuilds of 2.0 and 1.1 against their digests,
-`make ci`; the review findings of 2.0 (release run, thread count, leakage
+`make ci` on a clean checkout (run r19); the review findings of 2.0 (release run, thread count, leakage
 with the region off, keep-out shapes, skew limits) and of the plan of
 revision 3 (E1 to E5), each with its cover in doc/design_review.rst.
 
@@ -109,6 +115,12 @@ Open for 2.1, with their reasons:
   since the recording of 2.1's figures had left the wire length out; the
   figure was recorded from the same layout and the second pair passed on the
   same build folder (runs/r18_release_2_1.rst)
+* run r18's `make ci` ran after the other steps in the same build folder, and
+  so found the revision 3 copies made; on a clean checkout the continuous
+  integration stopped at the bench of revision 3, whose file list no rule had
+  made yet. Fixed in commit e1b7fdb; run r19 repeated the release there, with
+  `make ci` on a clean clone of its own, and every step passed at its first
+  attempt
 
 ## Release 2.0, speed grade 0.9 GHz
 
@@ -193,7 +205,9 @@ How each release is rebuilt:
 * release 2.0: `make GRADE=g900 release-2.0` from this tree at 8 layout
   threads, checked against releases/release-2.0.sha256 (run r15); `make
   GRADE=g900 signoff` adds its sign-off.
-* release 2.1: `make GRADE=g900 REVISION=3 signoff` from this tree.
+* release 2.1: `make GRADE=g900 REVISION=3 release-2.1` from this tree,
+  checked against releases/release-2.1.sha256 (runs r18 and r19); `make
+  GRADE=g900 REVISION=3 signoff` adds its sign-off.
 
 The ECO stages of 1.1 (eco/, flow/eco_*.tcl) and `make signoff` without a
 grade remain, and read the present flow files.
@@ -230,13 +244,14 @@ Closed in the project as a whole:
 
 ## Targets and results
 
-The figures of release 2.1 come from run r18 (the release run; release commit
-5d422ce, whose clean clone started at 0840aa6, see its record), those of release 2.0 from
+The figures of release 2.1 come from run r18 (release commit 5d422ce, whose
+clean clone started at 0840aa6, see its record), and run r19 on commit
+e1b7fdb gave every one of them again; those of release 2.0 from
 run r15 on commit bf88612 (the release run; its layout equals that of the
 development build r14), those of release 1.1 from run r12 on commit
 e6d73d9. Figures that rest on the typical-only macro views are estimates.
 
-| Target | Specification | Release 1.1 (run r12) | Release 2.0 (run r15) | Release 2.1 (run r18) | 
+| Target | Specification | Release 1.1 (run r12) | Release 2.0 (run r15) | Release 2.1 (runs r18, r19) | 
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.25 ns (1.1), 1.111 ns (2.0, 2.1); 30 ps setup uncertainty, 5 % OCV, 10 % on macros | setup slack +30.4 ps (func and func_off), +944.4 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift; worst through the ECO spares +53.9 ps | 
 | Ring clock | 10 ns, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | 
@@ -278,6 +293,7 @@ signed off. Outside CI:
 |---|---|
 | `make GRADE=g900 REVISION=3 signoff` | release 2.1: release 2.0 rebuilt and checked against its digests, the revision 3 copies, their synthesis, the metal-only ECO to GDS in build/g900eco, the sign-off of signoff/oec_top_g900_eco.toml, the own checks (release 1.1 and 2.0 rebuilt, patch screen, spare choice, equivalence bad input, LEF and bump map against 2.0, spare list with the used spares, floorplan with the keep-out shapes, scan, skew, isolation, Vt) and the power and IR runs of func_off and scan_shift |
 | `signoff run signoff/oec_top_g900_eco.toml --release --out build/signoff/release_g900_eco` | the release bars of 2.1 |
+| `make GRADE=g900 REVISION=3 release-2.1` | release 2.0 rebuilt, the ECO of revision 3 to GDS and its synthesis, checked against the digests of runs r18 and r19 |
 | `make GRADE=g900 REVISION=3 views check-views rev3-record` | the hand-off views of 2.1, each checked, and the LEF and Liberty against 2.0's |
 | `make GRADE=g900 REVISION=3 bench`, `make GRADE=g900 REVISION=3 REV3_RTL_PATCH= bench` | the bench of revision 3 on its RTL, and on revision 2's, where four runs must fail |
 | `make GRADE=g900 release-2.0` | release 2.0 built at 8 threads and checked against the digests of run r15 |
