@@ -117,8 +117,13 @@ module oec_modify
   assign emptied0 = (word0.leaves == op.qty);
   assign emptied1 = (word1.leaves == op.qty);
 
+  // A FILL of quantity 0 is malformed and rejected as an overfill, so that
+  // the record, the window and the occupancy stay as they are
+  logic qty_zero;
+
+  assign qty_zero    = (op.qty == '0);
   assign leaves_left = found0 ? leaves_left0 : leaves_left1;
-  assign overfill    = found0 ? overfill0 : overfill1;
+  assign overfill    = (found0 ? overfill0 : overfill1) || qty_zero;
   assign emptied     = found0 ? emptied0 : emptied1;
 
   // ==========================================================================
@@ -255,7 +260,7 @@ module oec_modify
   logic [3:0] result_code;
   logic [2:0] described_status;
 
-  assign zero_qty_reject  = (is_new || is_replace) && (op.qty == '0);
+  assign zero_qty_reject  = (is_new || is_replace) && qty_zero;
   assign taken            = accepted && !zero_qty_reject;
   assign result_code      = zero_qty_reject ? RES_BAD_QTY : outcome;
   assign described_status = zero_qty_reject ? record.status : updated.status;

@@ -121,11 +121,39 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=power"]
 
 # -----------------------------------------------------------------------------
-# Faults of revision 2
+# Faults of revision 3
 # -----------------------------------------------------------------------------
-# Each undoes one part of the zero-quantity rejection or of the new ID, and
-# the last runs the region clock while the sequencer is OFF, so the bench
-# must fail on every one.
+# Each undoes one part of the FILL of quantity 0, of the ID, of the ring read
+# data or of the zero-quantity rejection of revision 2, and the last runs the
+# region clock while the sequencer is OFF, so the bench must fail on every one.
+[[fault]]
+patch = "tests/faults/fill0_completes_ok.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fill0_changes_record.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fill0_kept_in_window.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fill0_no_record_bad_qty.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fill0_frees_empty_record.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/block_id_revision2.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_bit0_set.patch"
+fails = "bench"
+
 [[fault]]
 patch = "tests/faults/zero_qty_new_only.patch"
 fails = "bench"
@@ -148,10 +176,6 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/zero_qty_occupancy.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/block_id_revision1.patch"
 fails = "bench"
 
 [[fault]]
