@@ -139,10 +139,13 @@ check-isolation-bad-clear: $(ISOLATION_PROBE) $(CHECKS_BAD)/rtl_clear.f
 # -----------------------------------------------------------------------------
 # The same three copies run the final netlist from X with path delays and
 # timing checks off. The force list and the probe are written from each
-# netlist by tests/isolation/region_forces.py, so a new layout needs no edit.
+# netlist by tests/isolation/region_forces.py, which takes the region's cells
+# and the clamp enables from the UPF of the final layout, so a new layout needs
+# no edit.
 FLOW_HOME             ?= /opt/orfs/flow
 NETLIST_ISO_DIR       ?= build/checks_netlist
 NETLIST_ISO_NETLIST   ?= build/oec_top/final/oec_top.v
+NETLIST_ISO_UPF       ?= $(dir $(NETLIST_ISO_NETLIST))oec_top.upf
 NETLIST_ISO_TIMEOUT   ?= 300
 NETLIST_ISO_BAD       := $(NETLIST_ISO_DIR)/bad/oec_top.v
 NETLIST_ISO_BAD_CLAMP := u_read_mux.g_bank[1].g_bit[37].u_clamp.u_and
@@ -165,7 +168,8 @@ $(NETLIST_ISO_DIR)/cells/%.v:
 define netlist_forces
 	@test -n "$(NETLIST_ISO_KIT_CELLS)" || { echo "checks.mk: no cell models in $(NETLIST_ISO_KIT_DIR)"; exit 1; }
 	@mkdir -p $(2)
-	$(PYTHON) tests/isolation/region_forces.py --netlist $(1) --models $(NETLIST_ISO_KIT_CELLS) $(NETLIST_ISO_MACROS) \
+	$(PYTHON) tests/isolation/region_forces.py --netlist $(1) --upf $(NETLIST_ISO_UPF) \
+	    --models $(NETLIST_ISO_KIT_CELLS) $(NETLIST_ISO_MACROS) \
 	    --instances '$(NETLIST_ISO_COPIES)' --region-out $(2)/oec_iso_netlist_region.svh \
 	    --probe-out $(2)/oec_iso_netlist_probe.sv
 endef
@@ -176,7 +180,7 @@ netlist_files = -nospecify --timescale 1ns/1ps --cache $(2)/cache +incdir+$(2) \
     tests/common/oec_check_ring.sv tests/isolation/oec_iso_traffic.sv \
     tests/isolation/oec_iso_netlist_tb.sv $(2)/oec_iso_netlist_probe.sv
 
-NETLIST_ISO_SCRIPTS := tests/isolation/region_forces.py $(NETLIST_ISO_MACROS)
+NETLIST_ISO_SCRIPTS := tests/isolation/region_forces.py scripts/upf_domains.py $(NETLIST_ISO_MACROS) $(NETLIST_ISO_UPF)
 
 $(NETLIST_ISO_DIR)/good/oec_iso_netlist_probe.sv $(NETLIST_ISO_DIR)/good/oec_iso_netlist_region.svh &: \
     $(NETLIST_ISO_NETLIST) $(NETLIST_ISO_SCRIPTS)

@@ -10,6 +10,7 @@ FINAL_DIR      ?= $(LAYOUT_DIR)
 LAYOUT_NETLIST ?= build/oec_top/synth/oec_top.v
 LAYOUT_SDC     ?= constraints/oec_top_flow.sdc
 LAYOUT_THREADS ?= 4
+POWER_LIMITS   ?= signoff/oec_top.limits.toml
 
 LAYOUT_COMMON  := flow/settings.tcl
 LAYOUT_SUPPLY  := flow/region_supply.tcl
@@ -23,13 +24,17 @@ OPENROAD       ?= openroad
 GDS_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 
+# A script that reads a layout database, which only laypnr reads
+LAYOUT_SCRIPT   = $(LAYPNR) -no_init -no_splash -threads 1 -exit
+
 # ----------------------------------------------------------------------------
 # Stage command: $(call layout_stage,SCRIPT[,FOLDER])
 # ----------------------------------------------------------------------------
-# The folder is the script's name unless given
+# The folder is the script's name unless given. The pdn stage sizes the macro
+# rings from the macro power of the sign-off limits in POWER_LIMITS.
 define layout_stage
 	mkdir -p $(LAYOUT_DIR)/$(or $(2),$(1))
-	RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+	RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) POWER_LIMITS=$(POWER_LIMITS) \
 	  $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) \
 	  -log $(LAYOUT_DIR)/$(or $(2),$(1))/$(1).log -exit flow/$(1).tcl
 endef
@@ -40,7 +45,7 @@ endef
 $(LAYOUT_DIR)/floorplan/oec_top.odb: $(call stamped,flow/floorplan.tcl flow/pins.tcl flow/pin_positions.txt $(LAYOUT_COMMON) $(LAYOUT_NETLIST))
 	$(call layout_stage,floorplan)
 
-$(LAYOUT_DIR)/pdn/oec_top.odb: $(call stamped,flow/pdn.tcl flow/rail_ends.tcl $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_DIR)/floorplan/oec_top.odb)
+$(LAYOUT_DIR)/pdn/oec_top.odb: $(call stamped,flow/pdn.tcl flow/rail_ends.tcl $(POWER_LIMITS) $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_DIR)/floorplan/oec_top.odb)
 	$(call layout_stage,pdn)
 
 $(LAYOUT_DIR)/tapcell/oec_top.odb: $(call stamped,flow/tapcell.tcl $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_DIR)/pdn/oec_top.odb)
@@ -101,8 +106,7 @@ $(FINAL_DIR)/final/layout.png: $(FINAL_DIR)/final/oec_top.def flow/picture.tcl
 VIEWS_DIR     ?= $(FINAL_DIR)/views
 VIEWS_SDC     ?= constraints/oec_top_views.sdc
 VIEW_CORNERS  := SS TT FF
-VIEW_COPIES   := v gds
-UPF_FILE      ?= upf/oec_top.upf
+VIEW_COPIES   := v gds upf
 SIGNOFF_TOML  ?= signoff/oec_top.toml
 
 # Session command: $(call view_session,VIEW,LOG)
@@ -131,11 +135,8 @@ $(VIEWS_DIR)/oec_top.spef: $(call stamped,flow/views_spef.tcl $(LAYOUT_COMMON) $
 	  > $(VIEWS_DIR)/spef.log 2>&1 || { tail -5 $(VIEWS_DIR)/spef.log; rm -f $@; exit 1; }
 	@tail -1 $(VIEWS_DIR)/spef.log
 
+# The UPF is the one written for the final netlist (upf/upf.mk)
 $(addprefix $(VIEWS_DIR)/oec_top.,$(VIEW_COPIES)): $(VIEWS_DIR)/oec_top.%: $(FINAL_DIR)/final/oec_top.%
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/oec_top.upf: $(UPF_FILE)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -158,7 +159,7 @@ $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/oec_top_$(mode).sdc): $(VIEWS_DIR)/
 
 VIEW_FILES := $(VIEWS_DIR)/oec_top.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oec_top_$(corner).lib) \
               $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/oec_top_$(mode).sdc) \
-              $(addprefix $(VIEWS_DIR)/oec_top.,$(VIEW_COPIES) spef upf)
+              $(addprefix $(VIEWS_DIR)/oec_top.,$(VIEW_COPIES) spef)
 
 .PHONY: layout-floorplan layout-pdn layout-tapcell layout-scan layout-place-global layout-place
 .PHONY: layout-scan-stitch layout-cts layout-route layout-final layout-views
@@ -184,3 +185,26 @@ check-placed: $(LAYOUT_DIR)/place_global/oec_top.odb
 
 check-placed-faults: $(LAYOUT_DIR)/place_global/oec_top.odb
 	tests/cases/check_placed_faults.sh $(LAYPNR) $(LAYOUT_DIR)
+
+# ----------------------------------------------------------------------------
+# Timing by class
+# ----------------------------------------------------------------------------
+# Setup endpoints at SS in mode func by class, each layout with its own final
+# extraction. OLDER_LAYOUT names the final stage folder of the release that
+# the part replaces.
+CLASS_MARGIN ?= 150
+CLASS_SDCS    = $(PERIOD_SDC) constraints/oec_top_func.sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc
+
+# $(call path_classes,FINAL FOLDER,LOG)
+define path_classes
+	mkdir -p $(dir $(2))
+	CLASS_DB=$(1)/oec_top.odb CLASS_SPEF=$(1)/oec_top.spef CLASS_MARGIN=$(CLASS_MARGIN) CLASS_SDC="$(CLASS_SDCS)" \
+	  $(LAYPNR) -no_init -no_splash -threads 4 -exit scripts/path_classes.tcl > $(2) 2>&1 \
+	  || { tail -5 $(2); exit 1; }
+	sed -n '/^path_classes:/,$$$$p' $(2)
+endef
+
+.PHONY: path-classes
+path-classes: $(FINAL_DIR)/final/oec_top.odb $(FINAL_DIR)/final/oec_top.spef $(OLDER_LAYOUT)/oec_top.odb
+	$(call path_classes,$(FINAL_DIR)/final,$(PART_DIR)/classes/release_3_0.log)
+	$(call path_classes,$(OLDER_LAYOUT),$(PART_DIR)/classes/release_$(OLDER_RELEASE).log)

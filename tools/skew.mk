@@ -6,6 +6,7 @@ LAYPNR        ?= laypnr
 SKEW_DIR      ?= build/checks_scan/skew
 SKEW_FINAL    ?= build/oec_top/final
 SKEW_THREADS  ?= 4
+SKEW_SDC      ?= $(SDC_FILE)
 SKEW_TIMEOUT  ?= 600
 
 SKEW_BAD_DB   := $(SKEW_DIR)/bad/oec_top.odb
@@ -19,7 +20,7 @@ define skew_run
 	@mkdir -p $(dir $(1))
 	@echo "skew.mk: $(2)"
 	@status=0; \
-	  SKEW_DB=$(2) SKEW_SPEF=$(SKEW_FINAL)/oec_top.spef timeout $(SKEW_TIMEOUT) \
+	  SKEW_DB=$(2) SKEW_SPEF=$(SKEW_FINAL)/oec_top.spef SDC_FILE=$(SKEW_SDC) timeout $(SKEW_TIMEOUT) \
 	    $(LAYPNR) -no_init -no_splash -threads $(SKEW_THREADS) -exit scripts/clock_skew.tcl \
 	    > $(1) 2>&1 < /dev/null || status=$$?; \
 	  echo $$status > $(1).status; \

@@ -8,16 +8,17 @@ BUILD_DIR     ?= build/oec_top
 SYNTH_DIR     := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/oec_top.v
 DESIGN_JSON   ?= design.json
+SYNTH_DESIGN  ?= $(DESIGN_JSON)
 SYNTH_SDC     ?= constraints/oec_top_synth.sdc
 
 # -----------------------------------------------------------------------------
 # RTL list
 # -----------------------------------------------------------------------------
-# design.json names the files, include folders and defines once it exists. A key that can't be
+# The design file names the files, include folders and defines once it exists. A key that can't be
 # read leaves the word PARSE_ERROR, which the recipes refuse.
-design_list = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; print(" ".join(value if isinstance(value, list) else [f"{name}={setting}" for name, setting in value.items()]))' 2>/dev/null || echo PARSE_ERROR)
+design_list = $(shell python3 -c 'import json; value = json.load(open("$(SYNTH_DESIGN)")).get("$(1)") or []; print(" ".join(value if isinstance(value, list) else [f"{name}={setting}" for name, setting in value.items()]))' 2>/dev/null || echo PARSE_ERROR)
 
-ifneq ($(wildcard $(DESIGN_JSON)),)
+ifneq ($(wildcard $(SYNTH_DESIGN)),)
 RTL_FILES   := $(call design_list,files)
 RTL_INCLUDE := $(call design_list,inc)
 RTL_DEFINES := $(call design_list,defines)
@@ -28,7 +29,7 @@ RTL_DEFINES :=
 endif
 
 check_rtl_list = @case "$(RTL_FILES) $(RTL_INCLUDE) $(RTL_DEFINES)" in \
-	*PARSE_ERROR*) echo "synth.mk: $(DESIGN_JSON) can't be read"; exit 1;; \
+	*PARSE_ERROR*) echo "synth.mk: $(SYNTH_DESIGN) can't be read"; exit 1;; \
 	" "*) echo "synth.mk: no RTL files"; exit 1;; esac
 
 # -----------------------------------------------------------------------------
@@ -37,7 +38,7 @@ check_rtl_list = @case "$(RTL_FILES) $(RTL_INCLUDE) $(RTL_DEFINES)" in \
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(call stamped,$(filter-out PARSE_ERROR,$(RTL_FILES)) $(wildcard $(DESIGN_JSON)) \
+$(SYNTH_NETLIST): $(call stamped,$(filter-out PARSE_ERROR,$(RTL_FILES)) $(wildcard $(SYNTH_DESIGN)) \
     tools/synth.tcl $(sort $(SYNTH_SDC) constraints/oec_top_synth.sdc) constraints/oec_top_flow.sdc constraints/oec_top_drivers.sdc \
     constraints/oec_top.sdc $(wildcard $(dir $(SYNTH_SDC))oec_top_period.sdc))
 	$(check_rtl_list)
