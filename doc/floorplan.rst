@@ -130,7 +130,11 @@ rail joins VDD to VDD_SW.
 The monitor keep-out is the north-east corner of the core, 25.00 um wide and
 25.11 um tall at the first estimate, extended to the die edge. It holds no
 rows, a placement blockage and routing obstructions on M1 to M7, so no cell,
-pin or wire below M8 can enter it. M8 and M9 straps pass over it.
+pin or wire below M8 can enter it. M8 and M9 straps pass over it. The top row
+of the fence meets the keep-out's lower edge, and the M1 rail pins of its
+cells reach 9 nm above the row, so that row also ends at the keep-out's west
+edge (x = 145.260 um). Up to release 2.1 it ran on to the bank 6 halo, and a
+tap cell and two fillers had their VSS pins inside the M1 obstruction.
 
 The fence holds about 2,150 um2 of rows once the banks and halos are taken
 out. Lanes 4 to 7 with their repair buffers must therefore stay below about
@@ -211,26 +215,62 @@ two or three straps of each net lie under every 16 um bump pad.
 6.3 Macro Rings
 ---------------
 
-Each macro has a ring of one VDD (or VDD_SW) and one VSS conductor on M5 and
-M6, 1.0 um from its outline with 0.2 um between the conductors. Each side is
-sized by the quarter-current rule, which takes a quarter of the block's
-current on each side (Proper Planning Assures SoC Power Integrity, Building the
-Power/Ground Network). The ASAP7 kit gives no current-density limit, so
-2 mA per um of width is assumed for M5 and M6. The widths follow linearly from
-any other limit, and the pdn stage stops if a side falls short. The rings are
-sized as follows at the nominal 0.7 V.
+Each macro has a ring on M5 and M6 whose VSS and VDD (or VDD_SW) conductors
+alternate outward from the macro, VSS first. M5 forms the left and right
+sides and M6 the bottom and top. Each side is sized by the quarter-current
+rule, which takes a quarter of the block's current on each side (Proper
+Planning Assures SoC Power Integrity, Building the Power/Ground Network). The
+ASAP7 kit gives no current-density limit, so 2 mA per um of width is assumed
+for M5 and M6. The widths follow linearly from any other limit.
 
-================  ========  =========  ========  =========  ========  ========
-Macro             Power     Current    Per side  Width      M5 side   M6 side
-================  ========  =========  ========  =========  ========  ========
-fakeram_256x128   3.0 mW    4.29 mA    1.07 mA   0.54 um    0.600 um  0.544 um
-fakeram_256x64    1.5 mW    2.14 mA    0.54 mA   0.27 um    0.312 um  0.288 um
-================  ========  =========  ========  =========  ========  ========
+The macro power is the grade's sign-off figure, macro_mw of the power section
+in the grade's limits. The build names that file to the pdn stage, which reads
+the figure from it and stops if the conductors of a side carry less than the
+side current. A ring wire must take a width from its layer's width table, each
+entry of which spans an odd number of tracks. These are 0.024 + n x 0.096 um
+on M5 and 0.032 + n x 0.128 um on M6, the widest of them 0.544 um. A bank's
+side needs 0.607 um, so one M6 wire cannot carry it, and a bank ring has two
+conductors of each net on both layers. The rings are sized as follows at the
+nominal 0.7 V.
 
-The side widths are the next entries of the M5 and M6 width tables, and
-0.544 um is the widest M6 wire. A ring around a bank ends 2.4 um from the
-outline, inside the 4 um halo. The M4 supply pins of each macro are joined
-from the M5 straps that cross it.
+================  ======  =======  ========  ========  ============  ============
+Macro             Power   Current  Per side  Width     M5 side       M6 side
+================  ======  =======  ========  ========  ============  ============
+fakeram_256x128   3.4 mW  4.86 mA  1.21 mA   0.607 um  2 x 0.312 um  2 x 0.416 um
+fakeram_256x64    1.7 mW  2.43 mA  0.61 mA   0.304 um  0.312 um      0.416 um
+================  ======  =======  ========  ========  ============  ============
+
+Each conductor takes the smallest table width that covers the side. Two M5
+conductors of 0.216 um would give 0.432 um and two M6 conductors of 0.288 um
+0.576 um, both short of 0.607 um, and one M6 wire of 0.288 um falls short of
+0.304 um for a symbol macro. The rings of releases 1.1 to 2.1 (one conductor
+of 0.600 and 0.544 um for a bank, 0.312 and 0.288 um for a symbol macro) were
+sized at 3.0 and 1.5 mW, and three of their four widths fall short at the
+grade's figures.
+
+The abstract's M8 straps end on the via stacks of the outermost ring conductor
+of their net, at the west and east outer banks and beside u_ram_hi, and the M6
+sides decide which stacks fit under the straps between stacked banks. The
+outer edges of the rings of release 1.1 are therefore kept, and the wider
+rings grow towards their macros. Two M5 straps of the pattern run 0.40 to 0.53
+um outside banks 1, 3, 5 and 7 (x = 38.412 and 116.364 um), so the M5 sides of
+a bank stay 0.852 um from its outline, and its conductors are 0.1 um apart on
+both layers (0.2 um around a symbol macro). No strap runs on M6, so its sides
+start at 0.324 um. The ring edges, measured from the macro outline, are listed
+below.
+
+================  ============  ============  ============  ============
+Macro             M5 from       M5 to         M6 from       M6 to
+================  ============  ============  ============  ============
+fakeram_256x128   0.852 um      2.400 um      0.324 um      2.288 um
+fakeram_256x64    1.000 um      1.824 um      0.744 um      1.776 um
+================  ============  ============  ============  ============
+
+Every ring lies inside the 4 um halo, and the outer edges equal those of
+release 1.1, so the M8 and M9 straps and the abstract are unchanged. The
+extra conductors take about 1 % of the M5 and M6 routing resources, and the
+global route ends without overflow. The M4 supply pins of each macro are
+joined from the M5 straps that cross it.
 
 6.4 Domains
 -----------
@@ -298,8 +338,8 @@ fence           60 um wide (plus one site) at the east edge, from the south
 keep-out        no cell, pin, row, wire or via below M8 in the north-east
                 25 x 25 um of the core and on to the die corner, a placement
                 blockage and obstructions on M1 to M7 over it; on the final
-                layout no cell shape inside an obstruction of its layer but
-                the three listed known misses
+                layout no cell shape, taps and fill included, inside an
+                obstruction of its layer
 macros          orientation and column of the plan within 0.1 um, halos inside
                 the core, halos of banks 4 to 7 inside the fence
 pins            each port in one group, on its edge and segment, on M7 or below
@@ -313,9 +353,9 @@ bumps           no VDD pad straddling the fence edge, every supply fed
 tests/cases/check_floorplan_mutants.py writes bad copies of the DEFs (a bank
 flipped, a host pin moved to the east edge, a cell in the keep-out, bank 5
 moved out of the fence, a VDD wire on M7, a signal on M8, the fence edge under
-a bump column and a die 20 um wider, and two final DEFs: a cell whose VSS
-pin reaches into the keep-out, and a listed filler moved) and passes only when the check rejects
-each with the expected message. The pdn stage runs check_power_grid on VDD,
+a bump column and a die 20 um wider, and a final DEF with a cell whose VSS
+pin reaches into the keep-out) and passes only when the check rejects each
+with the expected message. The pdn stage runs check_power_grid on VDD,
 VDD_SW and VSS, and the tap rule is judged by the early sign-off run on the
 placed DEF.
 

@@ -170,8 +170,10 @@ foreach layer_name $keepout_layers {
 # ----------------------------------------------------------------------------
 # Row edits
 # ----------------------------------------------------------------------------
-# Rows end at the keep-out, so no follow-pin rail enters it. Rows that cross
-# the fence edge are split with a gap, so no rail joins VDD to VDD_SW.
+# Rows end at the keep-out, so no follow-pin rail enters it. A row whose top
+# edge meets the keep-out ends there too, because the rail pins of its cells
+# reach half a rail width above the row. Rows that cross the fence edge are
+# split with a gap, so no rail joins VDD to VDD_SW.
 lassign $keepout_dbu keepout_llx_dbu keepout_lly_dbu
 set fence_llx_dbu [$block micronsToDbu $fence_llx]
 set fence_ury_dbu [$block micronsToDbu $fence_ury]
@@ -194,7 +196,7 @@ foreach row [$block getRows] {
   set left  0
   set right [expr {[$box xMax] - $row_x}]
 
-  set clipped [expr {[$box yMax] > $keepout_lly_dbu && [$box xMax] > $keepout_llx_dbu}]
+  set clipped [expr {[$box yMax] >= $keepout_lly_dbu && [$box xMax] > $keepout_llx_dbu}]
   set split   [expr {[$box yMax] <= $fence_ury_dbu &&
                      [$box xMin] < $fence_llx_dbu && [$box xMax] > $fence_llx_dbu}]
   if {!$clipped && !$split} {

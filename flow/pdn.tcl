@@ -36,27 +36,59 @@ connect_region_supply
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name $region_name -region $region_name -power VDD_SW -ground VSS
 
+# Macro power as the sign-off takes it, [power] macro_mw of its limits
+set power_limits [setting_from_env POWER_LIMITS ""]
+if {$power_limits eq "" || ![file readable $power_limits]} {
+  error "pdn: no sign-off limits with the macro power (POWER_LIMITS '$power_limits')"
+}
+set macro_power [dict create]
+set table ""
+set channel [open $power_limits]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*\[([^]]*)\]} $line -> table]} {
+    continue
+  }
+  if {$table eq "power" &&
+      [regexp {^\s*macro_mw\.(\w+)\s*=\s*([0-9.]+)\s*(#.*)?$} $line -> master_name power_mw]} {
+    dict set macro_power $master_name $power_mw
+  }
+}
+close $channel
+
 set region_group [$block findGroup $region_name]
-set macro_grids {}
-foreach {master_name power_mw m5_width m6_width} $macro_rings {
+set ring_macros {}
+foreach {master_name conductors m5_width m6_width spacing m5_offset m6_offset} $macro_rings {
+  if {![dict exists $macro_power $master_name]} {
+    error "pdn: $power_limits gives no macro_mw for $master_name"
+  }
+  set power_mw     [dict get $macro_power $master_name]
   set side_current [expr {$power_mw / $supply_voltage / 4.0}]
-  foreach width [list $m5_width $m6_width] {
-    if {$width * $ring_current_limit < $side_current} {
-      error "ring of $master_name: $width um carries less than [format %.3f $side_current] mA"
+  foreach layer_name {M5 M6} width [list $m5_width $m6_width] {
+    set capacity [expr {$conductors * $width * $ring_current_limit}]
+    puts [format "pdn: ring of %s at %.2f mW, %s side %d x %.3f um, %.3f mA for %.3f mA" \
+      $master_name $power_mw $layer_name $conductors $width $capacity $side_current]
+    if {$capacity < $side_current} {
+      error "ring of $master_name: $conductors x $width um on $layer_name carries\
+        [format %.3f $capacity] mA, less than [format %.3f $side_current] mA at $power_mw mW"
     }
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
       set domain [expr {[$inst getGroup] eq $region_group ? $region_name : "CORE"}]
-      lappend macro_grids [$inst getName] $domain $m5_width $m6_width
+      lappend ring_macros [$inst getName] $domain $conductors $m5_width $m6_width $spacing \
+        [list $m5_offset $m6_offset $m5_offset $m6_offset]
     }
   }
 }
 
-foreach {name domain m5_width m6_width} $macro_grids {
+# The conductors of the two nets alternate outward from the macro, VSS first.
+# M5 takes the left and right sides, M6 the bottom and top.
+foreach {name domain conductors m5_width m6_width spacing offsets} $ring_macros {
+  set power_net [expr {$domain eq "CORE" ? "VDD" : "VDD_SW"}]
   define_pdn_grid -macro -name ring_$name -instances [list $name] -voltage_domains $domain
   add_pdn_ring -grid ring_$name -layers {M5 M6} -widths [list $m5_width $m6_width] \
-    -spacings $ring_spacing -core_offsets $ring_offset
+    -spacings $spacing -core_offsets $offsets \
+    -nets [concat {*}[lrepeat $conductors [list VSS $power_net]]]
   add_pdn_connect -grid ring_$name -layers {M5 M6}
 }
 
@@ -123,7 +155,7 @@ foreach {grid domain origin_x origin_y} [list \
 }
 
 # Macro supply pins on M4, joined from the M5 straps that cross them
-foreach {name domain m5_width m6_width} $macro_grids {
+foreach {name domain conductors m5_width m6_width spacing offsets} $ring_macros {
   define_pdn_grid -macro -name pins_$name -instances [list $name] -voltage_domains $domain \
     -halo [lrepeat 4 $macro_halo]
   add_pdn_connect -grid pins_$name -layers {M4 M5}

@@ -101,8 +101,10 @@ proc check_region_supply {} {
 # ----------------------------------------------------------------------------
 # Cells that placement and repair add join a group by their name, or none.
 # A new cell belongs to the region when every load it drives is a region cell
-# or a clamp input, which also holds along chains of new buffers. Every other
-# new cell is always-on and is legalized outside the fence.
+# or the data input of a clamp, which also holds along chains of new buffers.
+# Every other new cell is always-on and is legalized outside the fence. A
+# buffer of the clamp enable stays always-on, since the enable must hold the
+# clamps while VDD_SW is off.
 proc drives_region_only {inst members} {
   set loads 0
   foreach iterm [$inst getITerms] {
@@ -119,6 +121,9 @@ proc drives_region_only {inst members} {
         continue
       }
       set clamp [regexp $::clamp_pattern [string map {\\ {}} [$load_inst getName]]]
+      if {$clamp && [[$load getMTerm] getName] ne $::clamp_data_pin} {
+        return 0
+      }
       if {!$clamp && ![dict exists $members $load_inst]} {
         return 0
       }

@@ -62,6 +62,7 @@ set fence_gap         0.216
 set region_name       PD_BANKHI
 set region_pattern    {^u_bank_region[./]}
 set clamp_pattern     {[./]u_and$}
+set clamp_data_pin    A
 set signal_layers     {M2 M7}
 set pin_layer_hor     M4
 set pin_layer_ver     M5
@@ -116,13 +117,18 @@ set stack_via_rows     8
 # The kit gives no current-density limit, so 2 mA per um of width is assumed
 # for the ring sides on M5 and M6.
 set ring_current_limit 2.0
-set ring_offset        1.0
-set ring_spacing       0.2
 
-# Macro rings: master, power (mW), M5 side width, M6 side width (um)
+# Macro rings: master, conductors of each net, M5 and M6 width of each
+# conductor, spacing between conductors, and offset from the outline of the
+# M5 sides (left, right) and of the M6 sides (bottom, top), in um. The macro
+# power comes from the sign-off limits that the pdn stage is given. A bank's
+# side needs 0.61 um, over the widest M6 wire of 0.544 um, so a bank ring has
+# two conductors of each net. The M8 straps of the abstract end on the outer
+# conductors, so these keep the outer edges of release 1.1: the rings grow
+# towards their macros.
 set macro_rings {
-  fakeram_256x128  3.0  0.600  0.544
-  fakeram_256x64   1.5  0.312  0.288
+  fakeram_256x128  2  0.312  0.416  0.100  0.852  0.324
+  fakeram_256x64   1  0.312  0.416  0.200  1.000  0.744
 }
 
 # Power shapes allowed by layer: wires, or vias only
@@ -238,11 +244,15 @@ set spare_tie_pin        L
 
 # The kit has no 2-input mux, so an AO22 stands for one and takes the
 # select and its inverse, the latter from a spare inverter of the group.
+# The power intent takes every AND2 of the library for an isolation clamp,
+# so an AO21 with its B input left on the tie stands for an AND2.
 set spare_mix {
   inv    INVx2_ASAP7_75t_R    2
   buf    BUFx2_ASAP7_75t_R    2
   nand2  NAND2x1_ASAP7_75t_R  2
   nor2   NOR2x1_ASAP7_75t_R   2
+  or2    OR2x2_ASAP7_75t_R    1
+  ao21   AO21x1_ASAP7_75t_R   1
   aoi21  AOI21x1_ASAP7_75t_R  1
   aoi22  AOI22x1_ASAP7_75t_R  1
   mux2   AO22x1_ASAP7_75t_R   1

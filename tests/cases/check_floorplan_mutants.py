@@ -143,13 +143,16 @@ def main():
     cases = [(name, change, expected, placed, "placed") for name, change, expected in MUTANTS]
     cases.append(("utilization_low", widen_die, "utilization:", scan, "scan"))
     cases.append(("cell_under_keepout", cell_under_keepout, "keep-out: M1 VSS of", final, "final"))
+    shapes = []
     if args.known_misses:
         with open(args.known_misses, "rb") as handle:
-            instance, _, layer, pin = tomllib.load(handle)["shapes"][0][:4]
+            shapes = tomllib.load(handle)["shapes"]
+    if shapes:
+        instance, _, layer, pin = shapes[0][:4]
         cases.append(("known_miss_moved", lambda text: known_miss_moved(text, instance),
                       f"known miss {layer} {pin} of {instance} (", final, "final"))
     else:
-        print("known_miss_moved: no known misses given, so none can go missing")
+        print("known_miss_moved: no known misses listed, so none can go missing")
     for name, change, expected, source, kind in cases:
         text, count = change(source)
         if count != 1:
