@@ -33,12 +33,14 @@ bad-input runs of section 5. check-sims runs the three checks, and
 check-bad-inputs asserts that every bad input fails. Logs are written to
 build/checks/.
 
-Three further checks judge the final layout and its views. The scan shift
+Further checks judge the final layout and its views. The scan shift
 simulation of section 7 runs the final netlist, and the clock skew check of
 section 8 measures the final database. Their rules are kept in tools/scan.mk
 and tools/skew.mk, and their logs are written to build/checks_scan/. The
 hand-off constraints of each mode are read against the sign-off slack by
-``make check-views``, as section 9 describes.
+``make check-views``, as section 9 describes. The domain check of section 13
+compares the UPF of the final netlist with the supply connections of the final
+database. Its rules are kept in upf/upf.mk.
 
 2 Reset From an Unknown Start
 =============================
@@ -159,16 +161,24 @@ test_mode and test_iso_en are held at 0.
 The force list and the probe are written at build time by
 tests/isolation/region_forces.py, which reads the netlist and the cell models
 and stops on a statement or pin it cannot read. A cell belongs to the region
-when its name starts with ``u_bank_region.`` (or ``u_bank_region/``). While the
-sequencer reports OFF, or its state is unknown, the following are forced to x,
-0 and 1 in the three copies:
+when the UPF of the final netlist (section 13) lists it in PD_BANKHI, so the
+buffers that layout added on the region's nets, and the spare and tie cells of
+the fence, are region cells as well. The enable of a clamp is the input that an
+isolation signal of that UPF reaches through buffers and inverters, and the
+other input is its data pin. While the sequencer reports OFF, or its state is
+unknown, the following are forced to x, 0 and 1 in the three copies:
 
 - every net driven by a region cell that has a load outside the region,
-- the input net of every clamp, because layout repair placed buffers without
-  the prefix between the region and the scan clamp,
 - the output of every region flop,
 - the read register and every word of the four region macros, as in the RTL
   check.
+
+The data input of a clamp needs no force of its own. Layout buffers between the
+region and a clamp are region cells by the UPF, so every clamp input is a net
+leaving the region. tests/isolation/region_forces.py reports a clamp fed by an
+always-on cell instead, a clamp enable that passes a region cell, and a clamp
+that no isolation signal reaches. It still writes the forces, and the run shows
+whether the fault reaches an always-on signal.
 
 The sequencer state is read from the flops u_control.u_region_seq.state_q[1:0]
 and the synchronized core reset from u_core_reset.stage2. The probe compares
@@ -244,6 +254,30 @@ of the probe gave no probe mismatch and failed on the enable rule alone.
 Only seed 1 was run. The uncleared bank of check-isolation-bad-clear has no
 netlist counterpart, and the netlist target is not in check-bad-inputs,
 because it needs the layout.
+
+The figures above were taken with the region given by the name prefix
+``u_bank_region.``. With membership from the UPF, the final layout of the grade
+at revision 3 fails traffic_off. The 82 buffers and inverters between the
+isolation signal and the 512 read-data clamps are region cells (section 13.3),
+so their outputs are forced with the region, and the probe found those 512
+clamp outputs x/0/1 in each of the 4,129 samples. The bad netlist fails the
+same way and its clamp is not named among the first messages. A copy of the
+UPF with those 82 cells in PD_AON, as a corrected layout would supply them,
+gives the results below.
+
+========================================  ==================
+Item                                      Count
+========================================  ==================
+Region cells by the UPF                   2,809
+Nets leaving the region                   513
+Region registers, 7 spare flops included  559
+Nets forced                               1,065
+Border loads on layout buffers            0
+Border loads left unclamped               0
+Always-on bits compared                   9,821
+traffic_off, reset_off, power_up          pass
+Bad netlist                               fails, clamp named
+========================================  ==================
 
 4 MBIST
 =======
@@ -906,6 +940,22 @@ Left out of the count were 242,808 fillers, 6,376 taps, 494 spare and spare
 tie cells and the 10 macros. Leakage at the sign-off's power corner (TT) is
 listed by mode in the power table of the run record.
 
+The table above splits the cells by the name prefix ``u_bank_region.``. With
+``--upf`` the script takes each cell's domain from the UPF of the final
+netlist (section 13) and fails when the UPF names a cell that the DEF does not
+hold. The own checks give it the UPF of the final layout. The placed database in
+CI has no UPF yet, so only the total is given there. By the UPF, the final
+layout of the grade at revision 3 splits as listed below. PD_BANKHI now
+includes the 1,684 cells that layout added in the fence.
+
+==========  ===========  ======  =====  =====  ======
+Domain      Logic cells  RVT     LVT    SLVT   Share
+==========  ===========  ======  =====  =====  ======
+PD_AON      44,174       38,425  4,134  1,615  3.7 %
+PD_BANKHI   2,796        2,624   98     74     2.6 %
+Total       46,970       41,049  4,232  1,689  3.6 %
+==========  ===========  ======  =====  =====  ======
+
 11.4 Clock Tree
 ---------------
 
@@ -951,34 +1001,44 @@ the macro inputs' own 50 ps of hold dominate.
 Spare cells are placed after global placement by flow/spare_cells.tcl, in
 groups on a 24 um grid of each domain's own, one group where both of its rows
 lie at least 1 um from a row end, and none over a macro or the keep-out. A
-group holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one AOI21x1, one
-AOI22x1, one AO22x1 (the kit has no 2-input multiplexer, so an AO22 with a
-spare inverter for the select stands for one) and one SDFHx1, all RVT, and a
-TIELOx1 of the group that ties every input low, the flop's clock, D, SI and
-SE included. Outputs are left open. The logic spares, their tie and its net
-are dont_touch; the spare flops are not, since the tree builder stops on a
+group holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one OR2x2, one
+AO21x1, one AOI21x1, one AOI22x1, one AO22x1 (the kit has no 2-input
+multiplexer, so an AO22 with a spare inverter for the select stands for one)
+and one SDFHx1, all RVT, and a TIELOx1 of the group that ties every input low,
+the flop's clock, D, SI and SE included. The AO21 with its B input left tied
+is the group's AND2. An AND2 cell itself is not used, because the power intent
+lists every AND2 of the library as an isolation clamp of PD_BANKHI. A tool
+that reads the hand-off UPF could then take a spare AND2 for a clamp without
+an enable, or, in the fence, for a clamp inside the domain it isolates. The
+project's own isolation checks find a clamp by its instance name and master
+together, and would not be misled. Releases 2.0 and 2.1 have neither the OR2
+nor the AO21, and their ECO of revision 3 built an OR and an AND from AO22
+spares. Outputs are left open. The logic spares, their tie and its net are
+dont_touch; the spare flops are not, since the tree builder stops on a
 dont_touch flop. A spare in the fence is named spare_bankhi_*, which puts it
-in the region's group, so it is placed inside the fence and supplied by
-VDD_SW with the tie of its own group. Spare flops are left off the scan
-chains by the stitching stage.
+in the region's group, so it is placed inside the fence and supplied by VDD_SW
+with the tie of its own group. Spare flops are left off the scan chains by the
+stitching stage.
 
-==========  ======  ===  ===  =====  ====  =====  =====  ====  ====  ======  ====
-Domain      Groups  INV  BUF  NAND2  NOR2  AOI21  AOI22  AO22  SDFH  Spares  Ties
-==========  ======  ===  ===  =====  ====  =====  =====  ====  ====  ======  ====
-PD_AON      31      62   62   62     62    31     31     31    31    372     31
-PD_BANKHI   7       14   14   14     14    7      7      7     7     84      7
-==========  ======  ===  ===  =====  ====  =====  =====  ====  ====  ======  ====
+The groups of the full build of revision 3 hold the cells below.
 
-The 456 spares and 38 ties are 1.1 % of the logic cells. Because the pitch is
-the same in both domains, the fence holds about 6 % of its own cell count.
-doc/spare_cells.csv lists each with its position and domain, written by
-scripts/spare_list.py from the final DEF (``make GRADE=g900 spare-list``).
-``make check-spares`` writes the list again and compares it, and fails when a
-spare output drives a net, when an input is not on the tie net of its own
-domain, when a spare flop takes or drives another flop's SI or D, or when a
-spare lies on the wrong side of the fence. ``make check-spares-bad`` writes
-four bad DEFs (tests/cases/spare_list_mutants.py), and each must fail with
-its own message.
+==========  ======  ===  ===  =====  ====  ===  ====  =====  =====  ====  ====  ======  ====
+Domain      Groups  INV  BUF  NAND2  NOR2  OR2  AO21  AOI21  AOI22  AO22  SDFH  Spares  Ties
+==========  ======  ===  ===  =====  ====  ===  ====  =====  =====  ====  ====  ======  ====
+PD_AON      31      62   62   62     62    31   31    31     31     31    31    434     31
+PD_BANKHI   7       14   14   14     14    7    7     7      7      7     7     98      7
+==========  ======  ===  ===  =====  ====  ===  ====  =====  =====  ====  ====  ======  ====
+
+The 532 spares and 38 ties are 1.3 % of the logic cells (release 2.0: 456
+spares, 1.1 %). Because the pitch is the same in both domains, the fence holds
+about 6 % of its own cell count. doc/spare_cells.csv lists each with its
+position and domain, written by scripts/spare_list.py from the final DEF
+(``make GRADE=g900 spare-list``). ``make check-spares`` writes the list again
+and compares it, and fails when a spare output drives a net, when an input is
+not on the tie net of its own domain, when a spare flop takes or drives
+another flop's SI or D, or when a spare lies on the wrong side of the fence.
+``make check-spares-bad`` writes four bad DEFs
+(tests/cases/spare_list_mutants.py), and each must fail with its own message.
 
 The sign-off checks treat them as follows. Structure sees tied inputs and
 unconnected outputs, and needs no entry. Equivalence compares the layout's
@@ -987,7 +1047,7 @@ output or matched register depends on them. The scan chains and their flush
 are unchanged, the spare flops being on no chain. The spare clocks are tie
 nets, so the tree and the skew check do not see them, and no timed path
 starts or ends at a spare. Placement, the fence and the supply checks take
-them as ordinary cells. Power and IR count their leakage only (about 54 um2
+them as ordinary cells. Power and IR count their leakage only (about 60 um2
 of RVT cells). LVS and DRC see ordinary kit cells and routed tie nets.
 
 11.6 Router Rule Check
@@ -1049,12 +1109,14 @@ holds the fill and the taps. Every placed cell whose outline comes within
 1 um of a blockage is taken with the pin and OBS rectangles of its LEF,
 placed and oriented. Each rectangle is intersected with the routing
 obstructions of its own layer, and the outline with the placement blockages.
-A shape inside fails the check unless scripts/keepout_known.toml lists it
-with the same instance, master, layer, pin and overlap, and a listed shape
-that is not found exactly so fails too. The final DEFs of releases 1.1 and
-2.0 hold the three shapes below, each from y 186.300 to 186.309 um, and no
-other. They are listed as known misses: base layers of both releases, kept
-by the metal-only release 2.1 and fixed in the next full build.
+A shape inside fails the check. The final DEFs of releases 1.1 and 2.0 hold
+the three shapes below, each from y 186.300 to 186.309 um, and no other. The
+commits of releases 1.1 to 2.1 list them as known misses (the check's
+--known-misses list, which must then match each by instance, master, layer,
+pin and overlap). They are base layers, kept by the metal-only release 2.1.
+The full build of revision 3 ends the top fence row at the keep-out's west
+edge (Irsina-OEC Floorplan, section 4), so no shape lies inside, and the
+check runs with no list.
 
 =============================  =====================  =====  ===  ============  ==================
 Instance                       Master                 Layer  Pin  Overlap (nm)  x (um)
@@ -1070,10 +1132,12 @@ The LEF abstract leaves it open on M1 to M7 for the wiring of the chip's
 process and temperature monitor, and its M1 obstruction stops at
 y = 186.300 um, so it does not show the three shapes that the GDS holds.
 Irsina-OEC Integration, section 14, states the chip rule that follows. The
-bad inputs of tests/cases/check_floorplan_mutants.py add two final DEFs. In
-one a cell is moved east of the row end below the keep-out, so that its
-outline stays outside and its VSS pin reaches 9 nm in, and in the other the
-first listed filler is moved two rows down. The check rejects both.
+bad inputs of tests/cases/check_floorplan_mutants.py add a final DEF in which
+a cell is moved 1.08 um east of the keep-out's west edge in the top fence
+row, so that its outline stays outside and its VSS pin reaches 9 nm in. Given
+a known-miss list, as in the release commits, a second DEF moves the first
+listed filler two rows down. The check rejects each, and with no list the
+second DEF is left out.
 
 11.7 Results
 ------------
@@ -1242,20 +1306,28 @@ M9     0        0
 The sign-off power run of each mode lists every leaf instance of the final
 layout with its internal, switching and leakage power. scripts/leakage_domains.py
 reads that list, places each instance in PD_AON or PD_BANKHI and sums the
-power of standard cells and macros by domain. An instance belongs to
-PD_BANKHI when the centre of its cell lies inside the fence, the rule of
-scripts/domain_utilization.py. The script also requires that the VDD pin of
-every instance in the final DEF is on the supply of its domain (VDD or
-VDD_SW) and that every instance under u_bank_region lies in the fence.
+power of standard cells and macros by domain. Each instance takes the domain
+that the UPF of the final netlist gives it (section 13, ``--upf``). Fill and
+tap cells are in no domain and are summed on a line of their own, which holds
+no power. The script also requires that the VDD pin of every instance in the
+final DEF is on the power net of its domain (VDD or VDD_SW), that every
+instance under u_bank_region is in PD_BANKHI and that every element of the UPF
+is a component of the DEF.
 
-The fence holds more than the hierarchy of u_bank_region. The buffers that
+PD_BANKHI holds more than the hierarchy of u_bank_region. The buffers that
 placement, repair and the clock tree added on the region's nets (1,495 in run
-r15, 72 of them SLVT), the taps, the fill and the spare cells of the region sit on
-VDD_SW rails, so they are off with the region and count as PD_BANKHI. The DEF
+r15, 72 of them SLVT) and the spare and tie cells of the fence sit on VDD_SW,
+so they are off with the region and the UPF lists them in PD_BANKHI. The DEF
 lists no supply pin of the spare cells, since they were connected pin by pin
-and not as special wiring. The database connects every one of them, and the
-sign-off grid check finds every supply pin on a supply net, so the spares
-take the domain of the fence alone.
+and not as special wiring, so the spares take their domain from the UPF alone.
+The domain check of section 13 compares their supply in the database.
+
+The table below was taken with the earlier rule, by which an instance
+belonged to PD_BANKHI when the centre of its cell lay inside the fence. On
+the final layout of the grade at revision 3, the func run at TT gives the same
+power by domain with either rule, 0.517 mW of PD_BANKHI leakage in 1.326 mW,
+and PD_BANKHI counts 2,891 instances by the UPF against 56,719 by the fence,
+the difference being fill and taps.
 
 The script fails on a line it cannot parse, on a missing column, on an
 instance that the layout does not place in a domain and on column sums that
@@ -1331,3 +1403,102 @@ u_modify.bypass_word[0], through the emptied compare and the two spares of
 its mask. The completion register's worst path runs through the same mask to
 the status field of a completion slot, and the occupancy counter's through
 it to the release.
+
+13 Power Domains of the Final Netlist
+=====================================
+
+13.1 Method
+-----------
+
+The UPF of the final netlist is written from the final database by
+upf/write_upf.tcl (Irsina-OEC Integration, section 13). ``make
+check-domains`` runs upf/check_domains.tcl on the final database, which alone
+holds the supply pins of the spare cells, with that UPF and the netlist of the
+finish stage. The UPF is evaluated in a safe Tcl interpreter in which each UPF
+command only records its arguments. The check stops when the UPF has no domain
+of the whole scope, when another domain lists no element, when an element is
+in two domains, when the database and the netlist hold different instances,
+fill and taps aside, or when a domain holds no netlist instance. It then
+applies the rules below to every netlist instance and every isolation signal.
+
+=========  ===================================================================
+Rule       Fails when
+=========  ===================================================================
+supply     a power pin of a netlist instance is not on the power net of the
+           primary supply set of its UPF domain (VDD for PD_AON, VDD_SW for
+           PD_BANKHI), or on no net
+supply     an element of the UPF is no instance of the netlist
+isolation  an isolation signal is no driven net of the database, or its driver
+           is not on the power net of the isolation supply set (VDD)
+isolation  a buffer or inverter between an isolation signal and a clamp, or a
+           clamp that it reaches (a cell of use_interface_cell), is not on
+           that net
+isolation  an isolation signal reaches no clamp
+=========  ===================================================================
+
+Each failure is printed on a line of its own, the first 20 of each rule, with
+a count for each rule. The check ends with the line ``check_domains: PASS``,
+or ``check_domains: FAIL`` and exit status 1. The database is read by the
+layout tool, so the check runs there.
+
+13.2 Bad Inputs
+---------------
+
+tests/cases/domain_faults.tcl writes two bad inputs from the final database
+and its UPF. Each target passes only when the check fails, names the planted
+instance on a supply line and counts exactly one supply failure.
+check-domains-bad runs both.
+
+========================  ====================================================
+Target                    Bad input
+========================  ====================================================
+check-domains-bad-supply  copy of the database with the VDD pin of the first
+                          always-on clamp in name order on VDD_SW
+check-domains-bad-upf     copy of the UPF without the first buffer of PD_BANKHI,
+                          off the clock tree and outside the hierarchy of
+                          u_bank_region, whose loads all lie in that hierarchy
+========================  ====================================================
+
+13.3 Results
+------------
+
+The results below come from ``make GRADE=g900 check-domains
+check-domains-bad`` on the final layout of the grade at revision 3. Each run
+took under 2 s. The check printed the following lines.
+
+::
+
+  check_domains: 47474 netlist instances (PD_AON 44583, PD_BANKHI 2891), 242089 fill and tap cells left out
+  check_domains: supply PASS every instance on the power net of its domain
+  check_domains: isolation ISO_BANKHI _20955_: 512 clamps through 82 buffers
+  check_domains: isolation ISO_BANKHI_2 _09530_: 1 clamps through 0 buffers
+  check_domains: isolation FAIL 82 enable cells or clamps off the isolation supply
+
+Every netlist instance is on the power net of its domain, but the isolation
+rule fails. The 82 buffers and inverters between _20955_ and the 512
+read-data clamps lie in the fence on VDD_SW, so with VDD_SW off these clamp
+enables float and the clamps no longer hold their outputs at 0. The layout
+flow puts a cell that placement or repair added in the region when every load
+that it drives is a region cell or a clamp input (flow/region_supply.tcl), and
+it counts the enable pin of a clamp as a clamp input. The enable tree must
+stay on VDD outside the fence, so the next full build must count only the
+data pin of a clamp as a region load. The scan clamp is enabled by _09530_
+directly.
+
+The bad inputs are listed below with their results.
+
+========================  ======  ============================================
+Target                    Result  Failure seen
+========================  ======  ============================================
+check-domains-bad-supply  passes  u_read_mux.g_bank[0].g_bit[0].u_clamp.u_and
+                                  in PD_AON with its VDD pin on VDD_SW, 1
+                                  supply failure; the isolation rule names the
+                                  clamp as well
+check-domains-bad-upf     passes  hold10222 in PD_AON with its VDD pin on
+                                  VDD_SW, 1 supply failure
+========================  ======  ============================================
+
+The UPF of the RTL, read against the same database, gives a supply failure
+for every instance on VDD_SW and for the element u_bank_region, which is no
+netlist instance, and the check stops because PD_BANKHI holds no netlist
+instance.

@@ -55,7 +55,7 @@ Liberty               views/oec_top_<corner>.lib, SS, TT and FF       views
 Netlist               views/oec_top.v, final, without fill and taps   views
 SPEF                  views/oec_top.spef                              views
 SDC                   views/oec_top_<mode>.sdc, each mode             views
-UPF                   views/oec_top.upf, copy of upf/oec_top.upf      views
+UPF                   views/oec_top.upf, of the final netlist         views
 Timing and IR tables  runs/<run>_tables.rst, each mode                tables RUN=<run>, after signoff
 Isolation simulation  build/checks/isolation/, build/checks_netlist/  checks, check-isolation-netlist
 MBIST simulation      build/checks/mbist/                             checks
@@ -486,6 +486,9 @@ run r12 follow, the stuck bank 5 case first.
 13 Power Intent
 ===============
 
+13.1 Intent
+-----------
+
 The power intent is written in UPF 2.1. PD_AON covers the whole block on the
 supply set SS_AON (VDD, VSS), and PD_BANKHI covers u_bank_region on SS_BANKHI
 (VDD_SW, VSS).
@@ -504,6 +507,52 @@ and no level shifters, because both rails share one voltage. The power states
 are ALL_ON and BANKHI_OFF (VDD on, VDD_SW off). Inputs of the region need no
 isolation because PD_AON is on whenever VDD_SW is on.
 
+13.2 Hand-off UPF
+-----------------
+
+upf/oec_top.upf states the intent on the RTL. The final netlist is flat, so
+neither the instance u_bank_region nor the port clamp_n is an object of it.
+The UPF view is therefore written from the final database by
+upf/write_upf.tcl, which keeps the supplies, strategy, clamp cells and power
+states of upf/oec_top.upf and replaces the region and the enable as follows.
+
+- PD_BANKHI lists every netlist instance that the layout flow assigned to the
+  region: the cells of the region's group and every cell placed inside the
+  fence. Fill and tap cells are physical only and are left out, as they are
+  left out of the netlist.
+- The isolation signal is the net of the flat netlist that reaches the enable
+  pins of the clamps through buffers and inverters. Its driver must read the
+  sequencer within four cells, and the writer stops otherwise.
+
+Element and net names are those of the netlist without the escape character,
+each one a Tcl list element, so a name with brackets is braced, for example
+{u_bank_region.u_lane4.address_q[0]$_DFF_P_}. Names change with every build,
+so the chip must take the UPF with the netlist of the same build. The UPF of
+the grade's final layout at revision 3 holds the instances listed below.
+
+====================================================  =======
+Instances                                             Count
+====================================================  =======
+PD_BANKHI, under u_bank_region (4 macros included)    1,116
+PD_BANKHI, added by placement, repair and clock tree  1,684
+PD_BANKHI, spare cells                                84
+PD_BANKHI, tie cells of the spares                    7
+PD_BANKHI in all                                      2,891
+PD_AON                                                44,583
+Fill and tap cells, in no domain                      242,089
+====================================================  =======
+
+Synthesis builds the clamp output of the sequencer twice. The net _20955_
+enables the 512 read-data clamps and _09530_ the scan clamp
+u_scan_clamp.u_and. ISO_BANKHI takes the first and excludes the region buffer
+in front of the scan clamp (load_slew9324), and a copy of the strategy,
+ISO_BANKHI_2, applies to that buffer with the second. use_interface_cell
+names both strategies.
+
+``make views`` copies the UPF into the views, and ``make check-domains``
+compares it with the supply pins of the final database (Irsina-OEC Simulation
+and Layout Checks, section 13).
+
 14 Integration Rules
 ====================
 
@@ -520,8 +569,9 @@ Keep-out M1     No chip M1 in x 145.260 to 145.561 um, y 186.300 to 186.327 um  
                 of the block in releases 1.1, 2.0 and 2.1. The M1 VSS pins of a
                 tap cell and two fillers reach 9 nm into the keep-out there,
                 which the LEF abstract does not show. The box adds the M1
-                spacing (18 nm) and end-of-line keep-out (31 nm). M2 to M7 are
-                free over the whole keep-out.
+                spacing (18 nm) and end-of-line keep-out (31 nm). From release
+                3.0 no cell shape enters the keep-out, and the rule lapses.
+                M2 to M7 are free over the whole keep-out.
 Drivers         Set by the chip on the Liberty models. A long wire is buffered     2.3, 5
                 near the pin.
 Resets          rst_n asserted at least 3 clk cycles with clk running, ring_rst_n  6
@@ -556,6 +606,12 @@ The items below are open at release 1.1, run r12.
 * In release 1.1 the SRAM clock of lane 3 arrives about 90 ps ahead of lanes
   0 to 2. Every path of that macro meets. Release 2.0 bounds the macro clock
   lead (Irsina-OEC Simulation and Layout Checks, section 11.4).
+* In the grade's final layout at revision 3, the 82 buffers and inverters
+  between the isolation signal and the 512 read-data clamps lie in the fence
+  on VDD_SW, so those clamp enables float while VDD_SW is off. The UPF lists
+  them in PD_BANKHI as they are placed. The layout flow must keep the enable
+  tree on VDD before the layout is released (Irsina-OEC Simulation and Layout
+  Checks, section 13.3).
 
 16 Speed Grade 0.9 GHz
 ======================
@@ -594,13 +650,17 @@ At 0.9 GHz the block takes 66.8 mW in func with the macros at 3.4 and 1.7 mW,
 1.30 % (VSS, func), 1.33 % (VSS, func_off) and 0.69 % (VDD_SW, scan_shift),
 estimates like those of section 4.
 
-The grade carries 456 spare cells and 38 tie cells for metal-only changes,
-listed with their positions and domains in doc/spare_cells.csv. Each group of
-12 spares (two inverters, two buffers, two NAND2, two NOR2, an AOI21, an
-AOI22, an AO22 that serves as a multiplexer, and a scan flop) is tied low by
-its own tie cell. A spare in the fence takes VDD_SW and serves only logic of
-PD_BANKHI. The spare flops are on no scan chain, and one taken into use stays
-off the chains unless the chain table is written again.
+The grade carries spare cells and tie cells for metal-only changes, listed
+with their positions and domains in doc/spare_cells.csv. Each group of 14
+spares (two inverters, two buffers, two NAND2, two NOR2, an OR2, an AO21, an
+AOI21, an AOI22, an AO22 that serves as a multiplexer, and a scan flop) is
+tied low by its own tie cell, 532 spares and 38 ties in all. The AO21 serves
+as an AND2 with its B input left tied, because the power intent lists every
+AND2 of the library as an isolation clamp (section 13). Releases 2.0 and 2.1
+have 12 spares a group, 456 in all, without the OR2 and the AO21. A spare in
+the fence takes VDD_SW and serves only logic of PD_BANKHI. The spare flops are
+on no scan chain, and one taken into use stays off the chains unless the chain
+table is written again.
 
 17 Release 2.1, Revision 3
 ==========================

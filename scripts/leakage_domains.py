@@ -14,8 +14,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import bump_map  # noqa: E402
 import check_floorplan as floorplan  # noqa: E402
+import upf_domains  # noqa: E402
 
-ALWAYS_ON = "PD_AON"
+PHYSICAL = "physical"
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 PARTS = ("internal_w", "switching_w", "leakage_w")
 REPORT_FIGURES = ("internal_power_mw", "switching_power_mw", "leakage_power_mw")
@@ -137,12 +138,12 @@ def read_layout(path):
 # ----------------------------------------------------------------------------
 # Domain of every instance
 # ----------------------------------------------------------------------------
-def domain_map(design, supplies, sizes, settings):
-    """Domain and macro flag of every component, by the fence as in domain_utilization.py."""
-    region = settings["region_name"]
-    hierarchy = re.compile(settings["region_pattern"])
-    supply_domains = {"VDD": ALWAYS_ON, "VDD_SW": region}
-    fence = bump_map.fence_box(design, region)
+def domain_map(design, supplies, sizes, settings, intent):
+    """Domain and macro flag of every component, by the UPF. Fill and taps are
+    physical cells of no domain."""
+    region = intent.switched()
+    hierarchy = re.compile(settings["region_pattern"].split("|")[0])
+    physical = set(floorplan.tcl_list(settings, "netlist_removed_cells"))
 
     domains = {}
     problems = []
@@ -150,21 +151,27 @@ def domain_map(design, supplies, sizes, settings):
         if master not in sizes:
             problems.append(f"{name} maps to no domain: no LEF size for {master}")
             continue
-        box = floorplan.component_box(design, sizes, name)
-        if box is None:
+        if place is None:
             problems.append(f"{name} maps to no domain: not placed")
             continue
-        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-        inside = fence[0] <= centre[0] <= fence[2] and fence[1] <= centre[1] <= fence[3]
-        domain = region if inside else ALWAYS_ON
+        if master in physical:
+            if name in intent.members:
+                problems.append(f"{name} ({master}) is physical only but listed in {intent.members[name]}")
+            domains[name] = (PHYSICAL, False, False)
+            continue
+        domain = intent.domain_of(name)
 
-        # The supply of the VDD pin must agree with the fence
+        # The supply of the VDD pin must be the power net of the domain
         supply = supplies.get(name)
-        if supply is not None and supply_domains.get(supply) != domain:
-            problems.append(f"{name} lies in {domain} but its VDD pin is on {supply}")
+        if supply is not None and supply != intent.power_of(domain):
+            problems.append(f"{name} is in {domain} but its VDD pin is on {supply}")
         if hierarchy.search(name) and domain != region:
-            problems.append(f"{name} is under the hierarchy of {region} but placed in {domain}")
+            problems.append(f"{name} is under the hierarchy of {region} but in {domain}")
         domains[name] = (domain, sizes[master][2] == "BLOCK", bool(hierarchy.search(name)))
+
+    missing = sorted(name for name in intent.members if name not in design.components)
+    if missing:
+        problems.append(f"{len(missing)} elements of {intent.path} are no component, the first {missing[0]}")
     return domains, problems
 
 
@@ -241,10 +248,10 @@ def run_facts(folder):
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
-def power_table(rows, domains, region):
+def power_table(rows, domains, always_on, region):
     """Instance count and internal, switching, leakage (W) by domain and part."""
     table = {(domain, part): [0, 0.0, 0.0, 0.0]
-             for domain in (ALWAYS_ON, region) for part in ("cells", "macros")}
+             for domain in (always_on, region, PHYSICAL) for part in ("cells", "macros")}
     outside = [0, 0.0]
     problems = []
     for name, (cell, values) in rows.items():
@@ -262,7 +269,7 @@ def power_table(rows, domains, region):
     return table, outside, problems
 
 
-def print_table(table, region):
+def print_table(table, always_on, region):
     print(f"{'Domain':<10} {'Part':<7} {'Instances':>9} {'Internal':>9} {'Switching':>9} "
           f"{'Leakage':>9} {'Total':>9}")
 
@@ -271,7 +278,7 @@ def print_table(table, region):
               + " ".join(f"{value * 1e3:>9.4f}" for value in entry[1:] + [sum(entry[1:])]))
 
     total = [0, 0.0, 0.0, 0.0]
-    for domain in (ALWAYS_ON, region):
+    for domain in (always_on, region):
         both = [0, 0.0, 0.0, 0.0]
         for part in ("cells", "macros"):
             entry = table[(domain, part)]
@@ -279,6 +286,11 @@ def print_table(table, region):
             both = [a + b for a, b in zip(both, entry)]
         line(domain, "all", both)
         total = [a + b for a, b in zip(total, both)]
+
+    # Fill and taps, in no domain
+    entry = table[(PHYSICAL, "cells")]
+    line(PHYSICAL, "cells", entry)
+    total = [a + b for a, b in zip(total, entry)]
     line("total", "", total)
     return total
 
@@ -286,30 +298,31 @@ def print_table(table, region):
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
-def check_folder(folder, def_path, settings, sizes, layouts):
-    region = settings["region_name"]
+def check_folder(folder, def_path, settings, sizes, layouts, intent):
+    always_on, region = intent.default, intent.switched()
     corner, source, mode, references = run_facts(folder)
     rows = read_instances(folder / "instances.tsv")
 
     def_path = Path(def_path) if def_path else folder.parent / "layout" / "final.def"
     if def_path not in layouts:
         design, supplies = read_layout(def_path)
-        layouts[def_path] = (domain_map(design, supplies, sizes, settings), len(design.components),
+        layouts[def_path] = (domain_map(design, supplies, sizes, settings, intent), len(design.components),
                              len(design.components) - len(supplies))
     (domains, problems), placed, unsupplied = layouts[def_path]
 
-    table, outside, missing = power_table(rows, domains, region)
+    table, outside, missing = power_table(rows, domains, always_on, region)
     problems = problems + missing
     if not missing and len(rows) != placed:
         problems.append(f"{len(rows)} instances listed, {placed} placed in {def_path}")
 
     print(f"leakage_domains: {folder}")
-    print(f"Mode {mode}, corner {corner} (libraries named in {source}), layout {def_path}\n")
+    print(f"Mode {mode}, corner {corner} (libraries named in {source}), layout {def_path}")
+    print(f"Domains of {intent.path}\n")
     print("Power by domain (mW)\n")
-    total = print_table(table, region)
+    total = print_table(table, always_on, region)
     print(f"\n{region} holds {outside[0]} instances outside the hierarchy of the region "
-          f"(added buffers, taps, fill, spares), with {outside[1] * 1e3:.4f} mW of leakage.")
-    print(f"{unsupplied} instances have no VDD connection in the DEF and take the domain of the fence.")
+          f"(cells added by layout, spares and ties), with {outside[1] * 1e3:.4f} mW of leakage.")
+    print(f"{unsupplied} instances have no VDD connection in the DEF and take their domain from the UPF alone.")
 
     # Totals against the run's own figures
     sums = [value * 1e3 for value in total[1:]]
@@ -331,6 +344,7 @@ def main():
     parser = argparse.ArgumentParser(description="Sign-off power of each mode by power domain")
     parser.add_argument("folders", nargs="+", help="power folders of sign-off runs")
     parser.add_argument("--def", dest="def_path", help="final DEF (default: the run's layout/final.def)")
+    parser.add_argument("--upf", required=True, help="UPF of the final netlist, which gives every domain")
     parser.add_argument("--settings", default=str(floorplan.SETTINGS))
     args = parser.parse_args()
 
@@ -342,12 +356,18 @@ def main():
     except (OSError, tkinter.TclError, KeyError, ValueError) as error:
         print(f"leakage_domains: FAIL cannot read the flow settings or LEFs: {error}")
         return 1
+    try:
+        intent = upf_domains.read_intent(args.upf)
+        intent.switched()
+    except upf_domains.UpfError as error:
+        print(f"leakage_domains: FAIL {error}")
+        return 1
 
     layouts = {}
     failed = 0
     for folder in args.folders:
         try:
-            problems = check_folder(Path(folder), args.def_path, settings, sizes, layouts)
+            problems = check_folder(Path(folder), args.def_path, settings, sizes, layouts, intent)
         except (CheckError, bump_map.DefError, KeyError, ValueError, IndexError) as error:
             problems = [str(error)]
         for problem in problems[:20]:

@@ -6,14 +6,16 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
-DOMAINS = ("PD_AON", "PD_BANKHI")
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import upf_domains  # noqa: E402
+
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 EXCLUDED = (("filler", "fillers"), ("tap", "taps"), ("decap", "decaps"),
             ("spare", "spare cells"), ("macro", "macros"))
 
 FLAVOUR_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
-BANK_REGION = re.compile(r"u_bank_region[./]")
 SPARE = re.compile(r"(^|[./])spare_")
 DEF_ESCAPE = re.compile(r"\\(.)")
 DEF_COMMENT = re.compile(r"(^|\s)#.*")
@@ -91,17 +93,30 @@ def main():
     parser = argparse.ArgumentParser(description="SLVT share of the logic cells in a DEF")
     parser.add_argument("def_path")
     parser.add_argument("--limit", type=float, default=32.0, help="SLVT share of the logic cells in percent")
+    parser.add_argument("--upf", help="power intent of the layout, whose domains split the table")
     args = parser.parse_args()
 
     try:
         records = component_records(args.def_path)
-    except CheckError as error:
+        intent = upf_domains.read_intent(args.upf) if args.upf else None
+    except (CheckError, upf_domains.UpfError) as error:
         print(f"vt_share: FAIL {error}")
         return 1
 
+    # The UPF must name components of this layout only
+    domains = []
+    if intent:
+        domains = [intent.default] + [name for name in intent.domains if name != intent.default]
+        names = {DEF_ESCAPE.sub(r"\1", escaped) for escaped, _ in records}
+        missing = sorted(name for name in intent.members if name not in names)
+        if missing:
+            print(f"vt_share: FAIL {len(missing)} elements of {args.upf} are no component of "
+                  f"{args.def_path}, the first {missing[0]}")
+            return 1
+
     # Classify every component
     excluded = dict.fromkeys((kind for kind, _ in EXCLUDED), 0)
-    counts = {domain: dict.fromkeys(FLAVOURS.values(), 0) for domain in DOMAINS}
+    counts = {domain: dict.fromkeys(FLAVOURS.values(), 0) for domain in domains + ["total"]}
     unknown = {}
     for escaped, master in records:
         name = DEF_ESCAPE.sub(r"\1", escaped)
@@ -113,19 +128,21 @@ def main():
         if not match:
             unknown.setdefault(master, escaped)
             continue
-        domain = "PD_BANKHI" if BANK_REGION.match(name) else "PD_AON"
-        counts[domain][FLAVOURS[match.group(1)]] += 1
+        flavour = FLAVOURS[match.group(1)]
+        counts["total"][flavour] += 1
+        if intent:
+            counts[intent.domain_of(name)][flavour] += 1
 
     if unknown:
         for master, escaped in sorted(unknown.items()):
             print(f"vt_share: FAIL flavour of master {master} unknown (instance {escaped})")
         return 1
 
-    # Table by domain
-    totals = {flavour: sum(counts[domain][flavour] for domain in DOMAINS) for flavour in FLAVOURS.values()}
-    rows = [(domain, counts[domain]) for domain in DOMAINS] + [("total", totals)]
+    # Table by domain of the UPF
+    totals = counts["total"]
+    rows = [(domain, counts[domain]) for domain in domains + ["total"]]
     columns = ["RVT", "LVT", "SLVT"] + (["SRAM"] if totals["SRAM"] else [])
-    print(f"vt_share: {args.def_path}")
+    print(f"vt_share: {args.def_path}" + (f", domains of {args.upf}" if intent else ""))
     print(f"{'domain':<10} {'logic':>8}" + "".join(f" {column:>8}" for column in columns) + f" {'SLVT share':>11}")
     for label, row in rows:
         logic = sum(row.values())

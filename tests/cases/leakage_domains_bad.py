@@ -65,6 +65,7 @@ CASES = [
 def main():
     parser = argparse.ArgumentParser(description="Bad power reports for leakage_domains.py")
     parser.add_argument("--power", required=True, help="power folder of a sign-off run")
+    parser.add_argument("--upf", required=True, help="UPF of the final netlist")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -90,7 +91,7 @@ def main():
         (folder / "power.log").write_text(log)
         (folder.parent / "report.json").write_text(report)
 
-        result = subprocess.run([sys.executable, str(CHECK), str(folder), "--def", str(layout)],
+        result = subprocess.run([sys.executable, str(CHECK), str(folder), "--def", str(layout), "--upf", args.upf],
                                 capture_output=True, text=True)
         (folder.parent / "check.log").write_text(result.stdout + result.stderr)
         prefix = "leakage_domains: FAIL "

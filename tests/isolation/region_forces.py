@@ -8,7 +8,9 @@ import re
 import sys
 from pathlib import Path
 
-REGION_PREFIXES = ("u_bank_region.", "u_bank_region/")
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+import upf_domains  # noqa: E402
+
 CLAMP_NAME = re.compile(r"(^|[./])u_(scan_)?clamp[./]u_and$")
 CLAMP_MASTER = re.compile(r"^AND2x\d+_ASAP7_75t_(R|L|SL)$")
 REGISTER_MASTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
@@ -245,10 +247,6 @@ def parse_connections(words, widths, path, cell_name):
 # ----------------------------------------------------------------------------
 # Selection
 # ----------------------------------------------------------------------------
-def in_region(cell):
-    return cell is not None and cell.startswith(REGION_PREFIXES)
-
-
 def find_register(netlist, masters, base):
     """Output pin and net of the register named base, with any suffix."""
     found = [cell for cell in masters if REGISTER_MASTER.match(masters[cell])
@@ -261,11 +259,11 @@ def find_register(netlist, masters, base):
     return found[0], outputs[0]
 
 
-def region_behind(netlist, net, masters, connections):
-    """True when net comes from a region cell, through layout buffers at most."""
+def region_behind(netlist, net, masters, connections, region):
+    """True when net comes from a region cell, through buffers at most."""
     for _ in range(16):
         cell = netlist.drivers.get(net, (None, None))[0]
-        if in_region(cell):
+        if cell in region:
             return True
         if cell is None or not BUFFER_MASTER.match(masters[cell]):
             return False
@@ -273,10 +271,10 @@ def region_behind(netlist, net, masters, connections):
     return False
 
 
-def contained(netlist, net, masters, seen, clamp_inputs):
+def contained(netlist, net, masters, seen, clamp_inputs, region):
     """True when every path from net ends in a region cell or a clamp input."""
     for cell, pin in netlist.loads.get(net, []):
-        if in_region(cell) or cell in seen:
+        if cell in region or cell in seen:
             continue
         if (cell, pin) in clamp_inputs:
             continue
@@ -284,61 +282,114 @@ def contained(netlist, net, masters, seen, clamp_inputs):
             return False
         seen.add(cell)
         for _, next_net in netlist.outputs.get(cell, []):
-            if not contained(netlist, next_net, masters, seen, clamp_inputs):
+            if not contained(netlist, next_net, masters, seen, clamp_inputs, region):
                 return False
     return True
 
 
-def select(netlist):
+def signal_net(netlist, name):
+    """Netlist net of a UPF signal, whose name carries no escape."""
+    for net in (name, reference(name)):
+        if net in netlist.drivers:
+            return net
+    fail(f"isolation signal {name} is no driven net of the netlist")
+
+
+def enable_loads(netlist, masters, signals):
+    """Pins that each isolation signal reaches through buffers and inverters, with
+    the count of inverters passed, and the buffers and inverters themselves."""
+    pins = {}
+    cells = []
+    for signal in signals:
+        todo = [(signal, 0)]
+        while todo:
+            net, inversions = todo.pop()
+            for cell, pin in netlist.loads.get(net, []):
+                if cell is None:
+                    continue
+                if not BUFFER_MASTER.match(masters[cell]):
+                    pins[(cell, pin)] = inversions
+                elif cell not in cells:
+                    cells.append(cell)
+                    for _, next_net in netlist.outputs.get(cell, []):
+                        todo.append((next_net, inversions + masters[cell].startswith("INV")))
+    return pins, cells
+
+
+def select(netlist, region, region_name, signals):
     masters = {name: master for name, master, _ in netlist.cells}
     connections = {name: pins for name, _, pins in netlist.cells}
+    problems = []
 
     # Nets leaving the region
     leaving = []
     for net, (cell, _) in netlist.drivers.items():
-        if in_region(cell) and any(not in_region(load) for load, _ in netlist.loads.get(net, [])):
+        if cell in region and any(load not in region for load, _ in netlist.loads.get(net, [])):
             leaving.append(net)
     if not leaving:
         fail("no net leaves the region")
 
     # Region registers and macros
-    region_registers = [cell for cell in masters if in_region(cell) and REGISTER_MASTER.match(masters[cell])]
-    region_macros = [cell for cell in masters if in_region(cell) and masters[cell].startswith("fakeram")]
+    region_registers = [cell for cell in masters if cell in region and REGISTER_MASTER.match(masters[cell])]
+    region_macros = [cell for cell in masters if cell in region and masters[cell].startswith("fakeram")]
     register_nets = [net for cell in region_registers for _, net in netlist.outputs.get(cell, [])]
 
-    # Clamps
+    # Clamps, whose enable is the input that an isolation signal of the UPF
+    # reaches, since timing repair may swap the two inputs. A clamp off every
+    # isolation signal takes the input that the region drives as its data pin.
     clamps = [cell for cell in masters
-              if not in_region(cell) and CLAMP_NAME.search(cell) and CLAMP_MASTER.match(masters[cell])]
+              if cell not in region and CLAMP_NAME.search(cell) and CLAMP_MASTER.match(masters[cell])]
     if not clamps:
         fail("no clamp cell found")
-    # Timing repair may swap the two inputs of a clamp, so its data pin is the
-    # one that the region drives and the other one is the enable
+    enables, enable_cells = enable_loads(netlist, masters, signals)
+    switched = [cell for cell in enable_cells if cell in region]
+    if switched:
+        problems.append(f"the isolation enable passes {len(switched)} cells of {region_name}, which are off "
+                        f"with the region: {', '.join(switched[:4])}")
     clamp_inputs = set()
     clamp_pins = {}
     for cell in clamps:
         pins = connections[cell]
         if not {"A", "B", "Y"} <= set(pins) or None in (pins["A"][0], pins["B"][0], pins["Y"][0]):
             fail(f"clamp {cell} lacks a pin or has a constant on one")
-        from_region = [pin for pin in ("A", "B") if region_behind(netlist, pins[pin][0], masters, connections)]
-        if len(from_region) != 1:
-            fail(f"clamp {cell} has {len(from_region)} inputs driven from the region, "
-                 f"A {pins['A'][0]} and B {pins['B'][0]}")
-        data = from_region[0]
+        enable = [pin for pin in ("A", "B") if (cell, pin) in enables]
+        if len(enable) == 1:
+            data = "B" if enable[0] == "A" else "A"
+            if enables[(cell, enable[0])] % 2:
+                problems.append(f"the enable of clamp {cell} passes an odd count of inverters")
+            if not region_behind(netlist, pins[data][0], masters, connections, region):
+                fail(f"clamp {cell} has no input driven from the region, A {pins['A'][0]} and B {pins['B'][0]}")
+        elif not enable:
+            from_region = [pin for pin in ("A", "B")
+                           if region_behind(netlist, pins[pin][0], masters, connections, region)]
+            if len(from_region) != 1:
+                fail(f"clamp {cell} has {len(from_region)} inputs driven from the region and none on an "
+                     f"isolation signal, A {pins['A'][0]} and B {pins['B'][0]}")
+            data = from_region[0]
+            problems.append(f"clamp {cell} is enabled by no isolation signal of the UPF")
+        else:
+            fail(f"clamp {cell} has both inputs on an isolation signal")
         clamp_pins[cell] = (data, "B" if data == "A" else "A")
         clamp_inputs.add((cell, data))
 
-    clamp_nets = [connections[cell][clamp_pins[cell][0]][0] for cell in clamps]
-    forced = list(dict.fromkeys(leaving + clamp_nets + register_nets))
+    # Layout buffers of the region feed the clamps, so every clamp input is a
+    # net leaving the region and needs no force of its own
+    leaving_nets = set(leaving)
+    for cell in clamps:
+        net = connections[cell][clamp_pins[cell][0]][0]
+        if net not in leaving_nets:
+            problems.append(f"clamp {cell} is fed by the always-on {netlist.drivers[net][0]} ahead of it")
+    forced = list(dict.fromkeys(leaving + register_nets))
 
     # Loads past the border: clamp inputs, layout buffers back into the region, or neither
     buffered = []
     unclamped = []
     for net in leaving:
         for cell, pin in netlist.loads.get(net, []):
-            if in_region(cell) or (cell, pin) in clamp_inputs:
+            if cell in region or (cell, pin) in clamp_inputs:
                 continue
             if cell is not None and BUFFER_MASTER.match(masters[cell]) and all(
-                    contained(netlist, output, masters, {cell}, clamp_inputs)
+                    contained(netlist, output, masters, {cell}, clamp_inputs, region)
                     for _, output in netlist.outputs.get(cell, [])):
                 buffered.append((net, cell))
             else:
@@ -347,7 +398,7 @@ def select(netlist):
     # Always-on registers, output ports and clamp outputs
     probed = {}
     for cell, master in masters.items():
-        if in_region(cell):
+        if cell in region:
             continue
         if REGISTER_MASTER.match(master) or master.startswith("fakeram"):
             for pin, net in netlist.outputs.get(cell, []):
@@ -377,6 +428,8 @@ def select(netlist):
         "probed": list(probed.items()),
         "sequencer": sequencer,
         "core_reset": core_reset,
+        "enable_cells": enable_cells,
+        "problems": problems,
     }
 
 
@@ -525,6 +578,7 @@ def write_probe(path, selection, instances):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", type=Path, required=True)
+    parser.add_argument("--upf", type=Path, required=True, help="power intent of the netlist")
     parser.add_argument("--top", default="oec_top")
     parser.add_argument("--models", nargs="+", required=True, help="Verilog models of every master")
     parser.add_argument("--instances", required=True, help="unknown, low and high instance paths")
@@ -534,19 +588,44 @@ def main():
 
     models = read_models(args.models)
     netlist = read_netlist(args.netlist, models, args.top)
-    selection = select(netlist)
     masters = {name: master for name, master, _ in netlist.cells}
+
+    # Region and enables of the UPF
+    try:
+        intent = upf_domains.read_intent(args.upf)
+        region_name = intent.switched()
+    except upf_domains.UpfError as error:
+        fail(str(error))
+    region = {name for name, domain in intent.members.items() if domain == region_name}
+    missing = sorted(region - set(masters))
+    if missing:
+        fail(f"{len(missing)} elements of {region_name} in {args.upf} are no cell of {args.netlist}, "
+             f"the first {missing[0]}")
+    signals = [signal_net(netlist, strategy["signal"])
+               for strategy in intent.isolation.values() if strategy["domain"] == region_name]
+    if not signals:
+        fail(f"{args.upf} has no isolation signal for {region_name}")
+    print(f"region_forces: {region_name} of {args.upf} holds {len(region)} cells, "
+          f"isolation signals {', '.join(signals)}")
+
+    # Faults of the power intent are reported here and left to the run, which
+    # fails on any of them that reaches an always-on signal
+    selection = select(netlist, region, region_name, signals)
+    for problem in selection["problems"][:20]:
+        print(f"region_forces: {problem}")
     macro_widths = {macro: len(models[masters[macro]]["rd_out"][1]) for macro in selection["macros"]}
 
-    for net, cell in selection["unclamped"]:
+    for net, cell in selection["unclamped"][:20]:
         print(f"region_forces: {net} reaches {cell} without a clamp")
     write_region(args.region_out, selection, macro_widths)
     write_probe(args.probe_out, selection, args.instances.split(","))
     print(f"region_forces: {len(netlist.cells)} cells, {len(selection['leaving'])} nets leave the region, "
           f"{len(selection['registers'])} region registers, {len(selection['forced'])} nets forced, "
           f"{len(selection['macros'])} region macros")
-    print(f"region_forces: {len(selection['clamps'])} clamps, {len(selection['buffered'])} border loads are "
-          f"layout buffers towards the region or a clamp, {len(selection['unclamped'])} unclamped")
+    print(f"region_forces: {len(selection['clamps'])} clamps behind {len(selection['enable_cells'])} enable "
+          f"buffers, {len(selection['problems'])} faults of the power intent")
+    print(f"region_forces: {len(selection['buffered'])} border loads are layout buffers towards the region or "
+          f"a clamp, {len(selection['unclamped'])} unclamped")
     print(f"region_forces: {len(selection['probed'])} always-on bits probed")
 
 
