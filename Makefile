@@ -13,94 +13,78 @@ PYTHON_EXE        ?= /opt/eda/bin/python
 SIGNOFF_JOBS ?= 4
 
 # ----------------------------------------------------------------------------
-# Speed grades
+# Parts
 # ----------------------------------------------------------------------------
-# Release 1.1 (0.8 GHz) by default: revision 2 as an ECO on the routed database
-# of release 1.0, so its final layout and every check of it come from the
-# ECO's folder. GRADE=g900 selects the 0.9 GHz grade, a full build of its own
-# with its own design file, constraints and sign-off configurations.
-GRADE    ?=
-REVISION ?=
+# One layout serves both parts. It is built by the 0.9 GHz grade's flow at
+# 1.111 ns into build/g900, at a pinned thread count since the layout repeats
+# exactly only at a fixed count. GRADE selects the part that is signed off:
+# empty for the 0.8 GHz part, g900 for the 0.9 GHz part.
+GRADE ?=
 ifneq ($(REVISION),)
-ifneq ($(GRADE)-$(REVISION),g900-3)
-$(error revision $(REVISION) is made on the 0.9 GHz part only: make GRADE=g900 REVISION=3)
+$(error revision 3 is the source of this tree; release 2.1 is rebuilt by make release-2.1)
 endif
-endif
-ifeq ($(GRADE),)
-CONFIG         := signoff/oec_top.toml
-BUILD_DIR      := build/oec_top
-FINAL_DIR      := build/eco
-PERIOD_SDC     := constraints/oec_top_period.sdc
-POWER_PREFIX   := signoff/oec_top_
-else ifeq ($(GRADE),g900)
-CONFIG         := signoff/oec_top_g900.toml
+
 BUILD_DIR      := build/g900
 FINAL_DIR      := build/g900
-PERIOD_SDC     := constraints/g900/oec_top_period.sdc
-POWER_PREFIX   := signoff/oec_top_g900_
-DESIGN_JSON    := design_g900.json
-BENCH_PERIOD   := 1.111
-# Release 2.0 was built at 8 layout threads, and the layout repeats exactly only
-# at a fixed count, so the grade pins it
-override LAYOUT_THREADS := 8
-BENCH_DIR      := build/g900/tb
 LAYOUT_DIR     := build/g900
 LAYOUT_NETLIST := build/g900/synth/oec_top.v
 LAYOUT_SDC     := constraints/g900/oec_top_flow.sdc
 SYNTH_SDC      := constraints/g900/oec_top_synth.sdc
-VIEWS_SDC      := constraints/g900/oec_top_views.sdc
-SIGNOFF_TOML   := $(CONFIG)
-NETLIST_ISO_DIR := build/g900/checks_netlist
-SCAN_DIR       := build/g900/checks_scan/scan
-SKEW_DIR       := build/g900/checks_scan/skew
+POWER_LIMITS   := signoff/oec_top_g900.limits.toml
+SYNTH_DESIGN   := design_g900.json
+override LAYOUT_THREADS := 8
 export SDC_FILE := $(LAYOUT_SDC)
-# Release 2.1: revision 3 by a metal-only ECO on the layout of release 2.0,
-# which a make of its own rebuilds and checks. Synthesis of the revision 3
-# copies and the ECO's stages use folders of their own.
-ifeq ($(REVISION),3)
-CONFIG         := signoff/oec_top_g900_eco.toml
-BUILD_DIR      := build/g900eco
-FINAL_DIR      := build/g900eco
-POWER_PREFIX   := signoff/oec_top_g900_eco_
-DESIGN_JSON    := design_g900_eco.json
-BENCH_DIR      := build/g900eco/tb
-LAYOUT_DIR     := build/g900eco/unused
-LAYOUT_NETLIST := build/g900eco/synth/oec_top.v
-SIGNOFF_TOML   := $(CONFIG)
-NETLIST_ISO_DIR := build/g900eco/checks_netlist
-SCAN_DIR       := build/g900eco/checks_scan/scan
-SKEW_DIR       := build/g900eco/checks_scan/skew
-override BENCH_LIST := build/rev3/bench.f
-export CHECKS_DIR := build/g900eco/checks
-export DESIGN_JSON
-endif
-else
-$(error unknown speed grade $(GRADE): leave it empty for release 1.1, or g900)
-endif
+
 ifeq ($(GRADE),)
-SIGNOFF_START  :=
-GRADE_CHECKS   := eco-rtl eco-rtl-bad eco-equivalence eco-equivalence-bad eco-screen eco-screen-bad \
-                  release-1.1-start-floorplan check-release-1.1-eco
+CONFIG         := signoff/oec_top.toml
+PERIOD_SDC     := constraints/oec_top_period.sdc
+PART_SDC       := constraints/oec_top_flow.sdc
+VIEWS_SDC      := constraints/oec_top_views.sdc
+POWER_PREFIX   := signoff/oec_top_
+DESIGN_JSON    := design.json
+BENCH_PERIOD   := 1.25
+OTHER_PERIOD   := 1.111
+VIEWS_DIR      := build/g900/views_0_8ghz
+OLDER_RELEASE  := 1.1
+OLDER_BUILD    := build/release-1.1/src/build/eco
+OLDER_ARGS     :=
+else ifeq ($(GRADE),g900)
+CONFIG         := signoff/oec_top_g900.toml
+PERIOD_SDC     := constraints/g900/oec_top_period.sdc
+PART_SDC       := constraints/g900/oec_top_flow.sdc
+VIEWS_SDC      := constraints/g900/oec_top_views.sdc
+POWER_PREFIX   := signoff/oec_top_g900_
+DESIGN_JSON    := design_g900.json
+BENCH_PERIOD   := 1.111
+OTHER_PERIOD   := 1.25
+VIEWS_DIR      := build/g900/views
+OLDER_RELEASE  := 2.1
+OLDER_BUILD    := build/release-2.1/src/build/g900eco
+OLDER_ARGS     := GRADE=g900 REVISION=3
 else
-SIGNOFF_START  := build/release-1.1/checked
-GRADE_CHECKS   := release-1.1 check-lef-grade check-lef-grade-bad check-bumps check-bumps-bad check-spares check-spares-bad \
-                  check-bench-period
+$(error unknown part $(GRADE): leave GRADE empty for the 0.8 GHz part, or set g900)
 endif
-# Release 2.1 checks its start against release 2.0's digests, the patch by
-# its screen and proof, its spares, and its abstract against release 2.0's
-ifeq ($(REVISION),3)
-SIGNOFF_START  := build/g900eco/start.sha256 build/g900/views/oec_top.lef rev3-copies
-GRADE_CHECKS   := release-1.1 rev3-start spare-choice spare-screen spare-screen-bad spare-equivalence-bad \
-                  check-lef-grade check-lef-grade-bad check-bumps check-bumps-bad check-spares check-spares-bad \
-                  check-bench-period
-SPARE_LIST     := doc/spare_cells_2_1.csv
-SPARE_USED     := --used eco/revision3_spares.patch
-REFERENCE_LEF  := build/g900/views/oec_top.lef
-BUMPS_DEF      := build/g900eco/final/oec_top.def
-FLOORPLAN_DIR  := build/g900
-FLOORPLAN_START := build/g900eco/start.sha256
-ECO_CELLS_FILE := build/g900eco/rewire/eco_cells.txt
-endif
+
+# The release that the part replaces, whose views and timing it is compared
+# with
+OLDER_VIEWS     := $(OLDER_BUILD)/views
+OLDER_LAYOUT    := $(OLDER_BUILD)/final
+
+# Checks of each part run in a folder of their own, so that the two parts can
+# be signed off side by side
+SIGNOFF_TOML    := $(CONFIG)
+PART_DIR        := build/parts/$(basename $(notdir $(CONFIG)))
+BENCH_DIR       := $(PART_DIR)/tb
+export CHECKS_DIR := $(PART_DIR)/checks
+NETLIST_ISO_DIR := $(PART_DIR)/checks_netlist
+SCAN_DIR        := $(PART_DIR)/checks_scan/scan
+SKEW_DIR        := $(PART_DIR)/checks_scan/skew
+SKEW_SDC        := $(PART_SDC)
+DOMAINS_DIR     := $(PART_DIR)/checks_domains
+RING_PAIR_DIR   := $(PART_DIR)/ring_pair
+SIGNOFF_START   := build/release-1.1/checked
+PART_CHECKS     := check-lef-grade check-lef-grade-bad check-lef-2.0 check-bumps check-bumps-bad check-spares check-spares-bad \
+                   check-bench-period
 SIGNOFF_NAME        := $(basename $(notdir $(CONFIG)))
 SCAN_FINAL          := $(FINAL_DIR)/final
 SKEW_FINAL          := $(FINAL_DIR)/final
@@ -113,8 +97,9 @@ help:
 	@echo "make model       Murphi models of the protocol and the pipeline"
 	@echo "make checks      four-state checks: reset, isolation, MBIST"
 	@echo "make place       synthesis through detailed placement"
-	@echo "make eco         release 1.0 rebuilt and the ECO of revision 2 to GDS"
-	@echo "make signoff     the ECO layout, the sign-off command and own checks"
+	@echo "make signoff     the layout, the sign-off command and own checks of the"
+	@echo "                 0.8 GHz part (GRADE=g900: the 0.9 GHz part)"
+	@echo "make release-3.0 the layout against the digests of release 3.0"
 
 # ----------------------------------------------------------------------------
 # Tool rules
@@ -122,18 +107,13 @@ help:
 include tools/synth.mk
 include tools/layout.mk
 include tools/checks.mk
+include upf/upf.mk
 include model/model.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/skew.mk
-include eco/revision3.mk
 include tb/bench.mk
 include tb/power_modes.mk
-include tools/eco.mk
-ifeq ($(REVISION),3)
-include tools/metal_eco.mk
-endif
-include eco/eco.mk
 include tools/ring_pair.mk
 include releases/releases.mk
 include tests/cases/lef_compare.mk
@@ -145,21 +125,16 @@ include tests/cases/lef_compare.mk
 place-global: layout-place-global
 place: layout-place
 
-# A metal-only release keeps the placement of its start, whose stages it
-# checks
-FLOORPLAN_DIR   ?= $(BUILD_DIR)
-FLOORPLAN_START ?= layout-place
-check-floorplan: $(FLOORPLAN_START) $(FINAL_DIR)/final/oec_top.def
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(FLOORPLAN_DIR)/place_detail/oec_top.def \
-	  --scan-def $(FLOORPLAN_DIR)/scan/oec_top.def --final-def $(FINAL_DIR)/final/oec_top.def \
-	  --known-misses scripts/keepout_known.toml
-	$(PYTHON_EXE) tests/cases/check_floorplan_mutants.py --def $(FLOORPLAN_DIR)/place_detail/oec_top.def \
-	  --scan-def $(FLOORPLAN_DIR)/scan/oec_top.def --final-def $(FINAL_DIR)/final/oec_top.def \
-	  --known-misses scripts/keepout_known.toml --work $(BUILD_DIR)/check_floorplan
+check-floorplan: layout-place $(FINAL_DIR)/final/oec_top.def
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(BUILD_DIR)/place_detail/oec_top.def \
+	  --scan-def $(BUILD_DIR)/scan/oec_top.def --final-def $(FINAL_DIR)/final/oec_top.def
+	$(PYTHON_EXE) tests/cases/check_floorplan_mutants.py --def $(BUILD_DIR)/place_detail/oec_top.def \
+	  --scan-def $(BUILD_DIR)/scan/oec_top.def --final-def $(FINAL_DIR)/final/oec_top.def \
+	  --work $(PART_DIR)/check_floorplan
 
 # The README picture is generated: this rule writes it, and says so inside it
 PICTURE_STAGE ?= place_detail
-PICTURE_NAME  := $(if $(GRADE),oec_top_$(GRADE)$(if $(REVISION),_rev$(REVISION)),oec_top)
+PICTURE_NAME  := oec_top_3_0
 PICTURE_DIR    = $(if $(filter final,$(PICTURE_STAGE)),$(FINAL_DIR),$(BUILD_DIR))
 picture: $(PICTURE_DIR)/$(PICTURE_STAGE)/oec_top.def
 	QT_QPA_PLATFORM=offscreen STAGE=$(PICTURE_STAGE) RESULTS_DIR=$(PICTURE_DIR) \
@@ -171,8 +146,9 @@ picture: $(PICTURE_DIR)/$(PICTURE_STAGE)/oec_top.def
 # The committed bump map must be the one that the grid gives
 .PHONY: check-bumps
 check-bumps: $(BUMPS_DEF)
-	$(PYTHON_EXE) scripts/bump_map.py --def $< --output $(BUILD_DIR)/bumps.toml
-	diff <(grep -v '^#' signoff/oec_top.bumps.toml) <(grep -v '^#' $(BUILD_DIR)/bumps.toml)
+	mkdir -p $(PART_DIR)
+	$(PYTHON_EXE) scripts/bump_map.py --def $< --output $(PART_DIR)/bumps.toml
+	diff <(grep -v '^#' signoff/oec_top.bumps.toml) <(grep -v '^#' $(PART_DIR)/bumps.toml)
 
 # SLVT share of the logic cells, two cases that must fail on the share and one
 # with SLVT fillers that must pass
@@ -180,14 +156,14 @@ VT_BAD_CASES := tests/cases/vt_share_slvt.def tests/cases/vt_share_hidden_slvt.d
 .PHONY: check-vt
 check-vt: layout-place
 	python3 scripts/vt_share.py $(BUILD_DIR)/place_detail/oec_top.def
-	mkdir -p $(BUILD_DIR)/vt_bad
+	mkdir -p $(PART_DIR)/vt_bad
 	for bad in $(VT_BAD_CASES); do \
-	  ! python3 scripts/vt_share.py $$bad > $(BUILD_DIR)/vt_bad/$$(basename $$bad .def).log || exit 1; \
-	  grep -q 'FAIL SLVT share' $(BUILD_DIR)/vt_bad/$$(basename $$bad .def).log || exit 1; done
+	  ! python3 scripts/vt_share.py $$bad > $(PART_DIR)/vt_bad/$$(basename $$bad .def).log || exit 1; \
+	  grep -q 'FAIL SLVT share' $(PART_DIR)/vt_bad/$$(basename $$bad .def).log || exit 1; done
 	python3 scripts/vt_share.py tests/cases/vt_share_slvt_fill.def
 
-# Every bench run of the sign-off run at the grade's period, which must not
-# also be read as 1.25 ns
+# Every bench run of the sign-off run at the part's period, which must not
+# also be read as the other part's
 bench_period_runs = cmds=$$(ls build/signoff/$(SIGNOFF_NAME)/bench/run.*.log.cmd); \
   total=$$(echo "$$cmds" | wc -l); \
   found=$$(grep -l -E -- '\+period_ns=$(1)( |$$)' $$cmds | wc -l); \
@@ -195,7 +171,7 @@ bench_period_runs = cmds=$$(ls build/signoff/$(SIGNOFF_NAME)/bench/run.*.log.cmd
 .PHONY: check-bench-period
 check-bench-period:
 	$(call bench_period_runs,$(BENCH_PERIOD))
-	! { $(call bench_period_runs,1.25); }
+	! { $(call bench_period_runs,$(OTHER_PERIOD)); }
 
 # Spare cells of the final layout, against the committed list, and bad wiring
 # that must fail
@@ -203,11 +179,12 @@ check-bench-period:
 SPARE_LIST ?= doc/spare_cells.csv
 SPARE_USED ?=
 check-spares: $(FINAL_DIR)/final/oec_top.def
-	python3 scripts/spare_list.py --def $< $(SPARE_USED) --out $(BUILD_DIR)/spare_cells.csv
-	diff <(grep -v '^#' $(SPARE_LIST)) <(grep -v '^#' $(BUILD_DIR)/spare_cells.csv)
+	mkdir -p $(PART_DIR)
+	python3 scripts/spare_list.py --def $< $(SPARE_USED) --out $(PART_DIR)/spare_cells.csv
+	diff <(grep -v '^#' $(SPARE_LIST)) <(grep -v '^#' $(PART_DIR)/spare_cells.csv)
 
 check-spares-bad: $(FINAL_DIR)/final/oec_top.def
-	python3 tests/cases/spare_list_mutants.py --def $< $(SPARE_USED) --work $(BUILD_DIR)/spare_mutants
+	python3 tests/cases/spare_list_mutants.py --def $< $(SPARE_USED) --work $(PART_DIR)/spare_mutants
 
 spare-list: $(FINAL_DIR)/final/oec_top.def
 	python3 scripts/spare_list.py --def $< $(SPARE_USED) --out $(SPARE_LIST)
@@ -249,10 +226,9 @@ signoff-function:
 signoff-early: layout-place
 	signoff run $(CONFIG) --early $(BUILD_DIR)/place_detail/oec_top.def --out build/signoff/$(SIGNOFF_NAME)_early -j $(SIGNOFF_JOBS)
 
-# Release 1.0 rebuilt, the ECO to GDS, the synthesis of the new RTL that
-# equivalence compares the ECO with, the whole sign-off run and the project's
-# own checks on the ECO layout. RECORD=--record writes the figures to
-# runs/signoff.csv.
+# The layout to GDS, release 1.1 rebuilt for the frozen pins and outline, the
+# whole sign-off run of the part and the project's own checks. RECORD=--record
+# writes the figures to runs/signoff.csv.
 RECORD ?=
 .PHONY: signoff own-checks
 signoff: layout-final $(SYNTH_NETLIST) $(SIGNOFF_START)
@@ -260,18 +236,12 @@ signoff: layout-final $(SYNTH_NETLIST) $(SIGNOFF_START)
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) signoff-power-modes || status=1; exit $$status
 
-# Release 1.1 adds the checks of its ECO and the floorplan of its start; the
-# grade adds its abstract and bump map against release 1.1's, its spare cells
-# and the rebuild of release 1.1
+# Both parts add the abstract and bump map against release 1.1's, the spare
+# cells and the bench period of the part
 own-checks: checks check-isolation-netlist check-isolation-netlist-bad check-scan check-scan-bad \
-    check-skew check-skew-bad check-floorplan $(GRADE_CHECKS)
-	python3 scripts/vt_share.py $(FINAL_DIR)/final/oec_top.def
+    check-skew check-skew-bad check-floorplan check-domains check-domains-bad $(PART_CHECKS)
+	python3 scripts/vt_share.py $(FINAL_DIR)/final/oec_top.def --upf $(UPF_FINAL)
 	$(PYTHON_EXE) scripts/domain_utilization.py --def $(FINAL_DIR)/final/oec_top.def
-
-.PHONY: release-1.1-start-floorplan
-release-1.1-start-floorplan:
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(RELEASE_SRC)/build/oec_top/place_detail/oec_top.def \
-	  --scan-def $(RELEASE_SRC)/build/oec_top/scan/oec_top.def
 
 # Timing and IR tables of a run from the outputs of `make signoff` and
 # `make signoff-power-modes`, written into runs/
@@ -285,13 +255,13 @@ tables:
 # Power of every mode by power domain from the sign-off power reports, and
 # bad copies of the func report that must fail
 .PHONY: leakage-domains leakage-domains-bad
-leakage-domains:
-	$(PYTHON_EXE) scripts/leakage_domains.py $(POWER_SIGNOFF_DIR)/$(SIGNOFF_NAME)/power \
+leakage-domains: $(UPF_FINAL)
+	$(PYTHON_EXE) scripts/leakage_domains.py --upf $(UPF_FINAL) $(POWER_SIGNOFF_DIR)/$(SIGNOFF_NAME)/power \
 	  $(foreach mode,$(POWER_MODES),$(POWER_SIGNOFF_DIR)/$(notdir $(POWER_PREFIX))$(mode)_power/power)
 
-leakage-domains-bad:
-	$(PYTHON_EXE) tests/cases/leakage_domains_bad.py --power $(POWER_SIGNOFF_DIR)/$(SIGNOFF_NAME)/power \
-	  --work $(BUILD_DIR)/leakage_bad
+leakage-domains-bad: $(UPF_FINAL)
+	$(PYTHON_EXE) tests/cases/leakage_domains_bad.py --upf $(UPF_FINAL) --power $(POWER_SIGNOFF_DIR)/$(SIGNOFF_NAME)/power \
+	  --work $(PART_DIR)/leakage_bad
 
 # ----------------------------------------------------------------------------
 # Timing reports on the sign-off parasitics
@@ -299,7 +269,7 @@ leakage-domains-bad:
 # One session per corner and mode, with the sign-off run's parasitics and its
 # copies of the flop libraries, after `make signoff`
 SIGNOFF_OUT   ?= build/signoff/$(SIGNOFF_NAME)
-TIMING_DIR    ?= $(FINAL_DIR)/timing
+TIMING_DIR    ?= $(PART_DIR)/timing
 NLDM_DIR      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 signoff_libs   = $(foreach vt,RVT LVT SLVT,$(NLDM_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                  $(NLDM_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -311,7 +281,7 @@ timing_session = TIMING_NETLIST=$(FINAL_DIR)/final/oec_top.v TIMING_SPEF=$(SIGNO
                  TIMING_LIBERTY="$(call signoff_libs,$(1))" TIMING_CORNER=$(1) TIMING_MODE=$(2) \
                  TIMING_SDC="$(PERIOD_SDC) constraints/oec_top_$(2).sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc"
 
-.PHONY: macro-clock-paths eco-paths
+.PHONY: macro-clock-paths
 macro-clock-paths:
 	mkdir -p $(TIMING_DIR)
 	for corner in SS FF; do \
@@ -319,28 +289,17 @@ macro-clock-paths:
 	    > $(TIMING_DIR)/macro_clock_$$corner.log 2>&1 || { tail -5 $(TIMING_DIR)/macro_clock_$$corner.log; exit 1; }; \
 	  sed -n '/^SRAM clock pins/,$$p' $(TIMING_DIR)/macro_clock_$$corner.log; done
 
-# Worst setup and hold path through the cells that the ECO added, each mode
-ECO_CELLS_FILE ?= $(ECO_DIR)/repair/eco_cells.txt
-eco-paths: $(FINAL_DIR)/final/oec_top.v
-	mkdir -p $(TIMING_DIR)
-	for mode in func func_off scan_shift; do for corner in SS FF; do \
-	  $(call timing_session,$${corner},$${mode}) TIMING_ECO_CELLS=$(ECO_CELLS_FILE) \
-	    sta -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl > $(TIMING_DIR)/eco_$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 $(TIMING_DIR)/eco_$${mode}_$$corner.log; exit 1; }; \
-	  grep '^eco_paths:' $(TIMING_DIR)/eco_$${mode}_$$corner.log; done; done
-
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci checks
 checks: check-sims check-bad-inputs check-ring-pair check-ring-pair-bad
 
-# The layout checks run on the grade, whose flow is the one built in full;
-# release 1.1's layout is rebuilt from its own commit, and its bench runs here
-# at its own period, as does the bench of revision 3 at the grade's.
+# The function checks and the flow through placement run for the 0.9 GHz
+# part, whose constraints the layout is closed at, and the bench runs at the
+# 0.8 GHz part's period as well
 ci:
 	$(MAKE) GRADE=g900 ci-grade
-	$(MAKE) GRADE=g900 REVISION=3 bench
 	$(MAKE) bench
 	@echo "ci: every check passed"
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# releases.mk  Release 1.1 rebuilt from its release commit
+# releases.mk  Older releases rebuilt from their release commits
 # ============================================================================
 
 include scripts/stamps.mk
@@ -17,6 +17,9 @@ RELEASE_1_1_THREADS := 4
 # git commands are pointed at this checkout's history.
 RELEASE_GIT_DIR = $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
+# A release's make reads none of the settings that this make exports
+RELEASE_MAKE = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u SDC_FILE -u CHECKS_DIR -u DESIGN_JSON GIT_DIR=$(RELEASE_GIT_DIR)
+
 $(RELEASE_1_1_SRC)/Makefile:
 	@git cat-file -e $(RELEASE_1_1_COMMIT)^{commit} 2>/dev/null || { \
 	  echo "releases.mk: commit $(RELEASE_1_1_COMMIT) of release 1.1 is not in this checkout's history,"; \
@@ -29,7 +32,7 @@ $(RELEASE_1_1_SRC)/Makefile:
 # The thread count is the one the release was built with, since the layout
 # repeats exactly only at a fixed count
 $(RELEASE_1_1_BUILD)/eco/final/oec_top.gds: $(RELEASE_1_1_SRC)/Makefile
-	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS GIT_DIR=$(RELEASE_GIT_DIR) \
+	$(RELEASE_MAKE) \
 	  $(MAKE) -C $(RELEASE_1_1_SRC) layout-final synth LAYOUT_THREADS=$(RELEASE_1_1_THREADS) \
 	  > $(RELEASE_1_1_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/build.log; exit 1; }
 
@@ -52,7 +55,7 @@ $(RELEASE_1_1_DIR)/checked: $(RELEASE_1_1_BUILD)/eco/final/oec_top.gds releases/
 
 # The abstract that a speed grade must match
 $(RELEASE_1_1_BUILD)/eco/views/oec_top.lef: $(RELEASE_1_1_DIR)/checked
-	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS GIT_DIR=$(RELEASE_GIT_DIR) \
+	$(RELEASE_MAKE) \
 	  $(MAKE) -C $(RELEASE_1_1_SRC) build/eco/views/oec_top.lef LAYOUT_THREADS=$(RELEASE_1_1_THREADS) \
 	  > $(RELEASE_1_1_DIR)/lef.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/lef.log; exit 1; }
 
@@ -65,62 +68,104 @@ $(RELEASE_1_1_BUILD)/eco/views/oec_top.lef: $(RELEASE_1_1_DIR)/checked
 release-1.1: $(RELEASE_1_1_DIR)/checked
 
 release-1.1-signoff: $(RELEASE_1_1_DIR)/checked
-	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS GIT_DIR=$(RELEASE_GIT_DIR) \
+	$(RELEASE_MAKE) \
 	  $(MAKE) -C $(RELEASE_1_1_SRC) signoff LAYOUT_THREADS=$(RELEASE_1_1_THREADS)
 
 release-1.1-views: $(RELEASE_1_1_DIR)/checked
-	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS GIT_DIR=$(RELEASE_GIT_DIR) \
+	$(RELEASE_MAKE) \
 	  $(MAKE) -C $(RELEASE_1_1_SRC) views check-views LAYOUT_THREADS=$(RELEASE_1_1_THREADS)
 
 # ----------------------------------------------------------------------------
-# Release 1.1 from this tree
+# Releases 2.0 and 2.1
 # ----------------------------------------------------------------------------
-# The ECO stages of this tree read the present flow files, and must still give
-# the layout of release 1.1
-.PHONY: check-release-1.1-eco
-check-release-1.1-eco: build/eco/final/oec_top.gds build/oec_top/synth/oec_top.v
-	{ python3 scripts/gds_digest.py build/eco/final/oec_top.gds | cut -d ' ' -f 1 | sed 's|$$|  eco/final/oec_top.gds|'; \
-	  cd build && sha256sum eco/final/oec_top.def eco/final/oec_top.v oec_top/synth/oec_top.v; } > build/release-1.1-eco.sha256
-	diff releases/release-1.1.sha256 build/release-1.1-eco.sha256
-	@echo "releases.mk: the ECO of this tree gives the layout of release 1.1"
+# Each is extracted from its release commit into a folder of its own and built
+# by its own make at the thread count it was released with. The digests count
+# paths from the release's build folder, the GDS without its dates.
+# $(call release_rules,NAME,COMMIT,THREADS,MAKE ARGUMENTS,GDS,OTHER FILES)
+define release_rules
+RELEASE_$(1)_DIR := build/release-$(1)
+
+build/release-$(1)/src/Makefile:
+	@git cat-file -e $(2)^{commit} 2>/dev/null || { \
+	  echo "releases.mk: commit $(2) of release $(1) is not in this checkout's history,"; \
+	  echo "releases.mk: so release $(1) can't be rebuilt. Fetch the full history (git fetch --unshallow)"; \
+	  echo "releases.mk: and run make again."; exit 1; }
+	rm -rf build/release-$(1)/src
+	mkdir -p build/release-$(1)/src
+	git archive $(2) | tar -x -C build/release-$(1)/src
+
+build/release-$(1)/src/build/$(5): build/release-$(1)/src/Makefile
+	$$(RELEASE_MAKE) \
+	  $$(MAKE) -C build/release-$(1)/src $(4) LAYOUT_THREADS=$(3) \
+	  > build/release-$(1)/build.log 2>&1 || { tail -20 build/release-$(1)/build.log; exit 1; }
+
+build/release-$(1)/checked: build/release-$(1)/src/build/$(5) releases/release-$(1).sha256 scripts/gds_digest.py
+	{ python3 scripts/gds_digest.py build/release-$(1)/src/build/$(5) | cut -d ' ' -f 1 | sed 's|$$$$|  $(5)|'; \
+	  cd build/release-$(1)/src/build && sha256sum $(6); } > build/release-$(1)/found.sha256
+	diff <(grep -v "^#" releases/release-$(1).sha256) build/release-$(1)/found.sha256
+	@echo "releases.mk: the rebuilt release $(1) equals its digests"
+	touch $$@
+
+.PHONY: release-$(1)
+release-$(1): build/release-$(1)/checked
+endef
+
+$(eval $(call release_rules,2.0,bf8861287c88d532e9d238f836f38bad10742af4,8,GRADE=g900 layout-final synth,g900/final/oec_top.gds,g900/final/oec_top.def g900/final/oec_top.v g900/synth/oec_top.v))
+$(eval $(call release_rules,2.1,e1b7fdbce482c9cb258a83c6dd922a28b6e054db,8,GRADE=g900 REVISION=3 layout-final synth,g900eco/final/oec_top.gds,g900eco/final/oec_top.def g900eco/final/oec_top.v g900eco/synth/oec_top.v))
+
+# The abstract of release 2.0, which 3.0's must equal
+build/release-2.0/src/build/g900/views/oec_top.lef: build/release-2.0/checked
+	$(RELEASE_MAKE) \
+	  $(MAKE) -C build/release-2.0/src GRADE=g900 build/g900/views/oec_top.lef LAYOUT_THREADS=8 \
+	  > build/release-2.0/lef.log 2>&1 || { tail -20 build/release-2.0/lef.log; exit 1; }
+
+.PHONY: releases
+releases: release-1.1 release-2.0 release-2.1
 
 # ----------------------------------------------------------------------------
-# Release 2.0 from this tree
+# Release 3.0
 # ----------------------------------------------------------------------------
-# The grade's layout of this tree, built at its pinned thread count, must be
-# the layout of run r15. Paths count from the build folder.
-RELEASE_2_0_FILES := g900/final/oec_top.def g900/final/oec_top.v g900/synth/oec_top.v
+# The layout of this tree at its pinned thread count, against the digests of
+# its release run. Paths count from the build folder.
+RELEASE_3_0_FILES := g900/final/oec_top.def g900/final/oec_top.v g900/synth/oec_top.v
 
-build/release-2.0.sha256: build/g900/final/oec_top.gds build/g900/final/oec_top.def build/g900/synth/oec_top.v \
-    releases/release-2.0.sha256 scripts/gds_digest.py
+build/release-3.0.sha256: build/g900/final/oec_top.gds build/g900/final/oec_top.def build/g900/final/oec_top.v \
+    build/g900/synth/oec_top.v releases/release-3.0.sha256 scripts/gds_digest.py
 	{ python3 scripts/gds_digest.py build/g900/final/oec_top.gds | cut -d ' ' -f 1 | sed 's|$$|  g900/final/oec_top.gds|'; \
-	  cd build && sha256sum $(RELEASE_2_0_FILES); } > $@.found
-	diff <(grep -v "^#" releases/release-2.0.sha256) $@.found
+	  cd build && sha256sum $(RELEASE_3_0_FILES); } > $@.found
+	diff <(grep -v "^#" releases/release-3.0.sha256) $@.found
 	mv $@.found $@
-	@echo "releases.mk: the layout of this tree is release 2.0, the layout of run r15"
+	@echo "releases.mk: the layout of this tree is release 3.0"
 
-.PHONY: release-2.0
-release-2.0: build/release-2.0.sha256
+.PHONY: release-3.0 check-lef-2.0
+release-3.0: build/release-3.0.sha256
+
+# The abstract of 3.0 against release 2.0's, byte for byte
+check-lef-2.0: $(VIEWS_DIR)/oec_top.lef build/release-2.0/src/build/g900/views/oec_top.lef
+	diff build/release-2.0/src/build/g900/views/oec_top.lef $(VIEWS_DIR)/oec_top.lef
+	@echo "releases.mk: the abstract equals release 2.0's"
 
 # ----------------------------------------------------------------------------
-# Release 2.1 from this tree
+# Views against the older releases
 # ----------------------------------------------------------------------------
-# The ECO of revision 3 on release 2.0 must give the layout of runs r18 and
-# r19, which were equal. Paths count from the build folder.
-RELEASE_2_1_FILES := g900eco/final/oec_top.def g900eco/final/oec_top.v g900eco/synth/oec_top.v
+# The 0.9 GHz part against release 2.1, the 0.8 GHz part against release 1.1,
+# each built by its own make. Liberty tables that moved by 0.5 ps or more are
+# listed.
+$(OLDER_LAYOUT)/oec_top.odb: build/release-$(OLDER_RELEASE)/checked
 
-.PHONY: release-2.1
-ifeq ($(REVISION),3)
-build/release-2.1.sha256: build/g900eco/final/oec_top.gds build/g900eco/final/oec_top.def build/g900eco/final/oec_top.v \
-    build/g900eco/synth/oec_top.v releases/release-2.1.sha256 scripts/gds_digest.py
-	{ python3 scripts/gds_digest.py build/g900eco/final/oec_top.gds | cut -d ' ' -f 1 | sed 's|$$|  g900eco/final/oec_top.gds|'; \
-	  cd build && sha256sum $(RELEASE_2_1_FILES); } > $@.found
-	diff <(grep -v "^#" releases/release-2.1.sha256) $@.found
-	mv $@.found $@
-	@echo "releases.mk: the ECO of this tree is release 2.1, the layout of runs r18 and r19"
+OLDER_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(OLDER_VIEWS)/oec_top_$(corner).lib)
 
-release-2.1: build/release-2.1.sha256
-else
-release-2.1:
-	@echo "releases.mk: release 2.1 is revision 3: make GRADE=g900 REVISION=3 release-2.1"; exit 1
-endif
+$(OLDER_LIBS) &: build/release-$(OLDER_RELEASE)/checked
+	$(RELEASE_MAKE) \
+	  $(MAKE) -C build/release-$(OLDER_RELEASE)/src $(OLDER_ARGS) $(patsubst build/release-$(OLDER_RELEASE)/src/%,%,$(OLDER_LIBS) $(OLDER_VIEWS)/oec_top.lef) \
+	  LAYOUT_THREADS=$(if $(filter 1.1,$(OLDER_RELEASE)),$(RELEASE_1_1_THREADS),8) \
+	  > build/release-$(OLDER_RELEASE)/views.log 2>&1 || { tail -20 build/release-$(OLDER_RELEASE)/views.log; exit 1; }
+
+.PHONY: view-differences
+view-differences: $(OLDER_LIBS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oec_top_$(corner).lib) $(VIEWS_DIR)/oec_top.lef
+	mkdir -p $(PART_DIR)/older
+	diff $(OLDER_VIEWS)/oec_top.lef $(VIEWS_DIR)/oec_top.lef
+	@echo "releases.mk: the abstract equals release $(OLDER_RELEASE)'s"
+	for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/compare_liberty.py $(OLDER_VIEWS)/oec_top_$$corner.lib $(VIEWS_DIR)/oec_top_$$corner.lib \
+	    > $(PART_DIR)/older/liberty_$$corner.txt; head -n 8 $(PART_DIR)/older/liberty_$$corner.txt; done

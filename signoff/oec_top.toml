@@ -1,24 +1,25 @@
 # =============================================================================
-# oec_top.toml  Sign-off configuration of oec_top
+# oec_top.toml  Sign-off configuration of the 0.8 GHz part
 # =============================================================================
 
 include  = ["signoff/oec_top.limits.toml", "signoff/oec_top.bumps.toml"]
 design   = "design.json"
 patience = 3
 
-# Revision 2 is an ECO on release 1.0: the layout is the ECO's, and the
-# netlist that equivalence compares it with is the synthesis of the new RTL.
+# The 0.8 GHz part of release 3.0 is the layout of the 0.9 GHz part, built
+# at 1.111 ns and judged here at 1.25 ns
 [files]
-synth = "build/oec_top/synth/oec_top.v"
-def   = "build/eco/final/oec_top.def"
-gds   = "build/eco/final/oec_top.gds"
+synth = "build/g900/synth/oec_top.v"
+def   = "build/g900/final/oec_top.def"
+gds   = "build/g900/final/oec_top.gds"
 
-# The start is the final database of release 1.0, rebuilt by make from the
-# release commit. The ECO places new cells in free sites and moves none.
+# The part takes the place of release 1.1 on the chip, so its outline, pins
+# and pin order are those of release 1.1, rebuilt by make from its release
+# commit. Everything inside the outline is built anew.
 [frozen]
-start  = "build/release-1.0/src/build/oec_top/final/oec_top.def"
-keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "functional ECO of revision 2 on the routed database of release 1.0"
+start  = "build/release-1.1/src/build/eco/final/oec_top.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "revision 3 in the outline and pin positions of release 1.1"
 
 # -----------------------------------------------------------------------------
 # Modes

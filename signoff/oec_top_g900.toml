@@ -1,24 +1,24 @@
 # =============================================================================
-# oec_top_g900.toml  Sign-off configuration of the 0.9 GHz speed grade
+# oec_top_g900.toml  Sign-off configuration of the 0.9 GHz part
 # =============================================================================
 
 include  = ["signoff/oec_top_g900.limits.toml", "signoff/oec_top.bumps.toml"]
 design   = "design_g900.json"
 patience = 3
 
-# A full build of revision 2 at 1.111 ns
+# The layout of release 3.0, built at 1.111 ns
 [files]
 synth = "build/g900/synth/oec_top.v"
 def   = "build/g900/final/oec_top.def"
 gds   = "build/g900/final/oec_top.gds"
 
-# The grade takes the place of release 1.1 on the chip, so its outline, pins
+# The part takes the place of release 1.1 on the chip, so its outline, pins
 # and pin order are those of release 1.1, rebuilt by make from its release
 # commit. Everything inside the outline is built anew.
 [frozen]
 start  = "build/release-1.1/src/build/eco/final/oec_top.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "speed grade in the outline and pin positions of release 1.1"
+reason = "revision 3 in the outline and pin positions of release 1.1"
 
 # -----------------------------------------------------------------------------
 # Modes

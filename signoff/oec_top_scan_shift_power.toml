@@ -10,9 +10,9 @@ design   = "design.json"
 patience = 3
 
 [files]
-synth = "build/oec_top/synth/oec_top.v"
-def   = "build/eco/final/oec_top.def"
-gds   = "build/eco/final/oec_top.gds"
+synth = "build/g900/synth/oec_top.v"
+def   = "build/g900/final/oec_top.def"
+gds   = "build/g900/final/oec_top.gds"
 
 # -----------------------------------------------------------------------------
 # Limits

@@ -5,7 +5,7 @@
 REFERENCE_LEF ?= build/release-1.1/src/build/eco/views/oec_top.lef
 LEF_GRADE_BAD ?= $(VIEWS_DIR)/mutants/lef
 BUMPS_DEF     ?= $(BUILD_DIR)/pdn/oec_top.def
-BUMPS_BAD     ?= $(BUILD_DIR)/mutants/bumps
+BUMPS_BAD     ?= $(PART_DIR)/mutants/bumps
 BUMPS_MAP     := signoff/oec_top.bumps.toml
 
 compare_lef    = python3 scripts/compare_lef.py --reference $(REFERENCE_LEF) --lef $(1)

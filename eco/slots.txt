@@ -1,19 +1,0 @@
-# ============================================================================
-# slots.txt  Cut points held in the screening patterns of the ECO
-# ============================================================================
-# Each line is one slot of patterns. merge_op holds is_report at bit 131, the
-# op at bits 126 to 123 and the quantity at bits 58 to 35. Without these the
-# random patterns almost never reach a zero quantity.
-
-# valid action NEW, CANCEL, REPLACE with quantity 0
-u_merge\.merge_valid/Q\[0\]=1;u_merge\.merge_op\[131\]/Q\[0\]=0;u_merge\.merge_op\[12[56]\]/Q\[0\]=0;u_merge\.merge_op\[123\]/Q\[0\]=1;u_merge\.merge_op\[124\]/Q\[0\]=0;u_merge\.merge_op\[(3[5-9]|4\d|5[0-8])\]/Q\[0\]=0
-u_merge\.merge_valid/Q\[0\]=1;u_merge\.merge_op\[131\]/Q\[0\]=0;u_merge\.merge_op\[12[56]\]/Q\[0\]=0;u_merge\.merge_op\[123\]/Q\[0\]=0;u_merge\.merge_op\[124\]/Q\[0\]=1;u_merge\.merge_op\[(3[5-9]|4\d|5[0-8])\]/Q\[0\]=0
-u_merge\.merge_valid/Q\[0\]=1;u_merge\.merge_op\[131\]/Q\[0\]=0;u_merge\.merge_op\[12[56]\]/Q\[0\]=0;u_merge\.merge_op\[123\]/Q\[0\]=1;u_merge\.merge_op\[124\]/Q\[0\]=1;u_merge\.merge_op\[(3[5-9]|4\d|5[0-8])\]/Q\[0\]=0
-
-# the same actions with any quantity
-u_merge\.merge_valid/Q\[0\]=1;u_merge\.merge_op\[131\]/Q\[0\]=0;u_merge\.merge_op\[12[56]\]/Q\[0\]=0;u_merge\.merge_op\[123\]/Q\[0\]=1;u_merge\.merge_op\[124\]/Q\[0\]=0
-u_merge\.merge_valid/Q\[0\]=1;u_merge\.merge_op\[131\]/Q\[0\]=0;u_merge\.merge_op\[12[56]\]/Q\[0\]=0;u_merge\.merge_op\[123\]/Q\[0\]=0;u_merge\.merge_op\[124\]/Q\[0\]=1
-u_merge\.merge_valid/Q\[0\]=1;u_merge\.merge_op\[131\]/Q\[0\]=0;u_merge\.merge_op\[12[56]\]/Q\[0\]=0;u_merge\.merge_op\[123\]/Q\[0\]=1;u_merge\.merge_op\[124\]/Q\[0\]=1
-
-# ring address of register ID
-port:ring_in_data\[\d\]=0
