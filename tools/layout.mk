@@ -201,7 +201,7 @@ define path_classes
 	CLASS_DB=$(1)/oec_top.odb CLASS_SPEF=$(1)/oec_top.spef CLASS_MARGIN=$(CLASS_MARGIN) CLASS_SDC="$(CLASS_SDCS)" \
 	  $(LAYPNR) -no_init -no_splash -threads 4 -exit scripts/path_classes.tcl > $(2) 2>&1 \
 	  || { tail -5 $(2); exit 1; }
-	sed -n '/^path_classes:/,$$$$p' $(2)
+	sed -n '/^path_classes:/,$$p' $(2)
 endef
 
 .PHONY: path-classes
