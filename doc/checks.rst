@@ -30,13 +30,15 @@ mbist          tests/mbist/oec_mbist_tb      ring writes of BANKS and MBIST     
 
 The simulator commands are kept in tools/checks.mk, which also holds the
 bad-input runs of section 5. check-sims runs the three checks, and
-check-bad-inputs asserts that every bad input fails. Logs are written to
-build/checks/.
+check-bad-inputs asserts that every bad input fails. Each part has a folder
+of its own, build/parts/oec_top/ for the 0.8 GHz part and
+build/parts/oec_top_g900/ for the 0.9 GHz part (part/ below), and the logs
+are written to part/checks/.
 
 Further checks judge the final layout and its views. The scan shift
 simulation of section 7 runs the final netlist, and the clock skew check of
 section 8 measures the final database. Their rules are kept in tools/scan.mk
-and tools/skew.mk, and their logs are written to build/checks_scan/. The
+and tools/skew.mk, and their logs are written to part/checks_scan/. The
 hand-off constraints of each mode are read against the sign-off slack by
 ``make check-views``, as section 9 describes. The domain check of section 13
 compares the UPF of the final netlist with the supply connections of the final
@@ -153,7 +155,7 @@ reset has reached all three.
 -----------------
 
 check-isolation-netlist runs the same three copies, traffic and cases on the
-final netlist build/oec_top/final/oec_top.v. The cells run from the kit's
+final netlist build/g900/final/oec_top.v. The cells run from the kit's
 models with path delays and timing checks off, the LVT and SLVT models being
 renamed copies as in section 7.1, and every register starts unknown. scan_en,
 test_mode and test_iso_en are held at 0.
@@ -256,20 +258,24 @@ netlist counterpart, and the netlist target is not in check-bad-inputs,
 because it needs the layout.
 
 The figures above were taken with the region given by the name prefix
-``u_bank_region.``. With membership from the UPF, the final layout of the grade
-at revision 3 fails traffic_off. The 82 buffers and inverters between the
-isolation signal and the 512 read-data clamps are region cells (section 13.3),
-so their outputs are forced with the region, and the probe found those 512
-clamp outputs x/0/1 in each of the 4,129 samples. The bad netlist fails the
-same way and its clamp is not named among the first messages. A copy of the
-UPF with those 82 cells in PD_AON, as a corrected layout would supply them,
-gives the results below.
+``u_bank_region.`` and with the clamp inputs forced. The buffers of the clamp
+enable that the layout had placed on VDD_SW lie outside that prefix, so they
+went on driving the enables in the simulation, and the check passed the
+layouts of releases 1.1, 2.0 and 2.1, whose isolation in func_off is not
+assured (Irsina-OEC Integration, section 15.2). With membership from the UPF,
+a first build of revision 3 with the flow of release 2.1 (commit 60bdc5f)
+fails traffic_off. Its 82 buffers and inverters between the isolation signal
+and the 512 read-data clamps are region cells (section 13.3), so their
+outputs are forced with the region, and the probe found those 512 clamp
+outputs x/0/1 in each of the 4,129 samples. The flow of release 3.0 keeps
+those cells always-on, and its final layout (run r20) gives the results below.
 
 ========================================  ==================
 Item                                      Count
 ========================================  ==================
-Region cells by the UPF                   2,809
+Region cells by the UPF                   2,612
 Nets leaving the region                   513
+Clamp enable buffers, always-on           29
 Region registers, 7 spare flops included  559
 Nets forced                               1,065
 Border loads on layout buffers            0
@@ -308,7 +314,7 @@ banks4_stuck_bank5  4      bank 5, word 200, bit 37 at 1              pass, 4 to
 ============
 
 Each check has been seen to fail on a planted fault. The patched RTL is a
-copy made in build/checks/bad/ by a sed script of tests/cases/, and the copy
+copy made in part/checks/bad/ by a sed script of tests/cases/, and the copy
 takes the place of the original in the file list. check-bad-inputs runs each
 bad target, requires it to fail, and requires the log to name the fault, so a
 bad run that failed for another reason (a missing file, a crash) is itself a
@@ -371,13 +377,13 @@ shorter than a cycle between two samples is not seen.
 ----------
 
 The testbench tests/scan/oec_scan_tb drives the final netlist
-build/oec_top/final/oec_top.v through its ports. test_mode and scan_en are held
+build/g900/final/oec_top.v through its ports. test_mode and scan_en are held
 at 1, and clk and ring_clk run in phase at 10 ns. Every register starts
 unknown and no reset is applied. The functional inputs, rst_n and ring_rst_n
 included, stay unknown for the whole run.
 
 The chain table is generated at build time. tests/scan/chain_table.py turns
-build/oec_top/final/scan_chains.txt into an include that gives the length and
+build/g900/final/scan_chains.txt into an include that gives the length and
 inversion parity of each chain, and it stops on a line it cannot read, on a
 missing chain and on a chain that is not on its own scan port bit.
 
@@ -405,7 +411,7 @@ The cells run from the kit's Verilog models with path delays and timing checks
 off, and the macros from the models of sim/. The kit has models of the RVT
 cells only. The LVT and SLVT cells perform the same functions, so their
 models are copies of the RVT files with the suffix changed, written to
-build/checks_scan/scan/cells/ and never committed. No model from the Liberty
+part/checks_scan/scan/cells/ and never committed. No model from the Liberty
 files was needed.
 
 The clock tree of the netlist runs with zero delay. A race between neighbouring
@@ -462,7 +468,8 @@ sign-off.
 ----------
 
 scripts/clock_skew.tcl reads the final database, the SPEF of the final stage
-and the flow constraints (constraints/oec_top_flow.sdc) with the slow-corner
+and the flow constraints of the part (constraints/oec_top_flow.sdc at
+0.8 GHz, constraints/g900/oec_top_flow.sdc at 0.9 GHz) with the slow-corner
 libraries named in flow/settings.tcl. The tree is taken as built and both
 clocks are propagated. The latency of a register is the arrival of the rising
 clock edge at its clock pin, midway between the early and the late arrival,
@@ -637,20 +644,21 @@ deep fanout of tx_tready, for example) are not counted as port registers.
 9.1 Method
 ----------
 
-The SDC view of each mode (build/oec_top/views/oec_top_<mode>.sdc) is written
-from the final database by flow/handoff_sdc.tcl, as Irsina-OEC Integration,
-section 2.4, describes. ``make check-views`` reads each view in a fresh timer
-session of its own and compares its worst slack with the sign-off report of
-the same layout. The modes are func, func_off and scan_shift and the corners
-SS, TT and FF, so there are nine sessions, four of which run at a time.
+The SDC view of each mode (oec_top_<mode>.sdc in the views folder of the part)
+is written from the final database by flow/handoff_sdc.tcl, as Irsina-OEC
+Integration, section 2.4, describes. ``make check-views`` reads each view in a
+fresh timer session of its own and compares its worst slack with the sign-off
+report of the same layout. The modes are func, func_off and scan_shift and the
+corners SS, TT and FF, so there are nine sessions, four of which run at a
+time.
 
 scripts/check_handoff_sdc.py takes the setup and hold slack of every mode and
-corner from the report of the sign-off run (build/signoff/oec_top/report.json).
-It stops when a figure is missing or when the digest of the final DEF recorded
-in the report differs from that of build/oec_top/final/oec_top.def. Each
-session reads the libraries of its corner only, then the netlist view, the
-SPEF view and the SDC view, and prints the worst setup and hold slack. A
-session fails on any of the following:
+corner from the report of the part's sign-off run
+(build/signoff/<configuration>/report.json). It stops when a figure is missing
+or when the digest of the final DEF recorded in the report differs from that
+of build/g900/final/oec_top.def. Each session reads the libraries of its
+corner only, then the netlist view, the SPEF view and the SDC view, and prints
+the worst setup and hold slack. A session fails on any of the following:
 
 - an exit status other than 0, or a session longer than 900 s,
 - an error line anywhere in the session,
@@ -700,37 +708,46 @@ one unmatched object, the port rx_last at line 79 of the func view.
 10 ECO of Revision 2
 ====================
 
+Release 1.1 made revision 2 as an ECO on the routed database of release 1.0.
+The patch, stages, configuration and checks of the ECO are kept in the
+release commit e6d73d9 and run in a tree extracted from it, and this section
+describes them as they stand there. The tree of release 3.0 rebuilds release
+1.1 from that commit and checks it against its digests (``make release-1.1``,
+Irsina-OEC Integration, section 18).
+
 10.1 Start Database
 -------------------
 
-Revision 2 is an ECO on the routed database of release 1.0, which make
-rebuilds from the release commit and never takes from a kept file. ``make
-eco-start`` extracts the tree of commit bdd0306 into build/release-1.0/src,
-builds its final layout there with its own make, and compares the SHA-256 of
-the final DEF and netlist, and a digest of the GDS, with eco/release-1.0.sha256,
-which holds those of run r08. The GDS digest (scripts/gds_digest.py) leaves out
-the dates that the GDS writer stamps on the library and each structure, the
-only bytes in which two writes of one layout differ. A checkout without the
-release commit in its history stops with a message that names the commit and
-asks for the full history.
+The make of the release commit rebuilds release 1.0 from its own release
+commit and never takes it from a kept file. Its ``make eco-start`` extracts
+the tree of commit bdd0306 into build/release-1.0/src, builds its final layout
+there with its own make, and compares the SHA-256 of the final DEF and
+netlist, and a digest of the GDS, with eco/release-1.0.sha256, which holds
+those of run r08. The GDS digest (scripts/gds_digest.py) leaves out the dates
+that the GDS writer stamps on the library and each structure, the only bytes
+in which two writes of one layout differ. A checkout without the release
+commit in its history stops with a message that names the commit and asks for
+the full history.
 
 10.2 Patch
 ----------
 
 The RTL of revision 2 keeps the decision of modify as it was and masks its
-effects with the zero-quantity condition. eco/revision2.patch gives the change
-on the release netlist as cells with their connections, and as nets whose
-loads move to a new cell's output. eco/eco_nets.py found the release nets that
-carry the RTL signals to be masked: it reads the release RTL as plain gates
-with the names of its signals, simulates that and the release netlist over the
-same random values of every register, macro output and input port, and
-matches nets by signature. Slots of patterns that hold a valid action with
-quantity 0, and the ring address of the ID register, reach the rare cases.
-Banks 0 and 2 count inserts from terms of their own, which the screen below
-showed, and those two terms are gated too. The patch adds 24 cells, moves 51
-loads and removes no cell.
+effects with the zero-quantity condition. eco/revision2.patch of the release
+commit gives the change on the release netlist as cells with their
+connections, and as nets whose loads move to a new cell's output.
+eco/eco_nets.py found the release nets that carry the RTL signals to be
+masked: it reads the release RTL as plain gates with the names of its signals,
+simulates that and the release netlist over the same random values of every
+register, macro output and input port, and matches nets by signature. Slots of
+patterns that hold a valid action with quantity 0, and the ring address of the
+ID register, reach the rare cases. Banks 0 and 2 count inserts from terms of
+their own, which the screen below showed, and those two terms are gated too.
+The patch adds 24 cells, moves 51 loads and removes no cell.
 
-Three checks stand behind the patch, each seen to fail on its bad input.
+Three checks of the release commit stand behind the patch, each seen to fail
+on its bad input. They compare with rtl/ of that commit, which holds revision
+2, so they are not run on the tree of release 3.0.
 
 ==================  ==================================================  ============================
 Target              Check                                               Bad input
@@ -752,7 +769,8 @@ layout with the release's final database.
 10.3 Stages
 -----------
 
-Each stage is a script of flow/ and saves a database in build/eco.
+Each stage is a script of flow/ in the release commit and saves a database in
+build/eco of its tree.
 
 =========  ====================  ============================================================
 Stage      Script                Work
@@ -792,8 +810,8 @@ nets rerouted   67
 The 25 cells are the 24 of the patch and one buffer of setup repair, which
 also resized 14 patch cells. No flop was added, so the eight scan chains and
 their lengths are those of release 1.0 (Irsina-OEC Integration, section 14).
-``make eco-record`` lists the routing of the start and final DEF by layer, in
-wire and via segments.
+``make eco-record`` of the release commit lists the routing of the start and
+final DEF by layer, in wire and via segments.
 
 =====  =======  =====
 Layer  Removed  Added
@@ -810,11 +828,12 @@ M7     9        8
 M8 and M9 and the supply wiring of every layer are unchanged. With the new
 cells in the base layers, the ECO changes every layer from the devices to M7.
 
-The worst paths through the ECO cells (``make eco-paths``, sign-off
-parasitics) are listed below in ps. The worst setup path of func and func_off
-is also the worst of the block: from the merge register's op field through
-the decision of modify and the new gate eco_insert_n to the occupancy counter
-of bank 3. Release 1.0 had +53.6 ps on its worst path, in the action hash.
+The worst paths through the ECO cells (``make eco-paths`` of the release
+commit, sign-off parasitics) are listed below in ps. The worst setup path of
+func and func_off is also the worst of the block: from the merge register's op
+field through the decision of modify and the new gate eco_insert_n to the
+occupancy counter of bank 3. Release 1.0 had +53.6 ps on its worst path, in
+the action hash.
 
 ==========  ======  =========  ======
 Mode        Corner  Setup      Hold
@@ -945,15 +964,15 @@ The table above splits the cells by the name prefix ``u_bank_region.``. With
 netlist (section 13) and fails when the UPF names a cell that the DEF does not
 hold. The own checks give it the UPF of the final layout. The placed database in
 CI has no UPF yet, so only the total is given there. By the UPF, the final
-layout of the grade at revision 3 splits as listed below. PD_BANKHI now
-includes the 1,684 cells that layout added in the fence.
+layout of release 3.0 (run r20) splits as listed below. PD_BANKHI then
+includes the 1,391 cells that layout added on the region's nets.
 
 ==========  ===========  ======  =====  =====  ======
 Domain      Logic cells  RVT     LVT    SLVT   Share
 ==========  ===========  ======  =====  =====  ======
-PD_AON      44,174       38,425  4,134  1,615  3.7 %
-PD_BANKHI   2,796        2,624   98     74     2.6 %
-Total       46,970       41,049  4,232  1,689  3.6 %
+PD_AON      42,813       36,465  4,590  1,758  4.1 %
+PD_BANKHI   2,503        2,411   66     26     1.0 %
+Total       45,316       38,876  4,656  1,784  3.9 %
 ==========  ===========  ======  =====  =====  ======
 
 11.4 Clock Tree
@@ -1012,7 +1031,7 @@ that reads the hand-off UPF could then take a spare AND2 for a clamp without
 an enable, or, in the fence, for a clamp inside the domain it isolates. The
 project's own isolation checks find a clamp by its instance name and master
 together, and would not be misled. Releases 2.0 and 2.1 have neither the OR2
-nor the AO21, and their ECO of revision 3 built an OR and an AND from AO22
+nor the AO21, and the ECO of release 2.1 built an OR and an AND from AO22
 spares. Outputs are left open. The logic spares, their tie and its net are
 dont_touch; the spare flops are not, since the tree builder stops on a
 dont_touch flop. A spare in the fence is named spare_bankhi_*, which puts it
@@ -1020,7 +1039,7 @@ in the region's group, so it is placed inside the fence and supplied by VDD_SW
 with the tie of its own group. Spare flops are left off the scan chains by the
 stitching stage.
 
-The groups of the full build of revision 3 hold the cells below.
+The groups of release 3.0 hold the cells below.
 
 ==========  ======  ===  ===  =====  ====  ===  ====  =====  =====  ====  ====  ======  ====
 Domain      Groups  INV  BUF  NAND2  NOR2  OR2  AO21  AOI21  AOI22  AO22  SDFH  Spares  Ties
@@ -1033,12 +1052,12 @@ The 532 spares and 38 ties are 1.3 % of the logic cells (release 2.0: 456
 spares, 1.1 %). Because the pitch is the same in both domains, the fence holds
 about 6 % of its own cell count. doc/spare_cells.csv lists each with its
 position and domain, written by scripts/spare_list.py from the final DEF
-(``make GRADE=g900 spare-list``). ``make check-spares`` writes the list again
-and compares it, and fails when a spare output drives a net, when an input is
-not on the tie net of its own domain, when a spare flop takes or drives
-another flop's SI or D, or when a spare lies on the wrong side of the fence.
-``make check-spares-bad`` writes four bad DEFs
-(tests/cases/spare_list_mutants.py), and each must fail with its own message.
+(``make spare-list``). ``make check-spares`` writes the list again and
+compares it, and fails when a spare output drives a net, when an input is not
+on the tie net of its own domain, when a spare flop takes or drives another
+flop's SI or D, or when a spare lies on the wrong side of the fence. ``make
+check-spares-bad`` writes four bad DEFs (tests/cases/spare_list_mutants.py),
+and each must fail with its own message.
 
 The sign-off checks treat them as follows. Structure sees tied inputs and
 unconnected outputs, and needs no entry. Equivalence compares the layout's
@@ -1100,9 +1119,9 @@ moves the one VSS rail end to x = 145.229 um, still over the tap cell's VSS
 pin and the last V1 cut. The route stage now stops on any violation of the
 separate check after each detailed route. Run r13, built before the fix,
 stopped there on that marker; run r14 routed with none, and its finish stage
-found none. Still open: in the top fence row, one tap cell and two fillers
-at x = 145.260 to 145.530 um have their M1 VSS pin 9 nm inside the M1 keep-out
-obstruction, which the rule check does not list.
+found none. In releases 1.1 to 2.1 one tap cell and two fillers of the top
+fence row, at x = 145.260 to 145.530 um, have their M1 VSS pin 9 nm inside
+the M1 keep-out obstruction, which the rule check does not list.
 
 The floorplan check therefore also reads the final DEF, because only that DEF
 holds the fill and the taps. Every placed cell whose outline comes within
@@ -1114,9 +1133,9 @@ the three shapes below, each from y 186.300 to 186.309 um, and no other. The
 commits of releases 1.1 to 2.1 list them as known misses (the check's
 --known-misses list, which must then match each by instance, master, layer,
 pin and overlap). They are base layers, kept by the metal-only release 2.1.
-The full build of revision 3 ends the top fence row at the keep-out's west
-edge (Irsina-OEC Floorplan, section 4), so no shape lies inside, and the
-check runs with no list.
+Release 3.0 ends the top fence row at the keep-out's west edge (Irsina-OEC
+Floorplan, section 4), so no shape lies inside, and the check runs with no
+list.
 
 =============================  =====================  =====  ===  ============  ==================
 Instance                       Master                 Layer  Pin  Overlap (nm)  x (um)
@@ -1196,27 +1215,36 @@ with a signal pin and a VDD_SW strap moved by one track.
 12 Revision 3 by Metal-only ECO
 ===============================
 
+Release 2.1 made revision 3 on the routed database of release 2.0 in the
+wiring layers alone. The patches, stages, configuration and checks of that
+ECO are kept in the release commit e1b7fdb and run in a tree extracted from
+it, and this section describes them as they stand there. Release 3.0 builds
+revision 3 in full, and its tree rebuilds release 2.1 from that commit and
+checks it against its digests (``make release-2.1``, Irsina-OEC Integration,
+section 18). The method of section 12.4 is that of release 3.0 as well.
+
 12.1 Start Database
 -------------------
 
-Revision 3 is made on the routed database of release 2.0 in the wiring layers
-alone. ``make GRADE=g900 REVISION=3`` first runs a make of the grade alone,
-which builds release 2.0 at its pinned 8 layout threads and compares the
-date-free GDS digest and the SHA-256 of the final DEF, the final netlist and
-the synthesis netlist with releases/release-2.0.sha256, the figures of run
-r15. The stages below read that database only after the comparison passes.
-The same make builds release 2.0's views, which the LEF and Liberty of 2.1
-are compared with.
+In the release commit, ``make GRADE=g900 REVISION=3`` first runs a make of
+the grade alone, which builds release 2.0 at its pinned 8 layout threads and
+compares the date-free GDS digest and the SHA-256 of the final DEF, the final
+netlist and the synthesis netlist with releases/release-2.0.sha256, the
+figures of run r15. The stages below read that database only after the
+comparison passes. The same make builds release 2.0's views, which the LEF
+and Liberty of 2.1 are compared with.
 
 12.2 Patch
 ----------
 
-The RTL change is eco/rtl_revision3.patch, applied by make to a copy of rtl/
-in build/rev3, and the netlist change is eco/revision3_spares.patch, four
-spares of release 2.0 rewired by pin (run r17). No net of 2.0's netlist
-means "quantity is zero" alone, but the rejection of a zero-quantity NEW or
-REPLACE in revision 2 is the AND of an op term and two zero detects, one of
-quantity bits 7:0 and one of bits 23:8. The patch reads those two.
+The RTL change of the release commit is eco/rtl_revision3.patch, applied by
+its make to a copy of rtl/ in build/rev3, and the netlist change is
+eco/revision3_spares.patch, four spares of release 2.0 rewired by pin (run
+r17). At the RTL freeze of revision 3 (commit 60bdc5f) the RTL patch was
+applied to rtl/ itself. No net of 2.0's netlist means "quantity is zero"
+alone, but the rejection of a zero-quantity NEW or REPLACE in revision 2 is
+the AND of an op term and two zero detects, one of quantity bits 7:0 and one
+of bits 23:8. The patch reads those two.
 
 ================  =========  ===================================================  ==========
 Spare             Kind       Function                                             Group
@@ -1233,8 +1261,8 @@ quantity implies no overfill, so the overfill term alone would still free a
 record of leaves 0 on a FILL of 0. The first patch, without the two middle
 spares, passed the random screen and failed the equivalence on 188
 registers, and a screen slot with leaves 0 and quantity 0 now rejects it.
-The checks that stand behind the patch are listed below, each seen to fail
-on its bad input.
+The checks of the release commit that stand behind the patch are listed
+below, each seen to fail on its bad input.
 
 =====================  ==================================================  ============================
 Target                 Check                                               Bad input
@@ -1260,9 +1288,9 @@ base layers, pins, pin order, outline and clock tree against 2.0's final DEF.
 12.3 Stages
 -----------
 
-Each stage is a script of flow/ and saves a database in build/g900eco. The
-ECO stages of release 1.1 stay as they are, since make checks that they
-still give 1.1's digests.
+Each stage is a script of flow/ in the release commit and saves a database in
+build/g900eco of its tree. In that commit the ECO stages of release 1.1 stay
+as they were, since its make checks that they still give 1.1's digests.
 
 =========  ======================  ============================================================
 Stage      Script                  Work
@@ -1279,12 +1307,12 @@ finish     flow/spare_finish.tcl   no fill placed; supply, placement, rule check
 gds        scripts/merge_gds.py    the GDS of the final DEF
 =========  ======================  ============================================================
 
-Twelve nets are routed again: the six start nets that the spares read or
-whose loads moved, the four new nets, and the tie nets of groups g19 and g27
-that lost pins. scripts/eco_layers.py compares the final DEF with 2.0's:
-those 12 nets of 46,693 are routed differently (4 of them new), no other net
-changed, and the wire statements changed on M1 to M7 only. The supply wiring
-and M8 and M9 are unchanged.
+Twelve nets are routed again: the six start nets that the spares read or whose
+loads moved, the four new nets, and the tie nets of groups g19 and g27 that
+lost pins. scripts/eco_layers.py of the release commit compares the final DEF
+with 2.0's: those 12 nets of 46,693 are routed differently (4 of them new), no
+other net changed, and the wire statements changed on M1 to M7 only. The
+supply wiring and M8 and M9 are unchanged.
 
 =====  =======  =====
 Layer  Removed  Added
@@ -1322,12 +1350,12 @@ lists no supply pin of the spare cells, since they were connected pin by pin
 and not as special wiring, so the spares take their domain from the UPF alone.
 The domain check of section 13 compares their supply in the database.
 
-The table below was taken with the earlier rule, by which an instance
-belonged to PD_BANKHI when the centre of its cell lay inside the fence. On
-the final layout of the grade at revision 3, the func run at TT gives the same
-power by domain with either rule, 0.517 mW of PD_BANKHI leakage in 1.326 mW,
-and PD_BANKHI counts 2,891 instances by the UPF against 56,719 by the fence,
-the difference being fill and taps.
+The table below was taken with the earlier rule, by which an instance belonged
+to PD_BANKHI when the centre of its cell lay inside the fence. On the first
+build of revision 3 with the flow of release 2.1 (commit 60bdc5f), the func run
+at TT gave the same power by domain with either rule, 0.517 mW of PD_BANKHI
+leakage in 1.326 mW, and PD_BANKHI counted 2,891 instances by the UPF against
+56,719 by the fence, the difference being fill and taps.
 
 The script fails on a line it cannot parse, on a missing column, on an
 instance that the layout does not place in a domain and on column sums that
@@ -1462,28 +1490,34 @@ check-domains-bad-upf     copy of the UPF without the first buffer of PD_BANKHI,
 13.3 Results
 ------------
 
-The results below come from ``make GRADE=g900 check-domains
-check-domains-bad`` on the final layout of the grade at revision 3. Each run
-took under 2 s. The check printed the following lines.
+The check was first run on a build of revision 3 with the flow of release
+2.1 (commit 60bdc5f), with the UPF written for its netlist. Every instance was
+on the power net of its domain, but the isolation rule failed.
 
 ::
 
-  check_domains: 47474 netlist instances (PD_AON 44583, PD_BANKHI 2891), 242089 fill and tap cells left out
-  check_domains: supply PASS every instance on the power net of its domain
   check_domains: isolation ISO_BANKHI _20955_: 512 clamps through 82 buffers
-  check_domains: isolation ISO_BANKHI_2 _09530_: 1 clamps through 0 buffers
   check_domains: isolation FAIL 82 enable cells or clamps off the isolation supply
 
-Every netlist instance is on the power net of its domain, but the isolation
-rule fails. The 82 buffers and inverters between _20955_ and the 512
-read-data clamps lie in the fence on VDD_SW, so with VDD_SW off these clamp
-enables float and the clamps no longer hold their outputs at 0. The layout
-flow puts a cell that placement or repair added in the region when every load
-that it drives is a region cell or a clamp input (flow/region_supply.tcl), and
-it counts the enable pin of a clamp as a clamp input. The enable tree must
-stay on VDD outside the fence, so the next full build must count only the
-data pin of a clamp as a region load. The scan clamp is enabled by _09530_
-directly.
+The 82 buffers and inverters between _20955_ and the 512 read-data clamps lay
+in the fence on VDD_SW, so with VDD_SW off these clamp enables float and the
+clamps no longer hold their outputs at 0. The layout flow of releases 1.1 to
+2.1 put a cell that placement or repair added in the region when every load
+that it drives is a region cell or a clamp input (flow/region_supply.tcl),
+and it counted the enable pin of a clamp as a clamp input. The final layouts
+of releases 1.1 and 2.0 (and so 2.1) have 72 and 28 such cells driving clamp
+enable pins directly. The flow of release 3.0 counts only the data pin of a
+clamp as a region load, so the enable tree stays always-on outside the fence.
+On the final layout of release 3.0 (run r20) the check printed the following
+lines. The scan clamp is enabled by _09530_ directly.
+
+::
+
+  check_domains: 45896 netlist instances (PD_AON 43284, PD_BANKHI 2612), 246975 fill and tap cells left out
+  check_domains: supply PASS every instance on the power net of its domain
+  check_domains: isolation ISO_BANKHI _20955_: 512 clamps through 29 buffers
+  check_domains: isolation ISO_BANKHI_2 _09530_: 1 clamps through 0 buffers
+  check_domains: isolation PASS every enable cell and clamp on the isolation supply
 
 The bad inputs are listed below with their results.
 
@@ -1494,11 +1528,11 @@ check-domains-bad-supply  passes  u_read_mux.g_bank[0].g_bit[0].u_clamp.u_and
                                   in PD_AON with its VDD pin on VDD_SW, 1
                                   supply failure; the isolation rule names the
                                   clamp as well
-check-domains-bad-upf     passes  hold10222 in PD_AON with its VDD pin on
+check-domains-bad-upf     passes  hold9418 in PD_AON with its VDD pin on
                                   VDD_SW, 1 supply failure
 ========================  ======  ============================================
 
-The UPF of the RTL, read against the same database, gives a supply failure
-for every instance on VDD_SW and for the element u_bank_region, which is no
-netlist instance, and the check stops because PD_BANKHI holds no netlist
-instance.
+The UPF of the RTL, which releases 1.1, 2.0 and 2.1 handed off, read against
+the same database, gives a supply failure for every instance on VDD_SW and
+for the element u_bank_region, which is no netlist instance, and the check
+stops because PD_BANKHI holds no netlist instance.

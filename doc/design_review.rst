@@ -378,7 +378,75 @@ finding is covered in release 2.1.
      - The planned gates were timed on 2.0's database before the patch was committed, and an existing zero-quantity net was looked for first.
      - worst path through the ECO gates and each class's worst before and after, at SS
 
-8 Outcome
+8 Review of Release 2.1 and of Release 3.0
+==========================================
+
+Release 2.1 was reviewed after its hand-off (P1 to P3), and the plan of
+release 3.0 before any work on it (N1 to N6). P4 was found in the work on
+3.0 by the domain check, and is listed with them. Each finding is covered in
+release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 32 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - P1
+     - The UPF view of every release is the RTL's. Its PD_BANKHI element u_bank_region and isolation signal u_control/u_region_seq/clamp_n are no objects of the flat hand-off netlist, whose region holds some 1,500 cells without that prefix, so a power-aware tool finds an empty domain and always-on cells on VDD_SW.
+     - high
+     - 3.0's UPF view is written for the flat netlist from the flow's domain assignment; the mismatch stays open for 1.1, 2.0 and 2.1.
+     - check-domains and its two bad inputs; the integration notes list the older releases
+   * - P2
+     - The release clones of runs r18 and r19 had no lock beside them, so the lock check of the sign-off was not applicable there.
+     - medium
+     - The release clone of 3.0 sits beside the project, so the lock is found.
+     - release run of 3.0, lock check applicable in both sign-offs
+   * - P3
+     - 2.0's and 2.1's macro rings carry 1.200 mA a side on M5 (0.600 um) and 1.088 mA on M6 (0.544 um) at 2 mA per um, under the 1.214 mA that 3.4 mW gives a bank at 0.70 V.
+     - medium
+     - Rings sized from the sign-off macro power of the configuration they are built for; open for 2.0 and 2.1.
+     - the pdn stage's guard at 3.4 and 1.7 mW, seen to fail with the old widths; widths in the floorplan document
+   * - P4
+     - A buffer that drives a clamp's enable joined the region, since any clamp input counted as a region load. The final layouts of 1.1 and 2.0 hold 72 and 28 such buffers on VDD_SW (2.1 those of 2.0), so with VDD_SW off those clamps have no defined enable. The netlist isolation check took the region by its name prefix and forced the clamp inputs, so it could not see them.
+     - high
+     - A clamp counts as a region load only at its data pin, so the enable tree stays always-on; the domain check requires every enable cell and clamp on the isolation supply. Open for 1.1, 2.0 and 2.1.
+     - check-domains on 3.0; the netlist isolation check with membership from the UPF
+   * - N1
+     - The lock held revision 2's testbench; once tb/ takes the bench patch, the lock check fails in CI and in both sign-offs.
+     - high
+     - The lock holds revision 3's bench, and folding the patches into rtl/ and tb/ is the first landing.
+     - signoff lock and CI's lock check; tb/ equal to 2.1's revision 3 copy
+   * - N2
+     - signoff/oec_top.toml judged 1.1's ECO layout with a frozen table against 1.0 that keeps placement and clock tree, and the in-tree 1.1 build's checks compare with rtl/, which becomes revision 3.
+     - high
+     - Both configurations read the full build's layout and hold pins, pin order and outline against 1.1's rebuilt DEF; 1.1, 2.0 and 2.1 are rebuilt only from their release commits.
+     - both sign-offs on the one layout; rebuilds of 1.1, 2.0 and 2.1 against their digests in the release run
+   * - N3
+     - A UPF over every VDD_SW instance names fill and taps that the netlist leaves out, the RTL's isolation signal is a hierarchical path, the final DEF lists no supply pin of the spares, and a check against the DEF the file was written from cannot fail.
+     - medium
+     - The UPF lists netlist instances only, names the enable by its flat nets, and is checked against the VDD connection of each instance in the routed database.
+     - check-domains passes on 3.0 and fails on an always-on clamp on VDD_SW and on a region buffer left out of the UPF
+   * - N4
+     - Both configurations planted faults into rtl/ whose ID fault expects 32'h4F454302, and 2.1's seven faults patched build/rev3, which 3.0 no longer makes.
+     - medium
+     - Both configurations take revision 3's fourteen faults rebased onto rtl/.
+     - faults check of both sign-offs, every fault applied and caught
+   * - N5
+     - make passed the three known keep-out shapes to the floorplan check, so a clean 3.0 layout would fail on a listed shape not found, and an empty list crashed its bad-input script.
+     - medium
+     - 3.0's floorplan check runs with no known miss; the shapes live in the release commits of 1.1, 2.0 and 2.1.
+     - check-floorplan on 3.0's final DEF passes and fails on bad DEFs with a cell in and under the keep-out
+   * - N6
+     - The rings were sized for 3.0 mW, and the ring guard read that figure for both grades.
+     - medium
+     - Rings sized from the macro power of the configuration they are built for, and the guard reads the same limits file as the sign-off.
+     - the pdn stage's guard at 3.4 and 1.7 mW; ring widths in the floorplan document
+
+9 Outcome
 =========
 
 The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9), of the rows of section 6 at the runs of release 2.0, and of the rows of section 7 at the runs of release 2.1, is listed below.

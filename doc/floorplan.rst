@@ -288,7 +288,9 @@ VDD pin on VDD_SW. Each stage that adds cells connects them by script and
 counts the pins on VDD, VDD_SW and VSS, and it stops on a pin off its planned
 net or on a logic cell on the wrong side of the fence edge. A cell that
 placement or repair adds joins the region when every load it drives is a region
-cell or a clamp input, and is always-on otherwise.
+cell or the data input of a clamp, and is always-on otherwise. A buffer of the
+clamp enable therefore stays always-on, since the enable must hold the clamps
+while VDD_SW is off.
 
 The 2.6 um strip inside the fence beside the east group lies between strap
 positions, and the grid gives it its own pair of M5 straps.

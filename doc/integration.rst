@@ -16,21 +16,30 @@ fence along the east edge on the switched rail VDD_SW, which the card's
 regulator turns off in products that run fewer sessions. Ports and registers
 are defined in Irsina-OEC Interface, and the layout in Irsina-OEC Floorplan.
 
-The block is signed off and released as 1.1 at 0.8 GHz, and as 2.0 at 0.9 GHz
-(section 9). Release 1.1 is revision 2 of the
-design (Irsina-OEC Specification, section 15). Revision 2 rejects a NEW or
-REPLACE of quantity 0 and reads 32'h4F454302 in its ID register. Its layout
-is an ECO on the routed database of release 1.0: 25 cells added in free
-sites, no cell of 1.0 moved, removed or resized, the clock tree, pins and
-outline kept. The release run r12 on commit e6d73d9 gave SIGNOFF PASS,
-passed the release bars of the sign-off command and every own check, and the
-views and timing, power and drop figures here come from that run. Outline,
-pins, bump map, grid and scan chains are those of release 1.0 (run r08), which
-the ECO keeps, and are named so. The macros have typical views only, so a
-figure that rests on them (a path through a macro, macro power, IR drop) is an
-estimate and is marked as one.
+Release 3.0 is revision 3 of the design (Irsina-OEC Specification, section
+15), built in full. Revision 3 rejects a NEW or REPLACE of quantity 0 and a
+FILL report of quantity 0 with BAD_QTY, and reads 32'h4F454303 in its ID
+register. One layout, closed at the 0.9 GHz core period of 1.111 ns, is
+signed off as two parts: the 0.8 GHz part at 1.25 ns and the 0.9 GHz part at
+1.111 ns. Both keep the outline, pins and pin order of release 1.1, which
+the sign-off command holds against release 1.1's rebuilt final DEF, so
+either part takes the place of the earlier releases on the chip. The
+figures of release 3.0 are those of the run record of its release run.
 
-The chip sees the following differences from release 1.0. The LEF is the
+Releases 1.1 (0.8 GHz, revision 2), 2.0 (0.9 GHz, revision 2) and 2.1
+(0.9 GHz, revision 3) remain products, and section 18 gives how they are
+rebuilt. Release 1.1 is an ECO on the routed database of release 1.0: 25
+cells added in free sites, no cell of 1.0 moved, removed or resized, the
+clock tree, pins and outline kept. Its release run r12 on commit e6d73d9
+gave SIGNOFF PASS, passed the release bars of the sign-off command and every
+own check. The views and the timing, power and drop figures marked run r12
+in sections 2 to 5 come from that run, and those of release 2.0 are given in
+section 16. Outline, pins, bump map, grid and scan chains marked run r08 are
+those of release 1.0, which the ECO keeps. The macros have typical views
+only, so a figure that rests on them (a path through a macro, macro power,
+IR drop) is an estimate and is marked as one.
+
+Release 1.1 differs from release 1.0 on the chip as follows. The LEF is the
 same file. The Liberty models differ by the clk minimum period, 22.7 ps longer
 at SS and 3.3 ps at TT, and by less than 2 ps on every arc and check. The
 ID register reads 32'h4F454302, and a zero-quantity NEW or REPLACE completes
@@ -42,9 +51,14 @@ with BAD_QTY (Irsina-OEC Interface, section 7.3).
 2.1 Hand-off Set
 ----------------
 
-Chip integration takes the block as the views and results below. ``make
-views`` writes the views to build/eco/views/ (views/ in the table) from the
-final layout of the ECO, and a single view can be made by its path.
+Chip integration takes the block as the views and results below. Both parts
+take their views from the one final layout in build/g900/final. ``make
+views`` writes those of the 0.8 GHz part to build/g900/views_0_8ghz/, and
+``make GRADE=g900 views`` those of the 0.9 GHz part to build/g900/views/
+(views/ in the table). A single view can be made by its path. The checks of
+each part run in a folder of its own, build/parts/oec_top/ for the 0.8 GHz
+part and build/parts/oec_top_g900/ for the 0.9 GHz part (part/ in the
+table).
 
 ====================  ==============================================  ===============================
 Item                  Location                                        Target
@@ -57,8 +71,8 @@ SPEF                  views/oec_top.spef                              views
 SDC                   views/oec_top_<mode>.sdc, each mode             views
 UPF                   views/oec_top.upf, of the final netlist         views
 Timing and IR tables  runs/<run>_tables.rst, each mode                tables RUN=<run>, after signoff
-Isolation simulation  build/checks/isolation/, build/checks_netlist/  checks, check-isolation-netlist
-MBIST simulation      build/checks/mbist/                             checks
+Isolation simulation  part/checks/isolation/, part/checks_netlist/    checks, check-isolation-netlist
+MBIST simulation      part/checks/mbist/                              checks
 ====================  ==============================================  ===============================
 
 The fakeram macros ship no layout, so their cells in the GDS hold only the
@@ -252,7 +266,7 @@ of logic, and outputs leave a register, except for the following.
 
 The sign-off timing of each mode at run r12 is listed below in ps, with the
 number of timed endpoints. No worst path of this table passes a macro. The
-worst setup path of func and func_off runs through a cell of the ECO, from
+worst setup path of func and func_off ran through a cell of the ECO, from
 the merge register to the occupancy counter of bank 3, and was +53.6 ps at
 release 1.0 in the action hash. The hand-off tables of the run add the worst
 paths.
@@ -432,7 +446,7 @@ scan_out[7] passes a clamp. No chain mixes clocks or domains, and no lockup
 latch is needed. The reset synchronizers are outside the chains. The always-on
 logic is tested with VDD_SW off and test_iso_en at 1, and chain 7 then reads 0.
 The chain lengths are given in section 14, and the build writes the order of
-each chain to build/oec_top/final/scan_order.txt.
+each chain to build/g900/final/scan_order.txt.
 
 11 Isolation Simulation
 =======================
@@ -441,13 +455,18 @@ The isolation simulation shows that no state of the switched-off region
 reaches the always-on logic. ``make checks`` runs it on the RTL, and ``make
 check-isolation-netlist`` on the final netlist with cell models and no path
 delays. Three copies of the block take the same traffic. While a copy's
-sequencer reports OFF, its region outputs and state are forced to x, 0 and 1 in
-the three copies, and at each falling clk edge any difference in an always-on
-signal fails (in the netlist, register outputs, output ports and clamp
-outputs). The cases are traffic over 4 banks with the region off, a core reset
-in that traffic, and a power-up to 8 banks from an unknown region and back
-(Irsina-OEC Simulation and Layout Checks, section 3). At run r12 the final
-netlist of the ECO passed, and a clamp enable tied high (``make
+sequencer reports OFF, its region outputs and state are forced to x, 0 and 1
+in the three copies, and at each falling clk edge any difference in an
+always-on signal fails (in the netlist, register outputs, output ports and
+clamp outputs). The cases are traffic over 4 banks with the region off, a core
+reset in that traffic, and a power-up to 8 banks from an unknown region and
+back (Irsina-OEC Simulation and Layout Checks, section 3). The region of the
+netlist is the PD_BANKHI of the UPF written for the final netlist (section
+13.2), so every cell that the layout flow assigned to the region is forced
+with it. At run r12 the check took the region from the name prefix
+u_bank_region and forced the clamp inputs, so it could not see the enable
+buffers that the layout of release 1.1 had put on VDD_SW (section 15.2). The
+final netlist of the ECO passed, and a clamp enable tied high (``make
 check-isolation-netlist-bad``) failed on that clamp. Some lines of both runs
 follow.
 
@@ -512,7 +531,7 @@ isolation because PD_AON is on whenever VDD_SW is on.
 
 upf/oec_top.upf states the intent on the RTL. The final netlist is flat, so
 neither the instance u_bank_region nor the port clamp_n is an object of it.
-The UPF view is therefore written from the final database by
+From release 3.0 the UPF view is therefore written from the final database by
 upf/write_upf.tcl, which keeps the supplies, strategy, clamp cells and power
 states of upf/oec_top.upf and replaces the region and the enable as follows.
 
@@ -527,31 +546,34 @@ states of upf/oec_top.upf and replaces the region and the enable as follows.
 Element and net names are those of the netlist without the escape character,
 each one a Tcl list element, so a name with brackets is braced, for example
 {u_bank_region.u_lane4.address_q[0]$_DFF_P_}. Names change with every build,
-so the chip must take the UPF with the netlist of the same build. The UPF of
-the grade's final layout at revision 3 holds the instances listed below.
+so the chip must take the UPF with the netlist of the same build. Written for
+the final layout of release 3.0 (run r20), the UPF holds the instances listed
+below. The 29 buffers of the clamp enable are always-on.
 
 ====================================================  =======
 Instances                                             Count
 ====================================================  =======
 PD_BANKHI, under u_bank_region (4 macros included)    1,116
-PD_BANKHI, added by placement, repair and clock tree  1,684
-PD_BANKHI, spare cells                                84
+PD_BANKHI, added by placement, repair and clock tree  1,391
+PD_BANKHI, spare cells                                98
 PD_BANKHI, tie cells of the spares                    7
-PD_BANKHI in all                                      2,891
-PD_AON                                                44,583
-Fill and tap cells, in no domain                      242,089
+PD_BANKHI in all                                      2,612
+PD_AON                                                43,284
+Fill and tap cells, in no domain                      246,975
 ====================================================  =======
 
 Synthesis builds the clamp output of the sequencer twice. The net _20955_
 enables the 512 read-data clamps and _09530_ the scan clamp
 u_scan_clamp.u_and. ISO_BANKHI takes the first and excludes the region buffer
-in front of the scan clamp (load_slew9324), and a copy of the strategy,
-ISO_BANKHI_2, applies to that buffer with the second. use_interface_cell
-names both strategies.
+in front of the scan clamp (rebuffer8718 in run r20), and a copy of the
+strategy, ISO_BANKHI_2, applies to that buffer with the second.
+use_interface_cell names both strategies.
 
 ``make views`` copies the UPF into the views, and ``make check-domains``
-compares it with the supply pins of the final database (Irsina-OEC Simulation
-and Layout Checks, section 13).
+compares it with the supply pins of the final database and requires every
+buffer of the clamp enable, and every clamp, to be on the isolation supply
+(Irsina-OEC Simulation and Layout Checks, section 13). The hand-off UPF of
+releases 1.1, 2.0 and 2.1 was upf/oec_top.upf itself (section 15.2).
 
 14 Integration Rules
 ====================
@@ -585,33 +607,63 @@ test_mode,      0 in operation                                                  
 scan_en
 test_iso_en     0 in operation. At 1 in test mode it clamps the outputs of         10, 13
                 PD_BANKHI to 0.
-Scan chains     Eight chains, the same at runs r08 and r12. Chains 0 to 5 on clk   10
-                with 1,221, 1,220, 1,221, 1,221, 1,220 and 1,221 flops, chain
-                6 on ring_clk with 1,045 and chain 7 on clk in PD_BANKHI with
-                552. Chains 1, 4 and 7 have an even number of inversions, the
-                others an odd number.
+Scan chains     Eight chains. Chains 0 to 5 on clk, chain 6 on ring_clk and chain  10
+                7 on clk in PD_BANKHI. The lengths and inversions of a layout
+                are those of its scan_order.txt and its run record. In
+                releases 1.0 and 1.1 (runs r08 and r12) chains 0 to 5 hold
+                1,221, 1,220, 1,221, 1,221, 1,220 and 1,221 flops, chain 6
+                1,045 and chain 7 552, and chains 1, 4 and 7 have an even
+                number of inversions, the others an odd number.
 ==============  =================================================================  ========
 
 15 Known Limits and Open Items
 ==============================
 
-The items below are open at release 1.1, run r12.
+15.1 Release 3.0
+----------------
+
+The items below are open at release 3.0.
 
 * The macro views are typical only. Paths through a macro are estimates at SS
   and FF, and the macro power and the IR drop are estimates at TT.
-* The sign-off DRC deck checks a sample of windows in each draw, 80 of the
-  die's 396 at run r12. Windows that no draw reaches are not checked.
+* The sign-off DRC deck checks a sample of windows in each draw (80 of the
+  die's 396 at run r12). Windows that no draw reaches are not checked.
 * Some mutants of the RTL survive every run because no port can show them
   (Irsina-OEC Verification, section 7).
+* The sign-off command takes every supply as on, so the func_off power and
+  the func_off drop of VDD_SW and VSS are upper bounds (section 4).
+
+15.2 Older Releases
+-------------------
+
+The items below stay open for the releases named, whose layouts are fixed.
+Release 3.0 has none of them.
+
+* Isolation in func_off is not assured in releases 1.1, 2.0 and 2.1. The
+  layout flow put a buffer in the region when its loads were region cells or
+  clamp inputs, and it counted the enable pin of a clamp as a clamp input, so
+  buffers of the clamp enable tree were placed on VDD_SW. In the final
+  layouts such buffers drive clamp enable pins directly, 72 in release 1.1
+  and 28 in releases 2.0 and 2.1, which share their base layers. With VDD_SW
+  off the enables of those clamps are undriven, and the clamps do not hold
+  their outputs at 0. The netlist isolation check of those releases took the
+  region from the name prefix u_bank_region and forced the clamp inputs, so
+  it did not see the fault. In release 3.0 a clamp counts as a region load at
+  its data pin only, the enable buffers are always-on, and the domain check
+  requires every enable cell and clamp to be on the isolation supply
+  (Irsina-OEC Simulation and Layout Checks, section 13).
+* The hand-off UPF of releases 1.1, 2.0 and 2.1 is the RTL's. Its element
+  u_bank_region of PD_BANKHI and its isolation signal
+  u_control/u_region_seq/clamp_n are no objects of the flat netlist that
+  those releases hand off, so a tool that reads the UPF with that netlist
+  finds no region and no enable. Release 3.0 hands off the UPF written for
+  its flat netlist (section 13.2).
+* In releases 1.1, 2.0 and 2.1 the M1 VSS pins of a tap cell and two fillers
+  reach 9 nm into the keep-out, and the chip keeps the rule Keep-out M1 of
+  section 14.
 * In release 1.1 the SRAM clock of lane 3 arrives about 90 ps ahead of lanes
   0 to 2. Every path of that macro meets. Release 2.0 bounds the macro clock
   lead (Irsina-OEC Simulation and Layout Checks, section 11.4).
-* In the grade's final layout at revision 3, the 82 buffers and inverters
-  between the isolation signal and the 512 read-data clamps lie in the fence
-  on VDD_SW, so those clamp enables float while VDD_SW is off. The UPF lists
-  them in PD_BANKHI as they are placed. The layout flow must keep the enable
-  tree on VDD before the layout is released (Irsina-OEC Simulation and Layout
-  Checks, section 13.3).
 
 16 Speed Grade 0.9 GHz
 ======================
@@ -621,10 +673,12 @@ exchange ports that need it. It takes the place of release 1.1 on the chip:
 its LEF is the file of release 1.1 byte for byte, so outline, signal pins,
 supply strap pins, keep-out and bump map are those of sections 3 and 4, and
 the chip can take either part. Function, ports, registers, resets and
-software sequences are those of revision 2 in both.
+software sequences are those of revision 2 in both. Release 3.0 builds its
+one layout with the flow of this grade, and its 0.9 GHz part takes the
+grade's constraints, budgets and limits.
 
 ``make GRADE=g900 views`` writes the grade's views to build/g900/views/ from
-its own final layout, and ``make GRADE=g900 check-views`` checks them as in
+the final layout, and ``make GRADE=g900 check-views`` checks them as in
 section 2.4. The chip must take the grade's Liberty, SDC, SPEF, netlist and GDS
 together. The SDC views carry the grade's period file, so clk is 1.111 ns in
 func and func_off; ring_clk and the scan shift clocks stay at 10 ns, and the
@@ -650,17 +704,17 @@ At 0.9 GHz the block takes 66.8 mW in func with the macros at 3.4 and 1.7 mW,
 1.30 % (VSS, func), 1.33 % (VSS, func_off) and 0.69 % (VDD_SW, scan_shift),
 estimates like those of section 4.
 
-The grade carries spare cells and tie cells for metal-only changes, listed
-with their positions and domains in doc/spare_cells.csv. Each group of 14
-spares (two inverters, two buffers, two NAND2, two NOR2, an OR2, an AO21, an
-AOI21, an AOI22, an AO22 that serves as a multiplexer, and a scan flop) is
-tied low by its own tie cell, 532 spares and 38 ties in all. The AO21 serves
-as an AND2 with its B input left tied, because the power intent lists every
-AND2 of the library as an isolation clamp (section 13). Releases 2.0 and 2.1
-have 12 spares a group, 456 in all, without the OR2 and the AO21. A spare in
-the fence takes VDD_SW and serves only logic of PD_BANKHI. The spare flops are
-on no scan chain, and one taken into use stays off the chains unless the chain
-table is written again.
+The layout of release 3.0 carries spare cells and tie cells for metal-only
+changes, listed with their positions and domains in doc/spare_cells.csv. Each
+group of 14 spares (two inverters, two buffers, two NAND2, two NOR2, an OR2,
+an AO21, an AOI21, an AOI22, an AO22 that serves as a multiplexer, and a scan
+flop) is tied low by its own tie cell, 532 spares and 38 ties in all. The AO21
+serves as an AND2 with its B input left tied, because the power intent lists
+every AND2 of the library as an isolation clamp (section 13). Releases 2.0 and
+2.1 have 12 spares a group, 456 in all, without the OR2 and the AO21. A spare
+in the fence takes VDD_SW and serves only logic of PD_BANKHI. The spare flops
+are on no scan chain, and one taken into use stays off the chains unless the
+chain table is written again.
 
 17 Release 2.1, Revision 3
 ==========================
@@ -674,10 +728,41 @@ quantity 0 completes BAD_QTY with the record unchanged, and the ID register
 reads 32'h4F454303, by which software tells revision 3 from revision 2.
 Everything else, software sequences included, is that of revision 2.
 
-``make GRADE=g900 REVISION=3 views`` writes the views of 2.1 to
-build/g900eco/views/ from the ECO's final layout, and ``make GRADE=g900
-REVISION=3 check-views`` checks them as in section 2.4. ``make GRADE=g900
-REVISION=3 rev3-record`` compares the LEF with 2.0's and lists the Liberty
-tables that moved. The chip takes the Liberty, SDC, SPEF, netlist and GDS of
-2.1 together. The four spares in use are marked with the net each drives in
-doc/spare_cells_2_1.csv; the other 452 spares stay tied for a later change.
+The chip takes the Liberty, SDC, SPEF, netlist and GDS of 2.1 together. Its
+views, the comparison of its LEF and Liberty with 2.0's, and its spare list,
+which marks the four spares in use with the net each drives, are kept in its
+release commit and made by the make of that commit (section 18). The other
+452 spares of 2.1 stay tied.
+
+18 Older Releases
+=================
+
+Releases 1.1, 2.0 and 2.1 are rebuilt by make from their release commits,
+e6d73d9, bf88612 and e1b7fdb, each by its own make at the thread count it
+was released with. ``make release-1.1``, ``make release-2.0`` and ``make
+release-2.1`` extract a commit into build/release-1.1, build/release-2.0 or
+build/release-2.1, build its final layout and synthesis netlist there, and
+compare the date-free GDS digest and the SHA-256 of the final DEF, final
+netlist and synthesis netlist with the committed digests of the release.
+The three were rebuilt equal to their digests on the tree of release 3.0. A
+checkout without the release commit in its history stops with a message
+that names the commit.
+
+The ECO stages and sign-off configurations of releases 1.1 and 2.1, their
+patches, and the checks that compared them with rtl/ of their time (release
+1.0's RTL with the ECO patch equal to rtl/, ECO equivalence, ECO screen,
+spare screen and spare choice, ECO paths and the record of revision 3) are
+kept in those commits and run there. ``make release-1.1-signoff`` and ``make
+release-1.1-views`` run the sign-off and the views of release 1.1 in its own
+tree. Release 3.0 refers to the older releases as follows.
+
+=========================  ==========================================================
+Target                     Use
+=========================  ==========================================================
+release-1.1                final DEF of release 1.1, against which both parts hold
+                           pins, pin order and outline
+check-lef-2.0              abstract of 3.0 against release 2.0's, byte for byte
+view-differences           views of a part against those of the release it replaces
+                           (0.8 GHz part: 1.1, 0.9 GHz part: 2.1), abstract equal and
+                           Liberty tables that moved by 0.5 ps or more listed
+=========================  ==========================================================

@@ -20,14 +20,15 @@ clock.
 
 The block is one flat level, oec_top, in ASAP7 at 0.8 GHz, with ten SRAM
 macros and 36,885 standard cells after synthesis, 44,162 once placed with
-scan, taps, clock trees and repair (release 1.0, run r08). Revision 2 adds
-25 cells to that layout by an ECO (section 15). Banks 4 to 7 of the state table and their
-lanes form the switched power domain PD_BANKHI, a fenced region along the east
-edge on the rail VDD_SW, which the card's regulator turns off in products that
-run fewer sessions. The ports, formats, registers and the outcome of every
-operation are given in Irsina-OEC Interface. This document gives the structure,
-the timing of the pipeline, the clocking, the power and test plan, and the
-derivation of the main sizes.
+scan, taps, clock trees and repair (release 1.0, run r08). Release 3.0 builds
+revision 3 in full at the 0.9 GHz period of 1.111 ns, and that one layout is
+signed off as a 0.8 GHz and a 0.9 GHz part (section 15). Banks 4 to 7 of the
+state table and their lanes form the switched power domain PD_BANKHI, a fenced
+region along the east edge on the rail VDD_SW, which the card's regulator
+turns off in products that run fewer sessions. The ports, formats, registers
+and the outcome of every operation are given in Irsina-OEC Interface. This
+document gives the structure, the timing of the pipeline, the clocking, the
+power and test plan, and the derivation of the main sizes.
 
 2 Targets
 =========
@@ -279,8 +280,10 @@ Every signal that leaves u_bank_region passes a clamp in PD_AON. A clamp is a
 kit AND2 cell in the oec_iso_clamp wrapper, kept through synthesis, and its
 output is 0 while clamped. The clamp enable, the region clock gate enable and
 the region reset come only from oec_region_seq, never straight from ring
-registers. In test_mode the clamp enable is test_iso_en. Synthesis keeps the
-boundary of u_bank_region, so no logic moves across it.
+registers. In test_mode the clamp enable is test_iso_en. The driver of the
+enable and every buffer that layout adds on it stay in PD_AON, so the clamps
+hold while VDD_SW is off. Synthesis keeps the boundary of u_bank_region, so no
+logic moves across it.
 
 The power sequence is started by a write of BANKS. Power-down (8 to 4) is
 refused unless the counters of banks 4 to 7 are zero. It stops intake, drains
@@ -412,7 +415,11 @@ Revision  ID            Change                                                La
                         NOT_FOUND                                             with its spare
                                                                               cells (release
                                                                               2.1, 0.9 GHz
-                                                                              part only)
+                                                                              part only); full
+                                                                              build at
+                                                                              1.111 ns for
+                                                                              both parts
+                                                                              (release 3.0)
 ========  ============  ====================================================  =================
 
 The 0.9 GHz speed grade (release 2.0) is revision 2 at a core period of
@@ -431,16 +438,21 @@ and metal layers alike. Release 1.0 has no spare cells, which a change in the
 metal layers alone would need. The ECO's stages, figures and checks are given
 in Irsina-OEC Simulation and Layout Checks and in the run record of the ECO.
 
-Revision 3 is made on the 0.9 GHz part only, as a block owner makes a late
-change on a part whose masks are cut: on the routed database of release 2.0,
-in the wiring layers alone, with the spare cells that 2.0 placed. No cell is
-added, removed, resized or moved, fill and taps included; only M1 to M7 wires
-and vias change. In the RTL the overfill condition of a FILL takes the
-zero-quantity term, so that the decision, the window keep, the occupancy
-release and the completion follow it, and the ID constant becomes
+Release 2.1 made revision 3 on the 0.9 GHz part only, as a block owner makes
+a late change on a part whose masks are cut: on the routed database of
+release 2.0, in the wiring layers alone, with the spare cells that 2.0
+placed. No cell was added, removed, resized or moved, fill and taps included;
+only M1 to M7 wires and vias changed. In the RTL the overfill condition of a
+FILL takes the zero-quantity term, so that the decision, the window keep, the
+occupancy release and the completion follow it, and the ID constant becomes
 32'h4F454303; actions, the other reports, credits, intervals (3.0 cycles) and
-latencies (7 cycles) are those of revision 2. The RTL and bench changes are
-patches that make applies to copies of the revision 2 RTL and bench, which
-stay as they are and keep judging releases 1.1 and 2.0. The 0.8 GHz part has
-no spare cells and stays revision 2 (release 1.1).
+latencies (7 cycles) are those of revision 2. In release 2.1 the RTL and bench
+changes were patches applied to copies of the revision 2 sources.
 
+From release 3.0, revision 3 is the source itself, frozen at commit 60bdc5f.
+Its layout is built in full by the flow of the 0.9 GHz part at 1.111 ns, with
+the outline, pins and pin order of release 1.1, and is signed off twice: as
+the 0.8 GHz part at 1.25 ns and as the 0.9 GHz part at 1.111 ns. Both parts
+read 32'h4F454303, and software tells them apart by the part. Releases 1.1,
+2.0 and 2.1 are rebuilt by make from their release commits, which also hold
+their ECO stages and checks.

@@ -34,13 +34,14 @@ tb/oec_model.sv          oec_model_pkg       hash, record table, actions, report
 tb/oec_scoreboard.sv     oec_scoreboard_pkg  search for the serial order of the operations
 =======================  ==================  ===================================================
 
-clk takes its period from the plusarg period_ns (1.25 ns), and ring_clk runs
-at 10 ns with an offset phase. Inputs change on the falling edge and are
-sampled on the rising edge. Every run starts with the same bring-up. Both
-resets are applied, ID and the reset values are read, SESSION, FIRM,
-ACCOUNT_LO, ACCOUNT_HI and the symbol entries 0 to 3 are written, and BANKS is
-set to 8 except in pair4, rxpack and half of the random seeds. Only the
-symbol entries 0 to 3 are used by NEW orders.
+clk takes its period from the plusarg period_ns, 1.25 ns for the 0.8 GHz part
+and 1.111 ns for the 0.9 GHz part, and ring_clk runs at 10 ns with an offset
+phase. Inputs change on the falling edge and are sampled on the rising edge.
+Every run starts with the same bring-up. Both resets are applied, ID and the
+reset values are read, SESSION, FIRM, ACCOUNT_LO, ACCOUNT_HI and the symbol
+entries 0 to 3 are written, and BANKS is set to 8 except in pair4, rxpack and
+half of the random seeds. Only the symbol entries 0 to 3 are used by NEW
+orders.
 
 2 Reference Model
 =================
@@ -163,8 +164,8 @@ review            New orders sharing a free word, fill to zero then REPLACE next
                   ID at full rate, seed and bank count changes with traffic
                   pending, core reset after an even number of updates and ring
                   reset after an odd number, malformed lengths, core reset in the
-                  middle of a report, every model case and the zero-quantity
-                  cases (section 4.4)
+                  middle of a report, every model case, the zero-quantity cases
+                  (section 4.4) and the cases of revision 3 (section 9.2)
 backpressure      Long and random low periods of tx_tready and cpl_tready,         R2
                   actions on consecutive cycles, random report lengths and RX
                   gaps
@@ -178,7 +179,8 @@ rxpack            Reports at every start lane and of every length 32 to 48, ever
                   before a report's end, tuser in a report, core reset in a
                   packet and a whole packet first after a reset
 random            Random mix of actions with zero quantities (section 4.4),        all
-                  report lengths, packet sizes, gaps, ready patterns,
+                  FILL reports of quantity 0 (section 9.3), report lengths,
+                  packet sizes, gaps, ready patterns,
                   configuration changes and a core reset (plusarg seed)
 ================  ===============================================================  ===================
 
@@ -192,13 +194,13 @@ read. The path is compared without the backslash and trailing space of the
 netlists' escaped names, so the fault is armed on the RTL and on both
 netlists. Every other instance is fault-free.
 
-The config run of design.json puts bit 21 of word 200 of the low symbol-table
-macro at 0 and expects its MBIST to fail in macro 8. The run writes no symbol
-entry 200, and MBIST leaves the macro at zero, so the rest of the run is not
-affected. The run mbist_fault starts MBIST alone and expects a fail in the
-macro that expect_fail names. It is made by a second bench, which the
-sign-off command does not count at a release, with the plusargs below (bit 37
-of word 200 of bank 6 at 1).
+The config run of both design files puts bit 21 of word 200 of the low
+symbol-table macro at 0 and expects its MBIST to fail in macro 8. The run
+writes no symbol entry 200, and MBIST leaves the macro at zero, so the rest of
+the run is not affected. The run mbist_fault starts MBIST alone and expects a
+fail in the macro that expect_fail names. It is made by a second bench, which
+the sign-off command does not count at a release, with the plusargs below (bit
+37 of word 200 of bank 6 at 1).
 
 ::
 
@@ -217,9 +219,9 @@ the first. Case M5 is the fill-to-zero case and M6 the freeing report of R1.
 4.3 Power workloads
 -------------------
 
-The power and IR checks of func_off and scan_shift run the bench on the
-final netlist with a workload of their mode. They are not runs of
-design.json, and ``make bench-power-modes`` runs both on the RTL in CI.
+The power and IR checks of func_off and scan_shift run the bench on the final
+netlist with a workload of their mode. They are not runs of the design files,
+and ``make bench-power-modes`` runs both on the RTL in CI.
 
 ============  ==================================  ===========================================
 Test          Plusargs                            Stimulus
@@ -307,21 +309,24 @@ accepted operations of one stream over the saturated part of the run (from
 the 300th action to the 100th before the end in workload, from the 200th in
 the pair runs). A latency is the largest number of clk edges from the
 action's handshake to the first cycle its message is valid, or from the
-report's last-beat handshake to the first cycle its completion is valid.
+report's last-beat handshake to the first cycle its completion is valid. The
+column Revision 2 gives the bench and RTL of revision 2, and the column Run
+r20 the function run of run r20, revision 3 at 1.111 ns (Verilator in both).
 
-==================================  ============  ========  ====================
-Figure                              Run           Goal      Result (Verilator)
-==================================  ============  ========  ====================
-action_interval_cycles              workload      3.0       3.000
-report_interval_cycles              workload      3.0       3.000
-action_latency_cycles               latency       8         7
-report_latency_cycles               latency       8         7
-pair8_action_interval_cycles        pair8                   3.000
-pair8_report_interval_cycles        pair8                   3.000
-pair4_action_interval_cycles        pair4                   3.000
-pair4_report_interval_cycles        pair4                   3.000
-zero_quantity_rejects               random        above 0   51
-==================================  ============  ========  ====================
+==================================  ============  ========  ==========  ========
+Figure                              Run           Goal      Revision 2  Run r20
+==================================  ============  ========  ==========  ========
+action_interval_cycles              workload      3.0       3.000       3.000
+report_interval_cycles              workload      3.0       3.000       3.000
+action_latency_cycles               latency       8         7           7
+report_latency_cycles               latency       8         7           7
+pair8_action_interval_cycles        pair8                   3.000       3.013
+pair8_report_interval_cycles        pair8                   3.000       3.013
+pair4_action_interval_cycles        pair4                   3.000       3.002
+pair4_report_interval_cycles        pair4                   3.000       3.001
+zero_quantity_rejects               random        above 0   51          55
+fill_zero_reports                   random        above 0   -           61
+==================================  ============  ========  ==========  ========
 
 6 Interpretations
 =================
@@ -379,44 +384,75 @@ a real fault: the gate then drives a running clock into the region while the
 sequencer is OFF, which spends always-on power and drives the inputs of an
 unpowered domain, though no port shows it. The RTL now asserts that the
 region clock has no edge unless the gate's enable or scan_en was high, and
-the planted fault region_clock_test_enable of the sign-off configuration fails
-the main bench on that assertion. The sign-off's mutant runs read the RTL
+the planted fault region_clock_test_enable of both sign-off configurations
+fails the main bench on that assertion. The sign-off's mutant runs read the RTL
 without assertions and with its nets renamed, so a second bench (top oec_tb,
 run power) binds tests/region_clock/oec_region_clock_probe.sv onto the clock
 gate cell, the one element that keeps its name there. The probe requires every
 edge of the gated clock to follow an enable that was high in the low phase of
-clk, or scan_en high, and it catches the mutant (29 of 30 caught, 19 of 20 in
-control logic). The release bars count the main bench alone, which still
-misses it (28 of 30).
+clk, or scan_en high, and it catches the mutant. In the function run of run
+r20, 29 of 30 mutants were caught with the second benches and 19 of 20 in
+control logic, the survivors being the two of the table above. The release
+bars count the main bench alone, which still misses the clock gate mutant:
+93.3 % (28 of 30) of all mutants and 95.0 % (19 of 20) in control logic.
 
 The first failing macro number of MBIST (oec_mbist.sv:215) can only be wrong
 when a macro fails. The config run catches such a mutant with its stuck cell
 (section 4.1), which also counts at a release, where the second benches do
 not.
 
-The sign-off draw has no mutant in the lines that revision 2 added. The eight
-planted faults of the sign-off configuration stand for them: six undo one part
-of the zero-quantity rejection each (REPLACE not rejected, result code kept,
-described status from the update, message sent, window kept, occupancy
-counted), one restores the ID of revision 1, and one is the region clock
-fault above. The main bench catches all eight.
+The draw of the function run of run r20 has no mutant in the lines that
+revisions 2 and 3 added. The fourteen planted faults of both sign-off
+configurations stand for them, each applied to rtl/ and listed below. The
+main bench caught all fourteen in that run.
+
+=========================  ==================================================
+Fault                      Change
+=========================  ==================================================
+fill0_completes_ok         a FILL of quantity 0 on a record completes OK
+fill0_changes_record       a FILL of quantity 0 completes BAD_QTY but sets the
+                           record LIVE
+fill0_kept_in_window       a FILL of quantity 0 writes an empty word through
+                           the window
+fill0_no_record_bad_qty    a FILL of quantity 0 without a record completes
+                           BAD_QTY
+fill0_frees_empty_record   a FILL of quantity 0 frees a record of leaves 0
+block_id_revision2         ID reads 32'h4F454302
+read_bit0_set              bit 0 of every ring read set
+zero_qty_new_only          a REPLACE of quantity 0 not rejected
+zero_qty_code_kept         a rejection keeps the decision's result code
+zero_qty_status_updated    a rejection describes the updated status
+zero_qty_taken             a rejected action sends its message
+zero_qty_keep              a rejected action kept in the window
+zero_qty_occupancy         a rejected NEW counted in the occupancy
+region_clock_test_enable   test enable of the region clock gate at 1
+=========================  ==================================================
+
+The first seven stand for revision 3 and the next six for revision 2, and the
+last is the region clock fault above. The fault block_id_revision1 of the
+earlier configurations no longer applies, because rtl/ holds 32'h4F454303.
 
 8 Running
 =========
 
-``make bench`` builds the bench in Verilator into build/tb/verilator and
-makes every run of the bench entry of design.json, with +period_ns=1.25
-added last as the sign-off command adds it. The model is compiled at -O0:
-its evaluation is one C++ file of about 13 MB, which the compiler takes about
-17 minutes over at Verilator's default -Os and about 1.5 at -O0, while the
-twelve runs take about 30 s in place of 5. The sign-off command builds its
-own model. ``make GRADE=g900 REVISION=3 bench`` makes the revision 3 copies
-and their file list first, then the same runs. A run passes when the last line
-it prints is BENCH PASS and it printed no error. The target prints the
-figures and fails if any run failed. The same runs in the team's simulator
-are a target of the make include in tools/. A run that fails on the design
-is kept as an open item of the sign-off, with the cycle, the output seen, the
-output expected and the clause of the interface.
+``make bench`` builds the bench in Verilator into the folder of the 0.8 GHz
+part, build/parts/oec_top/tb/verilator, and makes every run of the bench
+entry of design.json, with +period_ns=1.25 added last as the sign-off command
+adds it. ``make GRADE=g900 bench`` makes the runs of design_g900.json at
+1.111 ns in build/parts/oec_top_g900/tb/verilator. The model is compiled at
+-O0: its evaluation is one C++ file of about 13 MB, which the compiler takes
+about 17 minutes over at Verilator's default -Os and about 1.5 at -O0, while
+the twelve runs take about 30 s in place of 5. The sign-off command builds its
+own model, and the own checks of each part require every bench run of its
+sign-off run at the part's period and at no other (check-bench-period).
+``make ci`` makes the runs of the 0.9 GHz part through the function checks
+of the sign-off command and those of the 0.8 GHz part with ``make bench``. A
+run passes when the last line it prints is BENCH PASS and it printed no
+error. The target prints the figures and fails if any run failed. The same
+runs in the team's simulator are a target of the make include in tools/. A
+run that fails on the design is kept as an open item of the sign-off, with
+the cycle, the output seen, the output expected and the clause of the
+interface.
 
 9 Revision 3
 ============
@@ -424,17 +460,18 @@ output expected and the clause of the interface.
 Revision 3 completes a FILL report of quantity 0 with BAD_QTY and the record
 unchanged, a LIVE record of leaves 0 included, and reads 32'h4F454303 in ID
 (interface sections 6, 7.4, 8.3 and 9.2). A FILL of quantity 0 without a
-record completes NOT_FOUND, as in revision 2. The bench of revision 3 is the
-bench of sections 1 to 8 with eco/tb_revision3.patch applied to a copy of tb/,
-which ``make GRADE=g900 REVISION=3 rev3-copies`` places in build/rev3. tb/
-stays the bench of revision 2. The runs of revision 3 are the twelve runs of
-section 4, listed in design_g900_eco.json, and the review run makes the cases
-of section 9.2 after its own.
+record completes NOT_FOUND, as in revision 2. Release 2.1 made the bench of
+revision 3 as a patch of the revision 2 bench, applied to a copy. At the RTL
+freeze of revision 3 (commit 60bdc5f) the patch was applied to tb/ itself,
+which now equals the locked testbench, and the bench of revision 2 is kept
+in the commits of releases 1.1 and 2.0. The runs of revision 3 are the twelve
+runs of section 4, listed in both design files, and the review run makes the
+cases of section 9.2 after its own.
 
 9.1 Changes
 -----------
 
-The changes of the patch are listed below.
+The changes that revision 3 made to the bench of revision 2 are listed below.
 
 =======================  ===========================================================
 Unit                     Change
@@ -547,10 +584,10 @@ fill_zero_reports     random  above 0   61 with the model of revision 2 (9.4)
 9.4 Runs on revision 2
 ----------------------
 
-The bench of revision 3 was run on the RTL of revision 2 with
-``make GRADE=g900 REVISION=3 REV3_RTL_PATCH= bench`` at 1.111 ns. Eight runs
-pass and four fail, with the first errors below. A run stops at its first
-error, because the simulator ends on the first ``$error``.
+While release 2.1 was made, the bench of revision 3 was run on the RTL of
+revision 2 at 1.111 ns. Eight runs pass and four fail, with the first errors
+below. A run stops at its first error, because the simulator ends on the first
+``$error``.
 
 ===========  ==============================================================================
 Run          First error
@@ -577,12 +614,13 @@ revision 3 does.
 9.5 Runs on revision 3
 ----------------------
 
-On the RTL of revision 3 (eco/rtl_revision3.patch applied), every run of the
-bench of revision 3 passes at 1.111 ns with ``make GRADE=g900 REVISION=3
-bench``. Review makes the revision 3 cases after its own and ends at 138 us,
-well inside its 400 us watchdog. The intervals stay 3.013 (pair8) and 3.002
-(pair4) cycles and the latencies 7 cycles; the random run prints
-zero_quantity_rejects 55 and fill_zero_reports 61. The sign-off's coverage,
-mutants and planted faults of revision 3 are given in the record of release
-2.1.
-
+Every run of the bench passes on the RTL of revision 3 at 1.111 ns in the
+function run of run r20, which made the lock, design, bench, coverage, mutant
+and fault checks of the 0.9 GHz configuration on the tree of release 3.0. The
+intervals were 3.013 (pair8) and 3.002 (pair4) cycles and the latencies 7
+cycles, and the random run printed zero_quantity_rejects 55 and
+fill_zero_reports 61, as in release 2.1. The main bench covered 99.5 % of the
+lines and 97.5 % of the branches. Each of the fourteen planted faults applied
+to rtl/ and was caught, and the mutants left are those of section 7. Review
+makes the revision 3 cases after its own, and in release 2.1 it ended at
+138 us, well inside its 400 us watchdog.
