@@ -6,41 +6,100 @@ port, keeps one 128-bit record per live order in an eight-bank state table
 with two-choice hashing, streams the exchange's binary messages on a 128-bit
 TX stream, and turns execution reports from a 128-bit RX stream into record
 updates and host completions. Configuration runs on a daisy-chained register
-ring with its own clock. The block is one flat level in ASAP7 at 0.8 GHz with
-ten SRAM macros. Banks 4 to 7 and their lanes sit in PD_BANKHI, a fenced region
-along the east edge on the switched rail VDD_SW.
+ring with its own clock. The block is one flat level in ASAP7 with ten SRAM
+macros. Banks 4 to 7 and their lanes sit in PD_BANKHI, a fenced region along
+the east edge on the switched rail VDD_SW.
 
-The block has three releases, which take the same place on the chip with the
+The block has four releases, which take the same place on the chip with the
 same outline, pins and abstract:
 
-* **Release 2.1**, revision 3 of the 0.9 GHz part: a FILL report of quantity 0
-  is rejected with BAD_QTY and the record unchanged (ID 32'h4F454303), made
-  as a metal-only ECO on the routed database of release 2.0 with four of its
-  spare cells. No cell is added, removed, resized or moved; only M1 to M7
-  wiring changes. Signed off in run r18 on commit 5d422ce and again, with
-  the same layout and figures, in run r19 on commit e1b7fdb, whose `make ci`
-  ran on a clean checkout (see below).
-* **Release 2.0**, the 0.9 GHz speed grade: revision 2 closed at a core
-  period of 1.111 ns in a full build of its own, with spare cells. On a
-  clean checkout of commit bf88612, `make GRADE=g900 signoff` built the layout
-  and passed every own check, the sign-off command gave SIGNOFF PASS and
-  passed its release bars, the views were built and checked, release 1.1 was
-  rebuilt equal to its digests, and `make ci` passed (run r15).
-* **Release 1.1**, 0.8 GHz: revision 2 (a NEW or REPLACE of quantity 0 is
-  rejected with BAD_QTY, ID 32'h4F454302) as an ECO on the routed database of
-  release 1.0, signed off in run r12 on commit e6d73d9. It stays a product
-  and is rebuilt by `make release-1.1` from that commit and checked against
-  committed digests.
+| Release | Part | Revision | Made as | Release commit | Run |
+|---|---|---|---|---|---|
+| 3.0 | 0.9 GHz and 0.8 GHz, one layout | 3 | full build at 1.111 ns | @@REL30@@ | r21 |
+| 2.1 | 0.9 GHz | 3 | metal-only ECO on 2.0's spare cells | e1b7fdb | r18, r19 |
+| 2.0 | 0.9 GHz | 2 | full build at 1.111 ns | bf88612 | r15 |
+| 1.1 | 0.8 GHz | 2 | all-layer ECO on release 1.0 | e6d73d9 | r12 |
 
-rtl/ and tb/ hold revision 2, frozen at commit 7ac82eb, which releases 1.1
-and 2.0 carry; the grade changed no line of it. Revision 3 is two patches in
-eco/ that make applies to copies of rtl/ and tb/ in build/rev3.
+rtl/ and tb/ hold revision 3. Its RTL was frozen at commit 60bdc5f, which
+applied release 2.1's patches to the sources of revision 2; the result equals
+2.1's revision 3 copies byte for byte, and tb/ equals the locked testbench.
+This tree builds one layout, release 3.0. Releases 1.1, 2.0 and 2.1 stay
+products and are rebuilt from their release commits (below).
 
-![oec_top, release 2.0, final layout of run r15](doc/images/oec_top_g900_final.png)
+![oec_top, release 3.0, final layout of run r20](doc/images/oec_top_3_0_final.png)
 
-![oec_top, release 1.1 after the ECO of revision 2](doc/images/oec_top_final.png)
+## Release 3.0, revision 3 in a full build, both parts
 
-## Release 2.1, revision 3 by metal-only ECO
+Release 3.0 folds revision 3 into the source and lays the block out again
+from synthesis, in 2.0's outline, pins, fence, bump phase and M8/M9 grid. One
+layout, closed at the 0.9 GHz period of 1.111 ns, is signed off twice: as the
+0.9 GHz part against signoff/oec_top_g900.toml and its locked limits
+(1.111 ns, macro power 3.4 and 1.7 mW), and as the 0.8 GHz part against
+signoff/oec_top.toml and its locked limits (1.25 ns, 3.0 and 1.5 mW). Each
+configuration has its own period constraints, design file, bench period,
+power configurations, skew limit and record rows, and both hold pins, pin
+order and outline against release 1.1's rebuilt final DEF. The 0.8 GHz part
+becomes revision 3 too.
+
+What differs from 2.1 and 1.1:
+
+* revision 3 in synthesis: the zero-quantity term of a FILL joins the
+  overfill in the netlist, not through spares
+* keep-out: a row whose top edge meets the monitor keep-out ends at it, so
+  no cell shape (taps and fill included) lies inside an obstruction; the
+  floorplan check runs with no known miss
+* macro rings: sized from the 0.9 GHz macro power, which the pdn stage reads
+  from the same limits file as the sign-off; a bank ring has two conductors
+  a side (M5 2 x 0.312 um, M6 2 x 0.416 um) inside the outer edges of 1.1
+* power intent of the netlist: the UPF view is written for the flat netlist
+  (PD_BANKHI by the flow's domain assignment, 2,612 instances with spares
+  and ties; the isolation signal by its flat nets), and `check-domains`
+  compares every instance with the VDD net of its pin in the routed
+  database
+* clamp enable: the buffers of the isolation enable stay always-on (1.1 and
+  2.0 had 72 and 28 of them on VDD_SW, see the open items of those releases)
+* spares: each of the 38 groups adds an OR2 and an AO21 (for AND2), the cells
+  that 2.1's ECO had to build from AO22
+* the abstract equals 2.0's, 2.1's and 1.1's byte for byte
+
+How it is built and checked: `make GRADE=g900 signoff` and `make signoff`
+build the layout in build/g900 at 8 pinned threads (synthesis to GDS, about
+3 minutes), rebuild release 1.1 for the frozen pins, and run the sign-off of
+the part, every own check and the power and IR runs of func_off and
+scan_shift. `signoff run signoff/oec_top_g900.toml --release` and
+`signoff run signoff/oec_top.toml --release` give the release bars.
+`make release-3.0` checks a build against releases/release-3.0.sha256 once
+that file is committed from the release run.
+
+The figures of 3.0 below come from run r20, the development sign-off of both
+parts on commit 644918b (runs/r20_release_3_0_build.rst, recorded in
+494e359). The release run r21 on commit e8b0179 repeats every step from a
+clean checkout beside the project.
+
+Closed for 3.0 at run r20: SIGNOFF PASS of both parts with the lock check
+applied, every own check of both parts (floorplan with no known miss, domain
+check and its two bad inputs, netlist isolation with membership from the UPF,
+LEF against 1.1's and 2.0's, spare list, scan, skew, Vt by domain), power and
+IR of every mode at each part's macro power, the views with their checks, the
+fourteen planted faults of revision 3 caught, and releases 1.1, 2.0 and 2.1
+rebuilt equal to their digests.
+
+Open for 3.0, with their reasons:
+
+* setup margin of the 0.9 GHz part is +15.6 ps at SS, a third of 2.0's: the
+  worst path runs from tx_tready into the slot register of the TX builder,
+  which this placement spreads 30 um further west than 2.0's; placing that
+  register nearer its pins is the next step (runs/r20_release_3_0_build.rst)
+* the two mutants that no port can show, and the region clock gate mutant,
+  which only the probe bench catches (Irsina-OEC Verification, section 7)
+* typical-only macro views, so macro paths, power and IR are estimates; DRC
+  on 80 of the 396 windows a draw; the sign-off power runs take every supply
+  as on (func_off with PD_BANKHI off leaks 0.81 mW by the project's figure)
+* the UPF view names netlist instances and nets, which change with every
+  build, so it must travel with the netlist of the same build; no
+  power-aware tool of the team reads it here
+
+## Release 2.1, revision 3 by metal-only ECO, 0.9 GHz
 
 Revision 3 changes one behaviour (Irsina-OEC Interface, sections 6, 7.4,
 8.3 and 9.2): a FILL of quantity 0 completes BAD_QTY with the record
@@ -51,31 +110,18 @@ window. The ID reads 32'h4F454303. Actions, the other reports, credits,
 intervals (3.0 cycles) and latencies (7 cycles) are those of revision 2. The
 0.8 GHz part has no spare cells and stays revision 2 (release 1.1).
 
-How it is made, with `make GRADE=g900 REVISION=3 ...`:
-
-* start: a make of the grade alone rebuilds release 2.0 at its pinned 8
-  layout threads and checks it against the digests of run r15
-  (releases/release-2.0.sha256); run r16 showed a clean rebuild equal to them.
-* RTL and bench: eco/rtl_revision3.patch (the overfill condition of a FILL
-  takes the zero-quantity term; the ID) and eco/tb_revision3.patch (model,
-  directed cases in the review run, 1 in 16 FILL reports of quantity 0 in the
-  random run, every register read over the ring), applied to copies in
-  build/rev3; the bench patch was written from the specification before the
-  RTL patch. Design file design_g900_eco.json names the copies.
-* netlist: eco/revision3_spares.patch rewires four spares of 2.0 by pin
-  (AO22 for overfill OR zero quantity, INV and AOI21 masking the emptied
-  compare that frees a record, AO22 for ID bit 0 on the ID address),
-  reusing revision 2's two zero detects of the quantity. Each spare is the
-  one of its kind and domain that adds least wire (eco/spare_choice.py).
-  A random screen, the equivalence tool and the sign-off's equivalence with
-  the synthesis of revision 3 stand behind it; 2.0's netlist fails them.
-* layout: new stages flow/spare_rewire.tcl, spare_route.tcl (incremental
-  route of the 12 touched nets) and spare_finish.tcl (no fill placed).
-  1.1's ECO stages are unchanged and still give 1.1's digests.
-* sign-off: signoff/oec_top_g900_eco.toml, which includes the locked limits
-  of the ECO (the grade's limits and zero cells added, removed, resized and
-  moved) and holds base layers, pins, pin order, outline and clock tree
-  against 2.0's final DEF.
+It was made as a metal-only ECO on the routed database of release 2.0: the
+RTL and bench patches of revision 3 applied to copies, four spares of 2.0
+rewired by a netlist patch (AO22 for overfill OR zero quantity, INV and AOI21
+masking the emptied compare, AO22 for ID bit 0), 12 nets routed again on M1
+to M7, and its own sign-off configuration holding base layers, pins, pin
+order, outline and clock tree against 2.0. The patches, stages, screens and
+configuration are in its release commit e1b7fdb. `make release-2.1` extracts
+that commit into build/release-2.1, builds it with its own make at 8 layout
+threads (which rebuilds 2.0 as its start) and checks the GDS without dates,
+the final DEF and netlist and the synthesis netlist against
+releases/release-2.1.sha256; its own `make GRADE=g900 REVISION=3 signoff`
+runs there.
 
 Figures of 2.1 are from run r18 in the table below; its record is
 runs/r18_release_2_1.rst, and the plan with the timing of the planned gates
@@ -111,6 +157,16 @@ Open for 2.1, with their reasons:
   include PD_BANKHI; the project's own figure without it is 805.1 uW of
   leakage at TT (2.0 in run r15 and 2.1 in run r18 alike)
 * the macro views are typical only; DRC on 80 of the 396 windows a draw
+* the buffers of the isolation enable that 2.0 placed on VDD_SW (28 cells
+  drive clamp enable pins directly) stay in 2.1, so with VDD_SW off those
+  clamps have no defined enable and the isolation of func_off is not
+  assured; its netlist isolation check took the region by name prefix and
+  could not see them (found in the work on 3.0, fixed there)
+* the hand-off UPF is the RTL's, whose PD_BANKHI element u_bank_region and
+  isolation signal u_control/u_region_seq/clamp_n are no objects of the flat
+  netlist
+* the macro rings carry 1.200 mA a side on M5 and 1.088 mA on M6, under the
+  1.214 mA that 3.4 mW gives at the project's 2 mA per um
 * in run r18 the first pair of sign-off runs failed the record check alone,
   since the recording of 2.1's figures had left the wire length out; the
   figure was recorded from the same layout and the second pair passed on the
@@ -174,6 +230,14 @@ Open for 2.0, with their reasons:
 * the sign-off DRC runs on 80 of the 396 windows a draw
 * one tap cell and two fillers of the top fence row reach 9 nm into the M1
   keep-out obstruction at the fence top, which the rule check does not list
+* 28 cells that drive clamp enable pins lie on VDD_SW, so the isolation of
+  func_off is not assured; the hand-off UPF is the RTL's, which does not
+  describe the flat netlist; the macro rings are under the project's 2 mA
+  per um rule at 3.4 mW (all three found in the work on 3.0, fixed there)
+
+2.0 is rebuilt by `make release-2.0`, which extracts commit bf88612 into
+build/release-2.0, builds it with its own make at 8 layout threads and
+checks it against releases/release-2.0.sha256 (run r15).
 
 ## Release 1.1
 
@@ -193,24 +257,12 @@ ECO. The equivalence tool proves the ECO netlist equal to the new RTL, and
 the release netlist not. The worst setup path of the block runs through the
 new occupancy gate, at +30.4 ps.
 
-How each release is rebuilt:
-
-* release 1.1: `make release-1.1` extracts commit e6d73d9 into
-  build/release-1.1 and builds it with its own make (which extracts and
-  builds release 1.0 from bdd0306 in turn), then compares the GDS (without
-  its dates), the final DEF and netlist and the synthesis netlist with
-  releases/release-1.1.sha256; the rebuild on this machine equals run r12.
-  `make release-1.1-signoff` runs that tree's own sign-off and checks.
-* release 1.0: `make eco-start`, checked against eco/release-1.0.sha256.
-* release 2.0: `make GRADE=g900 release-2.0` from this tree at 8 layout
-  threads, checked against releases/release-2.0.sha256 (run r15); `make
-  GRADE=g900 signoff` adds its sign-off.
-* release 2.1: `make GRADE=g900 REVISION=3 release-2.1` from this tree,
-  checked against releases/release-2.1.sha256 (runs r18 and r19); `make
-  GRADE=g900 REVISION=3 signoff` adds its sign-off.
-
-The ECO stages of 1.1 (eco/, flow/eco_*.tcl) and `make signoff` without a
-grade remain, and read the present flow files.
+1.1 is rebuilt by `make release-1.1`, which extracts commit e6d73d9 into
+build/release-1.1 and builds it with its own make at 4 layout threads (that
+make extracts and builds release 1.0 from bdd0306 in turn), then compares the
+GDS without its dates, the final DEF and netlist and the synthesis netlist
+with releases/release-1.1.sha256. `make release-1.1-signoff` runs that tree's
+own sign-off and checks. Its ECO stages and checks live in that commit.
 
 Open for 1.1, with their reasons:
 
@@ -226,56 +278,65 @@ Open for 1.1, with their reasons:
   reach it (Irsina-OEC Simulation and Layout Checks, section 11.6). Fixed in
   release 2.0, not in 1.1.
 * typical-only macro views; DRC on 80 of 396 windows a draw
+* 72 cells that drive clamp enable pins lie on VDD_SW, so the isolation of
+  func_off is not assured; the hand-off UPF is the RTL's, which does not
+  describe the flat netlist (both found in the work on 3.0, fixed there)
 
-Closed in the project as a whole:
+## Closed in the project as a whole
 
 * specification, interface, review tables, floorplan, integration notes with
   the hand-off list and the chip's rules, formal models (`make model`) and the
   project's own checks (doc/)
-* full RTL at W = 12, revision 2; testbench and reference model (12 runs, all
-  pass; 99.5 % of lines and 97.4 to 97.7 % of branches covered; 29 of 30 and
-  19 of 20 mutants caught with the second benches; eight planted faults of
-  revision 2 caught)
+* full RTL at W = 12, revision 3, frozen at 60bdc5f; testbench and reference
+  model (12 runs, all pass; 99.5 % of lines and 97.5 % of branches covered;
+  29 of 30 and 19 of 20 mutants caught with the second benches, 28 and 19 by
+  the main bench; fourteen planted faults of revision 3 caught; function run
+  of run r20)
 * the flow from synthesis to a routed, filled GDS with eight scan chains,
-  clock trees, both power grids and spare cells, and the ECO stages
-* the hand-off views of each release, each checked
+  clock trees, both power grids, macro rings sized from the sign-off macro
+  power and spare cells; the ECO stages of 1.1 and 2.1 in their release
+  commits
+* the hand-off views of each release, each checked, and for 3.0 the UPF of
+  the flat netlist with its domain check
 * the chip's SDC lines for the ring's series decode path between two copies,
   with a two-copy bench that asserts the path is never sensitized
 
 ## Targets and results
 
-The figures of release 2.1 come from run r18 (release commit 5d422ce, whose
+The figures of release 3.0 come from run r20, the development sign-off of
+both parts on commit 644918b; the release run r21 on commit e8b0179 repeats
+it. The figures of release 2.1 come from run r18 (release commit 5d422ce, whose
 clean clone started at 0840aa6, see its record), and run r19 on commit
 e1b7fdb gave every one of them again; those of release 2.0 from
 run r15 on commit bf88612 (the release run; its layout equals that of the
 development build r14), those of release 1.1 from run r12 on commit
 e6d73d9. Figures that rest on the typical-only macro views are estimates.
 
-| Target | Specification | Release 1.1 (run r12) | Release 2.0 (run r15) | Release 2.1 (runs r18, r19) | 
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.25 ns (1.1), 1.111 ns (2.0, 2.1); 30 ps setup uncertainty, 5 % OCV, 10 % on macros | setup slack +30.4 ps (func and func_off), +944.4 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift; worst through the ECO spares +53.9 ps | 
-| Ring clock | 10 ns, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | 
-| Hold, SS and FF | 10 ps uncertainty | +15.9 ps at FF | +16.4 ps at FF | +16.4 ps at FF | 
-| Port budgets | host 450 ps, TX/RX 550 ps, ring 4.0 ns | met; port skew 13.0 ps | met; port skew 21.4 ps | met; port skew 21.4 ps | 
-| Clock skew | port registers within 5 % of the period or 30 ps | clk 22 ps | clk 33.0 ps | clk 33.0 ps | 
-| Modes | func, func_off, scan_shift | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | 
-| Throughput | at most 3.0 cycles per action and per report | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 
-| Latency, no contention | at most 8 cycles | 7 and 7 | 7 and 7 | 7 and 7 | 
-| Outline | die at most 37,000 um2 | 172.42 x 213.57 um, 36,824 um2 | the same; LEF equal to 1.1's | the same; LEF equal to 2.0's | 
-| Utilization | 53 % at the floorplan | 52.9 %; 65.0 % after routing | 53.1 %; 65.2 % after routing; always-on core 57.5 %, fence 54.8 % with macros | 65.2 % after routing, placement of 2.0 | 
-| Area budget of the grade | scan netlist cell area at most about 380 um2 over 1.1's | - | +36.1 um2 (synthesized logic 5,113.3 against 5,077.2 um2) | - (no cell added) | 
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7; ECO wiring on M1 to M7, M8 and M9 unchanged | 
-| SLVT share | at most 32 % of logic cells | 0 % | 4.1 % (PD_AON 4.2 %, PD_BANKHI 0 %) | 4.1 %, as 2.0 | 
-| Static IR drop, func | 3 % at 1.25 x peak (2.4 % at the workload) | worst 1.59 % (VSS) at 60.2 mW | worst 1.30 % (VSS) at 66.8 mW | worst 1.30 % (VSS) at 66.8 mW | 
-| Static IR drop, func_off and scan_shift | as func | 1.60 % (57.1 mW) and 0.62 % (35.2 mW) | 1.33 % (63.9 mW) and 0.69 % (38.8 mW) | 1.33 % (63.9 mW) and 0.69 % (38.8 mW) | 
-| Leakage, TT, every mode | - | 1.30 mW | 1.32 mW | 1.32 mW; func_off with PD_BANKHI off 0.81 mW | 
-| Isolation, region off | no unknown on always-on nets or ports | pass, RTL and final netlist | pass, RTL and final netlist | pass, RTL and final netlist | 
-| Scan | eight chains, shift at 100 MHz | all eight flushed, chains of 1.0 | all eight flushed; spare flops on no chain | all eight flushed, chains of 2.0 | 
-| MBIST | all ten macros | pass | pass | pass | 
-| DRC, LVS | no class beyond a stock block's | pass, pass; 1 rule-check marker left by the router | pass, pass; router rule check 0 | pass, pass; router rule check 0 | 
-| Spare cells | about 1 % of instances (2.0) | none | 456 spares and 38 ties (1.1 %) | 4 used (2 AO22, INV, AOI21), 452 left | 
-| Window depth | 6 to 12, nearest 50,000 instances | W = 12 | W = 12 | W = 12 | 
-| Cells | planned size, ceiling 100,000 | 36,913 synthesized, 44,187 placed | 37,192 synthesized, 45,514 placed | 37,064 synthesized (revision 3), 45,514 placed; 0 added, removed, resized or moved; 12 nets routed again | 
+| Target | Specification | Release 3.0, 0.9 GHz (run r20) | Release 3.0, 0.8 GHz (run r20) | Release 1.1 (run r12) | Release 2.0 (run r15) | Release 2.1 (runs r18, r19) | 
+|---|---| --- | --- |---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.25 ns (1.1, 3.0 at 0.8 GHz), 1.111 ns (2.0, 2.1, 3.0 at 0.9 GHz); 30 ps setup uncertainty, 5 % OCV, 10 % on macros | setup slack +15.6 ps (func), +16.1 ps (func_off), +860.9 ps in scan_shift | setup slack +154.6 ps (func), +155.1 ps (func_off), +999.9 ps in scan_shift | setup slack +30.4 ps (func and func_off), +944.4 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift; worst through the ECO spares +53.9 ps | 
+| Ring clock | 10 ns, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | 
+| Hold, SS and FF | 10 ps uncertainty | +17.9 ps at FF | +17.9 ps at FF | +15.9 ps at FF | +16.4 ps at FF | +16.4 ps at FF | 
+| Port budgets | host 450 ps, TX/RX 550 ps, ring 4.0 ns | met; port skew 13.6 ps | met; port skew 13.6 ps | met; port skew 13.0 ps | met; port skew 21.4 ps | met; port skew 21.4 ps | 
+| Clock skew | port registers within 5 % of the period or 30 ps | clk 23.8 ps (limit 55.6 ps at port registers) | clk 23.8 ps (limit 62.5 ps) | clk 22 ps | clk 33.0 ps | clk 33.0 ps | 
+| Modes | func, func_off, scan_shift | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | 
+| Throughput | at most 3.0 cycles per action and per report | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 
+| Latency, no contention | at most 8 cycles | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 
+| Outline | die at most 37,000 um2 | the same; LEF equal to 2.0's and 2.1's | the same; LEF equal to 1.1's | 172.42 x 213.57 um, 36,824 um2 | the same; LEF equal to 1.1's | the same; LEF equal to 2.0's | 
+| Utilization | 53 % at the floorplan | 53.1 %; 65.5 % after routing; always-on core 57.8 %, fence 54.8 % with macros | as 0.9 GHz | 52.9 %; 65.0 % after routing | 53.1 %; 65.2 % after routing; always-on core 57.5 %, fence 54.8 % with macros | 65.2 % after routing, placement of 2.0 | 
+| Area budget of the grade | scan netlist cell area at most about 380 um2 over 1.1's | synthesized cell area 6,817.4 um2 after layout (2.0: 6,733.6) | as 0.9 GHz | - | +36.1 um2 (synthesized logic 5,113.3 against 5,077.2 um2) | - (no cell added) | 
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7; ECO wiring on M1 to M7, M8 and M9 unchanged | 
+| SLVT share | at most 32 % of logic cells | 3.9 % (PD_AON 4.1 %, PD_BANKHI 1.0 % by the UPF) | as 0.9 GHz | 0 % | 4.1 % (PD_AON 4.2 %, PD_BANKHI 0 %) | 4.1 %, as 2.0 | 
+| Static IR drop, func | 3 % at 1.25 x peak (2.4 % at the workload) | worst 1.26 % (VSS) at 66.9 mW | worst 1.14 % (VSS) at 60.1 mW | worst 1.59 % (VSS) at 60.2 mW | worst 1.30 % (VSS) at 66.8 mW | worst 1.30 % (VSS) at 66.8 mW | 
+| Static IR drop, func_off and scan_shift | as func | 1.39 % (64.1 mW) and 0.69 % (38.9 mW) | 1.24 % (57.0 mW) and 0.62 % (35.3 mW) | 1.60 % (57.1 mW) and 0.62 % (35.2 mW) | 1.33 % (63.9 mW) and 0.69 % (38.8 mW) | 1.33 % (63.9 mW) and 0.69 % (38.8 mW) | 
+| Leakage, TT, every mode | - | 1.33 mW; func_off with PD_BANKHI off 0.81 mW | as 0.9 GHz | 1.30 mW | 1.32 mW | 1.32 mW; func_off with PD_BANKHI off 0.81 mW | 
+| Isolation, region off | no unknown on always-on nets or ports | pass, RTL and final netlist, region from the UPF; domain check pass | as 0.9 GHz | pass, RTL and final netlist | pass, RTL and final netlist | pass, RTL and final netlist | 
+| Scan | eight chains, shift at 100 MHz | all eight flushed; spare flops on no chain | as 0.9 GHz | all eight flushed, chains of 1.0 | all eight flushed; spare flops on no chain | all eight flushed, chains of 2.0 | 
+| MBIST | all ten macros | pass | pass | pass | pass | pass | 
+| DRC, LVS | no class beyond a stock block's | pass, pass; router rule check 0 | pass, pass | pass, pass; 1 rule-check marker left by the router | pass, pass; router rule check 0 | pass, pass; router rule check 0 | 
+| Spare cells | about 1 % of instances (2.0) | 532 spares and 38 ties in 38 groups, OR2 and AO21 added | as 0.9 GHz | none | 456 spares and 38 ties (1.1 %) | 4 used (2 AO22, INV, AOI21), 452 left | 
+| Window depth | 6 to 12, nearest 50,000 instances | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | 
+| Cells | planned size, ceiling 100,000 | 37,064 synthesized, 45,886 placed | as 0.9 GHz | 36,913 synthesized, 44,187 placed | 37,192 synthesized, 45,514 placed | 37,064 synthesized (revision 3), 45,514 placed; 0 added, removed, resized or moved; 12 nets routed again | 
 
 ## Tests
 
@@ -291,26 +352,20 @@ signed off. Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make GRADE=g900 REVISION=3 signoff` | release 2.1: release 2.0 rebuilt and checked against its digests, the revision 3 copies, their synthesis, the metal-only ECO to GDS in build/g900eco, the sign-off of signoff/oec_top_g900_eco.toml, the own checks (release 1.1 and 2.0 rebuilt, patch screen, spare choice, equivalence bad input, LEF and bump map against 2.0, spare list with the used spares, floorplan with the keep-out shapes, scan, skew, isolation, Vt) and the power and IR runs of func_off and scan_shift |
-| `signoff run signoff/oec_top_g900_eco.toml --release --out build/signoff/release_g900_eco` | the release bars of 2.1 |
-| `make GRADE=g900 REVISION=3 release-2.1` | release 2.0 rebuilt, the ECO of revision 3 to GDS and its synthesis, checked against the digests of runs r18 and r19 |
-| `make GRADE=g900 REVISION=3 views check-views rev3-record` | the hand-off views of 2.1, each checked, and the LEF and Liberty against 2.0's |
-| `make GRADE=g900 REVISION=3 bench`, `make GRADE=g900 REVISION=3 REV3_RTL_PATCH= bench` | the bench of revision 3 on its RTL, and on revision 2's, where four runs must fail |
-| `make GRADE=g900 release-2.0` | release 2.0 built at 8 threads and checked against the digests of run r15 |
-| `make GRADE=g900 leakage-domains` | power of every mode by power domain from the sign-off power reports (`REVISION=3` for 2.1) |
-| `make GRADE=g900 signoff` | release 2.0: synthesis and the full flow to GDS in build/g900, release 1.1 rebuilt and checked (the frozen start), the sign-off of signoff/oec_top_g900.toml, the own checks (LEF and bump map against 1.1, spare list, bench period, Vt share, scan, skew, isolation, floorplan) and the power and IR runs of func_off and scan_shift |
-| `signoff run signoff/oec_top_g900.toml --release --out build/signoff/release_g900` | the release bars of 2.0 on the same layout |
-| `make GRADE=g900 views check-views` | the hand-off views of 2.0, each checked |
-| `make release-1.1`, `make release-1.1-signoff` | release 1.1 rebuilt from e6d73d9 and checked against its digests; that tree's own sign-off and checks |
-| `make signoff` | release 1.1 from this tree: release 1.0 rebuilt, the ECO of revision 2 to GDS, checked against 1.1's digests, the full sign-off and own checks |
-| `make eco-record eco-paths macro-clock-paths` | the ECO's layers and paths; SRAM clock paths (`GRADE=g900` for the grade) |
-| `make views check-views` | the hand-off views of 1.1 |
-| `make tables RUN=name` | the timing and IR tables of every mode into runs/ (`GRADE=g900` for the grade) |
+| `make GRADE=g900 signoff` | the 0.9 GHz part: synthesis and the full flow to GDS in build/g900 at 8 threads, release 1.1 rebuilt (frozen pins and outline), the sign-off of signoff/oec_top_g900.toml, the own checks (floorplan, domain check, netlist isolation, scan, skew, LEF against 1.1's and 2.0's, bump map, spare list, bench period, Vt by domain, four-state checks) and the power and IR runs of func_off and scan_shift |
+| `make signoff` | the same for the 0.8 GHz part on the same layout, with signoff/oec_top.toml |
+| `signoff run signoff/oec_top_g900.toml --release --out build/signoff/release_g900` | the release bars of the 0.9 GHz part (signoff/oec_top.toml for the 0.8 GHz part) |
+| `make GRADE=g900 views check-views`, `make views check-views` | the hand-off views of each part (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, UPF, one SDC per mode), each checked |
+| `make GRADE=g900 tables RUN=name`, `make tables RUN=name` | the timing and IR tables of every mode into runs/ |
+| `make GRADE=g900 path-classes view-differences` | endpoints by class and views against release 2.1 (without GRADE: against release 1.1) |
+| `make GRADE=g900 leakage-domains leakage-domains-bad` | power of every mode by power domain, with the domains of the UPF |
+| `make release-1.1`, `make release-2.0`, `make release-2.1` | each older release rebuilt from its release commit and checked against its digests |
+| `make release-3.0` | this tree's layout against the digests of release 3.0 |
 | `make model` | the Murphi models |
 
 `make ci` runs the function checks, the placement, floorplan, bump map and
-Vt checks, equivalence and the early sign-off on the grade, the bench of
-revision 3, and the bench of release 1.1 at its own period.
+Vt checks, equivalence and the early sign-off for the 0.9 GHz part, and the
+bench at the 0.8 GHz part's period.
 
 ## Layout of the repository
 
@@ -321,11 +376,11 @@ revision 3, and the bench of release 1.1 at its own period.
 | tb/ | self-checking testbench and reference model |
 | tests/ | own checks; tests/cases holds inputs the project writes |
 | model/ | Murphi models |
-| constraints/, upf/ | SDC by mode and the period file of each grade (constraints/g900/), power intent |
-| flow/ | layout scripts, one per stage, the ECO stages, and the pin list of release 1.1 |
-| eco/ | the patches of revisions 2 and 3 (RTL, bench, netlist on spares), their generators, screens and spare choice, and the checksums of release 1.0 |
-| releases/ | the rebuild of release 1.1 from its commit, and the checksums of releases 1.1 and 2.0 |
-| scripts/ | floorplan, bump map and threshold checks |
+| constraints/ | SDC by mode and the period file of each part (constraints/g900/ for 0.9 GHz) |
+| flow/ | layout scripts, one per stage, and the pin list of release 1.1 |
+| upf/ | power intent of the RTL, the UPF writer of the final netlist and the domain check |
+| releases/ | the rebuilds of releases 1.1, 2.0 and 2.1 from their commits, and the digests of every release |
+| scripts/ | floorplan, bump map, threshold, domain and view checks |
 | tools/ | everything specific to the team's tools: make includes, synthesis script, notes |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification and datasheets |
