@@ -449,7 +449,7 @@ release 3.0.
 9 Outcome
 =========
 
-The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9), of the rows of section 6 at the runs of release 2.0, and of the rows of section 7 at the runs of release 2.1, is listed below.
+The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9), of the rows of section 6 at the runs of release 2.0, of the rows of section 7 at the runs of release 2.1, and of the rows of section 8 at runs r20 and r21 of release 3.0, is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -558,3 +558,38 @@ The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9)
    * - E5
      - pass: planned gates timed before the patch was committed (run r17);
        the classes before and after at sign-off are in the record of run r18
+   * - P1, N3
+     - pass: the UPF of the flat netlist lists 2,612 instances in PD_BANKHI
+       (spares and ties included, fill and taps out) and names the enable by
+       its two flat nets; check-domains passes and fails on an always-on
+       clamp on VDD_SW and on a region buffer left out (runs r20 and r21);
+       open for 1.1, 2.0 and 2.1
+   * - P2
+     - pass: the release clone of run r21 sat beside the project, and both
+       sign-offs and both release bars applied the lock check
+   * - P3, N6
+     - pass: the pdn stage reads 3.4 and 1.7 mW from the 0.9 GHz limits and
+       stops with the old widths (1.200 mA for 1.214 mA); bank rings of two
+       conductors a side carry 1.248 mA on M5 and 1.664 mA on M6; open for
+       2.0 and 2.1
+   * - P4
+     - pass: the 29 enable buffers of 3.0 are always-on and the isolation
+       rule of check-domains passes; the netlist isolation check with the
+       region from the UPF passes and finds its bad clamp; a build with the
+       flow of 2.1 failed both (82 enable cells on VDD_SW); open for 1.1,
+       2.0 and 2.1
+   * - N1
+     - pass: signoff lock passes from commit 60bdc5f on, and tb/ equals 2.1's
+       revision 3 copy
+   * - N2
+     - pass: both configurations read build/g900 and the frozen check holds
+       pins, pin order and outline against 1.1's rebuilt DEF; 1.1, 2.0 and
+       2.1 rebuilt from e6d73d9, bf88612 and e1b7fdb equal to their digests
+       (runs r20 and r21)
+   * - N4
+     - pass: 14 of 14 faults applied and caught in both sign-offs (runs r20
+       and r21)
+   * - N5
+     - pass: check-floorplan passes on 3.0's final DEF with no known miss and
+       rejects nine bad DEFs, a cell in the keep-out and a pin 9 nm under it
+       among them

@@ -22,3 +22,4 @@ r17,16c78d9,ECO plan: nets of 2.0 and trial metal-only ECO timed before the netl
 r18,5d422ce,metal-only ECO of revision 3 + full sign-off + release + views + ci,+48.3 (SS; +53.9 through the spares),0,+16.4 (FF),0,0,6734,45514 placed,release 2.1 (revision 3 on four spares of 2.0): SIGNOFF PASS and release PASS in the second pair after the record of the wire length; 0 cells added/removed/resized/moved; every own check passes; releases 2.0 and 1.1 rebuilt equal to their digests
 r19,e1b7fdb,release steps of 2.1 repeated in clean clones after the bench file-list fix + .ci/run in its own clean clone,+48.3 (SS; +53.9 through the spares),0,+16.4 (FF),0,0,6734,45514 placed,release 2.1: SIGNOFF PASS and release PASS at the first attempt; every figure and the layout digests equal to run r18; make ci passed on a clean checkout in 17.9 minutes
 r20,644918b,first full build of revision 3 with the fixes of 3.0 + both sign-offs with --record + own checks + tables + views,+15.6 (SS 0.9 GHz); +154.6 (SS 0.8 GHz),0,+17.9 (FF),0,0,6817,45886 placed,release 3.0 development sign-off: SIGNOFF PASS of both parts with the lock applied; every own check passes; 1.1 2.0 and 2.1 rebuilt equal to their digests; first build with the flow of 2.1 had 3 keep-out shapes and 82 clamp enable cells on VDD_SW
+r21,e8b0179,release run of 3.0 from a clean checkout beside the project: full build + both sign-offs and release bars + own checks + views + tables + reports + rebuilds of 1.1 2.0 2.1,+15.6 (SS 0.9 GHz); +154.6 (SS 0.8 GHz),0,+17.9 (FF),0,0,6817,45886 placed,release 3.0: SIGNOFF PASS and release PASS for both parts with the lock applied; 0.8 GHz release bars killed once by the out-of-memory handler and passed when run again; every figure and the layout equal to run r20; .ci/run passed on a clean clone of f061bcc (python3-tk added) in 19 minutes

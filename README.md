@@ -15,7 +15,7 @@ same outline, pins and abstract:
 
 | Release | Part | Revision | Made as | Release commit | Run |
 |---|---|---|---|---|---|
-| 3.0 | 0.9 GHz and 0.8 GHz, one layout | 3 | full build at 1.111 ns | @@REL30@@ | r21 |
+| 3.0 | 0.9 GHz and 0.8 GHz, one layout | 3 | full build at 1.111 ns | e8b0179 | r20, r21 |
 | 2.1 | 0.9 GHz | 3 | metal-only ECO on 2.0's spare cells | e1b7fdb | r18, r19 |
 | 2.0 | 0.9 GHz | 2 | full build at 1.111 ns | bf88612 | r15 |
 | 1.1 | 0.8 GHz | 2 | all-layer ECO on release 1.0 | e6d73d9 | r12 |
@@ -68,15 +68,26 @@ build the layout in build/g900 at 8 pinned threads (synthesis to GDS, about
 the part, every own check and the power and IR runs of func_off and
 scan_shift. `signoff run signoff/oec_top_g900.toml --release` and
 `signoff run signoff/oec_top.toml --release` give the release bars.
-`make release-3.0` checks a build against releases/release-3.0.sha256 once
-that file is committed from the release run.
+`make release-3.0` checks a build against releases/release-3.0.sha256, the
+digests of run r21.
 
-The figures of 3.0 below come from run r20, the development sign-off of both
-parts on commit 644918b (runs/r20_release_3_0_build.rst, recorded in
-494e359). The release run r21 on commit e8b0179 repeats every step from a
-clean checkout beside the project.
+Release 3.0 is commit e8b0179. Its release run r21 (runs/r21_release_3_0.rst)
+ran every step from a clean checkout beside the project with an empty build
+folder: the full build, both sign-offs with the lock check applied, both
+release bars, every own check of both parts, views and check-views, tables,
+the reports against 2.1 and 1.1, and the rebuilds of 1.1, 2.0 and 2.1 equal to
+their digests. Its layout and every sign-off figure equal those of run r20,
+the development sign-off (runs/r20_release_3_0_build.rst), whose record
+holds the fixes, the classes and the comparison with 2.1 and 1.1. The
+release bars of the 0.8 GHz part were killed once by the machine's
+out-of-memory handler with three other sign-off runs beside them, and passed
+when run again in the same clone. Commit f061bcc adds python3-tk to the CI
+script, whose clean run on e8b0179 stopped at the Vt check for want of
+tkinter; `.ci/run` passed on a clean clone of f061bcc with an empty HOME in
+19 minutes. Later commits change only the CI script, doc/, runs/, releases/
+and this file, which neither the layout nor the sign-off reads.
 
-Closed for 3.0 at run r20: SIGNOFF PASS of both parts with the lock check
+Closed for 3.0 at runs r20 and r21: SIGNOFF PASS of both parts with the lock check
 applied, every own check of both parts (floorplan with no known miss, domain
 check and its two bad inputs, netlist isolation with membership from the UPF,
 LEF against 1.1's and 2.0's, spare list, scan, skew, Vt by domain), power and
@@ -304,15 +315,15 @@ Open for 1.1, with their reasons:
 ## Targets and results
 
 The figures of release 3.0 come from run r20, the development sign-off of
-both parts on commit 644918b; the release run r21 on commit e8b0179 repeats
-it. The figures of release 2.1 come from run r18 (release commit 5d422ce, whose
+both parts on commit 644918b, and the release run r21 on commit e8b0179 gave
+every one of them again. The figures of release 2.1 come from run r18 (release commit 5d422ce, whose
 clean clone started at 0840aa6, see its record), and run r19 on commit
 e1b7fdb gave every one of them again; those of release 2.0 from
 run r15 on commit bf88612 (the release run; its layout equals that of the
 development build r14), those of release 1.1 from run r12 on commit
 e6d73d9. Figures that rest on the typical-only macro views are estimates.
 
-| Target | Specification | Release 3.0, 0.9 GHz (run r20) | Release 3.0, 0.8 GHz (run r20) | Release 1.1 (run r12) | Release 2.0 (run r15) | Release 2.1 (runs r18, r19) | 
+| Target | Specification | Release 3.0, 0.9 GHz (runs r20, r21) | Release 3.0, 0.8 GHz (runs r20, r21) | Release 1.1 (run r12) | Release 2.0 (run r15) | Release 2.1 (runs r18, r19) | 
 |---|---| --- | --- |---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.25 ns (1.1, 3.0 at 0.8 GHz), 1.111 ns (2.0, 2.1, 3.0 at 0.9 GHz); 30 ps setup uncertainty, 5 % OCV, 10 % on macros | setup slack +15.6 ps (func), +16.1 ps (func_off), +860.9 ps in scan_shift | setup slack +154.6 ps (func), +155.1 ps (func_off), +999.9 ps in scan_shift | setup slack +30.4 ps (func and func_off), +944.4 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift; worst through the ECO spares +53.9 ps | 
 | Ring clock | 10 ns, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | 
