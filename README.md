@@ -119,7 +119,7 @@ which revision 2 freed with an occupancy release; without a record it
 completes NOT_FOUND; as a rejected operation it writes nothing into the
 window. The ID reads 32'h4F454303. Actions, the other reports, credits,
 intervals (3.0 cycles) and latencies (7 cycles) are those of revision 2. The
-0.8 GHz part has no spare cells and stays revision 2 (release 1.1).
+0.8 GHz part of 1.1 had no spare cells and stayed revision 2 until 3.0.
 
 It was made as a metal-only ECO on the routed database of release 2.0: the
 RTL and bench patches of revision 3 applied to copies, four spares of 2.0
@@ -198,8 +198,8 @@ its own design file (design_g900.json), period file (constraints/g900/),
 sign-off configuration (signoff/oec_top_g900.toml, with the locked limits of
 the grade) and power configurations, so that the bench, the gate simulations
 and the power workloads run at 1.111 ns; a check fails unless every bench run
-of the sign-off was at that period. `GRADE=g900` on make's command line
-selects the grade; without it, make works on release 1.1 as before.
+of the sign-off was at that period. In its commit, `GRADE=g900` on make's
+command line selected the grade, and make without it worked on release 1.1.
 
 What differs from release 1.1:
 
