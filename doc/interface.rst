@@ -550,3 +550,79 @@ Each side sees the other's reset through a synchronizer. The core sets a reset
 flag while it is in reset and holds it until the ring side has acknowledged
 it, so a core reset shorter than a ring_clk cycle is never missed. Both
 handshakes restart only after that acknowledge.
+
+11 The 4-Bank Derivative oec_top_b4
+===================================
+
+oec_top_b4 is the codec with banks 0 to 3 fitted and no switched region. Its
+ports, formats, operations, ordering and resets are those of oec_top
+(sections 2 to 10), with the differences given here. Section 7.2 applies
+with 4 banks, so every order lives in bank pair 0 or 1. Throughput and both
+latencies are those of oec_top at 4 banks.
+
+11.1 Ports
+----------
+
+The port list equals that of oec_top, so the chip's wiring is unchanged.
+test_iso_en is an input that nothing reads, because the derivative has no
+clamps. scan_in and scan_out carry eight chains, all on VDD.
+
+11.2 Registers
+--------------
+
+The register map of section 9.2 holds, with the fields below changed. Every
+other register and field reads and behaves as in oec_top.
+
+===========  ===========  ====================================================================
+Register     Field        Derivative
+===========  ===========  ====================================================================
+ID           [31:0]       32'h4F454313 ([31:8] 'OEC', [7:4] part 1, [3:0] revision 3);
+                          oec_top reads part 0
+BANKS        [3:0]        reset value 4, and the only value that is applied
+CFG_STATUS   [3:0]        4, constant
+CFG_STATUS   [6:4]        0 (OFF), constant
+CFG_STATUS   [10:8]       refusal reason, with reason 4 added
+MBIST        [19:16]      first failing macro: 0 to 3 for banks 0 to 3, 8 and 9 for the
+                          symbol table halves
+OCC4 to      [8:0]        0, constant
+OCC7
+===========  ===========  ====================================================================
+
+The refusal reasons are 0 none, 1 bank count other than 4 or 8, 3 table not
+empty, and 4 bank count not fitted. Reason 2 is never given, because the
+bank count is never lowered.
+
+A write of 8 to BANKS is refused with reason 4 at the first check. Nothing
+changes: intake stays open, the applied values and the table are kept,
+CFG_STATUS[31:16] does not rise, and BANKS reads 4 again once the status
+returns. A write of any other value but 4 is refused with reason 1, as in
+oec_top. The closure times of section 9.3 hold for register writes, symbol
+writes, MBIST and refusals. No power sequence exists.
+
+MBIST runs March C- over the six fitted macros in parallel, in the 2,573
+cycles of section 9.3, and leaves them at zero. The macros keep the numbers
+of oec_top (0 to 3 for the banks, 8 for the symbol table low half and 9 for
+the high half), so a failing macro reads the same number on both parts.
+Numbers 4 to 7 are never reported.
+
+11.3 Core Reset
+---------------
+
+After rst_n is released the core requests the ring's register image, clears
+banks 0 to 3 (256 cycles), carries out the image, and then raises act_tready
+and rx_tready. No region power-up is requested or awaited. An image can
+hold a bank count of 8 when a write of 8 has not yet been answered at the
+reset. The fields of such an image are taken as listed below.
+
+===============================  ===================================================
+Field of the image               Taken
+===============================  ===================================================
+BANKS = 8                        refused, reason 4 in CFG_STATUS, 4 banks applied
+SEED0, SEED1                     applied
+SESSION, FIRM, ACCOUNT_LO, _HI   applied
+MBIST start                      carried out, as after an image of 4 banks
+SYM_WRITE                        carried out, as after an image of 4 banks
+===============================  ===================================================
+
+An image whose bank count is neither 4 nor 8 is refused whole with reason 1,
+as in oec_top. A core reset is not a change, so CFG_STATUS[31:16] stays 0.

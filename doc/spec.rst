@@ -456,3 +456,56 @@ the 0.8 GHz part at 1.25 ns and as the 0.9 GHz part at 1.111 ns. Both parts
 read 32'h4F454303, and software tells them apart by the part. Releases 1.1,
 2.0 and 2.1 are rebuilt by make from their release commits, which also hold
 their ECO stages and checks.
+
+16 The 4-Bank Derivative
+========================
+
+16.1 Part
+---------
+
+oec_top_b4 is revision 3 with banks 0 to 3 fitted and no switched region, for
+products that run fewer sessions and today carry oec_top with VDD_SW off. It
+is a 0.8 GHz part with every target of section 2 but the mode func_off and
+the isolation check, which have no object in it, and with an outline of its
+own at 53 % utilization. Its ports equal those of oec_top, and its registers
+differ only as Irsina-OEC Interface, section 11, gives. Release 3.0 is not
+changed by it: both tops build from one tree, and the files that oec_top
+reads elaborate as in 3.0.
+
+16.2 Structure
+--------------
+
+The derivative has its own top, package and four units of its own. Every
+other unit is shared with oec_top and elaborated with the derivative's
+package, in which the state table has 4 banks and 6 macros. The window depth
+stays 12, because the window serves the pipeline, not the banks.
+
+===================  ===============================================================
+Unit                 Difference from oec_top
+===================  ===============================================================
+oec_top_b4           lanes 0 to 3 only; no region, region clock gate or scan clamp
+oec_b4_read_mux      candidate multiplexers of banks 0 to 3, without clamps
+oec_b4_control       no region sequencer; sequencer state reads OFF
+oec_b4_config_ctrl   refuses 8 banks with reason 4, on a write and in the reset
+                     image; never requests or waits for a power-up
+oec_b4_mbist         March C- over six macros, numbered 0 to 3, 8 and 9
+===================  ===============================================================
+
+The pipeline, its cycle table (section 5.1), the window and the same-ID
+compare are those of oec_top. The read path loses the clamp stage in front
+of the candidate multiplexers, so bank read data reaches the registers of
+cycle 4 through less logic, and the crossbar serves four macros in place of
+eight.
+
+16.3 Power and Test
+-------------------
+
+Every cell is in PD_AON on VDD and VSS. The UPF of the derivative holds that
+one domain. There is no clamp, no region clock gate, no sequencer and no
+fence.
+
+Scan uses eight chains of mux-D flops, all in PD_AON. Chain 6 holds the
+ring_clk flops, as in oec_top, and chains 0 to 5 and 7 hold the clk flops,
+balanced. Clock gates take scan_en on their test enable, and shift runs at
+100 MHz on both clocks. MBIST runs March C- over the six macros, and the same
+engine clears banks 0 to 3 after a core reset.
