@@ -7,14 +7,21 @@ include scripts/stamps.mk
 LAYPNR         ?= laypnr
 LAYOUT_DIR     ?= build/oec_top
 FINAL_DIR      ?= $(LAYOUT_DIR)
-LAYOUT_NETLIST ?= build/oec_top/synth/oec_top.v
+LAYOUT_NETLIST ?= build/oec_top/synth/$(TOP).v
 LAYOUT_SDC     ?= constraints/oec_top_flow.sdc
 LAYOUT_THREADS ?= 4
 POWER_LIMITS   ?= signoff/oec_top.limits.toml
 
-LAYOUT_COMMON  := flow/settings.tcl
+# A part with a flow of its own (PART_FLOW) gives its settings, which
+# flow/settings.tcl reads last, and the stage scripts that differ
+TOP            ?= oec_top
+PART_FLOW      ?=
+export PART_SETTINGS := $(wildcard $(PART_FLOW)/settings.tcl)
+stage_script    = $(or $(wildcard $(PART_FLOW)/$(1).tcl),flow/$(1).tcl)
+
+LAYOUT_COMMON  := flow/settings.tcl $(PART_SETTINGS)
 LAYOUT_SUPPLY  := flow/region_supply.tcl
-LAYOUT_SDCS    := $(wildcard $(sort $(LAYOUT_SDC) constraints/oec_top_flow.sdc) $(dir $(LAYOUT_SDC))oec_top_period.sdc \
+LAYOUT_SDCS    := $(wildcard $(sort $(LAYOUT_SDC) constraints/oec_top_flow.sdc) $(dir $(LAYOUT_SDC))$(TOP)_period.sdc \
                   constraints/oec_top_period.sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc)
 LAYOUT_TIMING  := flow/timing.tcl $(LAYOUT_SDCS)
 LAYOUT_CORNERS := flow/corners.tcl $(LAYOUT_SDCS)
@@ -36,48 +43,48 @@ define layout_stage
 	mkdir -p $(LAYOUT_DIR)/$(or $(2),$(1))
 	RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) POWER_LIMITS=$(POWER_LIMITS) \
 	  $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) \
-	  -log $(LAYOUT_DIR)/$(or $(2),$(1))/$(1).log -exit flow/$(1).tcl
+	  -log $(LAYOUT_DIR)/$(or $(2),$(1))/$(1).log -exit $(call stage_script,$(1))
 endef
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-$(LAYOUT_DIR)/floorplan/oec_top.odb: $(call stamped,flow/floorplan.tcl flow/pins.tcl flow/pin_positions.txt $(LAYOUT_COMMON) $(LAYOUT_NETLIST))
+$(LAYOUT_DIR)/floorplan/$(TOP).odb: $(call stamped,$(call stage_script,floorplan) $(call stage_script,pins) flow/pin_positions.txt $(LAYOUT_COMMON) $(LAYOUT_NETLIST))
 	$(call layout_stage,floorplan)
 
-$(LAYOUT_DIR)/pdn/oec_top.odb: $(call stamped,flow/pdn.tcl flow/rail_ends.tcl $(POWER_LIMITS) $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_DIR)/floorplan/oec_top.odb)
+$(LAYOUT_DIR)/pdn/$(TOP).odb: $(call stamped,$(call stage_script,pdn) flow/rail_ends.tcl $(POWER_LIMITS) $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_DIR)/floorplan/$(TOP).odb)
 	$(call layout_stage,pdn)
 
-$(LAYOUT_DIR)/tapcell/oec_top.odb: $(call stamped,flow/tapcell.tcl $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_DIR)/pdn/oec_top.odb)
+$(LAYOUT_DIR)/tapcell/$(TOP).odb: $(call stamped,$(call stage_script,tapcell) $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_DIR)/pdn/$(TOP).odb)
 	$(call layout_stage,tapcell)
 
-$(LAYOUT_DIR)/scan/oec_top.odb: $(call stamped,flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_DIR)/tapcell/oec_top.odb)
+$(LAYOUT_DIR)/scan/$(TOP).odb: $(call stamped,$(call stage_script,scan) $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_DIR)/tapcell/$(TOP).odb)
 	$(call layout_stage,scan)
 
-$(LAYOUT_DIR)/place_global/oec_top.odb: $(call stamped,flow/place_global.tcl flow/spare_cells.tcl $(LAYOUT_COMMON) $(LAYOUT_TIMING) $(LAYOUT_DIR)/scan/oec_top.odb)
+$(LAYOUT_DIR)/place_global/$(TOP).odb: $(call stamped,$(call stage_script,place_global) flow/spare_cells.tcl $(LAYOUT_COMMON) $(LAYOUT_TIMING) $(LAYOUT_DIR)/scan/$(TOP).odb)
 	$(call layout_stage,place_global)
 
-$(LAYOUT_DIR)/place_detail/oec_top.odb: $(call stamped,flow/place_detail.tcl $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_TIMING) $(LAYOUT_DIR)/place_global/oec_top.odb)
+$(LAYOUT_DIR)/place_detail/$(TOP).odb: $(call stamped,$(call stage_script,place_detail) $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_TIMING) $(LAYOUT_DIR)/place_global/$(TOP).odb)
 	$(call layout_stage,place_detail)
 
-$(LAYOUT_DIR)/scan_stitch/oec_top.odb $(LAYOUT_DIR)/scan_stitch/oec_top.def &: $(call stamped,flow/scan_stitch.tcl $(LAYOUT_SCAN) $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_TIMING) $(LAYOUT_DIR)/place_detail/oec_top.odb)
+$(LAYOUT_DIR)/scan_stitch/$(TOP).odb $(LAYOUT_DIR)/scan_stitch/$(TOP).def &: $(call stamped,$(call stage_script,scan_stitch) $(LAYOUT_SCAN) $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_TIMING) $(LAYOUT_DIR)/place_detail/$(TOP).odb)
 	$(call layout_stage,scan_stitch)
 
-$(LAYOUT_DIR)/cts/oec_top.odb $(LAYOUT_DIR)/cts/oec_top.def &: $(call stamped,flow/cts.tcl $(LAYOUT_SCAN) $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_CORNERS) $(LAYOUT_DIR)/scan_stitch/oec_top.odb)
+$(LAYOUT_DIR)/cts/$(TOP).odb $(LAYOUT_DIR)/cts/$(TOP).def &: $(call stamped,$(call stage_script,cts) $(LAYOUT_SCAN) $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_CORNERS) $(LAYOUT_DIR)/scan_stitch/$(TOP).odb)
 	$(call layout_stage,cts)
 
-$(LAYOUT_DIR)/route/oec_top.odb $(LAYOUT_DIR)/route/oec_top.def &: $(call stamped,flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_CORNERS) $(LAYOUT_DIR)/cts/oec_top.odb)
+$(LAYOUT_DIR)/route/$(TOP).odb $(LAYOUT_DIR)/route/$(TOP).def &: $(call stamped,$(call stage_script,route) $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_CORNERS) $(LAYOUT_DIR)/cts/$(TOP).odb)
 	$(call layout_stage,route)
 
-$(LAYOUT_DIR)/final/oec_top.odb $(LAYOUT_DIR)/final/oec_top.def $(LAYOUT_DIR)/final/oec_top.v &: $(call stamped,flow/finish.tcl $(LAYOUT_SCAN) $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_CORNERS) $(LAYOUT_DIR)/route/oec_top.odb)
+$(LAYOUT_DIR)/final/$(TOP).odb $(LAYOUT_DIR)/final/$(TOP).def $(LAYOUT_DIR)/final/$(TOP).v &: $(call stamped,$(call stage_script,finish) $(LAYOUT_SCAN) $(LAYOUT_COMMON) $(LAYOUT_SUPPLY) $(LAYOUT_CORNERS) $(LAYOUT_DIR)/route/$(TOP).odb)
 	$(call layout_stage,finish,final)
 
 # DEFs for the open tools come with their stage's database. The later stages
 # name them as targets of their own recipe, so that make sees a new DEF at once.
-$(LAYOUT_DIR)/pdn/oec_top.def: $(LAYOUT_DIR)/pdn/oec_top.odb
-$(LAYOUT_DIR)/scan/oec_top.def: $(LAYOUT_DIR)/scan/oec_top.odb
-$(LAYOUT_DIR)/place_detail/oec_top.def: $(LAYOUT_DIR)/place_detail/oec_top.odb
-$(LAYOUT_DIR)/final/oec_top.spef: $(LAYOUT_DIR)/final/oec_top.odb
+$(LAYOUT_DIR)/pdn/$(TOP).def: $(LAYOUT_DIR)/pdn/$(TOP).odb
+$(LAYOUT_DIR)/scan/$(TOP).def: $(LAYOUT_DIR)/scan/$(TOP).odb
+$(LAYOUT_DIR)/place_detail/$(TOP).def: $(LAYOUT_DIR)/place_detail/$(TOP).odb
+$(LAYOUT_DIR)/final/$(TOP).spef: $(LAYOUT_DIR)/final/$(TOP).odb
 
 # ----------------------------------------------------------------------------
 # GDS and picture
@@ -88,14 +95,14 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FINAL_DIR)/final/oec_top.gds: $(call stamped,$(FINAL_DIR)/final/oec_top.def scripts/merge_gds.py)
-	$(GDS_PYTHON) scripts/merge_gds.py --def $(FINAL_DIR)/final/oec_top.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(FINAL_DIR)/final/$(TOP).gds: $(call stamped,$(FINAL_DIR)/final/$(TOP).def scripts/merge_gds.py)
+	$(GDS_PYTHON) scripts/merge_gds.py --def $(FINAL_DIR)/final/$(TOP).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	  --allow-empty 'fakeram_.*' --out $@ > $(FINAL_DIR)/final/merge_gds.log 2>&1 \
 	  || { tail -5 $(FINAL_DIR)/final/merge_gds.log; rm -f $@; exit 1; }
 	@tail -1 $(FINAL_DIR)/final/merge_gds.log
 
-$(FINAL_DIR)/final/layout.png: $(FINAL_DIR)/final/oec_top.def flow/picture.tcl
+$(FINAL_DIR)/final/layout.png: $(FINAL_DIR)/final/$(TOP).def flow/picture.tcl
 	STAGE=final RESULTS_DIR=$(FINAL_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/picture.tcl \
 	  > $(FINAL_DIR)/final/picture.log 2>&1 || { tail -5 $(FINAL_DIR)/final/picture.log; exit 1; }
@@ -117,18 +124,18 @@ define view_session
 	  -log $(VIEWS_DIR)/$(2).log -exit flow/views.tcl || { rm -f $@; exit 1; }
 endef
 
-$(VIEWS_DIR)/oec_top.lef: $(call stamped,flow/views.tcl $(LAYOUT_COMMON) $(FINAL_DIR)/final/oec_top.odb)
+$(VIEWS_DIR)/$(TOP).lef: $(call stamped,flow/views.tcl $(LAYOUT_COMMON) $(FINAL_DIR)/final/$(TOP).odb)
 	$(call view_session,lef,lef)
 
 # One session a corner, so that no model takes another corner's delays
-$(VIEWS_DIR)/oec_top_%.lib: $(call stamped,flow/views.tcl $(LAYOUT_COMMON) $(sort $(VIEWS_SDC) constraints/oec_top_views.sdc) \
-    $(sort $(dir $(VIEWS_SDC))oec_top_period.sdc constraints/oec_top_period.sdc) constraints/oec_top.sdc \
-    $(FINAL_DIR)/final/oec_top.odb $(VIEWS_DIR)/oec_top.spef)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(call stamped,flow/views.tcl $(LAYOUT_COMMON) $(sort $(VIEWS_SDC) constraints/oec_top_views.sdc) \
+    $(sort $(dir $(VIEWS_SDC))$(TOP)_period.sdc constraints/oec_top_period.sdc) constraints/oec_top.sdc \
+    $(FINAL_DIR)/final/$(TOP).odb $(VIEWS_DIR)/$(TOP).spef)
 	$(call view_session,$*,lib_$*)
 
 # The open extractor with the kit's cut resistances, as sign-off extracts. The
 # router's own extraction reads about 8 % more wire capacitance.
-$(VIEWS_DIR)/oec_top.spef: $(call stamped,flow/views_spef.tcl $(LAYOUT_COMMON) $(FINAL_DIR)/final/oec_top.def)
+$(VIEWS_DIR)/$(TOP).spef: $(call stamped,flow/views_spef.tcl $(LAYOUT_COMMON) $(FINAL_DIR)/final/$(TOP).def)
 	mkdir -p $(VIEWS_DIR)
 	RESULTS_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) \
 	  $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/views_spef.tcl \
@@ -136,7 +143,7 @@ $(VIEWS_DIR)/oec_top.spef: $(call stamped,flow/views_spef.tcl $(LAYOUT_COMMON) $
 	@tail -1 $(VIEWS_DIR)/spef.log
 
 # The UPF is the one written for the final netlist (upf/upf.mk)
-$(addprefix $(VIEWS_DIR)/oec_top.,$(VIEW_COPIES)): $(VIEWS_DIR)/oec_top.%: $(FINAL_DIR)/final/oec_top.%
+$(addprefix $(VIEWS_DIR)/$(TOP).,$(VIEW_COPIES)): $(VIEWS_DIR)/$(TOP).%: $(FINAL_DIR)/final/$(TOP).%
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -149,41 +156,41 @@ HANDOFF_MODES := $(call signoff_modes,mode["name"] for mode in modes)
 HANDOFF_SDCS  := $(call signoff_modes,sorted({file for mode in modes for file in mode["sdc"]}))
 handoff_sdc    = $(call signoff_modes,next(mode["sdc"] for mode in modes if mode["name"] == "$(1)"))
 
-$(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/oec_top_$(mode).sdc): $(VIEWS_DIR)/oec_top_%.sdc: \
+$(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: \
     $(call stamped,flow/handoff_sdc.tcl $(LAYOUT_COMMON) $(HANDOFF_SDCS) \
-    $(FINAL_DIR)/final/oec_top.odb $(VIEWS_DIR)/oec_top.spef)
+    $(FINAL_DIR)/final/$(TOP).odb $(VIEWS_DIR)/$(TOP).spef)
 	mkdir -p $(VIEWS_DIR)
 	MODE=$* MODE_SDC="$(call handoff_sdc,$*)" RESULTS_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) \
 	  $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) \
 	  -log $(VIEWS_DIR)/sdc_$*.log -exit flow/handoff_sdc.tcl || { rm -f $@; exit 1; }
 
-VIEW_FILES := $(VIEWS_DIR)/oec_top.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oec_top_$(corner).lib) \
-              $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/oec_top_$(mode).sdc) \
-              $(addprefix $(VIEWS_DIR)/oec_top.,$(VIEW_COPIES) spef)
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+              $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+              $(addprefix $(VIEWS_DIR)/$(TOP).,$(VIEW_COPIES) spef)
 
 .PHONY: layout-floorplan layout-pdn layout-tapcell layout-scan layout-place-global layout-place
 .PHONY: layout-scan-stitch layout-cts layout-route layout-final layout-views
-layout-floorplan:    $(LAYOUT_DIR)/floorplan/oec_top.odb
-layout-pdn:          $(LAYOUT_DIR)/pdn/oec_top.odb
-layout-tapcell:      $(LAYOUT_DIR)/tapcell/oec_top.odb
-layout-scan:         $(LAYOUT_DIR)/scan/oec_top.odb
-layout-place-global: $(LAYOUT_DIR)/place_global/oec_top.odb
-layout-place:        $(LAYOUT_DIR)/place_detail/oec_top.odb
-layout-scan-stitch:  $(LAYOUT_DIR)/scan_stitch/oec_top.odb
-layout-cts:          $(LAYOUT_DIR)/cts/oec_top.odb
-layout-route:        $(LAYOUT_DIR)/route/oec_top.odb
-layout-final:        $(FINAL_DIR)/final/oec_top.gds $(FINAL_DIR)/final/layout.png
+layout-floorplan:    $(LAYOUT_DIR)/floorplan/$(TOP).odb
+layout-pdn:          $(LAYOUT_DIR)/pdn/$(TOP).odb
+layout-tapcell:      $(LAYOUT_DIR)/tapcell/$(TOP).odb
+layout-scan:         $(LAYOUT_DIR)/scan/$(TOP).odb
+layout-place-global: $(LAYOUT_DIR)/place_global/$(TOP).odb
+layout-place:        $(LAYOUT_DIR)/place_detail/$(TOP).odb
+layout-scan-stitch:  $(LAYOUT_DIR)/scan_stitch/$(TOP).odb
+layout-cts:          $(LAYOUT_DIR)/cts/$(TOP).odb
+layout-route:        $(LAYOUT_DIR)/route/$(TOP).odb
+layout-final:        $(FINAL_DIR)/final/$(TOP).gds $(FINAL_DIR)/final/layout.png
 layout-views:        $(VIEW_FILES)
 
 # ----------------------------------------------------------------------------
 # Placement gate
 # ----------------------------------------------------------------------------
 .PHONY: check-placed check-placed-faults
-check-placed: $(LAYOUT_DIR)/place_global/oec_top.odb
+check-placed: $(LAYOUT_DIR)/place_global/$(TOP).odb
 	RESULTS_DIR=$(LAYOUT_DIR) STAGE=place_global SDC_FILE=$(LAYOUT_SDC) \
 	  $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/check_placed.tcl
 
-check-placed-faults: $(LAYOUT_DIR)/place_global/oec_top.odb
+check-placed-faults: $(LAYOUT_DIR)/place_global/$(TOP).odb
 	tests/cases/check_placed_faults.sh $(LAYPNR) $(LAYOUT_DIR)
 
 # ----------------------------------------------------------------------------
@@ -198,13 +205,13 @@ CLASS_SDCS    = $(PERIOD_SDC) constraints/oec_top_func.sdc constraints/oec_top_d
 # $(call path_classes,FINAL FOLDER,LOG)
 define path_classes
 	mkdir -p $(dir $(2))
-	CLASS_DB=$(1)/oec_top.odb CLASS_SPEF=$(1)/oec_top.spef CLASS_MARGIN=$(CLASS_MARGIN) CLASS_SDC="$(CLASS_SDCS)" \
+	CLASS_DB=$(1)/$(TOP).odb CLASS_SPEF=$(1)/$(TOP).spef CLASS_MARGIN=$(CLASS_MARGIN) CLASS_SDC="$(CLASS_SDCS)" \
 	  $(LAYPNR) -no_init -no_splash -threads 4 -exit scripts/path_classes.tcl > $(2) 2>&1 \
 	  || { tail -5 $(2); exit 1; }
 	sed -n '/^path_classes:/,$$p' $(2)
 endef
 
 .PHONY: path-classes
-path-classes: $(FINAL_DIR)/final/oec_top.odb $(FINAL_DIR)/final/oec_top.spef $(OLDER_LAYOUT)/oec_top.odb
+path-classes: $(FINAL_DIR)/final/$(TOP).odb $(FINAL_DIR)/final/$(TOP).spef $(OLDER_LAYOUT)/$(TOP).odb
 	$(call path_classes,$(FINAL_DIR)/final,$(PART_DIR)/classes/release_3_0.log)
 	$(call path_classes,$(OLDER_LAYOUT),$(PART_DIR)/classes/release_$(OLDER_RELEASE).log)

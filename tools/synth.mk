@@ -6,7 +6,8 @@ include scripts/stamps.mk
 
 BUILD_DIR     ?= build/oec_top
 SYNTH_DIR     := $(BUILD_DIR)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/oec_top.v
+TOP           ?= oec_top
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 DESIGN_JSON   ?= design.json
 SYNTH_DESIGN  ?= $(DESIGN_JSON)
 SYNTH_SDC     ?= constraints/oec_top_synth.sdc
@@ -40,10 +41,10 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(call stamped,$(filter-out PARSE_ERROR,$(RTL_FILES)) $(wildcard $(SYNTH_DESIGN)) \
     tools/synth.tcl $(sort $(SYNTH_SDC) constraints/oec_top_synth.sdc) constraints/oec_top_flow.sdc constraints/oec_top_drivers.sdc \
-    constraints/oec_top.sdc $(wildcard $(dir $(SYNTH_SDC))oec_top_period.sdc))
+    constraints/oec_top.sdc $(wildcard $(dir $(SYNTH_SDC))$(TOP)_period.sdc))
 	$(check_rtl_list)
 	mkdir -p $(SYNTH_DIR)
-	RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(SYNTH_SDC) \
+	RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_TOP=$(TOP) \
 	    gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|Register check' $(SYNTH_DIR)/synth.log

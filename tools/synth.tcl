@@ -1,8 +1,8 @@
 # =============================================================================
-# synth.tcl  gatesyn script for oec_top at the slow corner
+# synth.tcl  gatesyn script of both tops at the slow corner
 # =============================================================================
 # Words: output folder, then the RTL files in order. RTL_INCLUDE and RTL_DEFINES may hold
-# include folders and NAME=VALUE defines.
+# include folders and NAME=VALUE defines, and SYNTH_TOP the top (oec_top unless given).
 
 set out_dir   [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]
@@ -48,10 +48,16 @@ if {[info exists ::env(RTL_INCLUDE)]} {
 if {[info exists ::env(RTL_DEFINES)]} {
     foreach define $::env(RTL_DEFINES) { lappend read_options -define $define }
 }
-read_rtl -top oec_top {*}$read_options {*}$rtl_files
+set top oec_top
+if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
+    set top $::env(SYNTH_TOP)
+}
+read_rtl -top $top {*}$read_options {*}$rtl_files
 
-# Nothing moves across the border of the switched region.
-set_keep_hierarchy -in_place oec_bank_region
+# Nothing moves across the border of the switched region, which only the 8-bank top has.
+if {$top eq "oec_top"} {
+    set_keep_hierarchy -in_place oec_bank_region
+}
 
 # Registers pair with the RTL by name and store the RTL value, for the equivalence checks.
 set_design_rules -same_polarity
@@ -71,8 +77,11 @@ read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $synth_sd
 set clamp_cells [get_cells -hierarchical -filter "ref_name =~ AND2x2_ASAP7_75t_*"]
 set gate_cells  [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "RTL cells: [llength $clamp_cells] clamps, [llength $gate_cells] clock gates"
-set_dont_touch $clamp_cells
-set_dont_touch $gate_cells
+foreach cells [list $clamp_cells $gate_cells] {
+    if {[llength $cells]} {
+        set_dont_touch $cells
+    }
+}
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -82,7 +91,7 @@ synthesize -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
-write_netlist -flat -paths $out_dir/oec_top.v
+write_netlist -flat -paths $out_dir/$top.v
 
 # -----------------------------------------------------------------------------
 # Register check
@@ -115,7 +124,7 @@ foreach cell [all_registers -cells] {
 if {[llength $wrong]} {
     puts "ERROR: [llength $wrong] flops that scan can't swap:"
     foreach line [lrange $wrong 0 19] { puts "  $line" }
-    file delete $out_dir/oec_top.v
+    file delete $out_dir/$top.v
     exit 1
 }
 puts "Register check: every flop is a DFFHQN or a reset synchronizer stage"
