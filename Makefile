@@ -24,18 +24,45 @@ ifneq ($(REVISION),)
 $(error revision 3 is the source of this tree; release 2.1 is rebuilt by make release-2.1)
 endif
 
+# GRADE=b4 selects the 4-bank derivative oec_top_b4, a layout of its own in
+# build/b4, built and signed off at 1.25 ns.
+ifeq ($(GRADE),b4)
+TOP            := oec_top_b4
+PART_FLOW      := flow/b4
+BUILD_DIR      := build/b4
+LAYOUT_NETLIST := build/b4/synth/oec_top_b4.v
+LAYOUT_SDC     := constraints/b4/oec_top_b4_flow.sdc
+SYNTH_SDC      := constraints/b4/oec_top_b4_synth.sdc
+POWER_LIMITS   := signoff/oec_top_b4.limits.toml
+SYNTH_DESIGN   := design_b4.json
+else
+TOP            := oec_top
 BUILD_DIR      := build/g900
-FINAL_DIR      := build/g900
-LAYOUT_DIR     := build/g900
 LAYOUT_NETLIST := build/g900/synth/oec_top.v
 LAYOUT_SDC     := constraints/g900/oec_top_flow.sdc
 SYNTH_SDC      := constraints/g900/oec_top_synth.sdc
 POWER_LIMITS   := signoff/oec_top_g900.limits.toml
 SYNTH_DESIGN   := design_g900.json
+endif
+FINAL_DIR      := $(BUILD_DIR)
+LAYOUT_DIR     := $(BUILD_DIR)
 override LAYOUT_THREADS := 8
 export SDC_FILE := $(LAYOUT_SDC)
 
-ifeq ($(GRADE),)
+ifeq ($(GRADE),b4)
+CONFIG         := signoff/oec_top_b4.toml
+PERIOD_SDC     := constraints/b4/oec_top_b4_period.sdc
+PART_SDC       := constraints/b4/oec_top_b4_flow.sdc
+VIEWS_SDC      := constraints/b4/oec_top_b4_views.sdc
+POWER_PREFIX   := signoff/oec_top_b4_
+DESIGN_JSON    := design_b4.json
+BENCH_PERIOD   := 1.25
+OTHER_PERIOD   := 1.111
+VIEWS_DIR      := build/b4/views
+OLDER_RELEASE  := 3.0
+OLDER_BUILD    := build/g900
+OLDER_ARGS     :=
+else ifeq ($(GRADE),)
 CONFIG         := signoff/oec_top.toml
 PERIOD_SDC     := constraints/oec_top_period.sdc
 PART_SDC       := constraints/oec_top_flow.sdc
@@ -62,7 +89,7 @@ OLDER_RELEASE  := 2.1
 OLDER_BUILD    := build/release-2.1/src/build/g900eco
 OLDER_ARGS     := GRADE=g900 REVISION=3
 else
-$(error unknown part $(GRADE): leave GRADE empty for the 0.8 GHz part, or set g900)
+$(error unknown part $(GRADE): leave GRADE empty for the 0.8 GHz part, or set g900 or b4)
 endif
 
 # The release that the part replaces, whose views and timing it is compared

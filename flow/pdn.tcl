@@ -13,7 +13,12 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Supply nets and connections
 # ----------------------------------------------------------------------------
-foreach {net_name sig_type} {VDD POWER VDD_SW POWER VSS GROUND} {
+# A part without a switched region has VDD and VSS alone
+set supply_nets {VDD POWER VDD_SW POWER VSS GROUND}
+if {$region_name eq ""} {
+  set supply_nets {VDD POWER VSS GROUND}
+}
+foreach {net_name sig_type} $supply_nets {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $net_name]
@@ -34,7 +39,9 @@ connect_region_supply
 # which leaves no room for rings around the banks inside it. The rings are
 # therefore built in a first pass, and the cell grids join them in a second.
 set_voltage_domain -name CORE -power VDD -ground VSS
-set_voltage_domain -name $region_name -region $region_name -power VDD_SW -ground VSS
+if {$region_name ne ""} {
+  set_voltage_domain -name $region_name -region $region_name -power VDD_SW -ground VSS
+}
 
 # Macro power as the sign-off takes it, [power] macro_mw of its limits
 set power_limits [setting_from_env POWER_LIMITS ""]
@@ -74,7 +81,7 @@ foreach {master_name conductors m5_width m6_width spacing m5_offset m6_offset} $
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
-      set domain [expr {[$inst getGroup] eq $region_group ? $region_name : "CORE"}]
+      set domain [expr {$region_name ne "" && [$inst getGroup] eq $region_group ? $region_name : "CORE"}]
       lappend ring_macros [$inst getName] $domain $conductors $m5_width $m6_width $spacing \
         [list $m5_offset $m6_offset $m5_offset $m6_offset]
     }
@@ -102,7 +109,9 @@ pdngen -reset
 # Standard-cell grids
 # ----------------------------------------------------------------------------
 set_voltage_domain -name CORE -power VDD -ground VSS
-set_voltage_domain -name $region_name -region $region_name -power VDD_SW -ground VSS
+if {$region_name ne ""} {
+  set_voltage_domain -name $region_name -region $region_name -power VDD_SW -ground VSS
+}
 
 # Both grids share one strap pattern in absolute coordinates, so M5 lies
 # under M9 on both sides of the fence edge. The pattern starts on an M5 track
@@ -110,9 +119,6 @@ set_voltage_domain -name $region_name -region $region_name -power VDD_SW -ground
 # tracks only.
 set core_llx  [$block dbuToMicrons [[$block getCoreArea] xMin]]
 set core_lly  [$block dbuToMicrons [[$block getCoreArea] yMin]]
-set fence     [lindex [[$block findRegion $region_name] getBoundaries] 0]
-set fence_llx [$block dbuToMicrons [$fence xMin]]
-set fence_lly [$block dbuToMicrons [$fence yMin]]
 set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
 set m5_origin [lindex $m5_tracks 0]
 set m5_step   [expr {[lindex $m5_tracks 1] - $m5_origin}]
@@ -129,9 +135,14 @@ proc pattern_offset {anchor origin width} {
   return $offset
 }
 
-foreach {grid domain origin_x origin_y} [list \
-    core_grid   CORE         $core_llx  $core_lly \
-    region_grid $region_name $fence_llx $fence_lly] {
+set grids [list core_grid CORE $core_llx $core_lly]
+if {$region_name ne ""} {
+  set fence     [lindex [[$block findRegion $region_name] getBoundaries] 0]
+  set fence_llx [$block dbuToMicrons [$fence xMin]]
+  set fence_lly [$block dbuToMicrons [$fence yMin]]
+  lappend grids region_grid $region_name $fence_llx $fence_lly
+}
+foreach {grid domain origin_x origin_y} $grids {
   define_pdn_grid -name $grid -voltage_domains $domain
 
   add_pdn_stripe -grid $grid -layer M1 -width $rail_width -followpins
@@ -224,14 +235,16 @@ proc join_ground {layer_name axis edge} {
   puts "pdn: $joined VSS straps on $layer_name joined across the fence edge"
 }
 
-join_ground M8 x [$fence xMin]
-join_ground M9 y [$fence yMax]
+if {$region_name ne ""} {
+  join_ground M8 x [$fence xMin]
+  join_ground M9 y [$fence yMax]
+}
 
 # ----------------------------------------------------------------------------
 # Checks and output
 # ----------------------------------------------------------------------------
 check_region_supply
-foreach net_name {VDD VDD_SW VSS} {
+foreach {net_name sig_type} $supply_nets {
   check_power_grid -net $net_name -floorplanning -dont_require_terminals
 }
 

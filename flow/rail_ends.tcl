@@ -22,7 +22,11 @@ proc pull_back_rail_ends {layer_name keepout side} {
 
   set pulled 0
   foreach net_name {VDD VDD_SW VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $layer ||
             [$box getWireShapeType] ne "FOLLOWPIN"} {

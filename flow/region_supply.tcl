@@ -5,7 +5,12 @@
 # ----------------------------------------------------------------------------
 # Region membership
 # ----------------------------------------------------------------------------
+# A part without a switched region (region_name empty) has no fence and no
+# region members, and all its supply pins go on VDD and VSS.
 proc inside_fence {inst} {
+  if {$::region_name eq ""} {
+    return 0
+  }
   set block [ord::get_db_block]
   set fence [lindex [[$block findRegion $::region_name] getBoundaries] 0]
   set box   [$inst getBBox]
@@ -19,6 +24,9 @@ proc inside_fence {inst} {
 proc region_members {} {
   set block   [ord::get_db_block]
   set members [dict create]
+  if {$::region_name eq ""} {
+    return $members
+  }
   foreach inst [[$block findGroup $::region_name] getInsts] {
     dict set members $inst 1
   }
@@ -35,6 +43,9 @@ proc region_members {} {
 # ----------------------------------------------------------------------------
 # global_connect puts every VDD pin on VDD, so run this after each call
 proc connect_region_supply {} {
+  if {$::region_name eq ""} {
+    return
+  }
   set block    [ord::get_db_block]
   set switched [$block findNet VDD_SW]
   set members  [region_members]
@@ -62,7 +73,7 @@ proc check_region_supply {} {
       incr wrong
     }
   }
-  foreach inst [$group getInsts] {
+  foreach inst [expr {$group eq "NULL" ? {} : [$group getInsts]}] {
     if {[$inst isPlaced] && ![inside_fence $inst]} {
       puts "region supply: [$inst getName] of $::region_name lies outside the fence"
       incr wrong
@@ -134,6 +145,9 @@ proc drives_region_only {inst members} {
 }
 
 proc assign_new_cells {existing} {
+  if {$::region_name eq ""} {
+    return
+  }
   set block   [ord::get_db_block]
   set group   [$block findGroup $::region_name]
   set members [dict create]

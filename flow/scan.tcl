@@ -24,7 +24,11 @@ if {$scan_enable eq "NULL"} {
 set region_group [$block findGroup $region_name]
 set tie_master   [$db findMaster $scan_tie_master]
 set scan_ties    [dict create]
-foreach {domain prefix} [list aon {} region u_bank_region/] {
+set tie_domains [list aon {}]
+if {$region_name ne ""} {
+  lappend tie_domains region u_bank_region/
+}
+foreach {domain prefix} $tie_domains {
   set tie_inst [odb::dbInst_create $block $tie_master ${prefix}scan_in_tie_cell]
   set tie_net  [odb::dbNet_create $block ${prefix}scan_in_tie]
   [$tie_inst findITerm $scan_tie_pin] connect $tie_net

@@ -134,7 +134,9 @@ foreach unit $core_units {
   }
 }
 dict set chains $scan_ring_chain   [chain_from_port $scan_ring_chain [snake_order [chain_units [dict get $flops ring]]]]
-dict set chains $scan_region_chain [chain_from_port $scan_region_chain [snake_order [chain_units [dict get $flops region]]]]
+if {$scan_region_chain ne ""} {
+  dict set chains $scan_region_chain [chain_from_port $scan_region_chain [snake_order [chain_units [dict get $flops region]]]]
+}
 
 # ----------------------------------------------------------------------------
 # Stitching

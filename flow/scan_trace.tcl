@@ -41,6 +41,9 @@ proc clock_port {net} {
 }
 
 proc flop_domain {inst} {
+  if {$::region_name eq ""} {
+    return aon
+  }
   set region_group [[ord::get_db_block] findGroup $::region_name]
   expr {[$inst getGroup] eq $region_group ? "region" : "aon"}
 }

@@ -263,3 +263,12 @@ set spare_mix {
 # scan chains
 append region_pattern "|^$spare_region_prefix"
 append scan_exclude   "|^$spare_prefix"
+
+# ----------------------------------------------------------------------------
+# Part settings
+# ----------------------------------------------------------------------------
+# A part with a flow of its own changes the settings above in its own file
+set part_settings [setting_from_env PART_SETTINGS ""]
+if {$part_settings ne ""} {
+  source $part_settings
+}

@@ -6,7 +6,7 @@
 set block        [ord::get_db_block]
 set db           [ord::get_db]
 set region_group [$block findGroup $region_name]
-set fence        [lindex [[$block findRegion $region_name] getBoundaries] 0]
+set fence        [expr {$region_name eq "" ? "" : [lindex [[$block findRegion $region_name] getBoundaries] 0]}]
 set core         [$block getCoreArea]
 set first_row    [lindex [$block getRows] 0]
 set site_width   [[$first_row getSite] getWidth]
@@ -64,7 +64,7 @@ proc inside_box {box outer} {
 array set segments {aon {} region {}}
 foreach row [$block getRows] {
   set box    [$row getBBox]
-  set domain [expr {[inside_box $box $fence] ? "region" : "aon"}]
+  set domain [expr {$fence ne "" && [inside_box $box $fence] ? "region" : "aon"}]
   dict lappend segments($domain) [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
 
@@ -103,7 +103,11 @@ proc group_place {rows x_low y_low x_high y_high} {
 }
 
 set places {}
-foreach {domain box} [list aon $core region $fence] {
+set spare_domains [list aon $core]
+if {$fence ne ""} {
+  lappend spare_domains region $fence
+}
+foreach {domain box} $spare_domains {
   set columns [expr {int(([$box xMax] - [$box xMin]) / $pitch)}]
   set lines   [expr {int(([$box yMax] - [$box yMin]) / $pitch)}]
   set x_start [expr {[$box xMin] + ([$box xMax] - [$box xMin] - $columns * $pitch) / 2}]

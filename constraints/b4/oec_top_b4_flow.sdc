@@ -1,0 +1,7 @@
+# =============================================================================
+# oec_top_b4_flow.sdc  Layout constraints of the 4-bank derivative
+# =============================================================================
+
+# Ports, budgets and margins are those of oec_top at 1.25 ns
+source [file join [file dirname [info script]] oec_top_b4_period.sdc]
+source [file join [file dirname [info script]] .. oec_top_flow.sdc]
