@@ -307,7 +307,7 @@ def assign_supplies(bump_list, fence):
     return assigned, straddling
 
 
-def feed_points(design, bump_list):
+def feed_points(design, bump_list, nets):
     """Points on the M9 straps of each pad's net, one per strap under the pad."""
     scale = design.units
     half = PAD_SIZE / 2.0
@@ -318,7 +318,7 @@ def feed_points(design, bump_list):
             continue
         box = [value / scale for value in wire_box(wire)]
         straps.setdefault(net, []).append(box)
-    sources = {"VDD": [], "VDD_SW": [], "VSS": []}
+    sources = {net: [] for net in nets}
     bare = []
     for column, row, x, y, net in bump_list:
         points = []
@@ -337,7 +337,7 @@ def write_toml(path, sources, def_path):
              "# Feed points on the M9 straps under each 16 um bump pad, in um.",
              "",
              "[power]"]
-    for net in ("VDD", "VDD_SW", "VSS"):
+    for net in sources:
         entries = ", ".join(f'["{FEED_LAYER}", {x:.3f}, {y:.3f}]' for x, y in sources[net])
         lines.append(f"sources.{net} = [{entries}]")
     Path(path).parent.mkdir(parents=True, exist_ok=True)
@@ -348,24 +348,30 @@ def main():
     parser = argparse.ArgumentParser(description="Bump map and M9 feed points")
     parser.add_argument("--def", dest="def_path", default=DEFAULT_DEF)
     parser.add_argument("--region", default="PD_BANKHI")
+    parser.add_argument("--no-region", action="store_true",
+                        help="a part without a switched region: every pad on VDD or VSS")
     parser.add_argument("--output", default=DEFAULT_OUTPUT)
     args = parser.parse_args()
 
     try:
         design = read_def(args.def_path)
         die = tuple(value / design.units for value in design.die)
-        fence = fence_box(design, args.region)
+        fence = None if args.no_region else fence_box(design, args.region)
     except (OSError, DefError, ValueError, IndexError) as error:
         print(f"bump_map: cannot read {args.def_path}: {error}")
         return 1
 
-    assigned, straddling = assign_supplies(bumps(die), fence)
+    nets = ("VDD", "VSS") if fence is None else ("VDD", "VDD_SW", "VSS")
+    if fence is None:
+        assigned, straddling = bumps(die), []
+    else:
+        assigned, straddling = assign_supplies(bumps(die), fence)
     failures = [f"bump_map: VDD pad at ({x:.1f}, {y:.1f}) straddles the fence edge"
                 for _, _, x, y in straddling]
-    sources, bare = feed_points(design, assigned)
+    sources, bare = feed_points(design, assigned, nets)
     failures += [f"bump_map: {net} pad at ({x:.1f}, {y:.1f}) has no {FEED_LAYER} strap of its net"
                  for _, _, x, y, net in bare]
-    for net in ("VDD", "VDD_SW", "VSS"):
+    for net in nets:
         if not sources[net]:
             failures.append(f"bump_map: no feed point for {net}")
     if failures:
@@ -374,8 +380,9 @@ def main():
 
     write_toml(args.output, sources, args.def_path)
     counts = {net: sum(1 for bump in assigned if bump[4] == net) for net in sources}
-    print(f"bump_map: {len(assigned)} bumps (VDD {counts['VDD']}, VDD_SW {counts['VDD_SW']}, "
-          f"VSS {counts['VSS']}), {sum(len(points) for points in sources.values())} feed points "
+    print(f"bump_map: {len(assigned)} bumps ("
+          + ", ".join(f"{net} {counts[net]}" for net in nets)
+          + f"), {sum(len(points) for points in sources.values())} feed points "
           f"written to {args.output}")
     return 0
 
