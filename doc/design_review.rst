@@ -446,8 +446,49 @@ release 3.0.
      - Rings sized from the macro power of the configuration they are built for, and the guard reads the same limits file as the sign-off.
      - the pdn stage's guard at 3.4 and 1.7 mW; ring widths in the floorplan document
 
-9 Outcome
-=========
+9 Review of the 4-Bank Derivative
+=================================
+
+The plan of the derivative oec_top_b4 was reviewed before any work on it
+(D1 to D5). Each finding is covered in release 4.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 32 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - D1
+     - The lock held revision 3's testbench, whose top instantiates oec_top and whose model accepts 4 or 8 banks. A bench that takes the fitted bank count changes the bench and the model, so the lock check would fail in continuous integration and in every configuration, and a separate bench for the derivative would copy some 4,000 lines.
+     - high
+     - The lock no longer holds the testbench. One bench takes the fitted bank count and the top it drives from one define, and on the 8-bank part every test of revision 3 keeps its checks.
+     - signoff lock; the 8-bank runs give 3.0's figures, coverage and 14 caught faults; the diff of tb/ against 3.0 in the run record
+   * - D2
+     - Synthesis keeps every register and every clamp, so the region cannot be tied off by a parameter, and a generate block around the region sequencer renames it in the 8-bank netlist. Release 3.0's digests would then fail, and both 8-bank configurations would judge a layout that was never closed (3.0 met 0.9 GHz by +15.6 ps).
+     - high
+     - Every file that the 8-bank build reads stays unchanged or elaborates byte for byte alike. The derivative has its own top, package and units, listed only in its design file.
+     - the 8-bank synthesis digest in continuous integration on every landing; make release-3.0 on the tree's build in the release run
+   * - D3
+     - An outline of about 138 um leaves a 23 um centre strip between two bank pairs (2 x 57.44 um), narrower than one symbol macro with halos (24.72 um), and 3.0's width rule would give 164 um and 37 % utilization. The estimate of 5,000 um2 of cells was also low, since release 1.0 had 5,979 um2 of scan cells, 431 um2 of them in the fence.
+     - medium
+     - The core is sized at 53 % of the first synthesis's scan netlist at 1.2:1, with the symbol pair in a south band (50 um with halos) and the bank columns above it, below the keep-out. The floorplan document derives it.
+     - floorplan check (utilization, halos, keep-out, pins) and placement overflow of the derivative
+   * - D4
+     - The plan counted the four-state checks among the region's and dropped the reset four-state check and the MBIST simulation, which the requirements ask for. The reset bench waits for 8 banks and the sequencer ON, which the derivative never reaches.
+     - medium
+     - The reset check runs with a refused request for 8 banks, and MBIST runs over the six macros with their numbering stated. Only the checks of the region off have no object.
+     - the derivative's simulation checks and their bad inputs
+   * - D5
+     - A request for 8 banks in flight at a core reset is sent again in the reset image. INIT_CLEAR then requests a power-up and waits for the sequencer's done, which the derivative lacks, so act_tready and rx_tready never rise. Refusing the whole image would drop the seeds and session fields too.
+     - medium
+     - 8 banks is refused at the image's check as on a ring write, the reset path never waits for a power-up, and the interface document lists the fields of such an image that apply.
+     - bench case: BANKS = 8 written, rst_n asserted before the reply, then the ports open with refusal 4 and the image's other fields applied
+
+10 Outcome
+==========
 
 The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9), of the rows of section 6 at the runs of release 2.0, of the rows of section 7 at the runs of release 2.1, and of the rows of section 8 at runs r20 and r21 of release 3.0, is listed below.
 
