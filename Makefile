@@ -327,6 +327,7 @@ checks: check-sims check-bad-inputs check-ring-pair check-ring-pair-bad
 # 0.8 GHz part's period as well
 ci:
 	$(MAKE) GRADE=g900 ci-grade
+	$(MAKE) GRADE=g900 check-synth-3.0 check-synth-3.0-bad
 	$(MAKE) bench
 	@echo "ci: every check passed"
 

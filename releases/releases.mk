@@ -140,6 +140,24 @@ build/release-3.0.sha256: build/g900/final/oec_top.gds build/g900/final/oec_top.
 .PHONY: release-3.0 check-lef-2.0
 release-3.0: build/release-3.0.sha256
 
+# The 8-bank synthesis netlist of this tree against release 3.0's, on every
+# landing, since the derivative's files must leave oec_top's elaboration as it
+# was. The same test on a netlist with one cell more must fail.
+SYNTH_3_0_DIGEST = grep -E '  g900/synth/oec_top.v$$' releases/release-3.0.sha256 | cut -d ' ' -f 1
+synth_equal_3_0  = test "$$(sha256sum $(1) | cut -d ' ' -f 1)" = "$$($(SYNTH_3_0_DIGEST))"
+
+.PHONY: check-synth-3.0 check-synth-3.0-bad
+check-synth-3.0: build/g900/synth/oec_top.v
+	test -n "$$($(SYNTH_3_0_DIGEST))"
+	$(call synth_equal_3_0,$<)
+	@echo "releases.mk: the 8-bank synthesis netlist equals release 3.0's"
+
+check-synth-3.0-bad: build/g900/synth/oec_top.v
+	mkdir -p build/synth_3_0_bad
+	sed 's/^endmodule$$/  TIELOx1_ASAP7_75t_R added_tie ();\nendmodule/' $< > build/synth_3_0_bad/oec_top.v
+	! $(call synth_equal_3_0,build/synth_3_0_bad/oec_top.v)
+	@echo "releases.mk: a netlist with one added cell differs from release 3.0's"
+
 # The abstract of 3.0 against release 2.0's, byte for byte
 check-lef-2.0: $(VIEWS_DIR)/oec_top.lef build/release-2.0/src/build/g900/views/oec_top.lef
 	diff build/release-2.0/src/build/g900/views/oec_top.lef $(VIEWS_DIR)/oec_top.lef
