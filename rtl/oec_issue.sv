@@ -131,13 +131,19 @@ module oec_issue
 
   // The window only offers a write to a bank that is not read this cycle.
   always_comb begin
+    even_hit = '0;
+    odd_hit  = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       even_hit[bank] = even_write_valid && (even_write_bank == 3'(bank));
       odd_hit[bank]  = odd_write_valid && (odd_write_bank == 3'(bank));
     end
   end
 
+  // Unfitted banks stay idle
   always_comb begin
+    bank_enable  = '0;
+    bank_write   = '0;
+    bank_address = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       if (bist_active) begin
         bank_enable[bank]  = bist_enable[bank];
