@@ -4,7 +4,9 @@
 
 module oec_ring_node
   import oec_pkg::*;
-(
+#(
+  parameter logic [31:0] BLOCK_ID = 32'h4F454303
+) (
   input  logic              ring_clk,
   input  logic              reset_n,
 
@@ -66,7 +68,6 @@ module oec_ring_node
   localparam logic [7:0] ADDR_OCC0       = 8'h44;
   localparam logic [7:0] ADDR_OCC7       = 8'h60;
 
-  localparam logic [31:0] BLOCK_ID       = 32'h4F454303;
   localparam logic [31:0] SEED0_DEFAULT  = 32'h9E3779B9;
   localparam logic [31:0] SEED1_DEFAULT  = 32'h7F4A7C15;
 
