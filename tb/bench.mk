@@ -5,7 +5,6 @@
 include scripts/stamps.mk
 
 BENCH_DIR      ?= build/tb
-BENCH_LIST     := tb/bench.f
 BENCH_PERIOD   ?= 1.25
 BENCH_THREADS  ?= 4
 BENCH_TIMEOUT  ?= 120
@@ -17,11 +16,16 @@ VERILATOR      ?= verilator
 PYTHON         ?= python3
 DESIGN_JSON    ?= design.json
 
+# tb/bench.f holds the files of oec_top. The list of another design file (the
+# 4-bank part's) is made from it in the bench folder, defines included.
+BENCH_FIXED    := design.json design_g900.json
+BENCH_LIST     := $(if $(filter $(BENCH_FIXED),$(notdir $(DESIGN_JSON))),tb/bench.f,$(BENCH_DIR)/bench.f)
+
 BENCH_VL_DIR   := $(BENCH_DIR)/verilator
 BENCH_VL_BIN   := $(BENCH_VL_DIR)/Voec_tb
 # A generated list may not exist yet: its rule makes it, and the bench binary,
 # missing then, is built from it
-BENCH_SOURCES  := $(if $(wildcard $(BENCH_LIST)),$(shell grep -v '^//' $(BENCH_LIST)))
+BENCH_SOURCES  := $(if $(wildcard $(BENCH_LIST)),$(shell grep -v -e '^//' -e '^+' $(BENCH_LIST)))
 
 # Plusargs of every run, one run a line, as sign-off runs them
 define bench_runs
@@ -32,16 +36,31 @@ endef
 # -----------------------------------------------------------------------------
 # File list
 # -----------------------------------------------------------------------------
-# Every RTL and bench file of design.json must be in the list. The list is a
-# prerequisite, so that a list which make generates (revision 3's copies) is
+# Defines of a design file and of its bench, as +define+ lines
+define bench_defines
+defines = lambda table: [f"{name}={value}" for name, value in table.items()] if isinstance(table, dict) else list(table or []); \
+    wanted = ["+define+" + text for text in defines(design.get("defines")) + defines(design["bench"].get("defines"))]
+endef
+
+# Every RTL and bench file and every define of the design file must be in the
+# list. The list is a prerequisite, so that a list which make generates is
 # made before it is read.
 .PHONY: bench-list
 bench-list: $(BENCH_LIST)
-	@$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	@$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); $(bench_defines); \
 	    listed = [line.strip() for line in open(sys.argv[2]) if line.strip() and not line.startswith("//")]; \
-	    missing = [path for path in design["files"] + design["bench"]["files"] if path not in listed]; \
+	    missing = [path for path in design["files"] + design["bench"]["files"] + wanted if path not in listed]; \
 	    sys.exit("bench.mk: missing from $(BENCH_LIST): " + " ".join(missing)) if missing else print("bench.mk: file list complete")' \
 	    $(DESIGN_JSON) $(BENCH_LIST)
+
+# The list of another design file: its defines, its RTL, the macro and cell
+# models of tb/bench.f, and its bench files
+$(BENCH_DIR)/bench.f: $(DESIGN_JSON) tb/bench.f
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); $(bench_defines); \
+	    models = [line.strip() for line in open(sys.argv[2]) if line.startswith("sim/")]; \
+	    print("\n".join(["// File list made from " + sys.argv[1]] + wanted + design["files"] + models + design["bench"]["files"]))' \
+	    $(DESIGN_JSON) tb/bench.f > $@
 
 # -----------------------------------------------------------------------------
 # Build
