@@ -50,3 +50,4 @@ set scan_core_chains   {0 1 2 3 4 5 7}
 set scan_ring_chain    6
 set scan_region_chain  ""
 set scan_exclude       "^u_(core|ring)_reset\[./\]|^$spare_prefix"
+
