@@ -28,6 +28,8 @@ endif
 # build/b4, built and signed off at 1.25 ns.
 ifeq ($(GRADE),b4)
 TOP            := oec_top_b4
+TOP_RTL        := rtl/b4/oec_top_b4.sv
+VIEWS_ARGS     := --no-region
 PART_FLOW      := flow/b4
 BUILD_DIR      := build/b4
 LAYOUT_NETLIST := build/b4/synth/oec_top_b4.v
@@ -37,6 +39,7 @@ POWER_LIMITS   := signoff/oec_top_b4.limits.toml
 SYNTH_DESIGN   := design_b4.json
 else
 TOP            := oec_top
+TOP_RTL        := rtl/oec_top.sv
 BUILD_DIR      := build/g900
 LAYOUT_NETLIST := build/g900/synth/oec_top.v
 LAYOUT_SDC     := constraints/g900/oec_top_flow.sdc
@@ -223,25 +226,26 @@ spare-list: $(FINAL_DIR)/final/oec_top.def
 views: layout-views
 
 SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
-HANDOFF_SPEF   ?= $(VIEWS_DIR)/oec_top.spef
+HANDOFF_SPEF   ?= $(VIEWS_DIR)/$(TOP).spef
 HANDOFF_BAD    := $(VIEWS_DIR)/mutants/sdc
 check_handoff   = python3 scripts/check_handoff_sdc.py --views $(VIEWS_DIR) --spef '$(HANDOFF_SPEF)' \
-                  --report $(SIGNOFF_REPORT) --def $(FINAL_DIR)/final/oec_top.def --jobs $(SIGNOFF_JOBS)
+                  --report $(SIGNOFF_REPORT) --def $(FINAL_DIR)/final/$(TOP).def --jobs $(SIGNOFF_JOBS)
 
 # The views against the RTL ports, the final die and the sign-off slack, then
 # bad views that must fail
 check-views: views
-	python3 scripts/check_views.py --rtl rtl/oec_top.sv --def $(FINAL_DIR)/final/oec_top.def \
-	  --lef $(VIEWS_DIR)/oec_top.lef $(foreach corner,$(VIEW_CORNERS),--lib $(VIEWS_DIR)/oec_top_$(corner).lib)
-	python3 tests/cases/check_views_mutants.py --def $(FINAL_DIR)/final/oec_top.def \
-	  --lef $(VIEWS_DIR)/oec_top.lef --lib $(VIEWS_DIR)/oec_top_SS.lib --work $(VIEWS_DIR)/mutants
-	$(check_handoff) --modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS)
+	python3 scripts/check_views.py --rtl $(TOP_RTL) --top $(TOP) $(VIEWS_ARGS) --def $(FINAL_DIR)/final/$(TOP).def \
+	  --lef $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),--lib $(VIEWS_DIR)/$(TOP)_$(corner).lib)
+	python3 tests/cases/check_views_mutants.py --def $(FINAL_DIR)/final/$(TOP).def \
+	  --lef $(VIEWS_DIR)/$(TOP).lef --lib $(VIEWS_DIR)/$(TOP)_SS.lib --work $(VIEWS_DIR)/mutants \
+	  --rtl $(TOP_RTL) --top $(TOP) $(VIEWS_ARGS)
+	$(check_handoff) --design $(TOP) --modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS)
 	mkdir -p $(HANDOFF_BAD)
-	sed -f tests/cases/handoff_sdc_renamed_port.sed $(VIEWS_DIR)/oec_top_func.sdc > $(HANDOFF_BAD)/oec_top_func.sdc
-	! cmp -s $(VIEWS_DIR)/oec_top_func.sdc $(HANDOFF_BAD)/oec_top_func.sdc
-	! $(check_handoff) --sdc-dir $(HANDOFF_BAD) --logs $(HANDOFF_BAD) --modes func --corners SS > $(HANDOFF_BAD)/check.log
+	sed -f tests/cases/handoff_sdc_renamed_port.sed $(VIEWS_DIR)/$(TOP)_func.sdc > $(HANDOFF_BAD)/$(TOP)_func.sdc
+	! cmp -s $(VIEWS_DIR)/$(TOP)_func.sdc $(HANDOFF_BAD)/$(TOP)_func.sdc
+	! $(check_handoff) --design $(TOP) --sdc-dir $(HANDOFF_BAD) --logs $(HANDOFF_BAD) --modes func --corners SS > $(HANDOFF_BAD)/check.log
 	grep 'unmatched object' $(HANDOFF_BAD)/check.log
-	$(MAKE) check-ring-sdc check-ring-sdc-bad RING_PAIR_BLOCK_LIB=$(VIEWS_DIR)/oec_top_SS.lib
+	$(MAKE) check-ring-sdc check-ring-sdc-bad RING_PAIR_BLOCK_LIB=$(VIEWS_DIR)/$(TOP)_SS.lib
 
 # ----------------------------------------------------------------------------
 # Sign-off command

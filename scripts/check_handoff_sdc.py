@@ -38,7 +38,10 @@ def parse_arguments():
     parser.add_argument("--timeout", type=int, default=900, help="s per session")
     parser.add_argument("--logs", type=Path, help="folder of the session logs")
     parser.add_argument("--sta", default="sta")
-    return parser.parse_args()
+    parser.add_argument("--design", default=DESIGN, help="top, as the hand-off files are named")
+    arguments = parser.parse_args()
+    globals()["DESIGN"] = arguments.design
+    return arguments
 
 
 # ----------------------------------------------------------------------------

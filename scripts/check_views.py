@@ -386,7 +386,12 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF, for the die")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--top", default=TOP, help="top module, LEF macro and Liberty cell")
+    parser.add_argument("--no-region", action="store_true", help="a part without the switched supply VDD_SW")
     args = parser.parse_args()
+    globals()["TOP"] = args.top
+    if args.no_region:
+        SUPPLIES.pop("VDD_SW")
 
     failures = []
     try:

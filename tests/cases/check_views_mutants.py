@@ -12,6 +12,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 CHECK = ROOT / "scripts" / "check_views.py"
 RTL = ROOT / "rtl" / "oec_top.sv"
+TOP = "oec_top"
+EXTRA = []
 
 
 # ----------------------------------------------------------------------------
@@ -87,7 +89,7 @@ LIB_MUTANTS = [
 # ----------------------------------------------------------------------------
 def run_check(def_path, lef_path, lib_path):
     result = subprocess.run([sys.executable, str(CHECK), "--rtl", str(RTL), "--def", str(def_path),
-                             "--lef", str(lef_path), "--lib", str(lib_path)],
+                             "--lef", str(lef_path), "--lib", str(lib_path), "--top", TOP, *EXTRA],
                             capture_output=True, text=True, check=False)
     return result.returncode, result.stdout + result.stderr
 
@@ -98,7 +100,11 @@ def main():
     parser.add_argument("--lef", default="build/oec_top/views/oec_top.lef")
     parser.add_argument("--lib", default="build/oec_top/views/oec_top_SS.lib")
     parser.add_argument("--work", default="build/oec_top/views/mutants")
+    parser.add_argument("--rtl", default=str(RTL), help="RTL of the top")
+    parser.add_argument("--top", default=TOP)
+    parser.add_argument("--no-region", action="store_true", help="a part without the switched supply VDD_SW")
     args = parser.parse_args()
+    globals().update(RTL=Path(args.rtl), TOP=args.top, EXTRA=["--no-region"] if args.no_region else [])
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
