@@ -147,6 +147,7 @@ include tb/power_modes.mk
 include tools/ring_pair.mk
 include releases/releases.mk
 include tests/cases/lef_compare.mk
+include scripts/pin_order.mk
 
 # ----------------------------------------------------------------------------
 # Layout targets
