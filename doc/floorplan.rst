@@ -380,3 +380,104 @@ Router violations               0 in the router's own report; 1 by its
                                 of the VSS rail end at the fence top)
 Floorplan check                 passed
 ==============================  ==============================================
+
+9 The 4-Bank Derivative
+=======================
+
+9.1 Outline
+-----------
+
+oec_top_b4 is built by the same stages into build/b4, with the settings of
+flow/b4/settings.tcl read after those of oec_top and its own floorplan and
+pin scripts (flow/b4/floorplan.tcl and flow/b4/pins.tcl). Its outline is
+derived from the netlist at every build, by the rule that sized release 1.0:
+cells of the scan netlist plus macros over the core at 53 %, and a core 1.2
+times as tall as it is wide, the width rounded up to a site and the height
+to a rail pitch of 0.54 um. The first synthesis gave the figures below.
+
+==================================  ==============================================
+Quantity                            Value (run r22)
+==================================  ==============================================
+Cells, synthesis                    33,431, 4,735.5 um2 (11,757.9 um2 with macros)
+Cells of the scan netlist           5,473.3 um2
+Macros                              4 x 16.72 x 84 + 2 x 16.72 x 42 = 7,022.4 um2
+Core at 53 %                        23,577 um2, 140.17 x 168.20 um
+Core, rounded                       140.184 x 168.480 um
+Die, 2.16 um margin                 144.504 x 172.800 um, 24,970 um2
+Utilization at the floorplan        52.9 %
+==================================  ==============================================
+
+9.2 Macros
+----------
+
+Each column holds one bank. The west pair (banks 0 and 1) and the east pair
+(banks 2 and 3) each face their pins across a 16 um lane channel, as in
+oec_top, and a pair with halos is 2 x 16.72 + 16 + 8 = 57.44 um wide. Between
+the pairs the centre strip is 140.18 - 2 x 57.44 = 25.30 um wide, which holds
+the pipeline's north to south run but not the symbol pair (49.44 um with
+halos). The symbol macros therefore stand in a south band 42 + 8 = 50 um tall,
+centred on the die and facing each other across the 8 um symbol channel, near
+the TX builder and the TX and RX pins. The bank columns stand on that band and
+reach 50 + 84 + 8 = 142.00 um. The keep-out's lower edge lies on the last rail
+pitch below 168.48 - 25 = 143.48 um, at 143.10 um, so the east outer column
+clears it by 1.10 um.
+
+============  ============  =========================  ===========  ============================
+Column        Macros        x of outline (um)          Orientation  Pins face
+============  ============  =========================  ===========  ============================
+west outer    bank 0        4.00 to 20.72              MY           east, into the west channel
+west inner    bank 1        36.72 to 53.44             R0           west, into the west channel
+symbol lo     u_ram_lo      49.36 to 66.08             MY           east, into the symbol channel
+symbol hi     u_ram_hi      74.08 to 90.80             R0           west, into the symbol channel
+east inner    bank 2        W - 53.44 to W - 36.72     MY           east, into the east channel
+east outer    bank 3        W - 20.72 to W - 4.00      R0           west, into the east channel
+============  ============  =========================  ===========  ============================
+
+The banks stand at y = 54 um and the symbol macros at y = 4 um, from the south
+core edge.
+
+9.3 Pins and Keep-out
+---------------------
+
+Every edge keeps oec_top's pins, shapes, layers and spacing, and its group is
+moved along the edge by whole tracks of 0.048 um. The north group ends 1 um
+short of the keep-out (moved 28.368 um west), the south group is centred on
+the die (4.944 um west), and the west group keeps its distance from the top
+edge (40.752 um south). Each edge therefore holds oec_top's pin order, which
+make GRADE=b4 check-pin-order compares with release 3.0's final DEF. The
+keep-out is 25.002 um wide from the east core edge and reaches from 143.10 um
+to the die's north-east corner, with a placement blockage and obstructions on
+M1 to M7. Rows end at it as in oec_top.
+
+The M2 rail on the keep-out's lower edge is pulled back 31 nm from the
+keep-out, as in oec_top. In this outline the follow-pin via array under that
+rail spanned the whole rail (3,199 cuts at 36 nm), so its M2 enclosure still
+reached 25 nm from the keep-out, which the rule check reports as an M2
+end-of-line keep-out violation. The rail-end step now also drops the cuts
+beyond a pulled-back end (3,198 cuts here). oec_top's array already ended
+short, so its layout is unchanged.
+
+9.4 Power Grid and Bumps
+------------------------
+
+The grid is oec_top's core grid on VDD and VSS alone: follow-pin rails on M1
+and M2, M5 straps under the M9 straps, and M8 and M9 at 5.376 um. The macro
+rings are sized from the derivative's limits, 3.0 mW a bank and 1.5 mW a
+symbol macro, by the rule of section 6.3. A bank side carries 1.071 mA, and
+two conductors of 0.312 um on M5 and 0.416 um on M6 carry 1.248 and 1.664 mA.
+A symbol side carries 0.536 mA, and one conductor of each carries 0.624 and
+0.832 mA. The pdn stage reads these powers from the limits file that the
+sign-off reads.
+
+The 40 um checkerboard from (20, 20) um leaves 12 whole pads on the die, six
+on VDD and six on VSS, with 36 feed points on the M9 straps under them
+(signoff/oec_top_b4.bumps.toml, generated by scripts/bump_map.py
+--no-region).
+
+9.5 Scan
+--------
+
+Eight chains of SDFH flops, all on VDD. Chain 6 holds the 1,006 ring_clk
+flops, and chains 0 to 5 and 7 the clk flops, 1,021 to 1,022 each, cut by
+location from one snake. Spare flops and the reset synchronizers stay off the
+chains. 29 spare groups at a pitch of 24 um hold 14 cells and a tie each.
