@@ -202,16 +202,18 @@ check-placed-faults: $(LAYOUT_DIR)/place_global/$(TOP).odb
 CLASS_MARGIN ?= 150
 CLASS_SDCS    = $(PERIOD_SDC) constraints/oec_top_func.sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc
 
-# $(call path_classes,FINAL FOLDER,LOG)
+# $(call path_classes,FINAL FOLDER,LOG[,TOP])
+OLDER_TOP     ?= oec_top
+CLASS_RELEASE ?= 3_0
 define path_classes
 	mkdir -p $(dir $(2))
-	CLASS_DB=$(1)/$(TOP).odb CLASS_SPEF=$(1)/$(TOP).spef CLASS_MARGIN=$(CLASS_MARGIN) CLASS_SDC="$(CLASS_SDCS)" \
+	CLASS_DB=$(1)/$(or $(3),$(TOP)).odb CLASS_SPEF=$(1)/$(or $(3),$(TOP)).spef CLASS_MARGIN=$(CLASS_MARGIN) CLASS_SDC="$(CLASS_SDCS)" \
 	  $(LAYPNR) -no_init -no_splash -threads 4 -exit scripts/path_classes.tcl > $(2) 2>&1 \
 	  || { tail -5 $(2); exit 1; }
 	sed -n '/^path_classes:/,$$p' $(2)
 endef
 
 .PHONY: path-classes
-path-classes: $(FINAL_DIR)/final/$(TOP).odb $(FINAL_DIR)/final/$(TOP).spef $(OLDER_LAYOUT)/$(TOP).odb
-	$(call path_classes,$(FINAL_DIR)/final,$(PART_DIR)/classes/release_3_0.log)
-	$(call path_classes,$(OLDER_LAYOUT),$(PART_DIR)/classes/release_$(OLDER_RELEASE).log)
+path-classes: $(FINAL_DIR)/final/$(TOP).odb $(FINAL_DIR)/final/$(TOP).spef $(OLDER_LAYOUT)/$(OLDER_TOP).odb
+	$(call path_classes,$(FINAL_DIR)/final,$(PART_DIR)/classes/release_$(CLASS_RELEASE).log)
+	$(call path_classes,$(OLDER_LAYOUT),$(PART_DIR)/classes/release_$(OLDER_RELEASE).log,$(OLDER_TOP))
