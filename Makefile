@@ -30,6 +30,7 @@ ifeq ($(GRADE),b4)
 TOP            := oec_top_b4
 TOP_RTL        := rtl/b4/oec_top_b4.sv
 VIEWS_ARGS     := --no-region
+CLASS_RELEASE  := 4_0
 PART_FLOW      := flow/b4
 BUILD_DIR      := build/b4
 LAYOUT_NETLIST := build/b4/synth/oec_top_b4.v
