@@ -169,6 +169,9 @@ check-lef-2.0: $(VIEWS_DIR)/oec_top.lef build/release-2.0/src/build/g900/views/o
 # The 0.9 GHz part against release 2.1, the 0.8 GHz part against release 1.1,
 # each built by its own make. Liberty tables that moved by 0.5 ps or more are
 # listed.
+# The derivative is compared with release 3.0 as this tree builds it, in
+# build/g900, and has an abstract of its own
+ifneq ($(GRADE),b4)
 $(OLDER_LAYOUT)/oec_top.odb: build/release-$(OLDER_RELEASE)/checked
 
 OLDER_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(OLDER_VIEWS)/oec_top_$(corner).lib)
@@ -187,3 +190,4 @@ view-differences: $(OLDER_LIBS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oe
 	for corner in $(VIEW_CORNERS); do \
 	  python3 scripts/compare_liberty.py $(OLDER_VIEWS)/oec_top_$$corner.lib $(VIEWS_DIR)/oec_top_$$corner.lib \
 	    > $(PART_DIR)/older/liberty_$$corner.txt; head -n 8 $(PART_DIR)/older/liberty_$$corner.txt; done
+endif
