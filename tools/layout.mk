@@ -217,3 +217,16 @@ endef
 path-classes: $(FINAL_DIR)/final/$(TOP).odb $(FINAL_DIR)/final/$(TOP).spef $(OLDER_LAYOUT)/$(OLDER_TOP).odb
 	$(call path_classes,$(FINAL_DIR)/final,$(PART_DIR)/classes/release_$(CLASS_RELEASE).log)
 	$(call path_classes,$(OLDER_LAYOUT),$(PART_DIR)/classes/release_$(OLDER_RELEASE).log,$(OLDER_TOP))
+
+# ----------------------------------------------------------------------------
+# Fan-out cone of tx_tready
+# ----------------------------------------------------------------------------
+# Registers, cells and levels that tx_tready reaches, in this layout and in
+# the older one
+.PHONY: tready-tree
+tready-tree: $(FINAL_DIR)/final/$(TOP).odb $(OLDER_LAYOUT)/$(OLDER_TOP).odb
+	mkdir -p $(PART_DIR)/classes
+	for db in $^; do \
+	  TREE_DB=$$db TREE_PORT=tx_tready $(LAYOUT_SCRIPT) scripts/port_tree.tcl > $(PART_DIR)/classes/tready_tree.log 2>&1 \
+	    || { tail -5 $(PART_DIR)/classes/tready_tree.log; exit 1; }; \
+	  echo "$$db:"; grep '^port_tree:' $(PART_DIR)/classes/tready_tree.log; done
