@@ -11,12 +11,21 @@ CHECK_SEED    ?= 1
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 900
 DESIGN_JSON   ?= design.json
+TOP           ?= oec_top
+FITTED_BANKS  ?= 8
+SWITCHED_REGION ?= PD_BANKHI
 
 CHECKS_RTL    := $(CHECKS_DIR)/rtl.f
 CHECKS_BAD    := $(CHECKS_DIR)/bad
 
 # A comma inside $(call) arguments
 , := ,
+
+# The benches build oec_top unless given the bank count of another part. A
+# sub-make reads this file alone, so it is handed that part's settings.
+CHECKS_PART      := $(if $(filter-out 8,$(FITTED_BANKS)),+define+OEC_FITTED_BANKS=$(FITTED_BANKS))
+CHECKS_PART_VARS := $(if $(filter-out 8,$(FITTED_BANKS)),TOP=$(TOP) DESIGN_JSON=$(DESIGN_JSON) \
+                      FITTED_BANKS=$(FITTED_BANKS) SWITCHED_REGION=$(SWITCHED_REGION))
 
 # -----------------------------------------------------------------------------
 # RTL list
@@ -65,14 +74,15 @@ define swap_list
 endef
 
 .PHONY: check-sims check-xreset check-isolation check-mbist
-.PHONY: check-xreset-bad check-isolation-bad check-isolation-bad-clear check-mbist-bad check-bad-inputs
+.PHONY: check-xreset-bad check-isolation-bad check-isolation-bad-clear check-mbist-bad check-mbist-bad-numbers
+.PHONY: check-bad-inputs
 
 check-sims: check-xreset check-isolation check-mbist
 
 # -----------------------------------------------------------------------------
 # Reset from an unknown start
 # -----------------------------------------------------------------------------
-XRESET_FILES := -f $(CHECKS_RTL) -f tests/xreset/xreset.f
+XRESET_FILES := -f $(CHECKS_RTL) -f tests/xreset/xreset.f $(CHECKS_PART)
 
 check-xreset: $(CHECKS_RTL)
 	$(call check_sim,$(CHECKS_DIR)/xreset/xreset.log,oec_xreset_tb,PASS xreset,$(XRESET_FILES))
@@ -85,7 +95,19 @@ $(CHECKS_BAD)/rtl_xreset.f: $(CHECKS_RTL) $(CHECKS_BAD)/oec_tx_build.sv
 
 check-xreset-bad: $(CHECKS_BAD)/rtl_xreset.f
 	$(call check_sim,$(CHECKS_BAD)/xreset.log,oec_xreset_tb,PASS xreset,\
-	    -f $(CHECKS_BAD)/rtl_xreset.f -f tests/xreset/xreset.f)
+	    -f $(CHECKS_BAD)/rtl_xreset.f -f tests/xreset/xreset.f $(CHECKS_PART))
+
+# -----------------------------------------------------------------------------
+# Isolation
+# -----------------------------------------------------------------------------
+ISOLATION_CHECKS := check-isolation check-isolation-bad check-isolation-bad-clear \
+                    check-isolation-netlist check-isolation-netlist-bad
+
+ifeq ($(SWITCHED_REGION),)
+.PHONY: check-isolation-netlist check-isolation-netlist-bad
+$(ISOLATION_CHECKS):
+	@echo "checks.mk: $@ has no object in $(TOP) (no switched region)"
+else
 
 # -----------------------------------------------------------------------------
 # Isolation with the region off
@@ -218,12 +240,17 @@ check-isolation-netlist-bad: $(NETLIST_ISO_DIR)/bad/oec_iso_netlist_probe.sv $(N
 	    || { echo "checks.mk: the bad netlist failed without naming $(NETLIST_ISO_BAD_CLAMP), log $$log"; exit 1; }; \
 	  echo "checks.mk: PASS bad netlist, clamp $(NETLIST_ISO_BAD_CLAMP) found"
 
+endif
+
 # -----------------------------------------------------------------------------
 # MBIST
 # -----------------------------------------------------------------------------
 MBIST_DIR    := $(CHECKS_DIR)/mbist
-STUCK_BANK5  := +stuck_macro=u_bank_region.u_lane5.u_ram.u_macro +stuck_word=200 +stuck_bit=37 +stuck_value=1
 STUCK_SYMBOL := +stuck_macro=u_symtab.u_ram_hi.u_macro +stuck_word=17 +stuck_bit=50 +stuck_value=0
+
+ifeq ($(FITTED_BANKS),8)
+STUCK_BANK5     := +stuck_macro=u_bank_region.u_lane5.u_ram.u_macro +stuck_word=200 +stuck_bit=37 +stuck_value=1
+MBIST_BAD_MACRO := 5
 
 check-mbist: $(CHECKS_RTL)
 	$(call check_sim,$(MBIST_DIR)/banks8.log,oec_mbist_tb,PASS mbist 8 banks,\
@@ -239,26 +266,81 @@ check-mbist-bad: $(CHECKS_RTL)
 	$(call check_sim,$(CHECKS_BAD)/mbist.log,oec_mbist_tb,PASS mbist 8 banks,\
 	    -f $(CHECKS_RTL) -f tests/mbist/mbist_stuck.f +banks=8 $(STUCK_BANK5))
 
+else
+# The four banks and the symbol halves keep oec_top's numbers 0 to 3, 8 and 9.
+# The run with bank 3 stuck first asks for 8 banks, which must be refused.
+STUCK_BANK0     := +stuck_macro=u_lane0.u_ram.u_macro +stuck_word=0 +stuck_bit=0 +stuck_value=1
+STUCK_BANK1     := +stuck_macro=u_lane1.u_ram.u_macro +stuck_word=255 +stuck_bit=127 +stuck_value=0
+STUCK_BANK2     := +stuck_macro=u_lane2.u_ram.u_macro +stuck_word=200 +stuck_bit=37 +stuck_value=1
+STUCK_BANK3     := +stuck_macro=u_lane3.u_ram.u_macro +stuck_word=77 +stuck_bit=126 +stuck_value=0
+STUCK_SYMBOL_LO := +stuck_macro=u_symtab.u_ram_lo.u_macro +stuck_word=128 +stuck_bit=63 +stuck_value=1
+MBIST_BAD_MACRO := 2
+MBIST_STUCK     := -f $(CHECKS_RTL) -f tests/mbist/mbist_stuck.f $(CHECKS_PART)
+
+check-mbist: $(CHECKS_RTL)
+	$(call check_sim,$(MBIST_DIR)/banks4.log,oec_mbist_tb,PASS mbist 4 banks,\
+	    -f $(CHECKS_RTL) -f tests/mbist/mbist.f $(CHECKS_PART) +banks=4)
+	$(call check_sim,$(MBIST_DIR)/stuck_bank0.log,oec_mbist_tb,PASS mbist 4 banks$(,) fail found in macro 0,\
+	    $(MBIST_STUCK) +banks=4 $(STUCK_BANK0) +expect_fail=0)
+	$(call check_sim,$(MBIST_DIR)/stuck_bank1.log,oec_mbist_tb,PASS mbist 4 banks$(,) fail found in macro 1,\
+	    $(MBIST_STUCK) +banks=4 $(STUCK_BANK1) +expect_fail=1)
+	$(call check_sim,$(MBIST_DIR)/stuck_bank2.log,oec_mbist_tb,PASS mbist 4 banks$(,) fail found in macro 2,\
+	    $(MBIST_STUCK) +banks=4 $(STUCK_BANK2) +expect_fail=2)
+	$(call check_sim,$(MBIST_DIR)/refused_stuck_bank3.log,oec_mbist_tb,PASS mbist 4 banks$(,) 8 refused$(,) fail found in macro 3,\
+	    $(MBIST_STUCK) +banks=8 $(STUCK_BANK3) +expect_fail=3)
+	$(call check_sim,$(MBIST_DIR)/stuck_symbol_lo.log,oec_mbist_tb,PASS mbist 4 banks$(,) fail found in macro 8,\
+	    $(MBIST_STUCK) +banks=4 $(STUCK_SYMBOL_LO) +expect_fail=8)
+	$(call check_sim,$(MBIST_DIR)/stuck_symbol.log,oec_mbist_tb,PASS mbist 4 banks$(,) fail found in macro 9,\
+	    $(MBIST_STUCK) +banks=4 $(STUCK_SYMBOL) +expect_fail=9)
+
+check-mbist-bad: $(CHECKS_RTL)
+	$(call check_sim,$(CHECKS_BAD)/mbist.log,oec_mbist_tb,PASS mbist 4 banks,$(MBIST_STUCK) +banks=4 $(STUCK_BANK2))
+
+# Symbol halves numbered 4 and 5, by their place among the six macros
+$(CHECKS_BAD)/oec_b4_mbist.sv: rtl/b4/oec_b4_mbist.sv tests/mbist/symbol_numbers.sed
+	$(call patch_copy,tests/mbist/symbol_numbers.sed,$<,$@)
+
+$(CHECKS_BAD)/rtl_mbist_numbers.f: $(CHECKS_RTL) $(CHECKS_BAD)/oec_b4_mbist.sv
+	$(call swap_list,rtl/b4/oec_b4_mbist.sv,$(CHECKS_BAD)/oec_b4_mbist.sv,$@)
+
+check-mbist-bad-numbers: $(CHECKS_BAD)/rtl_mbist_numbers.f
+	$(call check_sim,$(CHECKS_BAD)/mbist_numbers.log,oec_mbist_tb,PASS mbist 4 banks$(,) fail found in macro 9,\
+	    -f $(CHECKS_BAD)/rtl_mbist_numbers.f -f tests/mbist/mbist_stuck.f $(CHECKS_PART) +banks=4 $(STUCK_SYMBOL) \
+	    +expect_fail=9)
+endif
+
 # -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
 # Each bad run must fail, and for its own reason: the bench ran to its end and
 # named the planted fault.
+BAD_INPUTS := check-xreset-bad $(if $(SWITCHED_REGION),check-isolation-bad check-isolation-bad-clear) check-mbist-bad \
+              $(if $(filter-out 8,$(FITTED_BANKS)),check-mbist-bad-numbers)
+
 check-bad-inputs:
 	@mkdir -p $(CHECKS_BAD)
 	@rm -f $(CHECKS_BAD)/*.log $(CHECKS_BAD)/*.out
-	@for target in check-xreset-bad check-isolation-bad check-isolation-bad-clear check-mbist-bad; do \
-	  if $(MAKE) --no-print-directory -f $(CHECKS_MK) $$target > $(CHECKS_BAD)/$$target.out 2>&1; then \
+	@for target in $(BAD_INPUTS); do \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MK) $(CHECKS_PART_VARS) $$target > $(CHECKS_BAD)/$$target.out 2>&1; then \
 	    echo "checks.mk: $$target passed, but its input is bad"; exit 1; fi; \
 	  echo "checks.mk: $$target failed as it must"; \
 	done
 	@grep -q 'unknown control output: tx_tuser' $(CHECKS_BAD)/xreset.log && grep -q 'FAIL xreset' $(CHECKS_BAD)/xreset.log \
 	  || { echo "checks.mk: xreset bad run failed without naming tx_tuser"; exit 1; }
+ifneq ($(SWITCHED_REGION),)
 	@grep -q 'always-on bank_read_data differs' $(CHECKS_BAD)/isolation.log && grep -q 'FAIL isolation' $(CHECKS_BAD)/isolation.log \
 	  || { echo "checks.mk: isolation bad run failed without naming bank_read_data"; exit 1; }
 	@grep -q 'always-on bank_read_data differs' $(CHECKS_BAD)/isolation_clear.log \
 	  && grep -q 'FAIL isolation' $(CHECKS_BAD)/isolation_clear.log \
 	  || { echo "checks.mk: uncleared bank 7 not found by the isolation check"; exit 1; }
-	@grep -q 'MBIST reports fail in macro 5' $(CHECKS_BAD)/mbist.log && grep -q 'FAIL mbist' $(CHECKS_BAD)/mbist.log \
-	  || { echo "checks.mk: mbist bad run failed without naming macro 5"; exit 1; }
+else
+	@echo "checks.mk: the isolation bad inputs have no object in $(TOP) (no switched region)"
+endif
+	@grep -q 'MBIST reports fail in macro $(MBIST_BAD_MACRO)' $(CHECKS_BAD)/mbist.log && grep -q 'FAIL mbist' $(CHECKS_BAD)/mbist.log \
+	  || { echo "checks.mk: mbist bad run failed without naming macro $(MBIST_BAD_MACRO)"; exit 1; }
+ifneq ($(FITTED_BANKS),8)
+	@grep -q 'MBIST fails in macro 5, expected 9' $(CHECKS_BAD)/mbist_numbers.log \
+	  && grep -q 'FAIL mbist' $(CHECKS_BAD)/mbist_numbers.log \
+	  || { echo "checks.mk: renumbered symbol halves not found by the mbist check"; exit 1; }
+endif
 	@echo "checks.mk: PASS bad inputs"

@@ -6,8 +6,10 @@ POPPY             ?= poppy
 PYTHON            ?= python3
 FLOW_HOME         ?= /opt/orfs/flow
 SCAN_DIR          ?= build/checks_scan/scan
+TOP               ?= oec_top
+FITTED_BANKS      ?= 8
 SCAN_FINAL        ?= build/oec_top/final
-SCAN_NETLIST      ?= $(SCAN_FINAL)/oec_top.v
+SCAN_NETLIST      ?= $(SCAN_FINAL)/$(TOP).v
 SCAN_THREADS      ?= 4
 SCAN_TIMEOUT      ?= 300
 SCAN_BAD_CHAIN    ?= 3
@@ -15,7 +17,10 @@ SCAN_BAD_POSITION ?= 600
 
 SCAN_CHAINS       := $(SCAN_FINAL)/scan_chains.txt
 SCAN_INCLUDE      := $(SCAN_DIR)/scan_chains.svh
-SCAN_BAD_NETLIST  := $(SCAN_DIR)/bad/oec_top.v
+SCAN_BAD_NETLIST  := $(SCAN_DIR)/bad/$(TOP).v
+
+# The bench builds oec_top unless given the bank count of another part
+SCAN_PART         := $(if $(filter-out 8,$(FITTED_BANKS)),+define+OEC_FITTED_BANKS=$(FITTED_BANKS))
 
 # -----------------------------------------------------------------------------
 # Cell models
@@ -53,7 +58,7 @@ define scan_sim
 	@status=0; \
 	  timeout $(SCAN_TIMEOUT) $(POPPY) sim -nospecify --timescale 1ns/1ps \
 	    --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --cache $(dir $(1))cache \
-	    --top oec_scan_tb +incdir+$(SCAN_DIR) $(SCAN_MODELS) $(2) tests/scan/oec_scan_tb.sv \
+	    --top oec_scan_tb +incdir+$(SCAN_DIR) $(SCAN_MODELS) $(2) tests/scan/oec_scan_tb.sv $(SCAN_PART) \
 	    +iso=$(3) > $(1) 2>&1 || status=$$?; \
 	  echo $$status > $(1).status
 endef
