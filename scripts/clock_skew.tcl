@@ -127,15 +127,18 @@ foreach clock [all_clocks] {
 # Latency by power domain
 # ----------------------------------------------------------------------------
 # Reported only. Registers of the fence hang on the region clock gate, so
-# their spread is given apart from the always-on registers.
-set region_group [[ord::get_db_block] findGroup $region_name]
-if {$region_group eq "NULL"} {
-  error "clock_skew: no group $region_name in $database"
-}
-# The database escapes the brackets of bus indices, the timer's names do not
+# their spread is given apart from the always-on registers. A part without
+# a switched region has always-on registers only.
 set region_members [dict create]
-foreach inst [$region_group getInsts] {
-  dict set region_members [string map {\\ {}} [$inst getName]] 1
+if {$region_name ne ""} {
+  set region_group [[ord::get_db_block] findGroup $region_name]
+  if {$region_group eq "NULL"} {
+    error "clock_skew: no group $region_name in $database"
+  }
+  # The database escapes the brackets of bus indices, the timer's names do not
+  foreach inst [$region_group getInsts] {
+    dict set region_members [string map {\\ {}} [$inst getName]] 1
+  }
 }
 
 puts "\nClock latency by power domain at the slow corner (ps)\n"

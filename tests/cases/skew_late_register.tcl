@@ -2,7 +2,7 @@
 # skew_late_register.tcl  Final database with one port register clocked late
 # ============================================================================
 # Three delay cells go between the tree and the clock pin of the register
-# that drives cpl_tvalid. The result is $BAD_DIR/oec_top.odb, and the clock
+# that drives cpl_tvalid. The result is $BAD_DIR/$design.odb, and the clock
 # pin is named in $BAD_DIR/late_register.txt.
 
 source flow/settings.tcl

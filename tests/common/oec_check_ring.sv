@@ -108,4 +108,21 @@ module oec_check_ring (
     end
   endtask
 
+  // Polls CFG_STATUS until no change is in progress and the refusal reason
+  // shows, or the poll limit runs out. The reason of an earlier write reads
+  // until the new one is answered, so only a reason that differs from the
+  // last one can be waited for.
+  task automatic wait_refused(input bit [2:0] reason, input int limit, output bit [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      read(REG_CFG_STATUS, status);
+      polls++;
+    end while ((status[7] || status[10:8] != reason) && polls < limit);
+    if (polls >= limit) begin
+      errors++;
+      $error("ring: CFG_STATUS %08h after %0d polls, expected refusal reason %0d", status, polls, reason);
+    end
+  endtask
+
 endmodule

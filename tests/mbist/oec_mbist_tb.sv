@@ -1,5 +1,5 @@
 // ============================================================================
-// oec_mbist_tb.sv  March C- run over the ten macros
+// oec_mbist_tb.sv  March C- run over the fitted macros
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -27,6 +27,16 @@ module oec_mbist_tb;
   // ==========================================================================
   // Design
   // ==========================================================================
+  // The part follows the fitted bank count: oec_top with 8, oec_top_b4 with 4
+`ifndef OEC_FITTED_BANKS
+  `define OEC_FITTED_BANKS 8
+`endif
+  `define OEC_PART_8 oec_top
+  `define OEC_PART_4 oec_top_b4
+  `define OEC_PART(banks) `OEC_PART_``banks
+
+  localparam int FITTED_BANKS = `OEC_FITTED_BANKS;
+
   logic         rst_n;
   logic         ring_rst_n;
   logic         act_tready;
@@ -36,7 +46,7 @@ module oec_mbist_tb;
   logic         ring_out_valid;
   logic [7:0]   ring_out_data;
 
-  oec_top u_dut (
+  `OEC_PART(`OEC_FITTED_BANKS) u_dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .act_tvalid     (1'b0),
@@ -81,9 +91,51 @@ module oec_mbist_tb;
   // ==========================================================================
   // Macro access
   // ==========================================================================
-  // Macros 0 to 7 are the banks, 8 and 9 the low and high symbol halves
+  // Macros 0 to 7 are the banks, 8 and 9 the low and high symbol halves.
+  // Banks 4 to 7 sit in the switched region of oec_top and are not fitted in
+  // oec_top_b4, whose macros keep their numbers.
   localparam int MACROS = 10;
   localparam int WORDS  = 256;
+
+  function automatic bit fitted(input int macro);
+    return macro < FITTED_BANKS || macro >= 8;
+  endfunction
+
+  logic [7:4] region_enable;
+
+  if (FITTED_BANKS == 8) begin : g_region
+    function automatic logic [127:0] read_word(input int macro, input int word);
+      case (macro)
+        4:       return u_dut.u_bank_region.u_lane4.u_ram.u_macro.mem[word];
+        5:       return u_dut.u_bank_region.u_lane5.u_ram.u_macro.mem[word];
+        6:       return u_dut.u_bank_region.u_lane6.u_ram.u_macro.mem[word];
+        default: return u_dut.u_bank_region.u_lane7.u_ram.u_macro.mem[word];
+      endcase
+    endfunction
+
+    task automatic write_word(input int macro, input int word, input logic [127:0] value);
+      case (macro)
+        4:       u_dut.u_bank_region.u_lane4.u_ram.u_macro.mem[word] = value;
+        5:       u_dut.u_bank_region.u_lane5.u_ram.u_macro.mem[word] = value;
+        6:       u_dut.u_bank_region.u_lane6.u_ram.u_macro.mem[word] = value;
+        default: u_dut.u_bank_region.u_lane7.u_ram.u_macro.mem[word] = value;
+      endcase
+    endtask
+
+    assign region_enable = {u_dut.u_bank_region.u_lane7.u_ram.u_macro.ce_in,
+                            u_dut.u_bank_region.u_lane6.u_ram.u_macro.ce_in,
+                            u_dut.u_bank_region.u_lane5.u_ram.u_macro.ce_in,
+                            u_dut.u_bank_region.u_lane4.u_ram.u_macro.ce_in};
+  end else begin : g_region
+    function automatic logic [127:0] read_word(input int macro, input int word);
+      return 'x;
+    endfunction
+
+    task automatic write_word(input int macro, input int word, input logic [127:0] value);
+    endtask
+
+    assign region_enable = '0;
+  end
 
   function automatic logic [127:0] read_word(input int macro, input int word);
     case (macro)
@@ -91,12 +143,9 @@ module oec_mbist_tb;
       1:       return u_dut.u_lane1.u_ram.u_macro.mem[word];
       2:       return u_dut.u_lane2.u_ram.u_macro.mem[word];
       3:       return u_dut.u_lane3.u_ram.u_macro.mem[word];
-      4:       return u_dut.u_bank_region.u_lane4.u_ram.u_macro.mem[word];
-      5:       return u_dut.u_bank_region.u_lane5.u_ram.u_macro.mem[word];
-      6:       return u_dut.u_bank_region.u_lane6.u_ram.u_macro.mem[word];
-      7:       return u_dut.u_bank_region.u_lane7.u_ram.u_macro.mem[word];
       8:       return {64'd0, u_dut.u_symtab.u_ram_lo.u_macro.mem[word]};
-      default: return {64'd0, u_dut.u_symtab.u_ram_hi.u_macro.mem[word]};
+      9:       return {64'd0, u_dut.u_symtab.u_ram_hi.u_macro.mem[word]};
+      default: return g_region.read_word(macro, word);
     endcase
   endfunction
 
@@ -106,12 +155,9 @@ module oec_mbist_tb;
       1:       u_dut.u_lane1.u_ram.u_macro.mem[word] = value;
       2:       u_dut.u_lane2.u_ram.u_macro.mem[word] = value;
       3:       u_dut.u_lane3.u_ram.u_macro.mem[word] = value;
-      4:       u_dut.u_bank_region.u_lane4.u_ram.u_macro.mem[word] = value;
-      5:       u_dut.u_bank_region.u_lane5.u_ram.u_macro.mem[word] = value;
-      6:       u_dut.u_bank_region.u_lane6.u_ram.u_macro.mem[word] = value;
-      7:       u_dut.u_bank_region.u_lane7.u_ram.u_macro.mem[word] = value;
       8:       u_dut.u_symtab.u_ram_lo.u_macro.mem[word] = value[63:0];
-      default: u_dut.u_symtab.u_ram_hi.u_macro.mem[word] = value[63:0];
+      9:       u_dut.u_symtab.u_ram_hi.u_macro.mem[word] = value[63:0];
+      default: g_region.write_word(macro, word, value);
     endcase
   endtask
 
@@ -131,10 +177,7 @@ module oec_mbist_tb;
 
   assign macro_enable = {u_dut.u_symtab.u_ram_hi.u_macro.ce_in,
                          u_dut.u_symtab.u_ram_lo.u_macro.ce_in,
-                         u_dut.u_bank_region.u_lane7.u_ram.u_macro.ce_in,
-                         u_dut.u_bank_region.u_lane6.u_ram.u_macro.ce_in,
-                         u_dut.u_bank_region.u_lane5.u_ram.u_macro.ce_in,
-                         u_dut.u_bank_region.u_lane4.u_ram.u_macro.ce_in,
+                         region_enable,
                          u_dut.u_lane3.u_ram.u_macro.ce_in,
                          u_dut.u_lane2.u_ram.u_macro.ce_in,
                          u_dut.u_lane1.u_ram.u_macro.ce_in,
@@ -165,6 +208,7 @@ module oec_mbist_tb;
   logic [127:0] expected;
   logic [127:0] actual;
   int           wrong_words;
+  string        request;
 
   function automatic void fail(input string text);
     errors++;
@@ -176,7 +220,7 @@ module oec_mbist_tb;
     errors   = 0;
     counting = 1'b0;
     foreach (accesses[macro]) accesses[macro] = 0;
-    if (!$value$plusargs("banks=%d", banks))             banks       = 8;
+    if (!$value$plusargs("banks=%d", banks))             banks       = FITTED_BANKS;
     if (!$value$plusargs("expect_fail=%d", expect_fail)) expect_fail = -1;
     if (!$value$plusargs("stuck_word=%d", stuck_word))   stuck_word  = 200;
     if (!$value$plusargs("stuck_bit=%d", stuck_bit))     stuck_bit   = 37;
@@ -199,14 +243,23 @@ module oec_mbist_tb;
     end
     if (act_tready !== 1'b1 || rx_tready !== 1'b1) fail("ports closed after initialisation");
     u_ring.wait_settled(4, 3'd0, 400, status);
+    request = "";
     if (banks == 8) begin
       u_ring.write(u_ring.REG_BANKS, 32'd8);
-      u_ring.wait_settled(8, 3'd2, 400, status);
+      if (FITTED_BANKS == 8) begin
+        u_ring.wait_settled(8, 3'd2, 400, status);
+      end else begin
+        u_ring.wait_refused(3'd4, 400, status);
+        if (status !== 32'h0000_0404) fail($sformatf("CFG_STATUS %08h after the refused write of 8 banks", status));
+        banks   = 4;
+        request = ", 8 refused";
+      end
     end
-    $display("mbist: %0d banks, CFG_STATUS %08h", banks, status);
+    $display("mbist: %0d banks%s, CFG_STATUS %08h", banks, request, status);
 
     // Known content in every macro, so that the clear and the skip show
     for (int macro = 0; macro < MACROS; macro++) begin
+      if (!fitted(macro)) continue;
       for (int word = 0; word < WORDS; word++) write_word(macro, word, pattern(macro, word));
     end
 
@@ -235,6 +288,7 @@ module oec_mbist_tb;
 
     // Tested macros at zero, skipped ones untouched
     for (int macro = 0; macro < MACROS; macro++) begin
+      if (!fitted(macro)) continue;
       tested = macro < 4 || macro >= 8 || banks == 8;
       wrong_words = 0;
       for (int word = 0; word < WORDS; word++) begin
@@ -256,7 +310,7 @@ module oec_mbist_tb;
 
     errors += u_ring.errors;
     if (errors == 0) begin
-      $display("PASS mbist %0d banks%s", banks,
+      $display("PASS mbist %0d banks%s%s", banks, request,
                expect_fail >= 0 ? $sformatf(", fail found in macro %0d", expect_fail) : "");
     end else begin
       $error("FAIL mbist: %0d errors", errors);

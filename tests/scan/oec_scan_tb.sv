@@ -26,6 +26,14 @@ module oec_scan_tb;
   // ==========================================================================
   // Design
   // ==========================================================================
+  // The part follows the fitted bank count: oec_top with 8, oec_top_b4 with 4
+`ifndef OEC_FITTED_BANKS
+  `define OEC_FITTED_BANKS 8
+`endif
+  `define OEC_PART_8 oec_top
+  `define OEC_PART_4 oec_top_b4
+  `define OEC_PART(banks) `OEC_PART_``banks
+
   logic         rst_n;
   logic         ring_rst_n;
   logic         act_tvalid;
@@ -56,7 +64,7 @@ module oec_scan_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
-  oec_top u_dut (
+  `OEC_PART(`OEC_FITTED_BANKS) u_dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .act_tvalid     (act_tvalid),

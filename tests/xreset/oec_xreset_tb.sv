@@ -28,6 +28,16 @@ module oec_xreset_tb;
   // ==========================================================================
   // Design
   // ==========================================================================
+  // The part follows the fitted bank count: oec_top with 8, oec_top_b4 with 4
+`ifndef OEC_FITTED_BANKS
+  `define OEC_FITTED_BANKS 8
+`endif
+  `define OEC_PART_8 oec_top
+  `define OEC_PART_4 oec_top_b4
+  `define OEC_PART(banks) `OEC_PART_``banks
+
+  localparam int FITTED_BANKS = `OEC_FITTED_BANKS;
+
   logic         rst_n;
   logic         ring_rst_n;
   logic         act_tvalid;
@@ -58,7 +68,7 @@ module oec_xreset_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
-  oec_top u_dut (
+  `OEC_PART(`OEC_FITTED_BANKS) u_dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .act_tvalid     (act_tvalid),
@@ -196,10 +206,19 @@ module oec_xreset_tb;
     rst_n = 1'b1;
     $display("xreset: resets released at %0t", $realtime);
 
-    // Eight banks, so the region powers up after the initial clear
+    // Eight banks: oec_top powers the region up after the initial clear,
+    // and oec_top_b4 refuses them with reason 4 and keeps its four
     u_ring.idle(2);
     u_ring.write(u_ring.REG_BANKS, 32'd8);
-    u_ring.wait_settled(8, 3'd2, 400, status);
+    if (FITTED_BANKS == 8) begin
+      u_ring.wait_settled(8, 3'd2, 400, status);
+    end else begin
+      u_ring.wait_refused(3'd4, 400, status);
+      if (status !== 32'h0000_0404) begin
+        errors++;
+        $error("CFG_STATUS %08h after the refused write of 8 banks, expected 00000404", status);
+      end
+    end
     $display("xreset: CFG_STATUS %08h at %0t", status, $realtime);
 
     repeat (100) @(posedge clk);
