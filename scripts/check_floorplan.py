@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py  Placed oec_top against its floorplan targets
+# check_floorplan.py  Placed layout of a part against its floorplan targets
 # ============================================================================
 
 import argparse
 import fnmatch
 import gzip
+import os
 import re
 import sys
 import tkinter
@@ -16,8 +17,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import bump_map  # noqa: E402
 
 SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
+PIN_POSITIONS = Path(__file__).resolve().parent.parent / "flow" / "pin_positions.txt"
 UTILIZATION_TOLERANCE = 0.01
 PLACE_TOLERANCE = 0.1
+ASPECT_TOLERANCE = 0.01
 ORIENTATIONS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 SHAPE_REACH = 1.0
 SHAPE_BIN = 10.0
@@ -26,9 +29,12 @@ SHAPE_BIN = 10.0
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-def read_settings(path):
-    """Source the flow settings in a Tcl interpreter and return the variables."""
+def read_settings(path, part_settings=None):
+    """Source the flow settings, with the part's own that they read last, and
+    return the variables."""
     interpreter = tkinter.Tcl()
+    if part_settings is not None:
+        interpreter.setvar("env(PART_SETTINGS)", part_settings)
     interpreter.eval(f"source {{{path}}}")
     names = interpreter.eval("info vars").split()
     settings = {}
@@ -220,6 +226,38 @@ class Layout:
             self.blockages.append((layer, (min(xs), min(ys), max(xs), max(ys)), owner))
 
 
+def read_pin_positions(path):
+    """Signal pin shapes of oec_top, by port: layer and box in um."""
+    pins = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 6:
+                raise ValueError(f"{path}: unparsed line: {line.strip()}")
+            pins[words[0]] = (words[1], tuple(float(word) for word in words[2:]))
+    if not pins:
+        raise ValueError(f"{path}: no pin")
+    return pins
+
+
+def read_chains(path):
+    """Scan chains written by the layout: chain, clock, domain and length."""
+    chains = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 7 or not words[0].isdigit() or not words[3].isdigit():
+                raise ValueError(f"{path}: unparsed line: {line.strip()}")
+            if words[0] in chains:
+                raise ValueError(f"{path}: chain {words[0]} listed twice")
+            chains[words[0]] = (words[1], words[2], int(words[3]))
+    return chains
+
+
 def read_known_misses(path):
     """Listed cell shapes inside the keep-out, by instance, master, layer and pin."""
     with open(path, "rb") as handle:
@@ -329,7 +367,8 @@ class Checker:
         die = to_um(design, design.die)
         self.die = die
         self.core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
-        self.fence = bump_map.fence_box(design, settings["region_name"])
+        # A part without a switched region has no fence
+        self.fence = bump_map.fence_box(design, settings["region_name"]) if settings["region_name"] else None
         self.halo = float(settings["macro_halo"])
 
     def fail(self, text):
@@ -369,9 +408,23 @@ class Checker:
             self.fail(f"utilization: {100 * value:.1f} % at the floorplan, planned "
                       f"{100 * target:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f} %")
 
+        # A derived outline also keeps its aspect ratio, height to width
+        if self.settings["core_size"]:
+            return
+        width = die[2] - die[0] - 2 * margin
+        height = die[3] - die[1] - 2 * margin
+        planned = self.number("aspect_ratio")
+        self.notes.append(f"outline: core {width:.3f} x {height:.3f} um, {height / width:.3f}:1")
+        if abs(height / width - planned) > ASPECT_TOLERANCE:
+            self.fail(f"outline: core {width:.3f} x {height:.3f} um is {height / width:.3f}:1, "
+                      f"planned {planned:g}:1")
+
     # Fence on the east edge, from the south edge to the keep-out
     def fence_box(self):
         core, fence = self.core, self.fence
+        if fence is None:
+            self.notes.append(f"fence: no object in {self.settings['design']}, which has no switched region")
+            return
         width = fence[2] - fence[0]
         keepout = self.number("keepout_size")
         if abs(fence[2] - core[2]) > 1e-3 or abs(fence[1] - core[1]) > 1e-3:
@@ -543,17 +596,24 @@ class Checker:
         settings, core, halo = self.settings, self.core, self.halo
         macros = self.macros()
         bank_width, bank_height, _ = self.sizes["fakeram_256x128"]
-        symbol_width = self.sizes["fakeram_256x64"][0]
+        symbol_width, symbol_height, _ = self.sizes["fakeram_256x64"]
         channel = self.number("lane_channel")
         column_x = {
             "west_outer": core[0] + halo,
             "west_inner": core[0] + halo + bank_width + channel,
             "east_inner": core[2] - halo - 2 * bank_width - channel,
             "east_outer": core[2] - halo - bank_width,
-            "symbol_lo": core[0] + 2 * halo + 2 * bank_width + channel + halo,
-            "symbol_hi": self.fence[0] - halo - symbol_width,
         }
-        row_y = {"south": core[1] + halo, "north": core[1] + 3 * halo + bank_height}
+        if settings.get("symbol_band") == "1":
+            # One bank a column above a band that holds the symbol pair, centred
+            pair = 2 * halo + 2 * symbol_width + self.number("symbol_channel")
+            column_x["symbol_lo"] = (core[0] + core[2] - pair) / 2 + halo
+            column_x["symbol_hi"] = column_x["symbol_lo"] + symbol_width + self.number("symbol_channel")
+            row_y = {"symbol": core[1] + halo, "bank": core[1] + 3 * halo + symbol_height}
+        else:
+            column_x["symbol_lo"] = core[0] + 2 * halo + 2 * bank_width + channel + halo
+            column_x["symbol_hi"] = self.fence[0] - halo - symbol_width
+            row_y = {"south": core[1] + halo, "north": core[1] + 3 * halo + bank_height}
         plan = tcl_list(settings, "macro_plan")
         matched = set()
         for index in range(0, len(plan), 5):
@@ -580,6 +640,8 @@ class Checker:
             halo_box = grow(box, halo)
             if not contains(core, halo_box):
                 self.fail(f"macros: halo of {name} leaves the core")
+            if self.fence is None:
+                continue
             if re.search(settings["region_pattern"], plain(name)):
                 if not contains(self.fence, halo_box):
                     self.fail(f"macros: halo of {name} leaves the fence")
@@ -590,6 +652,9 @@ class Checker:
 
     # Port groups on their edges and segments
     def pins(self):
+        if not self.settings["core_size"]:
+            self.pins_moved()
+            return
         settings, core, design = self.settings, self.core, self.design
         bank_width, bank_height, _ = self.sizes["fakeram_256x128"]
         group_width = 2 * self.halo + 2 * bank_width + self.number("lane_channel")
@@ -630,6 +695,73 @@ class Checker:
                 elif along[0] < low - 1e-3 or along[1] > high + 1e-3:
                     self.fail(f"pins: {port} at {along[0]:.3f} um lies outside the {segment} "
                               f"segment {low:.3f} to {high:.3f} um of the {edge} edge")
+
+    # Port groups of a derived outline, each edge oec_top's pins moved as one
+    def pins_moved(self):
+        design = self.design
+        plan = tcl_list(self.settings, "pin_plan")
+        groups = [(plan[index], self.settings["_tcl"].splitlist(plan[index + 2]))
+                  for index in range(0, len(plan), 3)]
+        reference_top = max(box[3] for _, box in self.pin_positions.values())
+        edges = {}
+        for name, (shapes, place) in design.pins.items():
+            port = plain(name)
+            planned = [edge for edge, patterns in groups
+                       if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)]
+            if len(planned) != 1:
+                self.fail(f"pins: {port} matches {len(planned)} groups of the pin plan")
+                continue
+            edge = planned[0]
+            if place is None or len(shapes) != 1:
+                self.fail(f"pins: {port} is not placed as one shape")
+                continue
+            if port not in self.pin_positions:
+                self.fail(f"pins: {port} has no position in oec_top")
+                continue
+            reference_layer, reference = self.pin_positions[port]
+            if reference[1] == 0.0:
+                reference_edge = "bottom"
+            elif reference[3] == reference_top:
+                reference_edge = "top"
+            elif reference[0] == 0.0:
+                reference_edge = "left"
+            else:
+                reference_edge = "right"
+            if reference_edge != edge:
+                self.fail(f"pins: {port} is on the {reference_edge} edge in oec_top, planned {edge}")
+                continue
+            layer, first, second = shapes[0]
+            box = ((place[0] + first[0]) / design.units, (place[1] + first[1]) / design.units,
+                   (place[0] + second[0]) / design.units, (place[1] + second[1]) / design.units)
+            on_edge = {"top": abs(box[3] - self.die[3]) < 1e-3,
+                       "bottom": abs(box[1] - self.die[1]) < 1e-3,
+                       "left": abs(box[0] - self.die[0]) < 1e-3}[edge]
+            if not on_edge:
+                self.fail(f"pins: {port} at ({box[0]:.3f}, {box[1]:.3f}) is not on the {edge} edge")
+                continue
+            if layer != reference_layer:
+                self.fail(f"pins: {port} on {layer}, in oec_top on {reference_layer}")
+            if not contains(self.die, box):
+                self.fail(f"pins: {port} at ({box[0]:.3f}, {box[1]:.3f}) leaves the die")
+            axis = 1 if edge == "left" else 0
+            edges.setdefault(edge, []).append((reference[axis], box[axis], port))
+
+        # Order and spacing along each edge
+        for edge, pins in sorted(edges.items()):
+            pins.sort()
+            shifts = {}
+            for old, new, _ in pins:
+                shifts[round(new - old, 3)] = shifts.get(round(new - old, 3), 0) + 1
+            shift = max(shifts, key=shifts.get)
+            for (old, new, port), (next_old, next_new, next_port) in zip(pins, pins[1:]):
+                if next_old > old and next_new <= new:
+                    self.fail(f"pins: {port} and {next_port} on the {edge} edge are out of oec_top's order")
+            moved = [port for old, new, port in pins if abs(new - old - shift) > 1e-3]
+            if moved:
+                self.fail(f"pins: {len(moved)} pins of the {edge} edge are not moved with the other "
+                          f"{len(pins) - len(moved)} ({shift:+.3f} um), such as {moved[:3]}")
+            self.notes.append(f"pins: {len(pins)} on the {edge} edge in the order of oec_top, "
+                              f"moved {shift:+.3f} um")
 
     # Signal layers
     def signal_layers(self):
@@ -711,8 +843,38 @@ class Checker:
         self.notes.append("power wires by layer: " +
                           ", ".join(f"{layer} {counts[layer]}" for layer in sorted(counts)))
 
+    # Scan chains of the layout against the chain plan
+    def chains(self, chains):
+        settings = self.settings
+        plan = tcl_list(settings, "scan_chain_plan")
+        kinds = {plan[index]: (plan[index + 1], plan[index + 2]) for index in range(0, len(plan), 3)}
+        planned = {}
+        for kind, numbers in (("core", tcl_list(settings, "scan_core_chains")),
+                              ("ring", [settings["scan_ring_chain"]]),
+                              ("region", [settings["scan_region_chain"]])):
+            for number in filter(None, numbers):
+                if kind not in kinds:
+                    self.fail(f"chains: chain {number} is of kind {kind}, which the chain plan lacks")
+                elif number in planned:
+                    self.fail(f"chains: chain {number} is planned twice")
+                else:
+                    planned[number] = kinds[kind]
+        for number, (clock, domain) in sorted(planned.items()):
+            if number not in chains:
+                self.fail(f"chains: planned chain {number} ({clock}, {domain}) is not in the layout")
+            elif chains[number][:2] != (clock, domain) or chains[number][2] == 0:
+                self.fail(f"chains: chain {number} is {chains[number][0]} in {chains[number][1]} "
+                          f"with {chains[number][2]} flops, planned {clock} in {domain}")
+        for number in sorted(set(chains) - set(planned)):
+            self.fail(f"chains: chain {number} of the layout is not planned")
+        domains = sorted({domain for _, domain, _ in chains.values()})
+        self.notes.append(f"chains: {len(chains)} in the layout, domains {', '.join(domains)}")
+
     # Bump map
     def bumps(self):
+        if self.fence is None:
+            self.bumps_unswitched()
+            return
         assigned, straddling = bump_map.assign_supplies(bump_map.bumps(self.die), self.fence)
         for _, _, x, y in straddling:
             self.fail(f"bumps: VDD pad at ({x:.1f}, {y:.1f}) straddles the fence edge")
@@ -724,6 +886,19 @@ class Checker:
                 self.fail(f"bumps: no {net} bump")
         self.notes.append("bumps: " + ", ".join(f"{net} {counts.get(net, 0)}"
                                                 for net in ("VDD", "VDD_SW", "VSS")))
+
+    # Every pad on VDD or VSS, fed by the M9 straps of its net
+    def bumps_unswitched(self):
+        assigned = bump_map.bumps(self.die)
+        sources, bare = bump_map.feed_points(self.design, assigned, ("VDD", "VSS"))
+        for _, _, x, y, net in bare:
+            self.fail(f"bumps: {net} pad at ({x:.1f}, {y:.1f}) has no M9 strap of its net")
+        counts = {net: sum(1 for bump in assigned if bump[4] == net) for net in ("VDD", "VSS")}
+        for net, count in counts.items():
+            if not count:
+                self.fail(f"bumps: no {net} bump")
+        self.notes.append(f"bumps: VDD {counts['VDD']}, VSS {counts['VSS']}, "
+                          f"{sum(len(points) for points in sources.values())} feed points")
 
 
 # ----------------------------------------------------------------------------
@@ -737,12 +912,17 @@ def main():
     parser.add_argument("--final-def", help="final DEF with fill and taps, for cell shapes in the keep-out")
     parser.add_argument("--known-misses", help="TOML list of cell shapes known inside the keep-out")
     parser.add_argument("--settings", default=str(SETTINGS))
+    parser.add_argument("--part-settings", default=os.environ.get("PART_SETTINGS", ""),
+                        help="settings of a part with a flow of its own, read after --settings")
+    parser.add_argument("--pin-positions", default=str(PIN_POSITIONS),
+                        help="oec_top's pins, whose order a part with a derived outline keeps")
+    parser.add_argument("--chains", help="chain table of the layout (scan_chains.txt)")
     args = parser.parse_args()
     if args.known_misses and not args.final_def:
         parser.error("--known-misses needs --final-def")
 
     try:
-        settings = read_settings(args.settings)
+        settings = read_settings(args.settings, args.part_settings)
         lefs = ([settings["tech_lef"]] + tcl_list(settings, "cell_lefs")
                 + tcl_list(settings, "macro_lefs"))
         sizes = read_lef_sizes(lefs)
@@ -750,6 +930,9 @@ def main():
         design = bump_map.read_def(args.def_path, tech_vias)
         scan_design = bump_map.read_def(args.scan_def, tech_vias)
         checker = Checker(settings, sizes, design)
+        if not settings["core_size"]:
+            checker.pin_positions = read_pin_positions(args.pin_positions)
+        chains = read_chains(args.chains) if args.chains else None
         if args.final_def:
             cells = read_lef_shapes(tcl_list(settings, "cell_lefs") + tcl_list(settings, "macro_lefs"))
             layout = Layout(args.final_def)
@@ -762,6 +945,8 @@ def main():
     checks = [lambda: checker.utilization(scan_design), checker.fence_box, checker.keepout,
               checker.macros_plan, checker.pins, checker.signal_layers,
               checker.power_layers, checker.bumps]
+    if chains is not None:
+        checks.append(lambda: checker.chains(chains))
     if args.final_def:
         checks.append(lambda: checker.keepout_shapes(layout, cells, reason, listed))
     else:
@@ -772,6 +957,8 @@ def main():
         except (KeyError, ValueError, IndexError, TypeError, bump_map.DefError) as error:
             checker.fail(f"{getattr(check, '__name__', 'check')}: could not run: {error!r}")
 
+    if args.part_settings:
+        print(f"check_floorplan: settings of {settings['design']} from {args.settings} and {args.part_settings}")
     for note in checker.notes:
         print(f"check_floorplan: {note}")
     for miss in checker.known:
