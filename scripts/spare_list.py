@@ -176,6 +176,11 @@ class SpareList:
         self.used = used
         self.drives = {}
         self.failures = []
+        # A part without a switched region has every spare always-on
+        self.fence = None
+        self.region_members = set()
+        if not region_name:
+            return
         if region_name not in layout.regions or region_name not in layout.groups:
             raise CheckError(f"no region or group {region_name} in the DEF")
         self.fence = tuple(value / layout.units for value in layout.regions[region_name])
@@ -203,6 +208,8 @@ class SpareList:
             return None
         width, height = self.cell(name)["size"]
         x, y = place[0] / self.layout.units, place[1] / self.layout.units
+        if self.fence is None:
+            return x, y
         if place[2] in ("E", "W", "FE", "FW"):
             width, height = height, width
         inside = floorplan.contains(self.fence, (x, y, x + width, y + height))
@@ -344,7 +351,7 @@ def main():
         counts[(row[4], kind)] = counts.get((row[4], kind), 0) + 1
     summary = ", ".join(f"{domain} {counts.get((domain, 'spares'), 0)} spares and "
                         f"{counts.get((domain, 'ties'), 0)} ties"
-                        for domain in (ALWAYS_ON, settings["region_name"]))
+                        for domain in filter(None, (ALWAYS_ON, settings["region_name"])))
     in_use = f", {len(used)} in use ({', '.join(f'{name} drives {spares.drives[name]}' for name in sorted(used))})" \
         if used is not None else ""
     other = " other" if used is not None else ""

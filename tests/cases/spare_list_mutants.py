@@ -82,9 +82,28 @@ def flop_on_chain(text):
     return add_net(text, "spare_fault_chain", [(spare, "QN"), (load, "SI")]), 1
 
 
+def tied_to_logic(text):
+    """A spare NAND2 input moved from its tie onto a net that a design cell drives."""
+    spare = first_spare(text, "nand2")
+    if not spare:
+        return text, 0
+    head, nets = split_nets(text)
+    nets, taken = re.subn(rf"\( {spare} A \)\s", "", nets, count=1)
+    nets, added = re.subn(r"(\( (?!spare_)[^\s()]+ Y \)\s)", rf"\g<1>( {spare} A ) ", nets, count=1)
+    return head + nets, min(taken, added)
+
+
 MUTANTS = [
     ("output_loaded", output_loaded, "/Y drives"),
     ("tied_across", tied_across, "of PD_BANKHI is tied by"),
+    ("input_open", input_open, "is open, not tied"),
+    ("flop_on_chain", flop_on_chain, "spare flop is on a scan chain"),
+]
+
+# A part without a switched region has one domain to tie in
+PART_MUTANTS = [
+    ("output_loaded", output_loaded, "/Y drives"),
+    ("tied_to_logic", tied_to_logic, "not by a tie"),
     ("input_open", input_open, "is open, not tied"),
     ("flop_on_chain", flop_on_chain, "spare flop is on a scan chain"),
 ]
@@ -117,7 +136,8 @@ def main():
     if code != 0:
         failures.append(f"the unchanged DEF fails the check:\n{output}")
 
-    for name, change, expected in MUTANTS:
+    mutants = MUTANTS if re.search(r"^REGIONS \d+ ;", placed, re.M) else PART_MUTANTS
+    for name, change, expected in mutants:
         text, count = change(placed)
         if count != 1:
             failures.append(f"{name}: the mutation found nothing to change")
@@ -134,7 +154,7 @@ def main():
     if failures:
         print("\n".join(f"MUTANT NOT CAUGHT {failure}" for failure in failures))
         return 1
-    print(f"spare_list_mutants: all {len(MUTANTS)} bad DEFs rejected")
+    print(f"spare_list_mutants: all {len(mutants)} bad DEFs rejected")
     return 0
 
 
