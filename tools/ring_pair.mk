@@ -13,10 +13,14 @@ RING_PAIR_THREADS   ?= 4
 RING_PAIR_TIMEOUT   ?= 110
 RING_PAIR_BLOCK_LIB ?= $(or $(VIEWS_DIR),build/oec_top/views)/oec_top_SS.lib
 RING_PAIR_CELL_LIB  ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+FITTED_BANKS        ?= 8
 
 RING_PAIR_RTL       := $(RING_PAIR_DIR)/rtl.f
 RING_SDC            := constraints/oec_chip_ring.sdc
 RING_SDC_BAD_DIR    := $(RING_PAIR_DIR)/sdc_bad
+
+# The bench builds oec_top unless given the bank count of another part
+RING_PAIR_PART      := $(if $(filter-out 8,$(FITTED_BANKS)),+define+OEC_FITTED_BANKS=$(FITTED_BANKS))
 
 .PHONY: check-ring-pair check-ring-pair-bad check-ring-sdc check-ring-sdc-bad
 
@@ -41,7 +45,7 @@ define ring_pair_sim
 	@status=0; \
 	  timeout $(RING_PAIR_TIMEOUT) $(POPPY) sim --threads $(RING_PAIR_THREADS) --build-threads $(RING_PAIR_THREADS) \
 	    --top oec_ring_pair_tb --seed $(RING_PAIR_SEED) --cache $(1)/cache \
-	    -f $(RING_PAIR_RTL) -f tests/ring_pair/ring_pair.f $(2) > $(1)/run.log 2>&1 < /dev/null || status=$$?; \
+	    -f $(RING_PAIR_RTL) -f tests/ring_pair/ring_pair.f $(RING_PAIR_PART) $(2) > $(1)/run.log 2>&1 < /dev/null || status=$$?; \
 	  echo $$status > $(1)/status
 endef
 

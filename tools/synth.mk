@@ -57,23 +57,38 @@ $(SYNTH_NETLIST): $(call stamped,$(filter-out PARSE_ERROR,$(RTL_FILES)) $(wildca
 # -----------------------------------------------------------------------------
 # The flow keeps databases, so the netlist of its last stage is written from the database first.
 # eqcheck-synth proves the synthesis netlist itself.
-EQCHECK_DB      ?= $(BUILD_DIR)/place_detail/oec_top.odb
+EQCHECK_DB      ?= $(BUILD_DIR)/place_detail/$(TOP).odb
 EQCHECK_NETLIST ?= $(EQCHECK_DB:.odb=.v)
-EQCHECK_DIR     := $(BUILD_DIR)/eqcheck
+EQCHECK_DIR     ?= $(BUILD_DIR)/eqcheck
 
 $(EQCHECK_DB:.odb=.v): $(EQCHECK_DB) tools/eqcheck/write_netlist.tcl
 	EQCHECK_DB=$< EQCHECK_NETLIST=$@ laypnr -no_init -exit tools/eqcheck/write_netlist.tcl \
 	    > $@.log 2>&1 || { cat $@.log; exit 1; }
 
-.PHONY: eqcheck eqcheck-synth equivalence
+.PHONY: eqcheck eqcheck-synth eqcheck-bad equivalence
 equivalence: eqcheck
 
 eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	$(check_rtl_list)
-	RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" \
+	RTL_TOP=$(TOP) RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" \
 	    tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_DIR) $(RTL_FILES)
 
 eqcheck-synth: $(SYNTH_NETLIST)
 	$(check_rtl_list)
-	RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" \
+	RTL_TOP=$(TOP) RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" \
 	    tools/eqcheck/run.sh $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_DIR)-synth $(RTL_FILES)
+
+# A copy of the last netlist with one output inverted must be found different
+# at that output, with status 1
+EQCHECK_BAD_PORT ?= cpl_tvalid
+EQCHECK_BAD      := $(EQCHECK_DIR)-bad-input/$(TOP).v
+
+eqcheck-bad: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tests/cases/netlist_invert_output.py
+	$(check_rtl_list)
+	python3 tests/cases/netlist_invert_output.py --netlist $(EQCHECK_NETLIST) --port $(EQCHECK_BAD_PORT) --out $(EQCHECK_BAD)
+	@status=0; RTL_TOP=$(TOP) RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" \
+	    tools/eqcheck/run.sh $(EQCHECK_BAD) $(SYNTH_DIR)/stages $(EQCHECK_DIR)-bad $(RTL_FILES) || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "synth.mk: the netlist with $(EQCHECK_BAD_PORT) inverted gave status $$status"; exit 1; fi; \
+	  grep -q 'Found difference for PO: $(EQCHECK_BAD_PORT) ' $(EQCHECK_DIR)-bad/run.log \
+	    || { echo "synth.mk: the difference was not found at $(EQCHECK_BAD_PORT)"; exit 1; }; \
+	  echo "synth.mk: PASS bad netlist, $(EQCHECK_BAD_PORT) found different"

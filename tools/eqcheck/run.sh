@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # =============================================================================
-# run.sh  eqcheck of an oec_top netlist against the RTL
+# run.sh  eqcheck of a netlist against the RTL
 # =============================================================================
 # Usage: run.sh NETLIST STAGES OUT_DIR RTL_FILE...
-# RTL_INCLUDE and RTL_DEFINES may hold include folders and NAME=VALUE defines.
+# RTL_TOP names the top (oec_top unless set). RTL_INCLUDE and RTL_DEFINES may
+# hold include folders and NAME=VALUE defines.
 set -euo pipefail
 
 if [ $# -lt 4 ]; then
@@ -14,6 +15,7 @@ netlist=$1
 stages=$2
 out_dir=$3
 shift 3
+top=${RTL_TOP:-oec_top}
 here=$(cd "$(dirname "$0")" && pwd)
 
 for tool in gatesyn eqcheck python3; do
@@ -52,7 +54,7 @@ for folder in ${RTL_INCLUDE:-}; do read_options+=(-I "$folder"); done
 for define in ${RTL_DEFINES:-}; do read_options+=(-D "$define"); done
 
 # The reference is the RTL as Yosys word cells, without the scan outputs that layout rewires.
-gatesyn ref --top oec_top "${read_options[@]}" --remove-port scan_out \
+gatesyn ref --top "$top" "${read_options[@]}" --remove-port scan_out \
     -o "$work/inputs/ref.v" --findings "$work/inputs/ref.found" "$@" > "$work/ref.log" 2>&1 \
     || { cat "$work/ref.log" >&2; exit 1; }
 
@@ -68,12 +70,12 @@ if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/inputs/ref.found"; t
 fi
 
 liberty=$(printf "'%s', " "${libraries[@]}")
-sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@GOLDEN_X@|$golden_x|" "$here/oec_top.yaml" > "$work/oec_top.yaml"
+sed -e "s|@TOP@|$top|" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@GOLDEN_X@|$golden_x|" "$here/job.yaml" > "$work/$top.yaml"
 
 # -----------------------------------------------------------------------------
 # Proof
 # -----------------------------------------------------------------------------
 cd "$work"
-eqcheck --config oec_top.yaml > run.log 2>&1 || status=$?
+eqcheck --config "$top.yaml" > run.log 2>&1 || status=$?
 grep -E 'Verdict|ERROR|error' run.log || tail -20 run.log
 exit "${status:-0}"
