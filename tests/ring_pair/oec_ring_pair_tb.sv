@@ -60,13 +60,22 @@ module oec_ring_pair_tb;
   // ==========================================================================
   // Copies
   // ==========================================================================
+  // The part follows the fitted bank count: oec_top with 8, oec_top_b4 with
+  // 4. Both have the same ring node and ring ports.
+`ifndef OEC_FITTED_BANKS
+  `define OEC_FITTED_BANKS 8
+`endif
+  `define OEC_PART_8 oec_top
+  `define OEC_PART_4 oec_top_b4
+  `define OEC_PART(banks) `OEC_PART_``banks
+
   // decode_enable is the node's command_out_q, the only term that lets
   // ring_out_data[6] follow ring_in_data and ring_in_valid in the same cycle.
   logic [1:0] decode_enable;
   logic [1:0] address_flag;
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
-    oec_top u_top (
+    `OEC_PART(`OEC_FITTED_BANKS) u_top (
       .clk            (clk),
       .rst_n          (rst_n),
       .act_tvalid     (1'b0),
