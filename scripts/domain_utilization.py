@@ -30,17 +30,20 @@ def domain_figures(settings, sizes, spacers, design):
     keepout_size = float(settings["keepout_size"])
     die = floorplan.to_um(design, design.die)
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
-    fence = bump_map.fence_box(design, settings["region_name"])
     keepout = (core[2] - keepout_size, core[3] - keepout_size, core[2], core[3])
 
     # Fill and decap cells are spacers and count as free area
     domains = {
-        "always-on": {"area": box_area(core) - box_area(fence) - box_area(keepout)
-                      + overlap_area(fence, keepout),
+        "always-on": {"area": box_area(core) - box_area(keepout),
                       "cells": 0.0, "macros": 0.0, "count": 0, "spacers": 0.0},
-        settings["region_name"]: {"area": box_area(fence), "cells": 0.0, "macros": 0.0,
-                                  "count": 0, "spacers": 0.0},
     }
+
+    # A part without a switched region has the always-on domain alone
+    region = settings["region_name"]
+    if region:
+        fence = bump_map.fence_box(design, region)
+        domains["always-on"]["area"] -= box_area(fence) - overlap_area(fence, keepout)
+        domains[region] = {"area": box_area(fence), "cells": 0.0, "macros": 0.0, "count": 0, "spacers": 0.0}
     missing = set()
     for name, (master, place) in design.components.items():
         if master not in sizes:
@@ -51,8 +54,8 @@ def domain_figures(settings, sizes, spacers, design):
             raise ValueError(f"{name} is not placed")
         width, height, kind = sizes[master]
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-        inside = fence[0] <= centre[0] <= fence[2] and fence[1] <= centre[1] <= fence[3]
-        entry = domains[settings["region_name"] if inside else "always-on"]
+        inside = region and fence[0] <= centre[0] <= fence[2] and fence[1] <= centre[1] <= fence[3]
+        entry = domains[region if inside else "always-on"]
         if kind == "BLOCK":
             entry["macros"] += width * height
         elif master in spacers:

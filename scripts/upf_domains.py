@@ -133,6 +133,8 @@ def read_intent(path):
         intent.supplies[name] = power
         if name != intent.default and not elements:
             raise UpfError(f"{path}: {name} lists no element")
-    if not intent.members:
-        raise UpfError(f"{path}: no domain lists an element")
+    # One domain over the whole scope is a part without a switched region
+    for name, strategy in intent.isolation.items():
+        if strategy["domain"] not in intent.domains:
+            raise UpfError(f"{path}: isolation {name} names {strategy['domain']}, which is no domain")
     return intent
