@@ -38,6 +38,9 @@ LAYOUT_SDC     := constraints/b4/oec_top_b4_flow.sdc
 SYNTH_SDC      := constraints/b4/oec_top_b4_synth.sdc
 POWER_LIMITS   := signoff/oec_top_b4.limits.toml
 SYNTH_DESIGN   := design_b4.json
+FITTED_BANKS   := 4
+EQCHECK_NETLIST := build/b4/final/oec_top_b4.v
+EQCHECK_DIR    := build/parts/oec_top_b4/eqcheck
 else
 TOP            := oec_top
 TOP_RTL        := rtl/oec_top.sv
