@@ -69,6 +69,15 @@ VIEWS_DIR      := build/b4/views
 OLDER_RELEASE  := 3.0
 OLDER_BUILD    := build/g900
 OLDER_ARGS     :=
+SWITCHED_REGION :=
+POWER_MODES    := scan_shift
+SPARE_LIST     := doc/spare_cells_b4.csv
+BUMPS_ARGS     := --no-region
+BUMPS_BAD_NET  := VDD
+FLOORPLAN_ARGS := --chains build/b4/final/scan_chains.txt
+PART_CHECKS    := check-bumps check-bumps-bad check-spares check-spares-bad check-pin-order check-pin-order-bad \
+                  check-bench-period
+OWN_CHECKS     := checks check-scan check-scan-bad check-skew check-skew-bad check-floorplan check-vt
 else ifeq ($(GRADE),)
 CONFIG         := signoff/oec_top.toml
 PERIOD_SDC     := constraints/oec_top_period.sdc
@@ -117,7 +126,7 @@ SKEW_SDC        := $(PART_SDC)
 DOMAINS_DIR     := $(PART_DIR)/checks_domains
 RING_PAIR_DIR   := $(PART_DIR)/ring_pair
 SIGNOFF_START   := build/release-1.1/checked
-PART_CHECKS     := check-lef-grade check-lef-grade-bad check-lef-2.0 check-bumps check-bumps-bad check-spares check-spares-bad \
+PART_CHECKS     ?= check-lef-grade check-lef-grade-bad check-lef-2.0 check-bumps check-bumps-bad check-spares check-spares-bad \
                    check-bench-period
 SIGNOFF_NAME        := $(basename $(notdir $(CONFIG)))
 SCAN_FINAL          := $(FINAL_DIR)/final
@@ -160,12 +169,13 @@ include scripts/pin_order.mk
 place-global: layout-place-global
 place: layout-place
 
-check-floorplan: layout-place $(FINAL_DIR)/final/oec_top.def
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(BUILD_DIR)/place_detail/oec_top.def \
-	  --scan-def $(BUILD_DIR)/scan/oec_top.def --final-def $(FINAL_DIR)/final/oec_top.def
-	$(PYTHON_EXE) tests/cases/check_floorplan_mutants.py --def $(BUILD_DIR)/place_detail/oec_top.def \
-	  --scan-def $(BUILD_DIR)/scan/oec_top.def --final-def $(FINAL_DIR)/final/oec_top.def \
-	  --work $(PART_DIR)/check_floorplan
+FLOORPLAN_ARGS ?=
+check-floorplan: layout-place $(FINAL_DIR)/final/$(TOP).def
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(BUILD_DIR)/place_detail/$(TOP).def \
+	  --scan-def $(BUILD_DIR)/scan/$(TOP).def --final-def $(FINAL_DIR)/final/$(TOP).def $(FLOORPLAN_ARGS)
+	$(PYTHON_EXE) tests/cases/check_floorplan_mutants.py --def $(BUILD_DIR)/place_detail/$(TOP).def \
+	  --scan-def $(BUILD_DIR)/scan/$(TOP).def --final-def $(FINAL_DIR)/final/$(TOP).def \
+	  --work $(PART_DIR)/check_floorplan $(FLOORPLAN_ARGS)
 
 # The README picture is generated: this rule writes it, and says so inside it
 PICTURE_STAGE ?= place_detail
@@ -182,15 +192,15 @@ picture: $(PICTURE_DIR)/$(PICTURE_STAGE)/oec_top.def
 .PHONY: check-bumps
 check-bumps: $(BUMPS_DEF)
 	mkdir -p $(PART_DIR)
-	$(PYTHON_EXE) scripts/bump_map.py --def $< --output $(PART_DIR)/bumps.toml
-	diff <(grep -v '^#' signoff/oec_top.bumps.toml) <(grep -v '^#' $(PART_DIR)/bumps.toml)
+	$(PYTHON_EXE) scripts/bump_map.py --def $< $(BUMPS_ARGS) --output $(PART_DIR)/bumps.toml
+	diff <(grep -v '^#' $(BUMPS_MAP)) <(grep -v '^#' $(PART_DIR)/bumps.toml)
 
 # SLVT share of the logic cells, two cases that must fail on the share and one
 # with SLVT fillers that must pass
 VT_BAD_CASES := tests/cases/vt_share_slvt.def tests/cases/vt_share_hidden_slvt.def
 .PHONY: check-vt
 check-vt: layout-place
-	python3 scripts/vt_share.py $(BUILD_DIR)/place_detail/oec_top.def
+	python3 scripts/vt_share.py $(BUILD_DIR)/place_detail/$(TOP).def
 	mkdir -p $(PART_DIR)/vt_bad
 	for bad in $(VT_BAD_CASES); do \
 	  ! python3 scripts/vt_share.py $$bad > $(PART_DIR)/vt_bad/$$(basename $$bad .def).log || exit 1; \
@@ -213,15 +223,15 @@ check-bench-period:
 .PHONY: check-spares check-spares-bad spare-list
 SPARE_LIST ?= doc/spare_cells.csv
 SPARE_USED ?=
-check-spares: $(FINAL_DIR)/final/oec_top.def
+check-spares: $(FINAL_DIR)/final/$(TOP).def
 	mkdir -p $(PART_DIR)
 	python3 scripts/spare_list.py --def $< $(SPARE_USED) --out $(PART_DIR)/spare_cells.csv
 	diff <(grep -v '^#' $(SPARE_LIST)) <(grep -v '^#' $(PART_DIR)/spare_cells.csv)
 
-check-spares-bad: $(FINAL_DIR)/final/oec_top.def
+check-spares-bad: $(FINAL_DIR)/final/$(TOP).def
 	python3 tests/cases/spare_list_mutants.py --def $< $(SPARE_USED) --work $(PART_DIR)/spare_mutants
 
-spare-list: $(FINAL_DIR)/final/oec_top.def
+spare-list: $(FINAL_DIR)/final/$(TOP).def
 	python3 scripts/spare_list.py --def $< $(SPARE_USED) --out $(SPARE_LIST)
 
 # ----------------------------------------------------------------------------
@@ -272,12 +282,14 @@ signoff: layout-final $(SYNTH_NETLIST) $(SIGNOFF_START)
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) signoff-power-modes || status=1; exit $$status
 
-# Both parts add the abstract and bump map against release 1.1's, the spare
-# cells and the bench period of the part
-own-checks: checks check-isolation-netlist check-isolation-netlist-bad check-scan check-scan-bad \
-    check-skew check-skew-bad check-floorplan check-domains check-domains-bad $(PART_CHECKS)
-	python3 scripts/vt_share.py $(FINAL_DIR)/final/oec_top.def --upf $(UPF_FINAL)
-	$(PYTHON_EXE) scripts/domain_utilization.py --def $(FINAL_DIR)/final/oec_top.def
+# Both 8-bank parts add the abstract and bump map against release 1.1's, the
+# spare cells and the bench period of the part. The derivative leaves out the
+# checks of the switched region and the abstracts of older releases.
+OWN_CHECKS ?= checks check-isolation-netlist check-isolation-netlist-bad check-scan check-scan-bad \
+    check-skew check-skew-bad check-floorplan check-domains check-domains-bad
+own-checks: $(OWN_CHECKS) $(PART_CHECKS) $(UPF_FINAL)
+	python3 scripts/vt_share.py $(FINAL_DIR)/final/$(TOP).def --upf $(UPF_FINAL)
+	$(PYTHON_EXE) scripts/domain_utilization.py --def $(FINAL_DIR)/final/$(TOP).def
 
 # Timing and IR tables of a run from the outputs of `make signoff` and
 # `make signoff-power-modes`, written into runs/

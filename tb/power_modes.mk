@@ -2,7 +2,7 @@
 # power_modes.mk  Workloads and IR drop of func_off and scan_shift
 # =============================================================================
 
-POWER_MODES        := func_off scan_shift
+POWER_MODES        ?= func_off scan_shift
 POWER_PREFIX       ?= signoff/oec_top_
 POWER_SIGNOFF_DIR  := build/signoff
 

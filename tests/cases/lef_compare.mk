@@ -4,9 +4,11 @@
 
 REFERENCE_LEF ?= build/release-1.1/src/build/eco/views/oec_top.lef
 LEF_GRADE_BAD ?= $(VIEWS_DIR)/mutants/lef
-BUMPS_DEF     ?= $(BUILD_DIR)/pdn/oec_top.def
+BUMPS_DEF     ?= $(BUILD_DIR)/pdn/$(TOP).def
 BUMPS_BAD     ?= $(PART_DIR)/mutants/bumps
-BUMPS_MAP     := signoff/oec_top.bumps.toml
+BUMPS_MAP     := signoff/$(TOP).bumps.toml
+BUMPS_ARGS    ?=
+BUMPS_BAD_NET ?= VDD_SW
 
 compare_lef    = python3 scripts/compare_lef.py --reference $(REFERENCE_LEF) --lef $(1)
 
@@ -40,16 +42,17 @@ check-lef-grade-bad: $(REFERENCE_LEF)
 # ----------------------------------------------------------------------------
 # The map's first line names the DEF that it came from, so comment lines are
 # left out of both diffs. The unchanged grid must give the committed map, and
-# the VDD_SW strap under the first VDD_SW bump, one M9 track off, must not.
+# the strap under the first bump of BUMPS_BAD_NET (VDD_SW, or VDD in a part
+# without the region), one M9 track off, must not.
 check-bumps-bad: $(BUMPS_DEF)
 	mkdir -p $(BUMPS_BAD)
 	grep -v '^#' $(BUMPS_MAP) > $(BUMPS_BAD)/committed.toml
-	python3 scripts/bump_map.py --def $(BUMPS_DEF) --output $(BUMPS_BAD)/unchanged.toml
+	python3 scripts/bump_map.py --def $(BUMPS_DEF) $(BUMPS_ARGS) --output $(BUMPS_BAD)/unchanged.toml
 	grep -v '^#' $(BUMPS_BAD)/unchanged.toml > $(BUMPS_BAD)/unchanged_body.toml
 	diff $(BUMPS_BAD)/committed.toml $(BUMPS_BAD)/unchanged_body.toml
-	python3 tests/cases/pdn_moved_strap.py --def $(BUMPS_DEF) --bumps $(BUMPS_MAP) --net VDD_SW \
-	  --output $(BUMPS_BAD)/oec_top.def
-	python3 scripts/bump_map.py --def $(BUMPS_BAD)/oec_top.def --output $(BUMPS_BAD)/moved.toml
+	python3 tests/cases/pdn_moved_strap.py --def $(BUMPS_DEF) --bumps $(BUMPS_MAP) --net $(BUMPS_BAD_NET) \
+	  --output $(BUMPS_BAD)/$(TOP).def
+	python3 scripts/bump_map.py --def $(BUMPS_BAD)/$(TOP).def $(BUMPS_ARGS) --output $(BUMPS_BAD)/moved.toml
 	grep -v '^#' $(BUMPS_BAD)/moved.toml > $(BUMPS_BAD)/moved_body.toml
 	! diff $(BUMPS_BAD)/committed.toml $(BUMPS_BAD)/moved_body.toml > $(BUMPS_BAD)/moved.diff
 	cut -c 1-120 $(BUMPS_BAD)/moved.diff
