@@ -10,6 +10,7 @@ BENCH_THREADS    ?= 4
 BENCH_TIMEOUT    ?= 300
 PYTHON           ?= python3
 DESIGN_JSON      ?= design.json
+FITTED_BANKS     ?= 8
 
 BENCH_POPPY_DIR  := $(BENCH_DIR)/poppy
 
@@ -19,8 +20,9 @@ BENCH_POPPY_DIR  := $(BENCH_DIR)/poppy
 # poppy compiles and runs in one step and keeps the compiled design in its
 # cache folder, so only the first run pays for the build. The bench sets no
 # timescale of its own, so it is given here.
+# The list of another part is made from its design file first (bench-list)
 .PHONY: bench-poppy
-bench-poppy:
+bench-poppy: $(if $(filter-out 8,$(FITTED_BANKS)),bench-list)
 	@mkdir -p $(BENCH_POPPY_DIR)
 	@failed=0; \
 	while read -r plusargs; do \
