@@ -311,6 +311,14 @@ leakage-domains-bad: $(UPF_FINAL)
 	$(PYTHON_EXE) tests/cases/leakage_domains_bad.py --upf $(UPF_FINAL) --power $(POWER_SIGNOFF_DIR)/$(SIGNOFF_NAME)/power \
 	  --work $(PART_DIR)/leakage_bad
 
+# Routed length of the bank crossbar in this layout and in the older one; the
+# placed DEF, which has no routes, must fail
+.PHONY: crossbar-length
+crossbar-length: $(FINAL_DIR)/final/$(TOP).def $(OLDER_LAYOUT)/$(OLDER_TOP).def $(BUILD_DIR)/place_detail/$(TOP).def
+	python3 scripts/crossbar_length.py --def $(FINAL_DIR)/final/$(TOP).def
+	python3 scripts/crossbar_length.py --def $(OLDER_LAYOUT)/$(OLDER_TOP).def
+	! python3 scripts/crossbar_length.py --def $(BUILD_DIR)/place_detail/$(TOP).def
+
 # ----------------------------------------------------------------------------
 # Timing reports on the sign-off parasitics
 # ----------------------------------------------------------------------------
