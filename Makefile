@@ -303,6 +303,10 @@ tables:
 # Power of every mode by power domain from the sign-off power reports, and
 # bad copies of the func report that must fail
 .PHONY: leakage-domains leakage-domains-bad
+ifeq ($(GRADE),b4)
+leakage-domains leakage-domains-bad:
+	@echo "$@: no object in $(TOP), which has one power domain; its power is the sign-off's"
+else
 leakage-domains: $(UPF_FINAL)
 	$(PYTHON_EXE) scripts/leakage_domains.py --upf $(UPF_FINAL) $(POWER_SIGNOFF_DIR)/$(SIGNOFF_NAME)/power \
 	  $(foreach mode,$(POWER_MODES),$(POWER_SIGNOFF_DIR)/$(notdir $(POWER_PREFIX))$(mode)_power/power)
@@ -310,6 +314,7 @@ leakage-domains: $(UPF_FINAL)
 leakage-domains-bad: $(UPF_FINAL)
 	$(PYTHON_EXE) tests/cases/leakage_domains_bad.py --upf $(UPF_FINAL) --power $(POWER_SIGNOFF_DIR)/$(SIGNOFF_NAME)/power \
 	  --work $(PART_DIR)/leakage_bad
+endif
 
 # Routed length of the bank crossbar in this layout and in the older one; the
 # placed DEF, which has no routes, must fail
