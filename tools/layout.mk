@@ -191,7 +191,7 @@ check-placed: $(LAYOUT_DIR)/place_global/$(TOP).odb
 	  $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/check_placed.tcl
 
 check-placed-faults: $(LAYOUT_DIR)/place_global/$(TOP).odb
-	tests/cases/check_placed_faults.sh $(LAYPNR) $(LAYOUT_DIR)
+	tests/cases/check_placed_faults.sh $(LAYPNR) $(LAYOUT_DIR) $(TOP)
 
 # ----------------------------------------------------------------------------
 # Timing by class
