@@ -2,9 +2,11 @@
 # break_placed.tcl  Placed database with one planted fault
 # ============================================================================
 # FAULT selects the fault: macro (two banks overlap) or supply (a cell's VDD
-# pin left open). The result goes to $BAD_DIR/place_global/oec_top.odb.
+# pin left open). The result goes to $BAD_DIR/place_global/<design>.odb, DESIGN
+# naming the top (oec_top unless given).
 
-read_db $::env(PLACED_DIR)/place_global/oec_top.odb
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "oec_top"}]
+read_db $::env(PLACED_DIR)/place_global/$design.odb
 set block [ord::get_db_block]
 set fault $::env(FAULT)
 
@@ -37,4 +39,4 @@ if {$fault eq "macro"} {
 }
 
 file mkdir $::env(BAD_DIR)/place_global
-write_db $::env(BAD_DIR)/place_global/oec_top.odb
+write_db $::env(BAD_DIR)/place_global/$design.odb

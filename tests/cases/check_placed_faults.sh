@@ -2,7 +2,7 @@
 # ============================================================================
 # check_placed_faults.sh  The placement gate must fail on planted faults
 # ============================================================================
-# Usage: check_placed_faults.sh LAYOUT_TOOL [PLACED_DIR]
+# Usage: check_placed_faults.sh LAYOUT_TOOL [PLACED_DIR [DESIGN]]
 # Plants each fault in a copy of the placed database, and a constraint that
 # matches nothing in a copy of the flow constraints, and requires the gate to
 # fail on each with its own message.
@@ -10,6 +10,7 @@ set -euo pipefail
 
 tool=$1
 placed=${2:-build/oec_top}
+export DESIGN=${3:-oec_top}
 bad=${placed}_faults
 mkdir -p "$bad"
 
