@@ -766,3 +766,97 @@ view-differences           views of a part against those of the release it repla
                            (0.8 GHz part: 1.1, 0.9 GHz part: 2.1), abstract equal and
                            Liberty tables that moved by 0.5 ps or more listed
 =========================  ==========================================================
+
+19 The 4-Bank Derivative oec_top_b4
+===================================
+
+19.1 Part
+---------
+
+oec_top_b4 is release 4.0, the codec with banks 0 to 3 fitted and no
+switched region, for products that run fewer sessions and carry oec_top with
+VDD_SW off today. It is a 0.8 GHz part with the function of revision 3, an
+outline of its own at 53 % utilization, one power domain and one supply pair.
+Its LEF macro, GDS top cell, Liberty cell and netlist module are named
+oec_top_b4, so both abstracts can stand in one library. The port list equals
+oec_top's, pin for pin in the same order on each edge, so the chip's wiring
+to it keeps its order.
+
+The derivative differs from oec_top at the ports and registers as follows
+(Irsina-OEC Interface, section 11).
+
+=================  ==================================  =========================================
+Item               oec_top                             oec_top_b4
+=================  ==================================  =========================================
+Banks              8, banks 4 to 7 on VDD_SW           4, all on VDD
+Supplies           VDD, VDD_SW, VSS                    VDD, VSS
+Modes              func, func_off, scan_shift          func, scan_shift
+ID                 32'h4F454303                        32'h4F454313
+BANKS              4 or 8                              4 only; 8 refused with reason 4
+CFG_STATUS [6:4]   sequencer state                     0 (OFF), constant
+OCC4 to OCC7       records in banks 4 to 7             0, constant
+MBIST              10 macros, numbers 0 to 9           6 macros, numbers 0 to 3, 8 and 9
+test_iso_en        clamp enable in test mode           read by nothing
+Scan chains        0 to 5 clk, 6 ring_clk, 7 region    0 to 5 and 7 clk, 6 ring_clk
+=================  ==================================  =========================================
+
+Software that runs on both parts reads the ID first. A write of 8 to BANKS on
+the derivative is refused with reason 4 and changes nothing, and a reset
+image that asks for 8 banks is refused for the bank count alone, its other
+fields applied. No power sequence exists, so the card's regulator need not
+switch a rail for the derivative.
+
+19.2 Outline, Pins and Bumps
+----------------------------
+
+Coordinates are those of the die and the LEF macro, from the south-west
+corner (Irsina-OEC Floorplan, section 9).
+
+=================  ==============================================================
+Item               Value at run r22
+=================  ==============================================================
+Die                144.504 x 172.800 um, 24,970 um2
+Core               140.184 x 168.480 um, 2.16 um from the die edge on each side
+Keep-out           x 117.342 to 144.504 um, y 145.260 to 172.800 um
+Bumps              6 VDD and 6 VSS on the 40 um checkerboard from (20, 20) um
+=================  ==============================================================
+
+Each edge carries oec_top's pins with their shapes, layers and spacing,
+moved as one group along the edge.
+
+=====  ========================  ======  =====  ====  ========================
+Group  Ports                     Edge    Layer  Pins  Segment at run r22 (um)
+=====  ========================  ======  =====  ====  ========================
+host   clk, rst_n, act_*, cpl_*  north   M5     262   x 31.73 to 116.33
+line   tx_*, rx_*                south   M5     296   x 55.15 to 89.35
+ring   ring_*, test_*, scan_*    west    M4     39    y 145.97 to 170.09
+=====  ========================  ======  =====  ====  ========================
+
+The keep-out holds the monitor as in oec_top, with no rows, a placement
+blockage and obstructions on M1 to M7, and M8 and M9 above it carry the
+block's straps.
+
+19.3 Views and Figures
+----------------------
+
+``make GRADE=b4 views`` writes the derivative's views to build/b4/views/
+(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the UPF of its one
+domain PD_AON, and an SDC for func and scan_shift), and ``make GRADE=b4
+check-views`` checks them as in section 2.4. The SDC views carry the period
+file of 1.25 ns and oec_top's budgets, uncertainties and derates. The figures
+of run r22 are listed below.
+
+=======================================  ===========  ===========  ===========
+Figure at run r22                        SS           TT           FF
+=======================================  ===========  ===========  ===========
+clk minimum period                       1176.3 ps    824.1 ps     634.0 ps
+cpl_tvalid clock-to-output               444.2 ps     312.0 ps     237.3 ps
+act_tdata setup, worst bit               179.6 ps     101.0 ps     61.4 ps
+Setup slack, func, sign-off              74.9 ps      288.5 ps     378.8 ps
+Hold slack, func, sign-off               44.6 ps      25.5 ps      13.0 ps
+=======================================  ===========  ===========  ===========
+
+In func the block takes 41.6 mW with the macros at 3.0 and 1.5 mW, of which
+28.9 mW is macro power. The worst static drop is 1.20 % on VDD and 0.92 % on
+VSS, estimates as in section 4, since the macro power rests on typical-only
+views.
