@@ -1536,3 +1536,76 @@ The UPF of the RTL, which releases 1.1, 2.0 and 2.1 handed off, read against
 the same database, gives a supply failure for every instance on VDD_SW and
 for the element u_bank_region, which is no netlist instance, and the check
 stops because PD_BANKHI holds no netlist instance.
+
+14 The 4-Bank Derivative
+========================
+
+14.1 Checks That Apply
+----------------------
+
+``make GRADE=b4 own-checks`` runs the checks below on oec_top_b4, each with
+its bad input, from the derivative's own benches, layout and settings. Every
+one passed on the layout of run r22, and every bad input failed with the
+message listed.
+
+===================  =================================================  =================================================
+Check                Result at run r22                                  Bad input and failure seen
+===================  =================================================  =================================================
+Reset from an        a write of 8 banks is refused with reason 4        tx_tuser left out of reset: unknown control
+unknown start        (CFG_STATUS 00000404), the ports open, and no      output tx_tuser
+                     control output is unknown over 639 clk and 80
+                     ring_clk cycles
+MBIST                seven runs over the six macros: a clean run, and   a stuck cell in bank 2 with no failure
+                     a stuck cell in banks 0 to 3 and in each symbol    expected; the symbol halves renumbered 4 and 5
+                     half, each reported under its number (0 to 3, 8,   in a copy of the RTL: macro 5 reported where 9
+                     9); bank 3 after a refused request for 8 banks     was expected
+Scan shift           eight always-on chains of the final netlist        the flop at place 600 of chain 3 dropped:
+                     (1,021 to 1,022 clk flops on chains 0 to 5 and 7,  chain 3 alone fails
+                     1,006 ring_clk flops on chain 6), for
+                     test_iso_en 0 and 1
+Clock skew           clk spread 32.7 ps, port registers -12.9 to        u_cpl_build.slot_valid[0] clocked late, +235.0
+                     +18.2 ps (limit 62.5 ps); ring_clk spread 7.8 ps   ps from the mean
+Floorplan            52.9 %, 1.202:1, macros, halos, keep-out, pins in  twelve bad DEFs, a cell in the keep-out, two
+                     oec_top's order, power layers, twelve pads, eight  swapped host pins, a pin on the east edge and a
+                     always-on chains                                   square outline among them
+Pin order            597 pins on their edges and in release 3.0's       two north pins swapped: order differs from
+                     order                                              place 40
+Bump map             the map of the grid equals                         the VDD strap under the first pad moved one
+                     signoff/oec_top_b4.bumps.toml                      track
+Spare cells          29 groups, 406 spares and 29 ties, all in          an output loaded, an input on a design net, an
+                     PD_AON, equal to doc/spare_cells_b4.csv            input open, the spare flop on a chain
+Vt share             0.8 % SLVT in PD_AON                               the two SLVT cases of section 11.3
+Equivalence          final and synthesis netlists equal to the RTL      cpl_tvalid inverted in a copy of the netlist:
+                                                                        not equivalent at that output
+Ring pair            two oec_top_b4 copies in series on the ring        the parallel ring caught by the series assertion
+===================  =================================================  =================================================
+
+14.2 Checks With No Object
+--------------------------
+
+The derivative has no switched region, so the checks that belong to it have
+no object. The isolation simulation of section 3 and its netlist form, the
+domain check of section 13, the fence checks of the floorplan check and the
+leakage by domain each print one line saying so for GRADE=b4 and succeed.
+The four-state check with the region off has no object either: no domain is
+ever off, and the reset check above covers the four-state start of every
+always-on net.
+
+14.3 Pin Order Against Release 3.0
+----------------------------------
+
+The sign-off configuration holds pin_order against release 3.0's final DEF
+in a [frozen] table. The command turns that start DEF into a netlist read
+with the configuration's top, oec_top_b4, and release 3.0's DEF holds
+oec_top, so the check stops before any pin is compared:
+
+::
+
+  ERROR frozen       0 of 1 items passed
+        error run: yosys exited with 1: ERROR: Module `oec_top_b4' not found!
+
+The item stays open in signoff/pending as a fault of the command. ``make
+GRADE=b4 check-pin-order`` (scripts/pin_order.py) stands in: it takes the
+edge of every signal pin from the die edge that its shape touches and the
+order along that edge, and compares both with release 3.0's final DEF as the
+tree builds it.
