@@ -131,3 +131,90 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to SDFH after the floorplan and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Faults of the derivative
+# -----------------------------------------------------------------------------
+# Each undoes one of the derivative's own rules: the bank count of 4, its ID,
+# the reset image that never waits for a power-up, and MBIST over its six
+# macros with oec_top's numbers. The bench must fail on every one.
+[[fault]]
+patch = "tests/faults/b4_eight_banks_accepted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b4_block_id_part0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b4_reset_image_power_up.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b4_reset_image_count_applied.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b4_mbist_bank2_skipped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b4_mbist_bank3_unchecked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b4_mbist_symbol_numbers.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
+# Faults of revision 3 in the shared units
+# -----------------------------------------------------------------------------
+# oec_top's faults in the units that the derivative shares: the FILL of
+# quantity 0, the ring read data and the zero-quantity rejection
+[[fault]]
+patch = "tests/faults/fill0_completes_ok.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fill0_changes_record.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fill0_kept_in_window.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fill0_no_record_bad_qty.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fill0_frees_empty_record.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_bit0_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/zero_qty_new_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/zero_qty_code_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/zero_qty_status_updated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/zero_qty_taken.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/zero_qty_keep.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/zero_qty_occupancy.patch"
+fails = "bench"
