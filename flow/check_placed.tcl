@@ -74,8 +74,9 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
 }
-if {[llength $macros] != 10} {
-  puts "check_placed: FAIL [llength $macros] macros, 10 planned"
+set planned [expr {[llength $macro_plan] / 5}]
+if {[llength $macros] != $planned} {
+  puts "check_placed: FAIL [llength $macros] macros, $planned planned"
   incr failures
 }
 
