@@ -624,3 +624,88 @@ lines and 97.5 % of the branches. Each of the fourteen planted faults applied
 to rtl/ and was caught, and the mutants left are those of section 7. Review
 makes the revision 3 cases after its own, and in release 2.1 it ended at
 138 us, well inside its 400 us watchdog.
+
+10 The 4-Bank Derivative
+========================
+
+10.1 Configuration
+------------------
+
+One bench serves both parts. The define OEC_FITTED_BANKS selects the part:
+absent or 8 gives oec_top, and 4 gives oec_top_b4, which then stands once as
+dut. The same define sets the model's fitted bank count, the ID it expects
+(32'h4F454303 or 32'h4F454313), refusal reason 4 for a request of 8 banks on
+a write and in a reset image (Irsina-OEC Interface, section 11), and the
+macros that MBIST tests (0 to 3, 8 and 9 with 4 banks). design_b4.json gives
+the define and the derivative's runs, and tb/bench.mk builds the bench of a
+design file other than oec_top's from a list made from that file, defines
+included. On the derivative every run comes up with 4 banks, and the runs
+that need banks 4 to 7 (pair8, power, func_off) stop at once with the
+message that they need 8 fitted banks. Every read of CFG_STATUS on the
+derivative requires [3:0] = 4 and [6:4] = 0.
+
+On oec_top every run of revision 3 keeps its checks. The difference of tb/
+against release 3.0 adds the configuration and the derivative's cases only,
+and the twelve runs of oec_top give logs equal to those of release 3.0's
+bench, the simulator's timing lines apart, with the same figures (intervals
+3.000, latencies 7 cycles, 65 zero-quantity rejections and 65 FILL reports of
+quantity 0 in the random run).
+
+10.2 Runs
+---------
+
+The derivative's twelve runs are workload, latency, pair4, core_reset,
+ring_reset, review, backpressure, config with a stuck cell in bank 3 (macro 3
+expected), rxpack, random, and the derivative's own fitted and reset_image,
+the latter with a stuck cell in the symbol table's high half (macro 9
+expected). Its own cases are listed below.
+
+=============  ==============================================================================
+Run            Cases
+=============  ==============================================================================
+fitted         ID 32'h4F454313, and a write to it refused; a write of 8 banks refused with
+               reason 4 on an empty table, with records in all four banks and after an
+               applied write of 4, each time with the change count, the values and the
+               table kept, BANKS reading 4 and neither port closed for a cycle; writes of 0
+               and 12 refused with reason 1; 8 banks refused twice against full traffic,
+               with every later output held to the unchanged table and seeds; OCC4 to OCC7
+               reading 0; a clean MBIST with records in every bank, ports closed exactly
+               2,573 cycles, every counter 0 and the old orders NOT_FOUND afterwards
+reset_image    BANKS written to 8 and rst_n asserted before the reply, with seeds, session,
+               firm, account and a symbol entry written during the reset: the ports open,
+               CFG_STATUS reads refusal 4 with a change count of 0, the registers read the
+               new values and a directed order lands on the word that only the new seeds
+               give, with the new fields in its messages; a second reset with an MBIST start
+               in the image, reporting macro 9; a third reset asking for 3 banks, refused
+               whole with reason 1
+=============  ==============================================================================
+
+Throughput and latency over four banks are those of oec_top: action and
+report intervals 3.000 cycles, both latencies 7 cycles, and pair4 3.000 and
+3.000. Same-ID traffic back to back is covered by the review run, whose
+cases run unchanged on the derivative.
+
+10.3 Faults, Coverage and Mutants
+---------------------------------
+
+The derivative's seven faults (tests/faults/b4_*.patch) each fail the bench
+as listed below, and oec_top's twelve faults in the units the derivative
+shares are listed in its sign-off configuration too.
+
+===============================  ==================================================
+Fault                            Runs that fail
+===============================  ==================================================
+b4_eight_banks_accepted          fitted, random
+b4_block_id_part0                fitted, review, config, ring_reset, reset_image
+b4_reset_image_power_up          reset_image (ports still closed after 20,000
+                                 cycles)
+b4_reset_image_count_applied     reset_image
+b4_mbist_bank2_skipped           fitted, config (old orders still found)
+b4_mbist_bank3_unchecked         config (no failure in macro 3)
+b4_mbist_symbol_numbers          reset_image (macro 5 reported, 9 expected)
+===============================  ==================================================
+
+The derivative's bench covers 99.6 % of the lines and 97.4 % of the branches.
+No derivative run puts a stuck cell in the symbol table's low half, so macro
+number 8 is reached only by the MBIST simulation of the checks (Irsina-OEC
+Simulation and Layout Checks, section 14).
