@@ -31,6 +31,7 @@ TOP            := oec_top_b4
 TOP_RTL        := rtl/b4/oec_top_b4.sv
 VIEWS_ARGS     := --no-region
 CLASS_RELEASE  := 4_0
+PICTURE_NAME   := oec_top_b4_4_0
 PART_FLOW      := flow/b4
 BUILD_DIR      := build/b4
 LAYOUT_NETLIST := build/b4/synth/oec_top_b4.v
@@ -131,7 +132,7 @@ PART_CHECKS     ?= check-lef-grade check-lef-grade-bad check-lef-2.0 check-bumps
 SIGNOFF_NAME        := $(basename $(notdir $(CONFIG)))
 SCAN_FINAL          := $(FINAL_DIR)/final
 SKEW_FINAL          := $(FINAL_DIR)/final
-NETLIST_ISO_NETLIST := $(FINAL_DIR)/final/oec_top.v
+NETLIST_ISO_NETLIST := $(FINAL_DIR)/final/$(TOP).v
 
 .PHONY: help
 help:
@@ -179,9 +180,9 @@ check-floorplan: layout-place $(FINAL_DIR)/final/$(TOP).def
 
 # The README picture is generated: this rule writes it, and says so inside it
 PICTURE_STAGE ?= place_detail
-PICTURE_NAME  := oec_top_3_0
+PICTURE_NAME  ?= oec_top_3_0
 PICTURE_DIR    = $(if $(filter final,$(PICTURE_STAGE)),$(FINAL_DIR),$(BUILD_DIR))
-picture: $(PICTURE_DIR)/$(PICTURE_STAGE)/oec_top.def
+picture: $(PICTURE_DIR)/$(PICTURE_STAGE)/$(TOP).def
 	QT_QPA_PLATFORM=offscreen STAGE=$(PICTURE_STAGE) RESULTS_DIR=$(PICTURE_DIR) \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 	convert $(PICTURE_DIR)/$(PICTURE_STAGE)/layout.png -resize 420x -strip -colors 64 $(PICTURE_DIR)/picture.png
@@ -270,7 +271,7 @@ signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(SIGNOFF_NAME)_function -j $(SIGNOFF_JOBS)
 
 signoff-early: layout-place
-	signoff run $(CONFIG) --early $(BUILD_DIR)/place_detail/oec_top.def --out build/signoff/$(SIGNOFF_NAME)_early -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) --early $(BUILD_DIR)/place_detail/$(TOP).def --out build/signoff/$(SIGNOFF_NAME)_early -j $(SIGNOFF_JOBS)
 
 # The layout to GDS, release 1.1 rebuilt for the frozen pins and outline, the
 # whole sign-off run of the part and the project's own checks. RECORD=--record
@@ -338,7 +339,7 @@ signoff_libs   = $(foreach vt,RVT LVT SLVT,$(NLDM_DIR)/asap7sc7p5t_AO_$(vt)_$(1)
                  $(SIGNOFF_OUT)/liberty$(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                  $(NLDM_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
                  $(NLDM_DIR)/fakeram_256x128.lib $(NLDM_DIR)/fakeram_256x64.lib
-timing_session = TIMING_NETLIST=$(FINAL_DIR)/final/oec_top.v TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef \
+timing_session = TIMING_NETLIST=$(FINAL_DIR)/final/$(TOP).v TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef \
                  TIMING_LIBERTY="$(call signoff_libs,$(1))" TIMING_CORNER=$(1) TIMING_MODE=$(2) \
                  TIMING_SDC="$(PERIOD_SDC) constraints/oec_top_$(2).sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc"
 
