@@ -32,6 +32,7 @@ TOP_RTL        := rtl/b4/oec_top_b4.sv
 VIEWS_ARGS     := --no-region
 CLASS_RELEASE  := 4_0
 PICTURE_NAME   := oec_top_b4_4_0
+SIGNOFF_START  := build/g900/final/oec_top.def
 PART_FLOW      := flow/b4
 BUILD_DIR      := build/b4
 LAYOUT_NETLIST := build/b4/synth/oec_top_b4.v
@@ -126,7 +127,7 @@ SKEW_DIR        := $(PART_DIR)/checks_scan/skew
 SKEW_SDC        := $(PART_SDC)
 DOMAINS_DIR     := $(PART_DIR)/checks_domains
 RING_PAIR_DIR   := $(PART_DIR)/ring_pair
-SIGNOFF_START   := build/release-1.1/checked
+SIGNOFF_START   ?= build/release-1.1/checked
 PART_CHECKS     ?= check-lef-grade check-lef-grade-bad check-lef-2.0 check-bumps check-bumps-bad check-spares check-spares-bad \
                    check-bench-period
 SIGNOFF_NAME        := $(basename $(notdir $(CONFIG)))

@@ -170,8 +170,12 @@ check-lef-2.0: $(VIEWS_DIR)/oec_top.lef build/release-2.0/src/build/g900/views/o
 # each built by its own make. Liberty tables that moved by 0.5 ps or more are
 # listed.
 # The derivative is compared with release 3.0 as this tree builds it, in
-# build/g900, and has an abstract of its own
-ifneq ($(GRADE),b4)
+# build/g900, and has an abstract of its own. Its make builds that layout by
+# the 8-bank part's make, which also checks it against 3.0's digests.
+ifeq ($(GRADE),b4)
+build/g900/final/oec_top.def build/g900/final/oec_top.odb build/g900/final/oec_top.spef &:
+	$(MAKE) GRADE= release-3.0 build/g900/final/oec_top.spef
+else
 $(OLDER_LAYOUT)/oec_top.odb: build/release-$(OLDER_RELEASE)/checked
 
 OLDER_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(OLDER_VIEWS)/oec_top_$(corner).lib)
@@ -191,3 +195,19 @@ view-differences: $(OLDER_LIBS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oe
 	  python3 scripts/compare_liberty.py $(OLDER_VIEWS)/oec_top_$$corner.lib $(VIEWS_DIR)/oec_top_$$corner.lib \
 	    > $(PART_DIR)/older/liberty_$$corner.txt; head -n 8 $(PART_DIR)/older/liberty_$$corner.txt; done
 endif
+
+# ----------------------------------------------------------------------------
+# Release 4.0
+# ----------------------------------------------------------------------------
+# The derivative's layout of this tree at its pinned thread count, built by
+# its own make, against the digests of its release run. Paths count from the
+# build folder.
+RELEASE_4_0_FILES := b4/final/oec_top_b4.def b4/final/oec_top_b4.v b4/synth/oec_top_b4.v
+
+.PHONY: release-4.0
+release-4.0:
+	$(MAKE) GRADE=b4 build/b4/final/oec_top_b4.gds build/b4/synth/oec_top_b4.v
+	{ python3 scripts/gds_digest.py build/b4/final/oec_top_b4.gds | cut -d ' ' -f 1 | sed 's|$$|  b4/final/oec_top_b4.gds|'; \
+	  cd build && sha256sum $(RELEASE_4_0_FILES); } > build/release-4.0.sha256.found
+	diff <(grep -v "^#" releases/release-4.0.sha256) build/release-4.0.sha256.found
+	@echo "releases.mk: the derivative's layout of this tree is release 4.0"
