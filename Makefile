@@ -360,11 +360,13 @@ checks: check-sims check-bad-inputs check-ring-pair check-ring-pair-bad
 
 # The function checks and the flow through placement run for the 0.9 GHz
 # part, whose constraints the layout is closed at, and the bench runs at the
-# 0.8 GHz part's period as well
+# 0.8 GHz part's period as well. The derivative gets the same checks of its
+# own.
 ci:
 	$(MAKE) GRADE=g900 ci-grade
 	$(MAKE) GRADE=g900 check-synth-3.0 check-synth-3.0-bad
 	$(MAKE) bench
+	$(MAKE) GRADE=b4 ci-grade
 	@echo "ci: every check passed"
 
 .PHONY: ci-grade
