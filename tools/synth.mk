@@ -58,8 +58,10 @@ $(SYNTH_NETLIST): $(call stamped,$(filter-out PARSE_ERROR,$(RTL_FILES)) $(wildca
 # The flow keeps databases, so the netlist of its last stage is written from the database first.
 # eqcheck-synth proves the synthesis netlist itself.
 EQCHECK_DB      ?= $(BUILD_DIR)/place_detail/$(TOP).odb
-EQCHECK_NETLIST ?= $(EQCHECK_DB:.odb=.v)
-EQCHECK_DIR     ?= $(BUILD_DIR)/eqcheck
+# A part may name the netlist that its proof takes (EQUIV_NETLIST) and the
+# proof's folder (EQUIV_DIR)
+EQCHECK_NETLIST ?= $(or $(EQUIV_NETLIST),$(EQCHECK_DB:.odb=.v))
+EQCHECK_DIR     ?= $(or $(EQUIV_DIR),$(BUILD_DIR)/eqcheck)
 
 $(EQCHECK_DB:.odb=.v): $(EQCHECK_DB) tools/eqcheck/write_netlist.tcl
 	EQCHECK_DB=$< EQCHECK_NETLIST=$@ laypnr -no_init -exit tools/eqcheck/write_netlist.tcl \
