@@ -41,8 +41,8 @@ SYNTH_SDC      := constraints/b4/oec_top_b4_synth.sdc
 POWER_LIMITS   := signoff/oec_top_b4.limits.toml
 SYNTH_DESIGN   := design_b4.json
 FITTED_BANKS   := 4
-EQCHECK_NETLIST := build/b4/final/oec_top_b4.v
-EQCHECK_DIR    := build/parts/oec_top_b4/eqcheck
+EQUIV_NETLIST  := build/b4/final/oec_top_b4.v
+EQUIV_DIR      := build/parts/oec_top_b4/equivalence
 else
 TOP            := oec_top
 TOP_RTL        := rtl/oec_top.sv
