@@ -625,4 +625,5 @@ SYM_WRITE                        carried out, as after an image of 4 banks
 ===============================  ===================================================
 
 An image whose bank count is neither 4 nor 8 is refused whole with reason 1,
-as in oec_top. A core reset is not a change, so CFG_STATUS[31:16] stays 0.
+as in oec_top, so the core keeps the reset values of every register. A core
+reset is not a change, so CFG_STATUS[31:16] stays 0.
