@@ -545,6 +545,10 @@ made after the release while that change is still in progress starts a change
 of its own, which the core takes once the first one has ended, so
 CFG_STATUS[31:16] rises once for each. The image carries every register, so
 such a write must wait until the registers read the core's values again.
+Those are the values applied before the first change, so the second change
+sets back every register that the first one wrote and the second write
+leaves alone. Software that writes again after a ring reset therefore
+writes every register it needs.
 
 Each side sees the other's reset through a synchronizer. The core sets a reset
 flag while it is in reset and holds it until the ring side has acknowledged

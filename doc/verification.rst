@@ -709,3 +709,21 @@ The derivative's bench covers 99.6 % of the lines and 97.4 % of the branches.
 No derivative run puts a stuck cell in the symbol table's low half, so macro
 number 8 is reached only by the MBIST simulation of the checks (Irsina-OEC
 Simulation and Layout Checks, section 14).
+
+In the derivative's function runs the main bench catches 29 of 30 mutants
+and 20 of 20 in control logic. The survivor is oec_cfg_sync.sv:98 of
+section 7, which no port can show. A first draw left a second survivor in
+the derivative's own unit, state_q[2] stuck at 0 in the compare with
+WAIT_IMAGE (oec_b4_config_ctrl.sv:126). It makes the core take an image in
+state COMMANDS, which only an image waiting in the crossing while a change
+passes COMMANDS can show. reset_image now holds a change in its drain behind
+tx_tready low across a ring reset and writes a second register once the
+registers read the core's values again. Both changes must be applied
+(CFG_STATUS[31:16] up by 2), the second write must read back and shape the
+next NEW message, and the first write's register must return to the value
+that the second image carries. On the mutant the run fails:
+
+::
+
+  BENCH ERROR at cycle 28602: writes of FIRM and SESSION across a ring reset: CFG_STATUS 00020004, expected 3 changes applied
+
