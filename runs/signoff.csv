@@ -22,6 +22,27 @@ oec_top,setup_slack_ns,0.154628
 oec_top,synth_cells,37064
 oec_top,timed_endpoints,56504
 oec_top,wire_length_um,529772
+oec_top_b4,bench_action_interval_cycles,3
+oec_top_b4,bench_action_latency_cycles,7
+oec_top_b4,bench_fill_zero_reports,103
+oec_top_b4,bench_pair4_action_interval_cycles,3
+oec_top_b4,bench_pair4_report_interval_cycles,3
+oec_top_b4,bench_report_interval_cycles,3
+oec_top_b4,bench_report_latency_cycles,7
+oec_top_b4,bench_zero_quantity_rejects,68
+oec_top_b4,cell_area_um2,6123.06
+oec_top_b4,core_area_um2,23618.2
+oec_top_b4,die_area_um2,24970.3
+oec_top_b4,excepted_endpoints,5508
+oec_top_b4,exceptions,11
+oec_top_b4,hold_slack_ns,0.013023
+oec_top_b4,max_delays_ns,11.25
+oec_top_b4,period_ns,1.25
+oec_top_b4,power_mw,41.6226
+oec_top_b4,setup_slack_ns,0.07491
+oec_top_b4,synth_cells,33425
+oec_top_b4,timed_endpoints,34620
+oec_top_b4,wire_length_um,367531
 oec_top_g900,bench_action_interval_cycles,3
 oec_top_g900,bench_action_latency_cycles,7
 oec_top_g900,bench_fill_zero_reports,61
