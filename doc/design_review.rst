@@ -490,7 +490,7 @@ The plan of the derivative oec_top_b4 was reviewed before any work on it
 10 Outcome
 ==========
 
-The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9), of the rows of section 6 at the runs of release 2.0, of the rows of section 7 at the runs of release 2.1, and of the rows of section 8 at runs r20 and r21 of release 3.0, is listed below.
+The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9), of the rows of section 6 at the runs of release 2.0, of the rows of section 7 at the runs of release 2.1, of the rows of section 8 at runs r20 and r21 of release 3.0, and of the rows of section 9 at runs r22 and r23 of release 4.0, is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -634,3 +634,29 @@ The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9)
      - pass: check-floorplan passes on 3.0's final DEF with no known miss and
        rejects nine bad DEFs, a cell in the keep-out and a pin 9 nm under it
        among them
+   * - D1
+     - pass: signoff lock passes with tb/ out of the lock; tb/ against
+       release 3.0 adds the part's define, the model's fitted bank count and
+       the derivative's cases (514 lines added, 19 changed); oec_top's twelve
+       runs give release 3.0's logs and figures, and both 8-bank
+       configurations catch their fourteen faults (run r22)
+   * - D2
+     - pass: the 8-bank synthesis netlist equals release 3.0's digest after
+       every shared change, CI checks it on every landing and fails on a
+       netlist with one added cell; make release-3.0 passes on the tree's
+       build (runs r22 and r23)
+   * - D3
+     - pass: the outline follows from 5,473.3 um2 of scan cells and
+       7,022.4 um2 of macros (core 140.18 x 168.48 um, 52.9 %); centre strip
+       25.30 um, symbol pair in the south band, bank columns to 142.00 um
+       under the keep-out at 143.10 um; placement overflow 0.0995, no global
+       route overflow; the floorplan check passes and rejects twelve bad DEFs
+   * - D4
+     - pass: the reset four-state check runs on the derivative with a refused
+       request for 8 banks, and MBIST over the six macros reports each stuck
+       macro under its number; each has its bad input (run r22)
+   * - D5
+     - pass: run reset_image writes 8 banks and asserts rst_n before the
+       reply; the ports open, CFG_STATUS reads refusal 4 with no change
+       counted, and the seeds, session, firm and account of the image apply;
+       fault b4_reset_image_power_up fails it

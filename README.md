@@ -8,13 +8,16 @@ TX stream, and turns execution reports from a 128-bit RX stream into record
 updates and host completions. Configuration runs on a daisy-chained register
 ring with its own clock. The block is one flat level in ASAP7 with ten SRAM
 macros. Banks 4 to 7 and their lanes sit in PD_BANKHI, a fenced region along
-the east edge on the switched rail VDD_SW.
+the east edge on the switched rail VDD_SW. A derivative, oec_top_b4, fits
+banks 0 to 3 only, with no switched region, in an outline of its own.
 
-The block has four releases, which take the same place on the chip with the
-same outline, pins and abstract:
+The block has five releases. Releases 1.1 to 3.0 take the same place on the
+chip with the same outline, pins and abstract; release 4.0 is the derivative,
+with oec_top's ports in the same order on each edge:
 
 | Release | Part | Revision | Made as | Release commit | Run |
 |---|---|---|---|---|---|
+| 4.0 | oec_top_b4, 4 banks, 0.8 GHz | 3 | full build at 1.25 ns, own outline | 1aececa | r22, r23 |
 | 3.0 | 0.9 GHz and 0.8 GHz, one layout | 3 | full build at 1.111 ns | e8b0179 | r20, r21 |
 | 2.1 | 0.9 GHz | 3 | metal-only ECO on 2.0's spare cells | e1b7fdb | r18, r19 |
 | 2.0 | 0.9 GHz | 2 | full build at 1.111 ns | bf88612 | r15 |
@@ -22,11 +25,86 @@ same outline, pins and abstract:
 
 rtl/ and tb/ hold revision 3. Its RTL was frozen at commit 60bdc5f, which
 applied release 2.1's patches to the sources of revision 2; the result equals
-2.1's revision 3 copies byte for byte, and tb/ equals the locked testbench.
-This tree builds one layout, release 3.0. Releases 1.1, 2.0 and 2.1 stay
-products and are rebuilt from their release commits (below).
+2.1's revision 3 copies byte for byte. rtl/b4/ holds the derivative's own top,
+package and units, and one testbench in tb/ drives either part. This tree
+builds two layouts: release 3.0 in build/g900, equal to its release digests,
+and release 4.0 in build/b4. Releases 1.1, 2.0 and 2.1 stay products and are
+rebuilt from their release commits (below). The figures below are those of
+release 4.0 (runs r22 and r23) and release 3.0 (runs r20 and r21), each
+part's from its own runs.
 
 ![oec_top, release 3.0, final layout of run r20](doc/images/oec_top_3_0_final.png)
+![oec_top_b4, release 4.0, final layout of run r22](doc/images/oec_top_b4_4_0_final.png)
+
+## Release 4.0, the 4-bank derivative oec_top_b4
+
+oec_top_b4 is revision 3 with banks 0 to 3 fitted and no switched region,
+for products that run fewer sessions and carry oec_top with VDD_SW off
+today. It is a 0.8 GHz part signed off against signoff/oec_top_b4.toml and
+its locked limits (1.25 ns, macro power 3.0 and 1.5 mW, IR at most 2.4 % at
+the workload), in modes func and scan_shift, on VDD and VSS alone.
+
+What differs from 3.0 (Irsina-OEC Interface, section 11; Irsina-OEC
+Specification, section 16):
+
+* function: two-choice hashing over the four fitted banks; BANKS takes only
+  4, and 8 is refused with reason 4 on a write and in the reset image, whose
+  other fields still apply; the core never waits for a region power-up; the
+  sequencer state and OCC4 to OCC7 read 0; the ID reads 32'h4F454313; MBIST
+  covers six macros under oec_top's numbers (0 to 3, 8, 9); test_iso_en is
+  read by nothing
+* source: its own top, package and four units in rtl/b4 (read path without
+  clamps, control without the sequencer, configuration without the power-up
+  wait, MBIST of six macros); every other unit is shared, and the 8-bank
+  synthesis netlist still equals release 3.0's digest, which CI checks
+* layout: its own outline from 53 % of the first synthesis at 1.2:1 (core
+  140.18 x 168.48 um, die 144.50 x 172.80 um), one bank a column on a south
+  band that holds the symbol pair, pins in oec_top's order moved as groups
+  along their edges, keep-out in the north-east corner, one grid, rings from
+  3.0 and 1.5 mW, twelve bumps, eight always-on chains
+  (Irsina-OEC Floorplan, section 9)
+* views: GDS, LEF, Liberty, netlist and SPEF named oec_top_b4, a UPF of the
+  one domain PD_AON, SDC for func and scan_shift (Irsina-OEC Integration,
+  section 19)
+
+How it is built and checked: `make GRADE=b4 signoff` builds the layout in
+build/b4 at 8 pinned threads (synthesis to GDS, about 2 minutes), builds
+release 3.0's layout in build/g900 and checks it against its digests, and
+runs the derivative's sign-off, every own check and the scan_shift power
+run. `signoff run signoff/oec_top_b4.toml --release` gives the release
+bars. `make release-4.0` checks a build against releases/release-4.0.sha256,
+the digests of run r23.
+
+Release 4.0 is commit 1aececa. The development run r22
+(runs/r22_b4_build.rst) holds the fixes, the classes and the comparison with
+3.0; the release run r23 is recorded in runs/r23_release_4_0.rst.
+
+Not signed off: the sign-off gives SIGNOFF OPEN for oec_top_b4, with one
+item open. Its [frozen] table holds pin_order against release 3.0's final
+DEF, and the command reads that DEF with the derivative's top name and
+stops before comparing any pin (a 'tool:' row in signoff/pending). The
+project's own check `make GRADE=b4 check-pin-order` stands in and passes.
+Every other check of the command passes, with the lock check applied.
+
+Closed for 4.0 at run r22: every check of the command but frozen, with
+setup +74.9 ps at SS and hold +13.0 ps at FF, 41.6 mW in func and 20.9 mW in
+scan_shift with a worst drop of 1.20 % (VDD); every own check of the
+derivative with its bad input (reset four-state with a refused request for
+8 banks, MBIST over six macros, scan flush of eight chains, skew, floorplan
+and keep-out, pin order, bump map, spares, Vt share, equivalence, ring
+pair); 19 planted faults caught; 29 of 30 mutants and 20 of 20 in control
+logic caught by the main bench; both 8-bank parts signed off again on 3.0's
+layout in the tree.
+
+Open for 4.0, with their reasons:
+
+* the frozen item above, a fault of the command
+* the mutant at oec_cfg_sync.sv:98, which no port can show (Irsina-OEC
+  Verification, section 7)
+* typical-only macro views, so macro paths, power and IR are estimates; DRC
+  on 54 of the die's 270 windows a draw
+* no derivative run puts a stuck cell in the symbol table's low half; the
+  MBIST simulation of the checks reports macro 8
 
 ## Release 3.0, revision 3 in a full build, both parts
 
@@ -314,7 +392,9 @@ Open for 1.1, with their reasons:
 
 ## Targets and results
 
-The figures of release 3.0 come from run r20, the development sign-off of
+The figures of release 4.0 come from run r22, the development sign-off of
+the derivative, and its release run r23 on commit 1aececa. The figures of
+release 3.0 come from run r20, the development sign-off of
 both parts on commit 644918b, and the release run r21 on commit e8b0179 gave
 every one of them again. The figures of release 2.1 come from run r18 (release commit 5d422ce, whose
 clean clone started at 0840aa6, see its record), and run r19 on commit
@@ -323,31 +403,31 @@ run r15 on commit bf88612 (the release run; its layout equals that of the
 development build r14), those of release 1.1 from run r12 on commit
 e6d73d9. Figures that rest on the typical-only macro views are estimates.
 
-| Target | Specification | Release 3.0, 0.9 GHz (runs r20, r21) | Release 3.0, 0.8 GHz (runs r20, r21) | Release 1.1 (run r12) | Release 2.0 (run r15) | Release 2.1 (runs r18, r19) | 
-|---|---| --- | --- |---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.25 ns (1.1, 3.0 at 0.8 GHz), 1.111 ns (2.0, 2.1, 3.0 at 0.9 GHz); 30 ps setup uncertainty, 5 % OCV, 10 % on macros | setup slack +15.6 ps (func), +16.1 ps (func_off), +860.9 ps in scan_shift | setup slack +154.6 ps (func), +155.1 ps (func_off), +999.9 ps in scan_shift | setup slack +30.4 ps (func and func_off), +944.4 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift; worst through the ECO spares +53.9 ps | 
-| Ring clock | 10 ns, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | 
-| Hold, SS and FF | 10 ps uncertainty | +17.9 ps at FF | +17.9 ps at FF | +15.9 ps at FF | +16.4 ps at FF | +16.4 ps at FF | 
-| Port budgets | host 450 ps, TX/RX 550 ps, ring 4.0 ns | met; port skew 13.6 ps | met; port skew 13.6 ps | met; port skew 13.0 ps | met; port skew 21.4 ps | met; port skew 21.4 ps | 
-| Clock skew | port registers within 5 % of the period or 30 ps | clk 23.8 ps (limit 55.6 ps at port registers) | clk 23.8 ps (limit 62.5 ps) | clk 22 ps | clk 33.0 ps | clk 33.0 ps | 
-| Modes | func, func_off, scan_shift | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | 
-| Throughput | at most 3.0 cycles per action and per report | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 
-| Latency, no contention | at most 8 cycles | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 
-| Outline | die at most 37,000 um2 | the same; LEF equal to 2.0's and 2.1's | the same; LEF equal to 1.1's | 172.42 x 213.57 um, 36,824 um2 | the same; LEF equal to 1.1's | the same; LEF equal to 2.0's | 
-| Utilization | 53 % at the floorplan | 53.1 %; 65.5 % after routing; always-on core 57.8 %, fence 54.8 % with macros | as 0.9 GHz | 52.9 %; 65.0 % after routing | 53.1 %; 65.2 % after routing; always-on core 57.5 %, fence 54.8 % with macros | 65.2 % after routing, placement of 2.0 | 
-| Area budget of the grade | scan netlist cell area at most about 380 um2 over 1.1's | synthesized cell area 6,817.4 um2 after layout (2.0: 6,733.6) | as 0.9 GHz | - | +36.1 um2 (synthesized logic 5,113.3 against 5,077.2 um2) | - (no cell added) | 
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7; ECO wiring on M1 to M7, M8 and M9 unchanged | 
-| SLVT share | at most 32 % of logic cells | 3.9 % (PD_AON 4.1 %, PD_BANKHI 1.0 % by the UPF) | as 0.9 GHz | 0 % | 4.1 % (PD_AON 4.2 %, PD_BANKHI 0 %) | 4.1 %, as 2.0 | 
-| Static IR drop, func | 3 % at 1.25 x peak (2.4 % at the workload) | worst 1.26 % (VSS) at 66.9 mW | worst 1.14 % (VSS) at 60.1 mW | worst 1.59 % (VSS) at 60.2 mW | worst 1.30 % (VSS) at 66.8 mW | worst 1.30 % (VSS) at 66.8 mW | 
-| Static IR drop, func_off and scan_shift | as func | 1.39 % (64.1 mW) and 0.69 % (38.9 mW) | 1.24 % (57.0 mW) and 0.62 % (35.3 mW) | 1.60 % (57.1 mW) and 0.62 % (35.2 mW) | 1.33 % (63.9 mW) and 0.69 % (38.8 mW) | 1.33 % (63.9 mW) and 0.69 % (38.8 mW) | 
-| Leakage, TT, every mode | - | 1.33 mW; func_off with PD_BANKHI off 0.81 mW | as 0.9 GHz | 1.30 mW | 1.32 mW | 1.32 mW; func_off with PD_BANKHI off 0.81 mW | 
-| Isolation, region off | no unknown on always-on nets or ports | pass, RTL and final netlist, region from the UPF; domain check pass | as 0.9 GHz | pass, RTL and final netlist | pass, RTL and final netlist | pass, RTL and final netlist | 
-| Scan | eight chains, shift at 100 MHz | all eight flushed; spare flops on no chain | as 0.9 GHz | all eight flushed, chains of 1.0 | all eight flushed; spare flops on no chain | all eight flushed, chains of 2.0 | 
-| MBIST | all ten macros | pass | pass | pass | pass | pass | 
-| DRC, LVS | no class beyond a stock block's | pass, pass; router rule check 0 | pass, pass | pass, pass; 1 rule-check marker left by the router | pass, pass; router rule check 0 | pass, pass; router rule check 0 | 
-| Spare cells | about 1 % of instances (2.0) | 532 spares and 38 ties in 38 groups, OR2 and AO21 added | as 0.9 GHz | none | 456 spares and 38 ties (1.1 %) | 4 used (2 AO22, INV, AOI21), 452 left | 
-| Window depth | 6 to 12, nearest 50,000 instances | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | 
-| Cells | planned size, ceiling 100,000 | 37,064 synthesized, 45,886 placed | as 0.9 GHz | 36,913 synthesized, 44,187 placed | 37,192 synthesized, 45,514 placed | 37,064 synthesized (revision 3), 45,514 placed; 0 added, removed, resized or moved; 12 nets routed again | 
+| Target | Specification | Release 4.0, oec_top_b4 (runs r22, r23) | Release 3.0, 0.9 GHz (runs r20, r21) | Release 3.0, 0.8 GHz (runs r20, r21) | Release 1.1 (run r12) | Release 2.0 (run r15) | Release 2.1 (runs r18, r19) | 
+|---|---| --- | --- | --- |---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.25 ns (1.1, 3.0 at 0.8 GHz, 4.0), 1.111 ns (2.0, 2.1, 3.0 at 0.9 GHz); 30 ps setup uncertainty, 5 % OCV, 10 % on macros | setup slack +74.9 ps (func), +960.4 ps in scan_shift | setup slack +15.6 ps (func), +16.1 ps (func_off), +860.9 ps in scan_shift | setup slack +154.6 ps (func), +155.1 ps (func_off), +999.9 ps in scan_shift | setup slack +30.4 ps (func and func_off), +944.4 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift; worst through the ECO spares +53.9 ps | 
+| Ring clock | 10 ns, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | 
+| Hold, SS and FF | 10 ps uncertainty | +13.0 ps at FF | +17.9 ps at FF | +17.9 ps at FF | +15.9 ps at FF | +16.4 ps at FF | +16.4 ps at FF | 
+| Port budgets | host 450 ps, TX/RX 550 ps, ring 4.0 ns | met; port skew 19.4 ps | met; port skew 13.6 ps | met; port skew 13.6 ps | met; port skew 13.0 ps | met; port skew 21.4 ps | met; port skew 21.4 ps | 
+| Clock skew | port registers within 5 % of the period or 30 ps | clk 33.0 ps (limit 62.5 ps) | clk 23.8 ps (limit 55.6 ps at port registers) | clk 23.8 ps (limit 62.5 ps) | clk 22 ps | clk 33.0 ps | clk 33.0 ps | 
+| Modes | func, func_off, scan_shift | func and scan_shift at SS, TT, FF; func_off has no object | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | 
+| Throughput | at most 3.0 cycles per action and per report | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 
+| Latency, no contention | at most 8 cycles | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 
+| Outline | die at most 37,000 um2 | its own, 1.2:1: 144.50 x 172.80 um, 24,970 um2 | the same; LEF equal to 2.0's and 2.1's | the same; LEF equal to 1.1's | 172.42 x 213.57 um, 36,824 um2 | the same; LEF equal to 1.1's | the same; LEF equal to 2.0's | 
+| Utilization | 53 % at the floorplan | 52.9 %; 56.1 % after routing; always-on 57.6 % with macros | 53.1 %; 65.5 % after routing; always-on core 57.8 %, fence 54.8 % with macros | as 0.9 GHz | 52.9 %; 65.0 % after routing | 53.1 %; 65.2 % after routing; always-on core 57.5 %, fence 54.8 % with macros | 65.2 % after routing, placement of 2.0 | 
+| Area budget of the grade | scan netlist cell area at most about 380 um2 over 1.1's | - | synthesized cell area 6,817.4 um2 after layout (2.0: 6,733.6) | as 0.9 GHz | - | +36.1 um2 (synthesized logic 5,113.3 against 5,077.2 um2) | - (no cell added) | 
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7; ECO wiring on M1 to M7, M8 and M9 unchanged | 
+| SLVT share | at most 32 % of logic cells | 0.8 % | 3.9 % (PD_AON 4.1 %, PD_BANKHI 1.0 % by the UPF) | as 0.9 GHz | 0 % | 4.1 % (PD_AON 4.2 %, PD_BANKHI 0 %) | 4.1 %, as 2.0 | 
+| Static IR drop, func | 3 % at 1.25 x peak (2.4 % at the workload) | worst 1.20 % (VDD) at 41.6 mW | worst 1.26 % (VSS) at 66.9 mW | worst 1.14 % (VSS) at 60.1 mW | worst 1.59 % (VSS) at 60.2 mW | worst 1.30 % (VSS) at 66.8 mW | worst 1.30 % (VSS) at 66.8 mW | 
+| Static IR drop, func_off and scan_shift | as func | - and 0.56 % (20.9 mW) | 1.39 % (64.1 mW) and 0.69 % (38.9 mW) | 1.24 % (57.0 mW) and 0.62 % (35.3 mW) | 1.60 % (57.1 mW) and 0.62 % (35.2 mW) | 1.33 % (63.9 mW) and 0.69 % (38.8 mW) | 1.33 % (63.9 mW) and 0.69 % (38.8 mW) | 
+| Leakage, TT, every mode | - | 0.78 mW | 1.33 mW; func_off with PD_BANKHI off 0.81 mW | as 0.9 GHz | 1.30 mW | 1.32 mW | 1.32 mW; func_off with PD_BANKHI off 0.81 mW | 
+| Isolation, region off | no unknown on always-on nets or ports | no object: no switched region | pass, RTL and final netlist, region from the UPF; domain check pass | as 0.9 GHz | pass, RTL and final netlist | pass, RTL and final netlist | pass, RTL and final netlist | 
+| Scan | eight chains, shift at 100 MHz | all eight flushed, all always-on | all eight flushed; spare flops on no chain | as 0.9 GHz | all eight flushed, chains of 1.0 | all eight flushed; spare flops on no chain | all eight flushed, chains of 2.0 | 
+| MBIST | all ten macros | six macros, pass | pass | pass | pass | pass | pass | 
+| DRC, LVS | no class beyond a stock block's | pass, pass; router rule check 0 | pass, pass; router rule check 0 | pass, pass | pass, pass; 1 rule-check marker left by the router | pass, pass; router rule check 0 | pass, pass; router rule check 0 | 
+| Spare cells | about 1 % of instances (2.0) | 406 spares and 29 ties in 29 groups | 532 spares and 38 ties in 38 groups, OR2 and AO21 added | as 0.9 GHz | none | 456 spares and 38 ties (1.1 %) | 4 used (2 AO22, INV, AOI21), 452 left | 
+| Window depth | 6 to 12, nearest 50,000 instances | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | 
+| Cells | planned size, ceiling 100,000 | 33,425 synthesized, 40,353 placed (ceiling 84,000) | 37,064 synthesized, 45,886 placed | as 0.9 GHz | 36,913 synthesized, 44,187 placed | 37,192 synthesized, 45,514 placed | 37,064 synthesized (revision 3), 45,514 placed; 0 added, removed, resized or moved; 12 nets routed again | 
 
 ## Tests
 
@@ -372,23 +452,29 @@ signed off. Outside CI:
 | `make GRADE=g900 leakage-domains leakage-domains-bad` | power of every mode by power domain, with the domains of the UPF |
 | `make release-1.1`, `make release-2.0`, `make release-2.1` | each older release rebuilt from its release commit and checked against its digests |
 | `make release-3.0` | this tree's layout against the digests of release 3.0 |
+| `make GRADE=b4 signoff` | the derivative: its layout in build/b4, release 3.0's layout checked against its digests, the sign-off of signoff/oec_top_b4.toml, its own checks (floorplan, pin order against 3.0, bump map, spares, scan, skew, Vt, reset four-state, MBIST, equivalence, ring pair; the region's checks say they have no object) and the scan_shift power run |
+| `signoff run signoff/oec_top_b4.toml --release --out build/signoff/release_b4` | the derivative's release bars |
+| `make GRADE=b4 views check-views`, `make GRADE=b4 tables RUN=name` | the derivative's views, checked, and its tables |
+| `make GRADE=b4 path-classes crossbar-length tready-tree` | the derivative's endpoints by class, crossbar wire length and the fan-out of tx_tready, each beside release 3.0 |
+| `make release-4.0` | the derivative's layout against the digests of release 4.0 |
 | `make model` | the Murphi models |
 
 `make ci` runs the function checks, the placement, floorplan, bump map and
-Vt checks, equivalence and the early sign-off for the 0.9 GHz part, and the
-bench at the 0.8 GHz part's period.
+Vt checks, equivalence and the early sign-off for the 0.9 GHz part, holds
+the 8-bank synthesis netlist to release 3.0's digest, runs the bench at the
+0.8 GHz part's period, and runs the same checks for the derivative.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file |
+| rtl/ | SystemVerilog RTL, one module per file; rtl/b4 the derivative's own top, package and units |
 | sim/ | simulation models of the macros and the two kit cells the RTL instantiates |
 | tb/ | self-checking testbench and reference model |
 | tests/ | own checks; tests/cases holds inputs the project writes |
 | model/ | Murphi models |
-| constraints/ | SDC by mode and the period file of each part (constraints/g900/ for 0.9 GHz) |
-| flow/ | layout scripts, one per stage, and the pin list of release 1.1 |
+| constraints/ | SDC by mode and the period file of each part (constraints/g900/ for 0.9 GHz, constraints/b4/ for the derivative) |
+| flow/ | layout scripts, one per stage, and the pin list of release 1.1; flow/b4 the derivative's settings, floorplan and pins |
 | upf/ | power intent of the RTL, the UPF writer of the final netlist and the domain check |
 | releases/ | the rebuilds of releases 1.1, 2.0 and 2.1 from their commits, and the digests of every release |
 | scripts/ | floorplan, bump map, threshold, domain and view checks |
