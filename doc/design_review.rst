@@ -637,7 +637,7 @@ The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9)
    * - D1
      - pass: signoff lock passes with tb/ out of the lock; tb/ against
        release 3.0 adds the part's define, the model's fitted bank count and
-       the derivative's cases (514 lines added, 19 changed); oec_top's twelve
+       the derivative's cases (514 lines added, 19 removed); oec_top's twelve
        runs give release 3.0's logs and figures, and both 8-bank
        configurations catch their fourteen faults (run r22)
    * - D2
