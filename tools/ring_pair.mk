@@ -78,7 +78,7 @@ check-ring-pair-bad: $(RING_PAIR_RTL)
 # -----------------------------------------------------------------------------
 # Chip exception in OpenSTA: $(call ring_sdc_run,SDC,FOLDER)
 # -----------------------------------------------------------------------------
-ring_sdc_run = RING_SDC=$(1) RING_BLOCK_LIB=$(RING_PAIR_BLOCK_LIB) RING_CELL_LIB=$(RING_PAIR_CELL_LIB) \
+ring_sdc_run = RING_SDC=$(1) RING_BLOCK_LIB=$(RING_PAIR_BLOCK_LIB) RING_BLOCK_CELL=$(TOP) RING_CELL_LIB=$(RING_PAIR_CELL_LIB) \
     RING_WORK=$(2) timeout $(RING_PAIR_TIMEOUT) $(STA) -no_splash -exit tests/ring_pair/chip_pair.tcl
 
 check-ring-sdc:
@@ -107,4 +107,4 @@ endef
 check-ring-sdc-bad:
 	$(call ring_sdc_bad,renamed_copy,(b) max path through both decodes still timed)
 	$(call ring_sdc_bad,no_through,applied false path does not pass copy 0 then copy 1)
-	$(call ring_sdc_bad,no_from,(b) path copy 0 through copy 1 to master changed slack)
+	$(call ring_sdc_bad,no_from,applied false path starts at {})
