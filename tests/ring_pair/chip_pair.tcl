@@ -26,6 +26,27 @@ file mkdir $work_dir
 # ----------------------------------------------------------------------------
 # Chip netlist
 # ----------------------------------------------------------------------------
+# The chip netlist names oec_top. A part of another name (RING_BLOCK_CELL)
+# takes a copy with its own cell in both places.
+set block_cell oec_top
+if {[info exists ::env(RING_BLOCK_CELL)] && $::env(RING_BLOCK_CELL) ne ""} {
+  set block_cell $::env(RING_BLOCK_CELL)
+}
+if {$block_cell ne "oec_top"} {
+  set channel [open $netlist]
+  set text    [read $channel]
+  close $channel
+  set copies  [regsub -all {\moec_top(\s+u_oec[01])} $text "$block_cell\\1" text]
+  if {$copies != 2} {
+    puts "chip_pair: FAIL $netlist holds $copies copies of oec_top, 2 expected"
+    exit 1
+  }
+  set netlist [file join $work_dir chip_pair_$block_cell.v]
+  set channel [open $netlist w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 read_liberty $cell_lib
 read_liberty $block_lib
 read_verilog $netlist
