@@ -127,8 +127,17 @@ and hold with +13.0 ps at FF. The main bench covered 99.6 % of the lines and
 97.8 % of the branches and caught 29 of 30 mutants and 20 of 20 in control
 logic.
 
-On release 3.0's layout in the tree, ``make GRADE=g900 signoff`` and
-``make signoff`` ran the 8-bank parts with the changed bench and fault.
+On release 3.0's layout in the tree, whose digests ``make release-3.0``
+confirmed, ``make GRADE=g900 signoff`` and ``make signoff`` ran the 8-bank
+parts with the changed bench and the rebased fault. Both gave SIGNOFF PASS
+with the lock check applied and their record checks passed against run
+r20's figures, and every own check and power run of both passed (80 minutes
+each, side by side with the derivative's run):
+
+::
+
+  SIGNOFF PASS oec_top_g900: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS oec_top: 31 passed; not applicable: antenna, rebuilt, levels
 
 6 Against Release 3.0
 =====================

@@ -17,7 +17,7 @@ with oec_top's ports in the same order on each edge:
 
 | Release | Part | Revision | Made as | Release commit | Run |
 |---|---|---|---|---|---|
-| 4.0 | oec_top_b4, 4 banks, 0.8 GHz | 3 | full build at 1.25 ns, own outline | 1aececa | r22, r23 |
+| 4.0 | oec_top_b4, 4 banks, 0.8 GHz | 3 | full build at 1.25 ns, own outline | 02aecee | r22, r23 |
 | 3.0 | 0.9 GHz and 0.8 GHz, one layout | 3 | full build at 1.111 ns | e8b0179 | r20, r21 |
 | 2.1 | 0.9 GHz | 3 | metal-only ECO on 2.0's spare cells | e1b7fdb | r18, r19 |
 | 2.0 | 0.9 GHz | 2 | full build at 1.111 ns | bf88612 | r15 |
@@ -75,7 +75,7 @@ run. `signoff run signoff/oec_top_b4.toml --release` gives the release
 bars. `make release-4.0` checks a build against releases/release-4.0.sha256,
 the digests of run r23.
 
-Release 4.0 is commit 1aececa. The development run r22
+Release 4.0 is commit 02aecee. The development run r22
 (runs/r22_b4_build.rst) holds the fixes, the classes and the comparison with
 3.0; the release run r23 is recorded in runs/r23_release_4_0.rst.
 
@@ -393,7 +393,7 @@ Open for 1.1, with their reasons:
 ## Targets and results
 
 The figures of release 4.0 come from run r22, the development sign-off of
-the derivative, and its release run r23 on commit 1aececa. The figures of
+the derivative, and its release run r23 on commit 02aecee. The figures of
 release 3.0 come from run r20, the development sign-off of
 both parts on commit 644918b, and the release run r21 on commit e8b0179 gave
 every one of them again. The figures of release 2.1 come from run r18 (release commit 5d422ce, whose
