@@ -24,3 +24,4 @@ r19,e1b7fdb,release steps of 2.1 repeated in clean clones after the bench file-l
 r20,644918b,first full build of revision 3 with the fixes of 3.0 + both sign-offs with --record + own checks + tables + views,+15.6 (SS 0.9 GHz); +154.6 (SS 0.8 GHz),0,+17.9 (FF),0,0,6817,45886 placed,release 3.0 development sign-off: SIGNOFF PASS of both parts with the lock applied; every own check passes; 1.1 2.0 and 2.1 rebuilt equal to their digests; first build with the flow of 2.1 had 3 keep-out shapes and 82 clamp enable cells on VDD_SW
 r21,e8b0179,release run of 3.0 from a clean checkout beside the project: full build + both sign-offs and release bars + own checks + views + tables + reports + rebuilds of 1.1 2.0 2.1,+15.6 (SS 0.9 GHz); +154.6 (SS 0.8 GHz),0,+17.9 (FF),0,0,6817,45886 placed,release 3.0: SIGNOFF PASS and release PASS for both parts with the lock applied; 0.8 GHz release bars killed once by the out-of-memory handler and passed when run again; every figure and the layout equal to run r20; .ci/run passed on a clean clone of f061bcc (python3-tk added) in 19 minutes
 r22,c658e8f,first build of the 4-bank derivative oec_top_b4 + its sign-off with --record + own checks + tables; 8-bank parts signed off on 3.0's layout in the tree,+74.9 (SS func),0,+13.0 (FF),0,0,6123,40353 placed,derivative development: SIGNOFF OPEN with frozen the only open item (tool: the frozen check cannot read 3.0's DEF under the derivative's top; check-pin-order passes); every own check passes; route stage stopped once on an M2 end-of-line marker (follow-pin via array at the keep-out) before the via trim
+r23,02aecee,release run of 4.0 from a clean checkout beside the project: derivative build + sign-off and release bars + own checks + views + tables + reports + make ci + release-3.0 + rebuilds of 1.1 2.0 2.1,+74.9 (SS func),0,+13.0 (FF),0,0,6123,40353 placed,release 4.0: SIGNOFF OPEN (30 passed; frozen open as a tool row) and release bars SIGNOFF FAIL on frozen alone; every other step passes; layout and figures equal to run r22; .ci/run passed on a clean clone of 319725e in 32 minutes

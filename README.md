@@ -75,16 +75,26 @@ run. `signoff run signoff/oec_top_b4.toml --release` gives the release
 bars. `make release-4.0` checks a build against releases/release-4.0.sha256,
 the digests of run r23.
 
-Release 4.0 is commit 02aecee. The development run r22
-(runs/r22_b4_build.rst) holds the fixes, the classes and the comparison with
-3.0; the release run r23 is recorded in runs/r23_release_4_0.rst.
+Release 4.0 is commit 02aecee. Its release run r23
+(runs/r23_release_4_0.rst) ran every step from a clean checkout beside the
+project with an empty build folder: the derivative's build, its sign-off
+with the lock check applied and its release bars, every own check, views and
+check-views, tables and reports, `make ci`, `make release-3.0` and the
+rebuilds of 1.1, 2.0 and 2.1 equal to their digests. Its layout and every
+figure equal those of the development run r22 (runs/r22_b4_build.rst), whose
+record holds the fixes, the classes and the comparison with 3.0. `.ci/run`
+passed on a clean clone of 319725e with an empty HOME in 32 minutes. Later
+commits change only the tool notes, the release digests, doc/, runs/ and
+this file, which neither the layout nor the sign-off reads.
 
 Not signed off: the sign-off gives SIGNOFF OPEN for oec_top_b4, with one
-item open. Its [frozen] table holds pin_order against release 3.0's final
-DEF, and the command reads that DEF with the derivative's top name and
-stops before comparing any pin (a 'tool:' row in signoff/pending). The
-project's own check `make GRADE=b4 check-pin-order` stands in and passes.
-Every other check of the command passes, with the lock check applied.
+item open, and the release bars SIGNOFF FAIL on that item alone (30 checks
+passed), since a release takes no pending row. Its [frozen] table holds
+pin_order against release 3.0's final DEF, and the command reads that DEF
+with the derivative's top name and stops before comparing any pin (a
+'tool:' row in signoff/pending). The project's own check `make GRADE=b4
+check-pin-order` stands in and passes. Every other check of the command
+passes, with the lock check applied.
 
 Closed for 4.0 at run r22: every check of the command but frozen, with
 setup +74.9 ps at SS and hold +13.0 ps at FF, 41.6 mW in func and 20.9 mW in
