@@ -1609,3 +1609,14 @@ GRADE=b4 check-pin-order`` (scripts/pin_order.py) stands in: it takes the
 edge of every signal pin from the die edge that its shape touches and the
 order along that edge, and compares both with release 3.0's final DEF as the
 tree builds it.
+
+Run r24 tried the item again with signoff 1.6d on the layout of release 4.0
+and release 3.0's final DEF built from this tree. The check stopped as
+before. As a probe, outside the configuration, a copy of that DEF whose
+DESIGN statement alone was changed to oec_top_b4 was given as the start of
+an otherwise equal configuration, and the command's frozen check then
+passed with ``pin_order: 0 changes``. The command therefore can compare pin
+order across the two outlines, and fails only on the start's top name. That
+copy is not release 3.0's final DEF, so the configuration does not take it
+as its start, and the item stays open as a fault of the command. The probe
+agrees with the project's pin order check.

@@ -94,7 +94,11 @@ pin_order against release 3.0's final DEF, and the command reads that DEF
 with the derivative's top name and stops before comparing any pin (a
 'tool:' row in signoff/pending). The project's own check `make GRADE=b4
 check-pin-order` stands in and passes. Every other check of the command
-passes, with the lock check applied.
+passes, with the lock check applied. Run r24 tried the item again with
+signoff 1.6d on the same layout: the same stop, and the same 30 passed
+(runs/r24_frozen_retry.rst). A probe start whose DESIGN statement alone
+names oec_top_b4 gave the command's pin_order 0 changes, in line with the
+project's pin check; that copy is not release 3.0's DEF and is not used.
 
 Closed for 4.0 at run r22: every check of the command but frozen, with
 setup +74.9 ps at SS and hold +13.0 ps at FF, 41.6 mW in func and 20.9 mW in
@@ -403,7 +407,8 @@ Open for 1.1, with their reasons:
 ## Targets and results
 
 The figures of release 4.0 come from run r22, the development sign-off of
-the derivative, and its release run r23 on commit 02aecee. The figures of
+the derivative, and its release run r23 on commit 02aecee; run r24 on
+commit 3577aa2 gave the same sign-off figures with signoff 1.6d. The figures of
 release 3.0 come from run r20, the development sign-off of
 both parts on commit 644918b, and the release run r21 on commit e8b0179 gave
 every one of them again. The figures of release 2.1 come from run r18 (release commit 5d422ce, whose
