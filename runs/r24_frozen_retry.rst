@@ -64,3 +64,9 @@ The frozen item stays open in signoff/pending as a fault of the command,
 with this run in its reason, and release 4.0's release bars stay SIGNOFF FAIL
 on it alone. Release 4.0 stays commit 02aecee: this run changed no source,
 constraint, flow or configuration, only the pending reason and documents.
+
+4 Continuous Integration
+========================
+
+``.ci/run`` passed on a clean clone of fae2f75, the commit that records
+this run, with an empty HOME in 33 minutes (``ci: every check passed``).
