@@ -1594,29 +1594,22 @@ always-on net.
 14.3 Pin Order Against Release 3.0
 ----------------------------------
 
-The sign-off configuration holds pin_order against release 3.0's final DEF
-in a [frozen] table. The command turns that start DEF into a netlist read
-with the configuration's top, oec_top_b4, and release 3.0's DEF holds
-oec_top, so the check stops before any pin is compared:
-
-::
-
-  ERROR frozen       0 of 1 items passed
-        error run: yosys exited with 1: ERROR: Module `oec_top_b4' not found!
-
-The item stays open in signoff/pending as a fault of the command. ``make
-GRADE=b4 check-pin-order`` (scripts/pin_order.py) stands in: it takes the
+The derivative takes oec_top's place on the chip's wiring, so every signal
+pin must keep its edge and its order along that edge. ``make GRADE=b4
+check-pin-order`` (scripts/pin_order.py) holds this target. It takes the
 edge of every signal pin from the die edge that its shape touches and the
 order along that edge, and compares both with release 3.0's final DEF as the
-tree builds it.
+tree builds it. The check runs in ``make GRADE=b4 signoff``, in CI and in
+the release run, with three bad inputs that must fail: two north pins that
+trade names, a missing reference DEF, and a reference cut short so that it
+holds no UNITS or DIEAREA statement.
 
-Run r24 tried the item again with signoff 1.6d on the layout of release 4.0
-and release 3.0's final DEF built from this tree. The check stopped as
-before. As a probe, outside the configuration, a copy of that DEF whose
-DESIGN statement alone was changed to oec_top_b4 was given as the start of
-an otherwise equal configuration, and the command's frozen check then
-passed with ``pin_order: 0 changes``. The command therefore can compare pin
-order across the two outlines, and fails only on the start's top name. That
-copy is not release 3.0's final DEF, so the configuration does not take it
-as its start, and the item stays open as a fault of the command. The probe
-agrees with the project's pin order check.
+The sign-off configuration has no [frozen] table. The command's frozen check
+compares a fix or an ECO with its own start database or netlist, and the
+derivative is a new design with another top and no start. Release 3.0's
+final DEF is not its start, so pin order against it is a target of the
+plan that the command does not measure. Releases up to 4.0 held it in a
+[frozen] table with release 3.0's DEF as the start, where the check stopped
+on the other top name (runs r22 to r24). Release 4.1 removed the table and
+its pending row, and no copy of that DEF under another design name serves
+as a start.

@@ -11,12 +11,10 @@ synth = "build/b4/synth/oec_top_b4.v"
 def   = "build/b4/final/oec_top_b4.def"
 gds   = "build/b4/final/oec_top_b4.gds"
 
-# The outline and pin shapes are new, so only the edge and order of each pin
-# are held to release 3.0's final layout, built from this tree by make
-[frozen]
-start  = "build/g900/final/oec_top.def"
-keep   = ["pin_order"]
-reason = "the derivative takes oec_top's place on the chip's wiring, pin for pin in the same order on each edge"
+# No frozen table. That check compares a fix or an ECO with its own start,
+# and the derivative is a new design with no start. Its pin edge and order
+# against release 3.0's final layout are held by make GRADE=b4
+# check-pin-order, which runs with its bad inputs in make GRADE=b4 signoff.
 
 # -----------------------------------------------------------------------------
 # Modes
