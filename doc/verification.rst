@@ -656,9 +656,10 @@ quantity 0 in the random run).
 
 The derivative's twelve runs are workload, latency, pair4, core_reset,
 ring_reset, review, backpressure, config with a stuck cell in bank 3 (macro 3
-expected), rxpack, random, and the derivative's own fitted and reset_image,
-the latter with a stuck cell in the symbol table's high half (macro 9
-expected). Its own cases are listed below.
+expected), rxpack, random, and the derivative's own fitted and reset_image.
+fitted holds bit 63 of word 255 of the symbol table's low half at 0 (macro 8
+expected), and reset_image holds bit 21 of word 200 of the high half at 0
+(macro 9 expected). Its own cases are listed below.
 
 =============  ==============================================================================
 Run            Cases
@@ -669,8 +670,9 @@ fitted         ID 32'h4F454313, and a write to it refused; a write of 8 banks re
                table kept, BANKS reading 4 and neither port closed for a cycle; writes of 0
                and 12 refused with reason 1; 8 banks refused twice against full traffic,
                with every later output held to the unchanged table and seeds; OCC4 to OCC7
-               reading 0; a clean MBIST with records in every bank, ports closed exactly
-               2,573 cycles, every counter 0 and the old orders NOT_FOUND afterwards
+               reading 0; MBIST with records in every bank reading done, not busy, fail
+               and macro 8 (32'h00080600), ports closed exactly 2,573 cycles, every
+               counter 0 and the old orders NOT_FOUND afterwards
 reset_image    BANKS written to 8 and rst_n asserted before the reply, with seeds, session,
                firm, account and a symbol entry written during the reset: the ports open,
                CFG_STATUS reads refusal 4 with a change count of 0, the registers read the
@@ -688,7 +690,7 @@ cases run unchanged on the derivative.
 10.3 Faults, Coverage and Mutants
 ---------------------------------
 
-The derivative's seven faults (tests/faults/b4_*.patch) each fail the bench
+The derivative's nine faults (tests/faults/b4_*.patch) each fail the bench
 as listed below, and oec_top's twelve faults in the units the derivative
 shares are listed in its sign-off configuration too.
 
@@ -703,12 +705,18 @@ b4_reset_image_count_applied     reset_image
 b4_mbist_bank2_skipped           fitted, config (old orders still found)
 b4_mbist_bank3_unchecked         config (no failure in macro 3)
 b4_mbist_symbol_numbers          reset_image (macro 5 reported, 9 expected)
+b4_mbist_symbol_low_number       fitted (macro 4 reported, 8 expected)
+b4_mbist_symbol_low_skipped      fitted (a pass reported, macro 8 expected)
 ===============================  ==================================================
 
 The derivative's bench covers 99.6 % of the lines and 97.4 % of the branches.
-No derivative run puts a stuck cell in the symbol table's low half, so macro
-number 8 is reached only by the MBIST simulation of the checks (Irsina-OEC
-Simulation and Layout Checks, section 14).
+The MBIST register holds the flags and the first failing macro, and no
+failing address, on both parts. The stuck cell's address is set by the run's
+plusargs and printed by the macro model, and the bench checks the flags and
+the macro number. Before the fitted run held a stuck cell, both low-half
+faults passed the bench: the clean MBIST of that run read 32'h00000200 with
+the low half skipped, and no later order of the run used the symbol entry
+written before MBIST.
 
 In the derivative's function runs the main bench catches 29 of 30 mutants
 and 20 of 20 in control logic. The survivor is oec_cfg_sync.sv:98 of

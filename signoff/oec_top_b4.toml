@@ -135,7 +135,8 @@ reason = "flops are swapped to SDFH after the floorplan and stitched after globa
 # -----------------------------------------------------------------------------
 # Each undoes one of the derivative's own rules: the bank count of 4, its ID,
 # the reset image that never waits for a power-up, and MBIST over its six
-# macros with oec_top's numbers. The bench must fail on every one.
+# macros with oec_top's numbers, both symbol table halves included. The bench
+# must fail on every one.
 [[fault]]
 patch = "tests/faults/b4_eight_banks_accepted.patch"
 fails = "bench"
@@ -162,6 +163,14 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/b4_mbist_symbol_numbers.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b4_mbist_symbol_low_number.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/b4_mbist_symbol_low_skipped.patch"
 fails = "bench"
 
 # -----------------------------------------------------------------------------
