@@ -355,19 +355,47 @@ macro-clock-paths:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci checks
+.PHONY: ci ci-8bank ci-b4 checks
 checks: check-sims check-bad-inputs check-ring-pair check-ring-pair-bad
 
 # The function checks and the flow through placement run for the 0.9 GHz
 # part, whose constraints the layout is closed at, and the bench runs at the
 # 0.8 GHz part's period as well. The derivative gets the same checks of its
 # own.
+# The two parts run side by side, each at the counts it has alone: 4
+# sign-off jobs, 4 threads a tool, 8 in layout (16 threads only while both
+# lay out). They share no target and no folder but build/stamps, whose
+# stamps scripts/stamp.sh writes whole.
+CI_LOGS  := build/ci
+CI_JOBS  := SIGNOFF_JOBS=4
+CI_PARTS := ci-8bank ci-b4
+
+# One step of a part, timed: $(call ci_step,MAKE ARGUMENTS)
+ci_step = @start=$$SECONDS; $(MAKE) $(CI_JOBS) $(1); echo "ci: make $(1): $$((SECONDS - start)) s"
+
+ci-8bank:
+	$(call ci_step,GRADE=g900 ci-grade)
+	$(call ci_step,GRADE=g900 check-synth-3.0 check-synth-3.0-bad)
+	$(call ci_step,bench)
+
+ci-b4:
+	$(call ci_step,GRADE=b4 ci-grade)
+
 ci:
-	$(MAKE) GRADE=g900 ci-grade
-	$(MAKE) GRADE=g900 check-synth-3.0 check-synth-3.0-bad
-	$(MAKE) bench
-	$(MAKE) GRADE=b4 ci-grade
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) -j2 -k --no-print-directory $(CI_PARTS:%=%-logged)
 	@echo "ci: every check passed"
+
+# One part in its own log, at -j1 as when run alone. A failed part's log
+# tail is printed.
+.PHONY: $(CI_PARTS:%=%-logged)
+$(CI_PARTS:%=%-logged): %-logged:
+	@echo "ci: $* started, log $(CI_LOGS)/$*.log"
+	@start=$$SECONDS; status=0; \
+	  $(MAKE) -j1 --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1 < /dev/null || status=$$?; \
+	  echo "ci: $* ended with exit status $$status after $$((SECONDS - start)) s"; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "ci: FAIL $*, last lines of $(CI_LOGS)/$*.log:"; tail -n 60 $(CI_LOGS)/$*.log; exit 1; fi
 
 .PHONY: ci-grade
 ci-grade: signoff-function bench-power-modes check-placed check-placed-faults check-floorplan check-bumps check-bumps-bad \

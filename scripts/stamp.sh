@@ -18,7 +18,13 @@ for input in "$@"; do
   fi
 done
 
+# Written beside the stamp and renamed over it, so that the make of another
+# part, which may stamp the same input at the same time, never reads a stamp
+# half written
 digest=$(sha256sum "$@" | sha256sum | cut -d' ' -f1)
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest" ]; then
-  echo "$digest" > "$stamp"
+  written=$stamp.$$.tmp
+  trap 'rm -f "$written"' EXIT
+  echo "$digest" > "$written"
+  mv -f "$written" "$stamp"
 fi

@@ -477,7 +477,9 @@ signed off. Outside CI:
 `make ci` runs the function checks, the placement, floorplan, bump map and
 Vt checks, equivalence and the early sign-off for the 0.9 GHz part, holds
 the 8-bank synthesis netlist to release 3.0's digest, runs the bench at the
-0.8 GHz part's period, and runs the same checks for the derivative.
+0.8 GHz part's period, and runs the same checks for the derivative. The
+two parts run side by side, each with its output in build/ci (ci-8bank.log,
+ci-b4.log); a failed part's log tail is printed.
 
 ## Layout of the repository
 
