@@ -365,7 +365,8 @@ checks: check-sims check-bad-inputs check-ring-pair check-ring-pair-bad
 # The two parts run side by side, each at the counts it has alone: 4
 # sign-off jobs, 4 threads a tool, 8 in layout (16 threads only while both
 # lay out). They share no target and no folder but build/stamps, whose
-# stamps scripts/stamp.sh writes whole.
+# stamps scripts/stamp.sh writes whole. The derivative's pin order is held
+# to the 8-bank final DEF, so it is checked once both parts have ended.
 CI_LOGS  := build/ci
 CI_JOBS  := SIGNOFF_JOBS=4
 CI_PARTS := ci-8bank ci-b4
@@ -384,6 +385,7 @@ ci-b4:
 ci:
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) -j2 -k --no-print-directory $(CI_PARTS:%=%-logged)
+	$(call ci_step,GRADE=b4 check-pin-order check-pin-order-bad)
 	@echo "ci: every check passed"
 
 # One part in its own log, at -j1 as when run alone. A failed part's log

@@ -479,7 +479,8 @@ Vt checks, equivalence and the early sign-off for the 0.9 GHz part, holds
 the 8-bank synthesis netlist to release 3.0's digest, runs the bench at the
 0.8 GHz part's period, and runs the same checks for the derivative. The
 two parts run side by side, each with its output in build/ci (ci-8bank.log,
-ci-b4.log); a failed part's log tail is printed.
+ci-b4.log), and a failed part's log tail is printed. The derivative's pin
+order against the 8-bank final layout is checked last, with its bad inputs.
 
 ## Layout of the repository
 
