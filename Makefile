@@ -329,18 +329,18 @@ crossbar-length: $(FINAL_DIR)/final/$(TOP).def $(OLDER_LAYOUT)/$(OLDER_TOP).def 
 # ----------------------------------------------------------------------------
 # Timing reports on the sign-off parasitics
 # ----------------------------------------------------------------------------
-# One session per corner and mode, with the sign-off run's parasitics and its
-# copies of the flop libraries, after `make signoff`
+# One session per corner and mode, with the sign-off run's parasitics and the
+# libraries that it reads, after `make signoff`
 SIGNOFF_OUT   ?= build/signoff/$(SIGNOFF_NAME)
 TIMING_DIR    ?= $(PART_DIR)/timing
 NLDM_DIR      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 signoff_libs   = $(foreach vt,RVT LVT SLVT,$(NLDM_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                  $(NLDM_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                  $(NLDM_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-                 $(SIGNOFF_OUT)/liberty$(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                 $(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                  $(NLDM_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
                  $(NLDM_DIR)/fakeram_256x128.lib $(NLDM_DIR)/fakeram_256x64.lib
-timing_session = TIMING_NETLIST=$(FINAL_DIR)/final/$(TOP).v TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef \
+timing_session = TIMING_TOP=$(TOP) TIMING_NETLIST=$(FINAL_DIR)/final/$(TOP).v TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef \
                  TIMING_LIBERTY="$(call signoff_libs,$(1))" TIMING_CORNER=$(1) TIMING_MODE=$(2) \
                  TIMING_SDC="$(PERIOD_SDC) constraints/oec_top_$(2).sdc constraints/oec_top_drivers.sdc constraints/oec_top.sdc"
 
@@ -351,6 +351,18 @@ macro-clock-paths:
 	  $(call timing_session,$${corner},func) sta -no_init -no_splash -threads 4 -exit scripts/macro_clock_paths.tcl \
 	    > $(TIMING_DIR)/macro_clock_$$corner.log 2>&1 || { tail -5 $(TIMING_DIR)/macro_clock_$$corner.log; exit 1; }; \
 	  sed -n '/^SRAM clock pins/,$$p' $(TIMING_DIR)/macro_clock_$$corner.log; done
+
+# Earliest and latest clk sinks at SS, each with its tree path, and the SRAM
+# clock taps. SINK_PINS adds the tree paths of other clock pins.
+SINK_PINS ?=
+export SINK_PINS
+.PHONY: clock-sink-paths
+clock-sink-paths:
+	mkdir -p $(TIMING_DIR)
+	$(call timing_session,SS,func) TIMING_DEF=$(FINAL_DIR)/final/$(TOP).def \
+	  sta -no_init -no_splash -threads 4 -exit scripts/clock_sink_paths.tcl \
+	  > $(TIMING_DIR)/clock_sinks_SS.log 2>&1 || { tail -5 $(TIMING_DIR)/clock_sinks_SS.log; exit 1; }
+	sed -n '1,45p' $(TIMING_DIR)/clock_sinks_SS.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration
