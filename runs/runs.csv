@@ -26,3 +26,4 @@ r21,e8b0179,release run of 3.0 from a clean checkout beside the project: full bu
 r22,c658e8f,first build of the 4-bank derivative oec_top_b4 + its sign-off with --record + own checks + tables; 8-bank parts signed off on 3.0's layout in the tree,+74.9 (SS func),0,+13.0 (FF),0,0,6123,40353 placed,derivative development: SIGNOFF OPEN with frozen the only open item (tool: the frozen check cannot read 3.0's DEF under the derivative's top; check-pin-order passes); every own check passes; route stage stopped once on an M2 end-of-line marker (follow-pin via array at the keep-out) before the via trim
 r23,02aecee,release run of 4.0 from a clean checkout beside the project: derivative build + sign-off and release bars + own checks + views + tables + reports + make ci + release-3.0 + rebuilds of 1.1 2.0 2.1,+74.9 (SS func),0,+13.0 (FF),0,0,6123,40353 placed,release 4.0: SIGNOFF OPEN (30 passed; frozen open as a tool row) and release bars SIGNOFF FAIL on frozen alone; every other step passes; layout and figures equal to run r22; .ci/run passed on a clean clone of 319725e in 32 minutes
 r24,3577aa2,frozen item tried again with signoff 1.6d: derivative build + release-3.0 + sign-off with --release + check-pin-order; probe with a start DEF renamed to the derivative's top,+74.9 (SS func),0,+13.0 (FF),0,0,6123,40353 placed,same stop (yosys: Module oec_top_b4 not found) so frozen stays a tool row; release bars SIGNOFF FAIL on frozen alone (30 passed); probe: pin_order 0 changes once the start names oec_top_b4; layout equal to release 4.0
+r25,2dcc4d4,release run of 4.1 from a clean checkout beside the project: derivative build equal to release 4.0 + make GRADE=b4 signoff with the release bars + own checks + scan_shift power + views + tables + make ci + release-3.0; both 8-bank parts signed off again,+74.9 (SS func),0,+13.0 (FF),0,0,6123,40353 placed,release 4.1: SIGNOFF PASS with the release bars (30 passed; no frozen table; 21 faults); pin order check passes and fails on its three bad inputs; 8-bank parts SIGNOFF PASS with 3.0 figures; make ci side by side 17 minutes; layout equal to release 4.0

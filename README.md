@@ -11,13 +11,14 @@ macros. Banks 4 to 7 and their lanes sit in PD_BANKHI, a fenced region along
 the east edge on the switched rail VDD_SW. A derivative, oec_top_b4, fits
 banks 0 to 3 only, with no switched region, in an outline of its own.
 
-The block has five releases. Releases 1.1 to 3.0 take the same place on the
-chip with the same outline, pins and abstract; release 4.0 is the derivative,
-with oec_top's ports in the same order on each edge:
+The block has six releases. Releases 1.1 to 3.0 take the same place on the
+chip with the same outline, pins and abstract; releases 4.0 and 4.1 are the
+derivative, with oec_top's ports in the same order on each edge:
 
 | Release | Part | Revision | Made as | Release commit | Run |
 |---|---|---|---|---|---|
-| 4.0 | oec_top_b4, 4 banks, 0.8 GHz | 3 | full build at 1.25 ns, own outline | 02aecee | r22, r23 |
+| 4.1 | oec_top_b4, 4 banks, 0.8 GHz | 3 | release 4.0's layout, signed off with a changed configuration and bench | 2dcc4d4 | r22, r25 |
+| 4.0 | oec_top_b4, 4 banks, 0.8 GHz | 3 | full build at 1.25 ns, own outline (not signed off) | 02aecee | r22, r23 |
 | 3.0 | 0.9 GHz and 0.8 GHz, one layout | 3 | full build at 1.111 ns | e8b0179 | r20, r21 |
 | 2.1 | 0.9 GHz | 3 | metal-only ECO on 2.0's spare cells | e1b7fdb | r18, r19 |
 | 2.0 | 0.9 GHz | 2 | full build at 1.111 ns | bf88612 | r15 |
@@ -28,15 +29,15 @@ applied release 2.1's patches to the sources of revision 2; the result equals
 2.1's revision 3 copies byte for byte. rtl/b4/ holds the derivative's own top,
 package and units, and one testbench in tb/ drives either part. This tree
 builds two layouts: release 3.0 in build/g900, equal to its release digests,
-and release 4.0 in build/b4. Releases 1.1, 2.0 and 2.1 stay products and are
+and releases 4.0 and 4.1, one layout, in build/b4. Releases 1.1, 2.0 and 2.1 stay products and are
 rebuilt from their release commits (below). The figures below are those of
-release 4.0 (runs r22 and r23) and release 3.0 (runs r20 and r21), each
+release 4.1 (runs r22 and r25) and release 3.0 (runs r20 and r21), each
 part's from its own runs.
 
 ![oec_top, release 3.0, final layout of run r20](doc/images/oec_top_3_0_final.png)
-![oec_top_b4, release 4.0, final layout of run r22](doc/images/oec_top_b4_4_0_final.png)
+![oec_top_b4, releases 4.0 and 4.1, final layout of run r22](doc/images/oec_top_b4_4_0_final.png)
 
-## Release 4.0, the 4-bank derivative oec_top_b4
+## Releases 4.1 and 4.0, the 4-bank derivative oec_top_b4
 
 oec_top_b4 is revision 3 with banks 0 to 3 fitted and no switched region,
 for products that run fewer sessions and carry oec_top with VDD_SW off
@@ -75,50 +76,70 @@ run. `signoff run signoff/oec_top_b4.toml --release` gives the release
 bars. `make release-4.0` checks a build against releases/release-4.0.sha256,
 the digests of run r23.
 
-Release 4.0 is commit 02aecee. Its release run r23
-(runs/r23_release_4_0.rst) ran every step from a clean checkout beside the
-project with an empty build folder: the derivative's build, its sign-off
-with the lock check applied and its release bars, every own check, views and
-check-views, tables and reports, `make ci`, `make release-3.0` and the
-rebuilds of 1.1, 2.0 and 2.1 equal to their digests. Its layout and every
-figure equal those of the development run r22 (runs/r22_b4_build.rst), whose
-record holds the fixes, the classes and the comparison with 3.0. `.ci/run`
-passed on a clean clone of 319725e with an empty HOME in 32 minutes. Later
-commits change only the tool notes, the release digests, doc/, runs/ and
+### Release 4.1, signed off
+
+Release 4.1 is commit 2dcc4d4, and the derivative is signed off: SIGNOFF
+PASS with its release bars and the lock check applied (30 checks passed;
+frozen, antenna, rebuilt and levels not applicable). Its layout and views
+are those of release 4.0, since the build equals release 4.0's digests
+(`make release-4.0`), so no second copy of the digests is kept. What changed
+is the sign-off configuration and the bench:
+
+* the configuration has no [frozen] table and signoff/pending no row. That
+  check compares a fix or an ECO with its own start, and the derivative is a
+  new design with none. Pin order against release 3.0's final DEF is a
+  target of the plan that the command does not measure, and `make GRADE=b4
+  check-pin-order` holds it, with three bad inputs that must fail (two
+  swapped pins, a missing and an unreadable reference), in `make GRADE=b4
+  signoff`, in CI and in the release run (Irsina-OEC Simulation and Layout
+  Checks, section 14.3)
+* the derivative's fitted run holds a stuck cell in the symbol table's low
+  half, and MBIST must read done, not busy, fail and macro 8
+  (32'h00080600). Two new planted faults, macro 8 numbered 4 and macro 8
+  left out of MBIST, fail it (21 faults in all); both passed the bench
+  before (Irsina-OEC Verification, section 10)
+* CI runs the checks of the two parts side by side
+
+Its release run r25 (runs/r25_release_4_1.rst) ran from a clean checkout of
+2dcc4d4 beside the project with an empty build folder: the derivative's
+build equal to release 4.0's digests, `make GRADE=b4 signoff` with the
+release bars (SIGNOFF PASS), every own check of the derivative with its bad
+input, the scan_shift power run, views and check-views, tables, `make ci`
+and `make release-3.0`, and both 8-bank parts gave SIGNOFF PASS again on
+release 3.0's layout in the tree. Every figure equals run r22's. The same
+record analyses the derivative's clock skew (33.0 ps against 3.0's 23.8 ps):
+the SRAM clock taps of banks 0 and 1 load one branch net, whose fourth-level
+buffer then arrives late, and the fix for a later layout is in the tap
+stage of the clock tree. Later commits change only the clock sink report
+and its make target, the timing sessions of the reports, doc/, runs/ and
 this file, which neither the layout nor the sign-off reads.
 
-Not signed off: the sign-off gives SIGNOFF OPEN for oec_top_b4, with one
-item open, and the release bars SIGNOFF FAIL on that item alone (30 checks
-passed), since a release takes no pending row. Its [frozen] table holds
-pin_order against release 3.0's final DEF, and the command reads that DEF
-with the derivative's top name and stops before comparing any pin (a
-'tool:' row in signoff/pending). The project's own check `make GRADE=b4
-check-pin-order` stands in and passes. Every other check of the command
-passes, with the lock check applied. Run r24 tried the item again with
-signoff 1.6d on the same layout: the same stop, and the same 30 passed
-(runs/r24_frozen_retry.rst). A probe start whose DESIGN statement alone
-names oec_top_b4 gave the command's pin_order 0 changes, in line with the
-project's pin check; that copy is not release 3.0's DEF and is not used.
+Release 4.0 is commit 02aecee (runs r22 and r23). It was not signed off,
+because its configuration held pin order in a [frozen] table against
+release 3.0's DEF, where the command stopped on the other top name (runs
+r23 and r24). Its layout is release 4.1's.
 
-Closed for 4.0 at run r22: every check of the command but frozen, with
+Closed for 4.1 at runs r22 and r25: SIGNOFF PASS with the release bars, with
 setup +74.9 ps at SS and hold +13.0 ps at FF, 41.6 mW in func and 20.9 mW in
 scan_shift with a worst drop of 1.20 % (VDD); every own check of the
 derivative with its bad input (reset four-state with a refused request for
 8 banks, MBIST over six macros, scan flush of eight chains, skew, floorplan
 and keep-out, pin order, bump map, spares, Vt share, equivalence, ring
-pair); 19 planted faults caught; 29 of 30 mutants and 20 of 20 in control
-logic caught by the main bench; both 8-bank parts signed off again on 3.0's
-layout in the tree.
+pair); 21 planted faults caught; 29 of 30 mutants and 20 of 20 in control
+logic caught by the main bench, with 99.8 % of lines and 98.0 % of branches
+covered; both 8-bank parts signed off again on 3.0's layout in the tree.
 
-Open for 4.0, with their reasons:
+Open for 4.1, with their reasons:
 
-* the frozen item above, a fault of the command
 * the mutant at oec_cfg_sync.sv:98, which no port can show (Irsina-OEC
   Verification, section 7)
-* typical-only macro views, so macro paths, power and IR are estimates; DRC
-  on 54 of the die's 270 windows a draw
-* no derivative run puts a stuck cell in the symbol table's low half; the
-  MBIST simulation of the checks reports macro 8
+* typical-only macro views, so macro paths, power and IR are estimates
+* DRC runs on 54 of the die's 270 windows a draw
+* the MBIST register has no failing address field on either part, so the
+  stuck cell's address is set by the run and printed by the macro model,
+  and only the flags and the macro number are checked
+* clock skew 33.0 ps and port skew 19.4 ps, within their limits but above
+  3.0's, for the cause above; the fix is left for a later layout
 
 ## Release 3.0, revision 3 in a full build, both parts
 
@@ -406,9 +427,10 @@ Open for 1.1, with their reasons:
 
 ## Targets and results
 
-The figures of release 4.0 come from run r22, the development sign-off of
-the derivative, and its release run r23 on commit 02aecee; run r24 on
-commit 3577aa2 gave the same sign-off figures with signoff 1.6d. The figures of
+The figures of releases 4.0 and 4.1 come from run r22, the development
+sign-off of the derivative, and the release run r25 of 4.1 on commit 2dcc4d4
+gave every one of them again with signoff 1.6d, with its bench's coverage
+and faults (runs r23 on 02aecee and r24 on 3577aa2 gave them too). The figures of
 release 3.0 come from run r20, the development sign-off of
 both parts on commit 644918b, and the release run r21 on commit e8b0179 gave
 every one of them again. The figures of release 2.1 come from run r18 (release commit 5d422ce, whose
@@ -418,7 +440,7 @@ run r15 on commit bf88612 (the release run; its layout equals that of the
 development build r14), those of release 1.1 from run r12 on commit
 e6d73d9. Figures that rest on the typical-only macro views are estimates.
 
-| Target | Specification | Release 4.0, oec_top_b4 (runs r22, r23) | Release 3.0, 0.9 GHz (runs r20, r21) | Release 3.0, 0.8 GHz (runs r20, r21) | Release 1.1 (run r12) | Release 2.0 (run r15) | Release 2.1 (runs r18, r19) | 
+| Target | Specification | Release 4.1 and 4.0, oec_top_b4 (runs r22, r25) | Release 3.0, 0.9 GHz (runs r20, r21) | Release 3.0, 0.8 GHz (runs r20, r21) | Release 1.1 (run r12) | Release 2.0 (run r15) | Release 2.1 (runs r18, r19) | 
 |---|---| --- | --- | --- |---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.25 ns (1.1, 3.0 at 0.8 GHz, 4.0), 1.111 ns (2.0, 2.1, 3.0 at 0.9 GHz); 30 ps setup uncertainty, 5 % OCV, 10 % on macros | setup slack +74.9 ps (func), +960.4 ps in scan_shift | setup slack +15.6 ps (func), +16.1 ps (func_off), +860.9 ps in scan_shift | setup slack +154.6 ps (func), +155.1 ps (func_off), +999.9 ps in scan_shift | setup slack +30.4 ps (func and func_off), +944.4 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift; worst through the ECO spares +53.9 ps | 
 | Ring clock | 10 ns, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | 
@@ -438,7 +460,7 @@ e6d73d9. Figures that rest on the typical-only macro views are estimates.
 | Leakage, TT, every mode | - | 0.78 mW | 1.33 mW; func_off with PD_BANKHI off 0.81 mW | as 0.9 GHz | 1.30 mW | 1.32 mW | 1.32 mW; func_off with PD_BANKHI off 0.81 mW | 
 | Isolation, region off | no unknown on always-on nets or ports | no object: no switched region | pass, RTL and final netlist, region from the UPF; domain check pass | as 0.9 GHz | pass, RTL and final netlist | pass, RTL and final netlist | pass, RTL and final netlist | 
 | Scan | eight chains, shift at 100 MHz | all eight flushed, all always-on | all eight flushed; spare flops on no chain | as 0.9 GHz | all eight flushed, chains of 1.0 | all eight flushed; spare flops on no chain | all eight flushed, chains of 2.0 | 
-| MBIST | all ten macros | six macros, pass | pass | pass | pass | pass | pass | 
+| MBIST | all ten macros | six macros, pass; a stuck cell in bank 3 and in each symbol table half reported as macro 3, 8 and 9 | pass | pass | pass | pass | pass | 
 | DRC, LVS | no class beyond a stock block's | pass, pass; router rule check 0 | pass, pass; router rule check 0 | pass, pass | pass, pass; 1 rule-check marker left by the router | pass, pass; router rule check 0 | pass, pass; router rule check 0 | 
 | Spare cells | about 1 % of instances (2.0) | 406 spares and 29 ties in 29 groups | 532 spares and 38 ties in 38 groups, OR2 and AO21 added | as 0.9 GHz | none | 456 spares and 38 ties (1.1 %) | 4 used (2 AO22, INV, AOI21), 452 left | 
 | Window depth | 6 to 12, nearest 50,000 instances | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | 
@@ -471,6 +493,7 @@ signed off. Outside CI:
 | `signoff run signoff/oec_top_b4.toml --release --out build/signoff/release_b4` | the derivative's release bars |
 | `make GRADE=b4 views check-views`, `make GRADE=b4 tables RUN=name` | the derivative's views, checked, and its tables |
 | `make GRADE=b4 path-classes crossbar-length tready-tree` | the derivative's endpoints by class, crossbar wire length and the fan-out of tx_tready, each beside release 3.0 |
+| `make GRADE=b4 clock-sink-paths` | the earliest and latest clk sinks at SS with their tree paths and the SRAM clock taps, after the sign-off (without GRADE: release 3.0's) |
 | `make release-4.0` | the derivative's layout against the digests of release 4.0 |
 | `make model` | the Murphi models |
 
