@@ -250,7 +250,11 @@ The 8-bank part sets the time. Its function sign-off run (lock, design,
 bench, coverage and mutants) takes about 580 s of it, and the early sign-off
 about 200 s.
 
-CI_CLEAN_CLONE
+``.ci/run`` passed on a clean clone of 1e9e6d6, the commit that records
+this run, with an empty HOME and nothing else running, in 18 minutes
+(1087 s, package installation included): the 8-bank part 0.9 GHz checks
+938 s, digest 1 s and bench 137 s, the derivative's part 521 s beside
+them, and the pin order 5 s. That meets the aim of about 20 minutes.
 
 6 Not Checked
 =============

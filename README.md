@@ -98,7 +98,8 @@ is the sign-off configuration and the bench:
   (32'h00080600). Two new planted faults, macro 8 numbered 4 and macro 8
   left out of MBIST, fail it (21 faults in all); both passed the bench
   before (Irsina-OEC Verification, section 10)
-* CI runs the checks of the two parts side by side
+* CI runs the checks of the two parts side by side: `.ci/run` passed on a
+  clean clone of 1e9e6d6 with an empty HOME in 18 minutes (33 before)
 
 Its release run r25 (runs/r25_release_4_1.rst) ran from a clean checkout of
 2dcc4d4 beside the project with an empty build folder: the derivative's
@@ -106,7 +107,8 @@ build equal to release 4.0's digests, `make GRADE=b4 signoff` with the
 release bars (SIGNOFF PASS), every own check of the derivative with its bad
 input, the scan_shift power run, views and check-views, tables, `make ci`
 and `make release-3.0`, and both 8-bank parts gave SIGNOFF PASS again on
-release 3.0's layout in the tree. Every figure equals run r22's. The same
+release 3.0's layout in the tree. Every layout and timing, power and IR
+figure equals run r22's, and the bench's coverage rose. The same
 record analyses the derivative's clock skew (33.0 ps against 3.0's 23.8 ps):
 the SRAM clock taps of banks 0 and 1 load one branch net, whose fourth-level
 buffer then arrives late, and the fix for a later layout is in the tap
