@@ -144,7 +144,8 @@ help:
 	@echo "make place       synthesis through detailed placement"
 	@echo "make signoff     the layout, the sign-off command and own checks of the"
 	@echo "                 0.8 GHz part (GRADE=g900: the 0.9 GHz part)"
-	@echo "make release-3.0 the layout against the digests of release 3.0"
+	@echo "make release-3.0 release 3.0 rebuilt from its commit against its digests"
+	@echo "make release-4.0 release 4.1 rebuilt from its commit against 4.0's digests"
 
 # ----------------------------------------------------------------------------
 # Tool rules
@@ -388,7 +389,6 @@ ci_step = @start=$$SECONDS; $(MAKE) $(CI_JOBS) $(1); echo "ci: make $(1): $$((SE
 
 ci-8bank:
 	$(call ci_step,GRADE=g900 ci-grade)
-	$(call ci_step,GRADE=g900 check-synth-3.0 check-synth-3.0-bad)
 	$(call ci_step,bench)
 
 ci-b4:

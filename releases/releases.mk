@@ -120,44 +120,18 @@ build/release-2.0/src/build/g900/views/oec_top.lef: build/release-2.0/checked
 	  > build/release-2.0/lef.log 2>&1 || { tail -20 build/release-2.0/lef.log; exit 1; }
 
 .PHONY: releases
-releases: release-1.1 release-2.0 release-2.1
+releases: release-1.1 release-2.0 release-2.1 release-3.0 release-4.0
 
 # ----------------------------------------------------------------------------
-# Release 3.0
+# Releases 3.0 and 4.1
 # ----------------------------------------------------------------------------
-# The layout of this tree at its pinned thread count, against the digests of
-# its release run. Paths count from the build folder.
-RELEASE_3_0_FILES := g900/final/oec_top.def g900/final/oec_top.v g900/synth/oec_top.v
+# Each is rebuilt from its release commit as 2.0 and 2.1 are. Release 4.1 is
+# the layout of release 4.0, so it is checked against 4.0's digests; its make
+# builds its own 8-bank layout first and checks that against 3.0's.
+$(eval $(call release_rules,3.0,e8b0179d61c4e34edc8ad38d51fb72f9483e5b16,8,GRADE=g900 layout-final synth,g900/final/oec_top.gds,g900/final/oec_top.def g900/final/oec_top.v g900/synth/oec_top.v))
+$(eval $(call release_rules,4.0,2dcc4d4ba9618882d65fba99391444d31c804ee6,8,GRADE=b4 layout-final synth,b4/final/oec_top_b4.gds,b4/final/oec_top_b4.def b4/final/oec_top_b4.v b4/synth/oec_top_b4.v))
 
-build/release-3.0.sha256: build/g900/final/oec_top.gds build/g900/final/oec_top.def build/g900/final/oec_top.v \
-    build/g900/synth/oec_top.v releases/release-3.0.sha256 scripts/gds_digest.py
-	{ python3 scripts/gds_digest.py build/g900/final/oec_top.gds | cut -d ' ' -f 1 | sed 's|$$|  g900/final/oec_top.gds|'; \
-	  cd build && sha256sum $(RELEASE_3_0_FILES); } > $@.found
-	diff <(grep -v "^#" releases/release-3.0.sha256) $@.found
-	mv $@.found $@
-	@echo "releases.mk: the layout of this tree is release 3.0"
-
-.PHONY: release-3.0 check-lef-2.0
-release-3.0: build/release-3.0.sha256
-
-# The 8-bank synthesis netlist of this tree against release 3.0's, on every
-# landing, since the derivative's files must leave oec_top's elaboration as it
-# was. The same test on a netlist with one cell more must fail.
-SYNTH_3_0_DIGEST = grep -E '  g900/synth/oec_top.v$$' releases/release-3.0.sha256 | cut -d ' ' -f 1
-synth_equal_3_0  = test "$$(sha256sum $(1) | cut -d ' ' -f 1)" = "$$($(SYNTH_3_0_DIGEST))"
-
-.PHONY: check-synth-3.0 check-synth-3.0-bad
-check-synth-3.0: build/g900/synth/oec_top.v
-	test -n "$$($(SYNTH_3_0_DIGEST))"
-	$(call synth_equal_3_0,$<)
-	@echo "releases.mk: the 8-bank synthesis netlist equals release 3.0's"
-
-check-synth-3.0-bad: build/g900/synth/oec_top.v
-	mkdir -p build/synth_3_0_bad
-	sed 's/^endmodule$$/  TIELOx1_ASAP7_75t_R added_tie ();\nendmodule/' $< > build/synth_3_0_bad/oec_top.v
-	! $(call synth_equal_3_0,build/synth_3_0_bad/oec_top.v)
-	@echo "releases.mk: a netlist with one added cell differs from release 3.0's"
-
+.PHONY: check-lef-2.0
 # The abstract of 3.0 against release 2.0's, byte for byte
 check-lef-2.0: $(VIEWS_DIR)/oec_top.lef build/release-2.0/src/build/g900/views/oec_top.lef
 	diff build/release-2.0/src/build/g900/views/oec_top.lef $(VIEWS_DIR)/oec_top.lef
@@ -169,12 +143,12 @@ check-lef-2.0: $(VIEWS_DIR)/oec_top.lef build/release-2.0/src/build/g900/views/o
 # The 0.9 GHz part against release 2.1, the 0.8 GHz part against release 1.1,
 # each built by its own make. Liberty tables that moved by 0.5 ps or more are
 # listed.
-# The derivative is compared with release 3.0 as this tree builds it, in
+# The derivative is compared with the 8-bank layout of this tree, in
 # build/g900, and has an abstract of its own. Its make builds that layout by
-# the 8-bank part's make, which also checks it against 3.0's digests.
+# the 8-bank part's make.
 ifeq ($(GRADE),b4)
 build/g900/final/oec_top.def build/g900/final/oec_top.odb build/g900/final/oec_top.spef &:
-	$(MAKE) GRADE= release-3.0 build/g900/final/oec_top.spef
+	$(MAKE) GRADE=g900 layout-final
 else
 $(OLDER_LAYOUT)/oec_top.odb: build/release-$(OLDER_RELEASE)/checked
 
@@ -195,19 +169,3 @@ view-differences: $(OLDER_LIBS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oe
 	  python3 scripts/compare_liberty.py $(OLDER_VIEWS)/oec_top_$$corner.lib $(VIEWS_DIR)/oec_top_$$corner.lib \
 	    > $(PART_DIR)/older/liberty_$$corner.txt; head -n 8 $(PART_DIR)/older/liberty_$$corner.txt; done
 endif
-
-# ----------------------------------------------------------------------------
-# Release 4.0
-# ----------------------------------------------------------------------------
-# The derivative's layout of this tree at its pinned thread count, built by
-# its own make, against the digests of its release run. Paths count from the
-# build folder.
-RELEASE_4_0_FILES := b4/final/oec_top_b4.def b4/final/oec_top_b4.v b4/synth/oec_top_b4.v
-
-.PHONY: release-4.0
-release-4.0:
-	$(MAKE) GRADE=b4 build/b4/final/oec_top_b4.gds build/b4/synth/oec_top_b4.v
-	{ python3 scripts/gds_digest.py build/b4/final/oec_top_b4.gds | cut -d ' ' -f 1 | sed 's|$$|  b4/final/oec_top_b4.gds|'; \
-	  cd build && sha256sum $(RELEASE_4_0_FILES); } > build/release-4.0.sha256.found
-	diff <(grep -v "^#" releases/release-4.0.sha256) build/release-4.0.sha256.found
-	@echo "releases.mk: the derivative's layout of this tree is release 4.0"

@@ -35,7 +35,6 @@ module oec_tx_build
   logic [127:0]        cancel_beat1;
   logic [127:0]        replace_beat1;
   logic [127:0]        replace_beat2;
-  logic                built_first;
   logic [2:0]          built_last;
   logic [2:0]          built_half;
   logic [2:0][127:0]   built_beat;
@@ -53,9 +52,7 @@ module oec_tx_build
   assign replace_beat1 = {config_applied.account, 7'd0, result.side, result.qty, result.price};
   assign replace_beat2 = {64'd0, result.sym, result.record_leaves, result.record_price};
 
-  // Flags are kept per beat and shift with the data. A CANCEL leaves its
-  // third beat unused.
-  assign built_first   = 1'b1;
+  // Flags are kept per beat. A CANCEL leaves its third beat unused.
   assign built_last    = is_cancel ? 3'b010 : 3'b100;
   assign built_half    = is_replace ? 3'b100 : 3'b000;
   assign built_beat[0] = header_beat;
@@ -72,109 +69,127 @@ module oec_tx_build
   end
 
   // --------------------------------------------------------------------------
-  // FIFO of three messages, head beat on the port
+  // Message store
   // --------------------------------------------------------------------------
-  logic [2:0]               slot_valid;
-  logic [2:0]               slot_first;
-  logic [2:0][2:0]          slot_last;
-  logic [2:0][2:0]          slot_half;
-  logic [2:0][2:0][127:0]   slot_beat;
-  logic [2:0]               next_valid;
-  logic [2:0]               next_first;
-  logic [2:0][2:0]          next_last;
-  logic [2:0][2:0]          next_half;
-  logic [2:0][2:0][127:0]   next_beat;
-  logic [3:0]               valid_above;
-  logic [3:0]               valid_below;
-  logic [3:0]               first_above;
-  logic [3:0][2:0]          last_above;
-  logic [3:0][2:0]          half_above;
-  logic [3:0][2:0][127:0]   beat_above;
-  logic [2:0]               load;
+  // Three entries written at a pointer and never shifted. The head entry
+  // stays in place until its last beat leaves the port.
+  logic [1:0]               write_entry;
+  logic [1:0]               read_entry;
+  logic [2:0][2:0]          store_last;
+  logic [2:0][2:0]          store_half;
+  logic [2:0][2:0][127:0]   store_beat;
+
+  function automatic logic [1:0] entry_after(input logic [1:0] entry);
+    return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 3; entry++) begin
+      if (push && write_entry == 2'(entry)) begin
+        store_last[entry] <= built_last;
+        store_half[entry] <= built_half;
+        store_beat[entry] <= built_beat;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat register on the port
+  // --------------------------------------------------------------------------
+  logic                     port_valid;
+  logic                     port_first;
+  logic                     port_last;
+  logic                     port_half;
+  logic [127:0]             port_data;
+  logic [1:0]               follow_entry;
+  logic [1:0]               follow_beat;
   logic                     handshake;
   logic                     pop;
-  logic                     step;
+  logic                     stored_behind;
+  logic                     from_store;
+  logic                     port_enable;
+  logic                     port_load;
+  logic                     stored_last;
+  logic                     stored_half;
+  logic [127:0]             stored_data;
+  logic [1:0]               loaded_entry;
+  logic [1:0]               loaded_beat;
+  logic                     loaded_last;
 
-  assign handshake    = tx_tvalid & tx_tready;
-  assign pop          = handshake & tx_tlast;
-  assign step         = handshake & ~tx_tlast;
+  assign handshake    = port_valid & tx_tready;
+  assign pop          = handshake & port_last;
   assign message_sent = pop;
 
-  // Slot i takes slot i+1 on a pop, and the new message goes to the first
-  // free slot, one lower on a pop
-  assign valid_above = {1'b0, slot_valid};
-  assign valid_below = {slot_valid, 1'b1};
-  assign first_above = {1'b0, slot_first};
-  assign last_above  = {3'd0, slot_last};
-  assign half_above  = {3'd0, slot_half};
-  assign beat_above  = {384'd0, slot_beat};
+  // The next beat is chosen from registers alone, so that tx_tready only
+  // enables the beat register and the read pointer. A push goes straight to
+  // the port when the port is empty, or when its last beat is out with
+  // nothing stored behind it.
+  assign stored_behind = (write_entry != entry_after(read_entry));
+  assign from_store    = port_valid & (~port_last | stored_behind);
+  assign port_enable   = tx_tready | ~port_valid;
+  assign port_load     = port_enable & (from_store | push);
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      if (pop) begin
-        load[i] = push & slot_valid[i] & ~valid_above[i+1];
-      end else begin
-        load[i] = push & ~slot_valid[i] & valid_below[i];
-      end
-    end
-  end
+  assign stored_last = store_last[follow_entry][follow_beat];
+  assign stored_half = store_half[follow_entry][follow_beat];
+  assign stored_data = store_beat[follow_entry][follow_beat];
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      next_valid[i] = slot_valid[i];
-      next_first[i] = slot_first[i];
-      next_last[i]  = slot_last[i];
-      next_half[i]  = slot_half[i];
-      next_beat[i]  = slot_beat[i];
-      if (pop && valid_above[i+1]) begin
-        next_valid[i] = 1'b1;
-        next_first[i] = first_above[i+1];
-        next_last[i]  = last_above[i+1];
-        next_half[i]  = half_above[i+1];
-        next_beat[i]  = beat_above[i+1];
-      end else if (load[i]) begin
-        next_valid[i] = 1'b1;
-        next_first[i] = built_first;
-        next_last[i]  = built_last;
-        next_half[i]  = built_half;
-        next_beat[i]  = built_beat;
-      end else if (pop) begin
-        next_valid[i] = 1'b0;
-      end else if (step && i == 0) begin
-        next_first[i]   = 1'b0;
-        next_last[i]    = {1'b0, slot_last[i][2:1]};
-        next_half[i]    = {1'b0, slot_half[i][2:1]};
-        next_beat[i][0] = slot_beat[i][1];
-        next_beat[i][1] = slot_beat[i][2];
-      end
-    end
-  end
+  assign loaded_entry = from_store ? follow_entry : write_entry;
+  assign loaded_beat  = from_store ? follow_beat : 2'd0;
+  assign loaded_last  = from_store ? stored_last : built_last[0];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      slot_valid <= '0;
-      slot_first <= '0;
-      slot_last  <= '0;
-      slot_half  <= '0;
+      port_valid   <= 1'b0;
+      port_first   <= 1'b0;
+      port_last    <= 1'b0;
+      port_half    <= 1'b0;
+      follow_entry <= 2'd0;
+      follow_beat  <= 2'd0;
     end else begin
-      slot_valid <= next_valid;
-      slot_first <= next_first;
-      slot_last  <= next_last;
-      slot_half  <= next_half;
+      if (port_enable) begin
+        port_valid <= from_store | push;
+      end
+      if (port_load) begin
+        port_first   <= (loaded_beat == 2'd0);
+        port_last    <= loaded_last;
+        port_half    <= from_store ? stored_half : built_half[0];
+        follow_entry <= loaded_last ? entry_after(loaded_entry) : loaded_entry;
+        follow_beat  <= loaded_last ? 2'd0 : loaded_beat + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_beat <= next_beat;
+    if (port_load) begin
+      port_data <= from_store ? stored_data : built_beat[0];
+    end
   end
 
-  assign tx_tvalid = slot_valid[0];
-  assign tx_tuser  = slot_first[0];
-  assign tx_tlast  = slot_last[0][0];
-  assign tx_tkeep  = {{8{~slot_half[0][0]}}, 8'hFF};
-  assign tx_tdata  = slot_beat[0][0];
+  // --------------------------------------------------------------------------
+  // Pointers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_entry <= 2'd0;
+      read_entry  <= 2'd0;
+    end else begin
+      if (push) begin
+        write_entry <= entry_after(write_entry);
+      end
+      if (pop) begin
+        read_entry <= entry_after(read_entry);
+      end
+    end
+  end
+
+  assign tx_tvalid = port_valid;
+  assign tx_tuser  = port_first;
+  assign tx_tlast  = port_last;
+  assign tx_tkeep  = {{8{~port_half}}, 8'hFF};
+  assign tx_tdata  = port_data;
 
   // Issue holds one credit per message, so a push never meets a full FIFO
-  no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && !pop && slot_valid[2]));
+  no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(push && !pop && port_valid && write_entry == read_entry));
 
 endmodule

@@ -1,4 +1,4 @@
 # ============================================================================
-# tx_tuser_unreset.sed  oec_tx_build with slot_first left out of reset
+# tx_tuser_unreset.sed  oec_tx_build with port_first left out of reset
 # ============================================================================
-/^      slot_first <= '0;$/d
+/^      port_first   <= 1'b0;$/d
