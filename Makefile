@@ -156,6 +156,7 @@ include tools/checks.mk
 include upf/upf.mk
 include model/model.mk
 include tools/sim.mk
+include tools/tx_fifo.mk
 include tools/scan.mk
 include tools/skew.mk
 include tb/bench.mk
