@@ -390,6 +390,7 @@ ci_step = @start=$$SECONDS; $(MAKE) $(CI_JOBS) $(1); echo "ci: make $(1): $$((SE
 
 ci-8bank:
 	$(call ci_step,GRADE=g900 ci-grade)
+	$(call ci_step,tx-fifo-bench tx-fifo-bench-bad)
 	$(call ci_step,bench)
 
 ci-b4:

@@ -197,8 +197,9 @@ to 12, and section 11 records how it was set. The window obeys these rules.
 6. An operation issues only with a credit for its output. An action takes one TX
    credit and one completion credit and returns the unused one in modify. A
    report takes one completion credit. The TX buffer holds 3 messages (9 beats)
-   and the completion buffer 4 completions. The head of each buffer is the
-   output register, so an empty buffer adds no latency.
+   and the completion buffer 4 completions. Each buffer drives its port from
+   an output register that a push into an empty buffer loads directly, so an
+   empty buffer adds no latency (section 5.6).
 
 Rule 4 differs from a first form of the plan, in which an entry retired as soon
 as a younger entry for its word had passed merge. A partial fill of order X in
@@ -227,6 +228,57 @@ arrived is not part of the drain. Its order ID is kept, and its hash is
 recomputed every cycle from the held ID, so it issues with the new settings.
 The occupancy counters are checked before the drain and again after it, with
 intake still stopped, and the change is refused if they no longer allow it.
+
+5.6 TX buffer
+-------------
+
+The TX buffer stores three messages in three entries of three beats, with a
+last and a half-word flag per beat. A push writes the whole message into the
+entry at the write pointer, and the message stays there until its last beat
+is accepted. Entries are never shifted. The port is driven by a beat register
+(tdata, tvalid, tlast, tkeep, tuser), and tx_tready enables only that register
+and the read pointer, so its load stays near 140 flops however full the store
+is.
+
+The beat register is loaded whenever tvalid is low or tready is high. Its next
+value is chosen by registered state alone, as the following table shows.
+
+=====================================================  ==========================================
+Beat on the port                                       Next beat
+=====================================================  ==========================================
+not the last of its message                            the message's next beat, from the store
+last, a message stored behind it                       that message's first beat, from the store
+last or none, nothing stored behind, push this cycle   the pushed message's first beat, directly
+last or none, nothing stored behind, no push           none: tvalid falls, the data are held
+=====================================================  ==========================================
+
+The third row covers both cases in which the shifting FIFO of release 3.0
+loaded its head slot in the cycle of the push: an empty buffer, and a head
+whose last beat leaves while nothing is stored behind it. A message loaded
+this way is written to the store as well, which supplies its later beats. The
+store address of the beat after the port's is kept in registers, updated with
+each load, so the select into the beat register depends on no input of the
+cycle but the push. The port therefore behaves exactly as in release 3.0 for
+any pattern of tx_tready.
+
+The registers are listed below.
+
+=============  =====  =================================================
+Register       Bits   Content
+=============  =====  =================================================
+store_beat     1152   three entries of three 128-bit beats
+store_last     9      last beat flag of each stored beat
+store_half     9      upper half-word empty (tkeep 16'h00FF) per beat
+write_entry    2      entry of the next push, 0 to 2
+read_entry     2      entry of the message on the port, 0 to 2
+follow_entry   2      entry of the beat after the port's
+follow_beat    2      beat of the beat after the port's
+port_data      128    tdata
+port_valid     1      tvalid, reset to 0
+port_first     1      tuser, reset to 0
+port_last      1      tlast, reset to 0
+port_half      1      tkeep 16'h00FF when set, reset to 0
+=============  =====  =================================================
 
 6 Memories
 ==========

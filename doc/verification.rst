@@ -735,3 +735,67 @@ that the second image carries. On the mutant the run fails:
 
   BENCH ERROR at cycle 28602: writes of FIRM and SESSION across a ring reset: CFG_STATUS 00020004, expected 3 changes applied
 
+11 TX Buffer of Release 5.0
+===========================
+
+11.1 Unit testbench
+-------------------
+
+The TX buffer of release 5.0 (specification section 5.6) has a testbench of
+its own, oec_tx_fifo_tb in tests/tx_fifo. It places oec_tx_build beside
+release 3.0's unit, which is taken from the release commit at build time and
+renamed, drives both with the same inputs and looks only at their ports.
+Messages of random type and fields are pushed every third cycle or after
+random gaps, and only while one of the three credits is free. A credit is
+returned when its message's last beat is handshaken. tx_tready is held high
+(full rate), random per cycle, or low for bursts of 10 to 120 cycles.
+Directed rounds cover a push into an empty unit, a push in the cycle the last
+beat leaves with nothing or one message behind, a push while the last beat
+is stalled, three messages held, and a reset during traffic.
+
+Every handshake is checked against a queue of expected messages (data of the
+kept bytes, tkeep, tlast, tuser). Every output, and each message's first-beat
+cycle, must equal release 3.0's, and a stalled beat must stay unchanged. At
+the end the messages pushed must equal those sent plus those dropped by
+reset. Each seed runs about 4,300 messages in about 31,000 cycles and must
+reach a minimum count of each corner case. ``make tx-fifo-bench`` runs four
+seeds in about a second, and ``make tx-fifo-bench-bad`` passes only when each
+of three altered units fails the check named for it: a bypass that is one
+cycle late (first-beat cycle), tlast from the wrong beat (reference queue),
+and port data loaded while stalled (hold rule). Both run in CI.
+
+11.2 Planted faults
+-------------------
+
+Four planted faults in oec_tx_build.sv are listed in all three sign-off
+configurations. Each fails the main bench on both parts, in the runs below.
+
+=========================  ==================================  ==============================
+Fault                      Change                              Runs that fail (8-bank)
+=========================  ==================================  ==============================
+tx_fifo_bypass_removed     a push goes straight to the port    workload, random, pair4,
+                           only when the port is empty         pair8, review, config and 5
+                                                               more
+tx_fifo_read_no_wrap       the read pointer counts past the    workload, latency, random and
+                           third entry                         9 more
+tx_fifo_load_under_stall   the beat register loads while       backpressure, core_reset,
+                           tvalid is high and tready low       power, random
+tx_fifo_keep_wrong_beat    tkeep of a stored beat taken from   workload, latency, random and
+                           the message's first beat            9 more
+=========================  ==================================  ==============================
+
+On the derivative the same faults fail the runs of the same kind (fitted and
+reset_image included). The first fault leaves the pushed message in the store
+with nothing to load it, so later messages leave out of order.
+
+The main bench does not catch a bypass that comes one cycle late and then
+recovers from the store (the unit bench's late_bypass). The port keeps one
+message every three cycles, because the following messages are taken from the
+store as the previous last beat leaves, and the latency run sends one action
+at a time into an empty buffer, where the bypass of an empty port still
+applies. By this reasoning each message under full-rate traffic would leave
+one cycle later than in release 3.0, a latency of 8 cycles, which the main
+bench does not measure under load. This weakness of the main bench is listed,
+and the unit bench's comparison of first-beat cycles with release 3.0 stands
+for it.
+

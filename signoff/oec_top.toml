@@ -183,6 +183,22 @@ fails = "bench"
 patch = "tests/faults/region_clock_test_enable.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/tx_fifo_bypass_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tx_fifo_read_no_wrap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tx_fifo_load_under_stall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tx_fifo_keep_wrong_beat.patch"
+fails = "bench"
+
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------

@@ -225,3 +225,19 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/zero_qty_occupancy.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tx_fifo_bypass_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tx_fifo_read_no_wrap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tx_fifo_load_under_stall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tx_fifo_keep_wrong_beat.patch"
+fails = "bench"
