@@ -191,7 +191,7 @@ foreach inst [$block getInsts] {
 allow_repair_threshold
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 assign_new_cells $existing
 
 detailed_placement -max_displacement $max_displacement

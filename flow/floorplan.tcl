@@ -238,6 +238,7 @@ puts "floorplan: $region_count instances in $region_name"
 # Pins
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] tx_port_region.tcl]
 
 # ----------------------------------------------------------------------------
 # Output

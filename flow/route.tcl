@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 assign_new_cells $existing
 detailed_placement -max_displacement $max_displacement
 check_placement
@@ -145,7 +145,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
   }
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   assign_new_cells $existing
   detailed_placement -max_displacement $max_displacement
   check_placement

@@ -72,6 +72,8 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SE] connect $scan_enable
   if {$group ne "NULL"} {
     $group addInst $scan_inst
+  }
+  if {$group ne "NULL" && $group eq $region_group} {
     [$scan_inst findITerm SI] connect [dict get $scan_ties region]
   } else {
     [$scan_inst findITerm SI] connect [dict get $scan_ties aon]

@@ -58,6 +58,10 @@ set lane_channel      16.0
 set symbol_channel    8.0
 set fence_width       60.0
 set keepout_size      25.0
+# The TX beat register is kept in a strip of this height north of the
+# symbol pair, over the TX pins' span and this margin on either side
+set tx_port_height    8.0
+set tx_port_margin    8.0
 set fence_gap         0.216
 set region_name       PD_BANKHI
 set region_pattern    {^u_bank_region[./]}
@@ -213,8 +217,10 @@ foreach {corner tag} {ss SS tt TT ff FF} {
 # ----------------------------------------------------------------------------
 # Clock wires are estimated on M5, where the tree is routed; the platform's
 # default stands for a far more resistive layer. Margins are in ps.
+# The 8-bank layout must keep 40 ps of setup slack at sign-off, whose SS
+# timing reads about 6 ps below the flow's, so repair aims at 50 ps.
 set clock_wire_layer    M5
-set setup_margin        0
+set setup_margin        50
 set hold_margin         15
 set macro_tap_cell      BUFx12f_ASAP7_75t_R
 set macro_clock_lead    100

@@ -198,6 +198,7 @@ foreach row [$block getRows] {
 # Pins
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] .. tx_port_region.tcl]
 
 # ----------------------------------------------------------------------------
 # Output
