@@ -487,7 +487,50 @@ The plan of the derivative oec_top_b4 was reviewed before any work on it
      - 8 banks is refused at the image's check as on a ring write, the reset path never waits for a power-up, and the interface document lists the fields of such an image that apply.
      - bench case: BANKS = 8 written, rst_n asserted before the reply, then the ports open with refusal 4 and the image's other fields applied
 
-10 Outcome
+10 Review of Release 5.0
+========================
+
+The plan of release 5.0 (the TX buffer kept off tx_tready, the hash classes
+and the clock tree's SRAM taps, for a worst setup slack of at least +40 ps at
+1.111 ns, with all three configurations laid out again) was reviewed before
+any work on it (T1 to T5). Each finding is covered in release 5.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 32 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - T1
+     - At full rate, message A's last beat leaves in the cycle that B is pushed, with nothing stored behind A. Release 3.0 loads B into its head slot in that cycle, so B's first beat is on the port the next cycle. A bypass only for an empty buffer would put B on the port one cycle late, each three-beat message would take four cycles, the credits would stop issue and the action interval would rise above 3.0.
+     - high
+     - A push goes straight into the beat register in both of 3.0's same-cycle cases, an empty buffer and a last beat leaving with nothing stored behind it. The select comes from registers, and tx_tready stays an enable only.
+     - the workload run gives 3.0 / 3.0 and latencies of 7; the TX FIFO testbench compares first-beat cycles with 3.0's unit at full rate; a planted fault removes the bypass
+   * - T2
+     - No planted fault patched oec_tx_build.sv, and the random mutant draw can miss the rewritten unit, so nothing would show that the main bench catches a defect of the buffer. New RTL also gives a new mutant draw.
+     - medium
+     - Four planted faults of the buffer in all three configurations, and a unit testbench against a queue of expected messages, seen to fail on bad units. The mutant bars are the releases' (28 of 30 and 19 of 20 on the 8-bank part, 29 of 30 and 20 of 20 on the derivative).
+     - faults check of each configuration; make tx-fifo-bench-bad
+   * - T3
+     - The target is judged by the sign-off, but the classes were ranked by the flow's timing, which reads about 6 ps kinder (flow +21.5 ps, sign-off +15.6 ps on 3.0), so a class near +40 ps in the flow could fall below at sign-off without being a listed cause.
+     - medium
+     - The target is the sign-off's worst slack at SS in func and func_off, and the class table is built on the sign-off's SS parasitics before and after.
+     - the before table gives +15.6 ps as its worst; the after table gives every class in both modes
+   * - T4
+     - The action hash class ends in u_act_in, in the adder depth from the action and configuration registers to the hashed register. A hash-to-bank distance or a shorter SRAM clock lead lies on none of these paths, and cutting the lead would cost hold at the macro inputs at FF.
+     - medium
+     - The moves are sizing, Vt, placement of the unit and a restructured hash with no added cycle. The macro clock lead stays.
+     - path classes before and after on the u_act_in endpoints; hold at FF on the macro input pins
+   * - T5
+     - CI compared the tree's 8-bank synthesis with 3.0's digest, so it would fail on the first landing of the new buffer, and no 5.0 digest exists to compare with until the release.
+     - medium
+     - The first landing that changes the 8-bank synthesis takes the 3.0 comparison out of CI, and releases 3.0 and 4.1 are rebuilt from their commits. The 5.0 digest check and its bad input join CI in the release commit.
+     - CI passes on that landing; at the release commit the 5.0 check passes and its bad input fails
+
+11 Outcome
 ==========
 
 The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9), of the rows of section 6 at the runs of release 2.0, of the rows of section 7 at the runs of release 2.1, of the rows of section 8 at runs r20 and r21 of release 3.0, and of the rows of section 9 at runs r22 and r23 of release 4.0, is listed below.
