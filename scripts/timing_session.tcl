@@ -13,14 +13,15 @@ proc input_from_env {name} {
 }
 
 set top_name      [expr {[info exists env(TIMING_TOP)] ? $env(TIMING_TOP) : "oec_top"}]
-set netlist_file  [input_from_env TIMING_NETLIST]
+set db_file       [expr {[info exists env(TIMING_DB)] ? [string trim $env(TIMING_DB)] : ""}]
+set netlist_file  [expr {$db_file eq "" ? [input_from_env TIMING_NETLIST] : ""}]
 set spef_file     [input_from_env TIMING_SPEF]
 set liberty_files [input_from_env TIMING_LIBERTY]
 set sdc_files     [input_from_env TIMING_SDC]
 set corner        [input_from_env TIMING_CORNER]
 set mode          [input_from_env TIMING_MODE]
 
-foreach file [concat $netlist_file $spef_file $liberty_files $sdc_files] {
+foreach file [concat $db_file $netlist_file $spef_file $liberty_files $sdc_files] {
   if {![file exists $file]} {
     error "timing_session: $file not found"
   }
@@ -35,8 +36,15 @@ suppress_msg 1212
 foreach lib $liberty_files {
   read_liberty $lib
 }
-read_verilog $netlist_file
-link_design $top_name
+# Give the sign-off's own database (TIMING_DB) to time ports as sign-off does.
+# From a netlist the budget helper can't tell the SRAM clock pins from the
+# tree sinks, and its mean arrival moves the port budgets by about 0.5 ps.
+if {$db_file ne ""} {
+  read_db $db_file
+} else {
+  read_verilog $netlist_file
+  link_design $top_name
+}
 read_spef $spef_file
 
 # The constraints are written in ps and fF whatever library comes first

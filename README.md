@@ -488,6 +488,7 @@ signed off. Outside CI:
 | `make GRADE=g900 views check-views`, `make views check-views` | the hand-off views of each part (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, UPF, one SDC per mode), each checked |
 | `make GRADE=g900 tables RUN=name`, `make tables RUN=name` | the timing and IR tables of every mode into runs/ |
 | `make GRADE=g900 path-classes view-differences` | endpoints by class and views against release 2.1 (without GRADE: against release 1.1) |
+| `make GRADE=g900 path-classes-signoff path-classes-signoff-bad` | setup endpoints by class in func and func_off on a sign-off run's own database and SS parasitics (CLASS_SIGNOFF, by default the part's last sign-off), each mode held to the run's worst slack, and three bad inputs that must stop it; release 3.0's table is doc/classes/classes_3_0_g900.txt |
 | `make GRADE=g900 leakage-domains leakage-domains-bad` | power of every mode by power domain, with the domains of the UPF |
 | `make release-1.1`, `make release-2.0`, `make release-2.1` | each older release rebuilt from its release commit and checked against its digests |
 | `make release-3.0` | this tree's layout against the digests of release 3.0 |
