@@ -220,6 +220,19 @@ set macro_tap_cell      BUFx12f_ASAP7_75t_R
 set macro_clock_lead    100
 set macro_tap_slowdown  10
 
+# Facing clock pins across a bank channel (16 um) or the symbol channel (8 um)
+# share a tap
+set macro_pair_reach    20.0
+
+# The tree builder aims at 37.5 ps on register clock pins at ss, as its log
+# states. Branch buffers that the taps slow are upsized through these cells,
+# in order of drive, until their load slew is back within that or their own.
+set clock_leaf_slew     37.5
+set clock_buffer_cells  {
+  BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
+  BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+}
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
