@@ -152,6 +152,7 @@ proc net_root {net} {
 }
 
 set groups       [dict create]
+set root_parity  [dict create]
 set source_insts [dict create]
 set clamp_count  0
 foreach inst [$block getInsts] {
@@ -177,9 +178,11 @@ foreach inst [$block getInsts] {
     error "write_upf: clamp $clamp_name has [llength $data] inputs from $region_name and [llength $enable] from outside"
   }
   lassign [lindex $enable 0] root inversions
-  if {$inversions % 2} {
-    error "write_upf: the enable of clamp $clamp_name passes an odd count of inverters"
+  set parity [expr {$inversions % 2}]
+  if {[dict exists $root_parity $root] && [dict get $root_parity $root] != $parity} {
+    error "write_upf: the clamps of enable $root pass both an odd and an even count of inverters"
   }
+  dict set root_parity $root $parity
   set source_inst [[net_driver [lindex $data 0]] getInst]
   set source      [plain_name [$source_inst getName]]
   dict set source_insts $source $source_inst
@@ -287,10 +290,20 @@ set strategy_pattern {^set_isolation\s+(\S+)[^\n]*\\\n(?:[^\n]*\\\n)*[^\n]*$}
 if {![regexp -line $strategy_pattern $body strategy_text strategy]} {
   error "write_upf: $source_upf has no isolation strategy"
 }
+# Repair may rebuild the sequencer output as its complement and an inverter,
+# so an enable root that reaches its clamps through an odd count of inverters
+# takes the opposite sense.
 proc strategy_copy {text name root option sources} {
   regsub {^set_isolation\s+\S+} $text "set_isolation $name" text
   if {[regsub {(-isolation_signal\s+)\S+} $text "\\1[list [plain_name $root]]" text] != 1} {
     error "write_upf: the isolation strategy has no single -isolation_signal"
+  }
+  if {[dict get $::root_parity $root]} {
+    if {![regexp {\-isolation_sense\s+(low|high)} $text match sense]} {
+      error "write_upf: the isolation strategy has no -isolation_sense low or high"
+    }
+    set opposite [expr {$sense eq "low" ? "high" : "low"}]
+    regsub {(-isolation_sense\s+)(low|high)} $text "\\1$opposite" text
   }
   if {$option ne ""} {
     append text " \\\n    [format %-21s $option] [list $sources]"
@@ -332,5 +345,6 @@ puts [format "write_upf: %s holds %d of %d netlist instances: %d of the hierarch
   $region_name [llength $elements] $logic_count [dict get $kinds hierarchy] [dict get $kinds added] \
   [dict get $kinds spare] [dict get $kinds tie]]
 foreach root $roots {
-  puts "write_upf: isolation signal [plain_name $root] enables [llength [dict get $groups $root]] clamps"
+  puts "write_upf: isolation signal [plain_name $root] enables [llength [dict get $groups $root]] clamps\
+    through [expr {[dict get $root_parity $root] ? "an odd" : "an even"}] count of inverters"
 }
