@@ -43,7 +43,7 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the t
 # Trees
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-clock_tree_synthesis
+clock_tree_synthesis -max_skew $clock_max_skew
 read_constraints_on_tree
 estimate_parasitics -placement
 

@@ -222,6 +222,9 @@ foreach {corner tag} {ss SS tt TT ff FF} {
 set clock_wire_layer    M5
 set setup_margin        50
 set hold_margin         15
+# The tree builder may otherwise spend up to a tenth of the period on skew
+# for timing. This bounds its own skew and its reserve for routing.
+set clock_max_skew      8
 set macro_tap_cell      BUFx12f_ASAP7_75t_R
 set macro_clock_lead    100
 set macro_tap_slowdown  10
