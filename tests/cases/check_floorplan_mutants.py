@@ -210,7 +210,8 @@ def main():
     if code != 0:
         failures.append(f"the unchanged DEFs fail the check:\n{output}")
 
-    switched = re.search(r"^REGIONS \d+ ;", placed, re.M) is not None
+    # The fence is the one region of TYPE FENCE; the TX beat register's region is not
+    switched = re.search(r"^\s+- \S+ .*\+ TYPE FENCE ;", placed, re.M) is not None
     cases = [(name, change, expected, placed, "placed")
              for name, change, expected in (MUTANTS if switched else PART_MUTANTS)]
     cases.append(("utilization_low", widen_die, "utilization:", scan, "scan"))

@@ -136,7 +136,7 @@ def main():
     if code != 0:
         failures.append(f"the unchanged DEF fails the check:\n{output}")
 
-    mutants = MUTANTS if re.search(r"^REGIONS \d+ ;", placed, re.M) else PART_MUTANTS
+    mutants = MUTANTS if re.search(r"^\s+- \S+ .*\+ TYPE FENCE ;", placed, re.M) else PART_MUTANTS
     for name, change, expected in mutants:
         text, count = change(placed)
         if count != 1:
