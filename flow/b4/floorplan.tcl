@@ -54,11 +54,15 @@ set site_width  [$block dbuToMicrons [$site_object getWidth]]
 set row_height  [$block dbuToMicrons [$site_object getHeight]]
 
 # The height is a whole number of rail pitches, so the top row ends on VSS
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {$aspect_ratio * $core_width}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $rail_pitch) * $rail_pitch}]
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
+  set core_height [expr {$aspect_ratio * $core_width}]
+}
+set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $rail_pitch - 1e-6) * $rail_pitch}]
 
 set bank_master   [$db findMaster fakeram_256x128]
 set symbol_master [$db findMaster fakeram_256x64]

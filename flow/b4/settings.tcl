@@ -15,11 +15,12 @@ set sdc_file     [setting_from_env SDC_FILE constraints/b4/oec_top_b4_flow.sdc]
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core is sized from the scan netlist at 53 % utilization and 1.2:1,
-# height to width, and the macro plan must fit inside it.
+# The core was sized from release 4.0's scan netlist at 53 % utilization and
+# 1.2:1, height to width. Later releases keep that core, so that the outline
+# and the pins stay; an empty core_size sizes it again from the netlist.
 set core_utilization  0.53
 set aspect_ratio      1.2
-set core_size         {}
+set core_size         {140.184 168.480}
 set symbol_band       1
 
 # No switched region
