@@ -355,6 +355,12 @@ def intersection(first, second):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+def derivative(settings):
+    """A part other than oec_top, whose outline came from its own netlist and
+    whose pins are oec_top's moved as groups along their edges."""
+    return settings["design"] != "oec_top"
+
+
 class Checker:
     def __init__(self, settings, sizes, design):
         self.settings = settings
@@ -408,8 +414,8 @@ class Checker:
             self.fail(f"utilization: {100 * value:.1f} % at the floorplan, planned "
                       f"{100 * target:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f} %")
 
-        # A derived outline also keeps its aspect ratio, height to width
-        if self.settings["core_size"]:
+        # The derivative's outline also keeps its aspect ratio, height to width
+        if not derivative(self.settings):
             return
         width = die[2] - die[0] - 2 * margin
         height = die[3] - die[1] - 2 * margin
@@ -652,7 +658,7 @@ class Checker:
 
     # Port groups on their edges and segments
     def pins(self):
-        if not self.settings["core_size"]:
+        if derivative(self.settings):
             self.pins_moved()
             return
         settings, core, design = self.settings, self.core, self.design
@@ -930,7 +936,7 @@ def main():
         design = bump_map.read_def(args.def_path, tech_vias)
         scan_design = bump_map.read_def(args.scan_def, tech_vias)
         checker = Checker(settings, sizes, design)
-        if not settings["core_size"]:
+        if derivative(settings):
             checker.pin_positions = read_pin_positions(args.pin_positions)
         chains = read_chains(args.chains) if args.chains else None
         if args.final_def:
