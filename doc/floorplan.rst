@@ -159,6 +159,19 @@ The host segment runs from the west group to the keep-out, the line segment
 between the two groups and the ring segment above the west macros. The line
 segment is the densest, with 296 pins in 59.6 um, one for every four M5 tracks.
 
+The TX beat register (132 flops, Irsina-OEC Specification, section 5.6)
+drives the TX pins directly and takes tx_tready as its enable. The symbol
+macros stand over those pins, so the floorplan stage puts the register's
+flops in an inclusive region just north of the symbol pair: 8 um tall from
+the symbol macros' top edge plus the halo, across the span of the tx_* pins
+and 8 um either side (flow/tx_port_region.tcl, settings tx_port_height and
+tx_port_margin). Other cells may use the strip too. In the 8-bank layout it
+runs from (60.74, 52.19) to (102.30, 60.19) um, in the derivative from
+(55.94, 52.19) to (97.50, 60.19) um. Without it the placer put the register
+beside the store, 58 to 155 um north of the pins. The sign-off's worst setup
+slack rose from +53.4 to +83.9 ps at 0.9 GHz with the strip, before the clock
+tree's skew was bounded (run r27).
+
 6 Power Grid
 ============
 
@@ -389,11 +402,15 @@ Floorplan check                 passed
 
 oec_top_b4 is built by the same stages into build/b4, with the settings of
 flow/b4/settings.tcl read after those of oec_top and its own floorplan and
-pin scripts (flow/b4/floorplan.tcl and flow/b4/pins.tcl). Its outline is
-derived from the netlist at every build, by the rule that sized release 1.0:
-cells of the scan netlist plus macros over the core at 53 %, and a core 1.2
-times as tall as it is wide, the width rounded up to a site and the height
-to a rail pitch of 0.54 um. The first synthesis gave the figures below.
+pin scripts (flow/b4/floorplan.tcl and flow/b4/pins.tcl). Its outline was
+derived from release 4.0's netlist by the rule that sized release 1.0: cells
+of the scan netlist plus macros over the core at 53 %, and a core 1.2 times
+as tall as it is wide, the width rounded up to a site and the height to a
+rail pitch of 0.54 um. The first synthesis gave the figures below. From
+release 5.0 on the core is a setting (core_size), so that the outline and
+pins stay those of 4.1. Release 5.0's netlist would have sized the die at
+144.83 x 173.34 um, and at 4.1's core it fills 53.1 % at the floorplan
+(5,524.8 um2 of scan cells, run r27).
 
 ==================================  ==============================================
 Quantity                            Value (run r22)

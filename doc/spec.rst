@@ -435,13 +435,19 @@ map is given in Irsina-OEC Floorplan.
 =============
 
 clk is distributed by one tree to every flop and to the clock pins of the ten
-macros, which are taken off before the tree is built and hung on it through a
-tap buffer each, ahead of the flops, because the macro inputs need about 50 ps
-of hold. The region's branch runs behind the always-on clock gate
-u_region_clock_gate, with its buffers inside the fence. ring_clk has its own
-tree over the ring node and the ring half of the crossing. Port registers stay
-within 5 % of the period or 30 ps of the mean arrival of their clock. Run r07
-measured 22 ps of skew on clk and 13 ps at the port registers.
+macros, which are taken off before the tree is built and hung on it through
+tap buffers, ahead of the flops, because the macro inputs need about 50 ps of
+hold. The tree's own skew is bounded at 8 ps. The two macros that face each
+other across a channel share one tap, and a tap hangs on its branch through a
+feed buffer of its own where that keeps the long wire to the macros off the
+branch. A branch is chosen for a tap only where the tap slows no leaf below it
+by more than 10 ps. The region's branch runs behind the always-on clock gate
+u_region_clock_gate, with its buffers inside the fence, and the region's taps
+stay below that gate. ring_clk has its own tree over the ring node and the
+ring half of the crossing. Port registers stay within 5 % of the period or
+30 ps of the mean arrival of their clock. Run r07 measured 22 ps of skew on
+clk and 13 ps at the port registers, and run r27 of release 5.0 17.3 ps and
+9.1 ps at sign-off.
 
 15 Revisions
 ============
