@@ -31,7 +31,7 @@ TOP            := oec_top_b4
 TOP_RTL        := rtl/b4/oec_top_b4.sv
 VIEWS_ARGS     := --no-region
 CLASS_RELEASE  := 4_0
-PICTURE_NAME   := oec_top_b4_4_0
+PICTURE_NAME   := oec_top_b4_5_0
 SIGNOFF_START  := build/g900/final/oec_top.def
 PART_FLOW      := flow/b4
 BUILD_DIR      := build/b4
@@ -184,7 +184,7 @@ check-floorplan: layout-place $(FINAL_DIR)/final/$(TOP).def
 
 # The README picture is generated: this rule writes it, and says so inside it
 PICTURE_STAGE ?= place_detail
-PICTURE_NAME  ?= oec_top_3_0
+PICTURE_NAME  ?= oec_top_5_0
 PICTURE_DIR    = $(if $(filter final,$(PICTURE_STAGE)),$(FINAL_DIR),$(BUILD_DIR))
 picture: $(PICTURE_DIR)/$(PICTURE_STAGE)/$(TOP).def
 	QT_QPA_PLATFORM=offscreen STAGE=$(PICTURE_STAGE) RESULTS_DIR=$(PICTURE_DIR) \
