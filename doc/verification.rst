@@ -807,6 +807,7 @@ The mutant runs of release 5.0 take the new RTL, so the sign-off draws anew.
 On the 8-bank part the main bench catches 28 of 30 mutants and 19 of 20 in
 control logic, and on the derivative 29 of 30 and 20 of 20 (run r27). The
 survivors are those of section 7, oec_cfg_sync.sv:98 on both parts and
-oec_region_seq.sv:59 on the 8-bank part, which no port can show. No mutant of
-the draw falls in oec_tx_build.sv, so the planted faults of section 11.2 and
-the unit testbench stand for the new buffer.
+oec_region_seq.sv:59 on the 8-bank part, which no port can show. Two mutants
+of the 8-bank draw and three of the derivative's fall in oec_tx_build.sv
+(port_last held, a store entry never written, port_first inverted), and the
+main bench catches each of them.
