@@ -533,7 +533,7 @@ any work on it (T1 to T5). Each finding is covered in release 5.0.
 11 Outcome
 ==========
 
-The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9), of the rows of section 6 at the runs of release 2.0, of the rows of section 7 at the runs of release 2.1, of the rows of section 8 at runs r20 and r21 of release 3.0, and of the rows of section 9 at runs r22 and r23 of release 4.0, is listed below.
+The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9), of the rows of section 6 at the runs of release 2.0, of the rows of section 7 at the runs of release 2.1, of the rows of section 8 at runs r20 and r21 of release 3.0, of the rows of section 9 at runs r22 and r23 of release 4.0, and of the rows of section 10 at runs r27 and r28 of release 5.0, is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -703,3 +703,36 @@ The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9)
        reply; the ports open, CFG_STATUS reads refusal 4 with no change
        counted, and the seeds, session, firm and account of the image apply;
        fault b4_reset_image_power_up fails it
+   * - T1
+     - pass: the workload run gives 3.0 and 3.0 cycles and latencies of 7
+       and 7 on all three configurations; the TX FIFO testbench matches
+       release 3.0's first-beat cycles on four seeds with about 865 pushes a
+       seed in the cycle that a last beat leaves with nothing behind; the
+       planted fault tx_fifo_bypass_removed fails the main bench. A bypass
+       that comes one cycle late and recovers from the store passes the main
+       bench and fails the unit testbench, a weakness of the main bench that
+       is listed (Irsina-OEC Verification, section 11.2)
+   * - T2
+     - pass: four planted faults of the buffer fail the main bench in all
+       three configurations (18, 18 and 25 faults caught); make
+       tx-fifo-bench-bad fails each of three bad units; mutants 28 of 30 and
+       19 of 20 on the 8-bank part, 29 of 30 and 20 of 20 on the derivative,
+       the five that fall in the buffer caught (run r27)
+   * - T3
+     - pass: the class table on release 3.0's sign-off parasitics gives
+       +15.6 ps in func and +16.1 ps in func_off, the sign-off's own figures;
+       release 5.0's gives every class of both modes at +115.2 ps or more
+       (doc/classes, run r27)
+   * - T4
+     - pass: the hash classes are logic depth of the adder chain (19 to 24
+       cells, under 1 % of wire); sizing and Vt by repair at a 50 ps margin
+       took the action hash from +31.4 to +115.2 ps and the report hash from
+       +31.3 to +127.1 ps with no RTL change; the SRAM clock lead is kept and
+       the worst SRAM input hold at FF is +25.3 ps (run r27)
+   * - T5
+     - pass: CI dropped the 3.0 synthesis comparison with the first RTL
+       landing (commit 3089c5e) and passed; make release-3.0 and make
+       release-4.0 rebuild from e8b0179 and 2dcc4d4 equal to their digests;
+       check-digest-5.0 and its bad input run in both CI parts from the
+       release commit 86731da
+
