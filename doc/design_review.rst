@@ -731,7 +731,8 @@ The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9)
        the worst SRAM input hold at FF is +25.3 ps (run r27)
    * - T5
      - pass: CI dropped the 3.0 synthesis comparison with the first RTL
-       landing (commit 3089c5e) and passed; make release-3.0 and make
+       landing (commit 3089c5e), and make ci passes without it on the release
+       commit (run r28); make release-3.0 and make
        release-4.0 rebuild from e8b0179 and 2dcc4d4 equal to their digests;
        check-digest-5.0 and its bad input run in both CI parts from the
        release commit 86731da
