@@ -1598,8 +1598,8 @@ The derivative takes oec_top's place on the chip's wiring, so every signal
 pin must keep its edge and its order along that edge. ``make GRADE=b4
 check-pin-order`` (scripts/pin_order.py) holds this target. It takes the
 edge of every signal pin from the die edge that its shape touches and the
-order along that edge, and compares both with release 3.0's final DEF as the
-tree builds it. The check runs in ``make GRADE=b4 signoff``, in CI and in
+order along that edge, and compares both with the 8-bank final DEF as the
+tree builds it, whose pins are those of releases 1.1 to 5.0. The check runs in ``make GRADE=b4 signoff``, in CI and in
 the release run, with three bad inputs that must fail: two north pins that
 trade names, a missing reference DEF, and a reference cut short so that it
 holds no UNITS or DIEAREA statement.

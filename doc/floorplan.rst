@@ -461,7 +461,7 @@ moved along the edge by whole tracks of 0.048 um. The north group ends 1 um
 short of the keep-out (moved 28.368 um west), the south group is centred on
 the die (4.944 um west), and the west group keeps its distance from the top
 edge (40.752 um south). Each edge therefore holds oec_top's pin order, which
-make GRADE=b4 check-pin-order compares with release 3.0's final DEF. The
+make GRADE=b4 check-pin-order compares with the 8-bank final DEF. The
 keep-out is 25.002 um wide from the east core edge and reaches from 143.10 um
 to the die's north-east corner, with a placement blockage and obstructions on
 M1 to M7. Rows end at it as in oec_top.

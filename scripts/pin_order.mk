@@ -1,5 +1,5 @@
 # =============================================================================
-# pin_order.mk  Pin edge and order against release 3.0's final layout
+# pin_order.mk  Pin edge and order against the 8-bank final layout
 # =============================================================================
 
 PIN_ORDER_REFERENCE ?= build/g900/final/oec_top.def
