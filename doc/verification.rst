@@ -805,9 +805,11 @@ for it.
 
 The mutant runs of release 5.0 take the new RTL, so the sign-off draws anew.
 On the 8-bank part the main bench catches 28 of 30 mutants and 19 of 20 in
-control logic, and on the derivative 29 of 30 and 20 of 20 (run r27). The
-survivors are those of section 7, oec_cfg_sync.sv:98 on both parts and
-oec_region_seq.sv:59 on the 8-bank part, which no port can show. Two mutants
+control logic, and on the derivative 29 of 30 and 20 of 20 (runs r27 and
+r28). The survivors are those of section 7: oec_cfg_sync.sv:98 on both parts,
+and on the 8-bank part the region clock gate's test enable stuck at 1, which
+the second bench catches (29 of 30 with it), and oec_region_seq.sv:59 in the
+control draw. Two mutants
 of the 8-bank draw and three of the derivative's fall in oec_tx_build.sv
 (port_last held, a store entry never written, port_first inverted), and the
 main bench catches each of them.

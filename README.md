@@ -107,8 +107,9 @@ Open for 5.0, with their reasons:
   recovers from the store; the unit testbench does (Irsina-OEC Verification,
   section 11.2)
 * the mutants oec_cfg_sync.sv:98 and oec_region_seq.sv:59, which no port can
-  show; typical-only macro views; DRC on a draw of windows; no MBIST failing
-  address field
+  show, and the region clock gate's test enable, which only the second bench
+  catches; typical-only macro views; DRC on a draw of windows; no MBIST
+  failing address field
 
 ## Releases 4.1 and 4.0, the 4-bank derivative oec_top_b4
 
