@@ -76,8 +76,16 @@ path-classes-signoff`, which gives 3.0's +15.6 ps exactly):
   input), and `make release-3.0` and `make release-4.0` rebuild releases 3.0
   and 4.1 from commits e8b0179 and 2dcc4d4 against their digests
 
-Figures of the development sign-off, run r27 on commit 86731da (SIGNOFF PASS
-for all three configurations with the lock applied; runs/r27_release_5_0_build.rst):
+Release 5.0 is commit 86731da, and all three configurations are signed off.
+The release run r28 (runs/r28_release_5_0.rst) ran from two clean checkouts
+of that commit beside the project, each with an empty build folder: both
+layouts equal to release 5.0's digests, SIGNOFF PASS with the release bars
+and the lock applied for oec_top_g900, oec_top and oec_top_b4, every own
+check with its bad input, power and IR per mode, views with check-views,
+releases 3.0 and 4.1 rebuilt equal to their digests, tables equal to run
+r27's, and `make ci` with an empty HOME (1,226 s). Later commits hold only
+records, documents, pictures and this file. The figures are those of the
+development sign-off, run r27 on the same commit (runs/r27_release_5_0_build.rst):
 
 | Figure | 0.9 GHz | 0.8 GHz | oec_top_b4 |
 |---|---|---|---|
@@ -94,9 +102,6 @@ for all three configurations with the lock applied; runs/r27_release_5_0_build.r
 
 Open for 5.0, with their reasons:
 
-* the release run r28 from a clean checkout of 86731da is recorded in
-  runs/r28_release_5_0.rst; until that record lands, release 5.0 stands on
-  run r27 alone
 * power rose slightly (67.5 against 66.9 mW at 0.9 GHz), because the bounded
   tree adds 114 buffers on clk and the buffer 134 registers, while the old
   FIFO shifted little at the workload (run r27, section 4)
