@@ -34,6 +34,7 @@ module oec_control
   output logic                clamp_n,
   output logic                region_clock_enable,
   output logic                region_reset_n,
+  output logic [1:0]          region_state,
 
   // clear and memory test access
   output logic                bist_active,
@@ -241,6 +242,7 @@ module oec_control
     .first_fail       (core_status.first_fail)
   );
 
+  assign region_state          = core_status.seq_state;
   assign core_status.applied   = config_applied;
   assign core_status.rx_drops  = rx_drop_count;
   assign core_status.occupancy = occupancy;

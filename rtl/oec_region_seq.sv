@@ -36,15 +36,16 @@ module oec_region_seq #(
   logic       region_clock_enable_q;
   logic       region_reset_n_q;
 
-  // The region clock runs during core reset so that the region's flops take
-  // the reset. OFF stops it in the first cycle after reset is released.
+  // OFF, the state from the first cycle of a core reset, holds the region
+  // clock stopped. The region takes its reset in POWER_UP, which holds it for
+  // RESET_CYCLES edges of the running clock before the clamps open.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state_q               <= OFF;
       step_q                <= 1'b0;
       count_q               <= '0;
       clamp_n_q             <= 1'b0;
-      region_clock_enable_q <= 1'b1;
+      region_clock_enable_q <= 1'b0;
       region_reset_n_q      <= 1'b0;
       clear_request         <= 1'b0;
       sequence_done         <= 1'b0;
@@ -110,8 +111,9 @@ module oec_region_seq #(
     end
   end
 
-  // Core reset asserts asynchronously, so the clamps close with it and do
-  // not wait for the next clock edge.
+  // reset_n is the synchronized core reset, so the clamps close in the clk
+  // cycle in which it falls, without waiting for the next edge to clear
+  // clamp_n_q.
   assign clamp_n             = test_mode ? !test_iso_en : clamp_n_q && reset_n;
   assign region_clock_enable = region_clock_enable_q;
   assign region_reset_n      = region_reset_n_q;

@@ -81,6 +81,7 @@ module oec_top (
   logic                     clamp_n;
   logic                     region_clock_enable;
   logic                     control_region_reset_n;
+  logic [1:0]               region_state;
   logic                     region_clk;
   logic                     region_reset_n;
   logic [7:0]               occupancy_clear;
@@ -345,10 +346,16 @@ module oec_top (
   );
 
   // The gate passes an edge only where its enable, sampled before the edge,
-  // or scan_en was high. A region clock edge outside that, such as with the
-  // sequencer OFF, would drive a running clock into the unpowered region.
+  // or scan_en was high, core reset included.
   region_clock_stopped : assert property (
-    @(posedge region_clk) disable iff (core_reset_n !== 1'b1) region_clock_enable || scan_en
+    @(posedge region_clk) disable iff ($isunknown(region_clock_enable)) region_clock_enable || scan_en
+  );
+
+  // With the sequencer OFF, core reset included, the region may be unpowered
+  // and its clock buffers lie on VDD_SW, so only scan_en opens the gate. The
+  // check starts once the sequencer's state is known.
+  region_clock_off : assert property (
+    @(posedge region_clk) disable iff ($isunknown(region_state)) region_state != 2'd0 || scan_en
   );
 
   assign region_reset_n = core_reset_n && control_region_reset_n;
@@ -521,6 +528,7 @@ module oec_top (
     .clamp_n             (clamp_n),
     .region_clock_enable (region_clock_enable),
     .region_reset_n      (control_region_reset_n),
+    .region_state        (region_state),
     .bist_active         (bist_active),
     .bist_enable         (bist_enable),
     .bist_write          (bist_write),
