@@ -108,6 +108,79 @@ proc check_region_supply {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clamp inputs
+# ----------------------------------------------------------------------------
+# A clamp's two inputs are told apart by the netlist, never by pin name, since
+# timing repair may swap them. Each input is traced back through buffers and
+# inverters to the cell that drives it: the data input is the one that a
+# region cell drives, the enable the one that an always-on cell drives.
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_root {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64} {incr step} {
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    set driver [net_driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+# Returns a dict from each clamp to the name of its data input pin, and stops
+# on a clamp whose inputs do not come one from the region and one from outside
+proc clamp_data_pins {members} {
+  set block [ord::get_db_block]
+  set pins  [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp $::clamp_pattern [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set data {}
+    set enable {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set root [input_root $iterm]
+      if {$root ne "NULL" && [dict exists $members $root]} {
+        lappend data [[$iterm getMTerm] getName]
+      } else {
+        lappend enable [[$iterm getMTerm] getName]
+      }
+    }
+    if {[llength $data] != 1 || [llength $enable] != 1} {
+      error "region supply: clamp [$inst getName] has inputs {$data} from $::region_name and {$enable} from outside"
+    }
+    dict set pins $inst [lindex $data 0]
+  }
+  if {[dict size $pins] == 0} {
+    error "region supply: no clamp matches $::clamp_pattern"
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
 # Cells added by placement and repair
 # ----------------------------------------------------------------------------
 # Cells that placement and repair add join a group by their name, or none.
@@ -116,7 +189,7 @@ proc check_region_supply {} {
 # Every other new cell is always-on and is legalized outside the fence. A
 # buffer of the clamp enable stays always-on, since the enable must hold the
 # clamps while VDD_SW is off.
-proc drives_region_only {inst members} {
+proc drives_region_only {inst members data_pins} {
   set loads 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -131,11 +204,11 @@ proc drives_region_only {inst members} {
       if {$load_inst eq $inst} {
         continue
       }
-      set clamp [regexp $::clamp_pattern [string map {\\ {}} [$load_inst getName]]]
-      if {$clamp && [[$load getMTerm] getName] ne $::clamp_data_pin} {
-        return 0
-      }
-      if {!$clamp && ![dict exists $members $load_inst]} {
+      if {[dict exists $data_pins $load_inst]} {
+        if {[[$load getMTerm] getName] ne [dict get $data_pins $load_inst]} {
+          return 0
+        }
+      } elseif {![dict exists $members $load_inst]} {
         return 0
       }
       incr loads
@@ -161,12 +234,13 @@ proc assign_new_cells {existing} {
       dict unset members $inst
     }
   }
+  set data_pins [clamp_data_pins $members]
 
   set changed 1
   while {$changed} {
     set changed 0
     foreach inst $new_cells {
-      if {![dict exists $members $inst] && [drives_region_only $inst $members]} {
+      if {![dict exists $members $inst] && [drives_region_only $inst $members $data_pins]} {
         dict set members $inst 1
         set changed 1
       }

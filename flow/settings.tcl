@@ -66,7 +66,6 @@ set fence_gap         0.216
 set region_name       PD_BANKHI
 set region_pattern    {^u_bank_region[./]}
 set clamp_pattern     {[./]u_and$}
-set clamp_data_pin    A
 set signal_layers     {M2 M7}
 set pin_layer_hor     M4
 set pin_layer_ver     M5
