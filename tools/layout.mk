@@ -194,6 +194,33 @@ check-placed-faults: $(LAYOUT_DIR)/place_global/$(TOP).odb
 	tests/cases/check_placed_faults.sh $(LAYPNR) $(LAYOUT_DIR) $(TOP)
 
 # ----------------------------------------------------------------------------
+# Region assignment around swapped clamps
+# ----------------------------------------------------------------------------
+# New buffers on a clamp's enable stay always-on and those on its data input
+# join the region, with the clamp's two inputs swapped or not. The bad input
+# brings back the rule that took pin A for the data input, which must fail.
+REGION_ASSIGN_DIR := $(LAYOUT_DIR)/region_assign
+
+.PHONY: check-region-assign check-region-assign-bad
+check-region-assign: $(LAYOUT_DIR)/place_global/$(TOP).odb
+	mkdir -p $(REGION_ASSIGN_DIR)
+	RESULTS_DIR=$(LAYOUT_DIR) REGION_ASSIGN_OVERRIDE= \
+	  $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit tests/cases/region_assign.tcl \
+	  > $(REGION_ASSIGN_DIR)/region_assign.log 2>&1 || { tail -20 $(REGION_ASSIGN_DIR)/region_assign.log; exit 1; }
+	grep '^region_assign:' $(REGION_ASSIGN_DIR)/region_assign.log
+	grep -q '^region_assign: PASS' $(REGION_ASSIGN_DIR)/region_assign.log
+
+check-region-assign-bad: $(LAYOUT_DIR)/place_global/$(TOP).odb
+	mkdir -p $(REGION_ASSIGN_DIR)
+	! RESULTS_DIR=$(LAYOUT_DIR) REGION_ASSIGN_OVERRIDE=tests/cases/region_assign_by_pin_name.tcl \
+	  $(LAYPNR) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit tests/cases/region_assign.tcl \
+	  > $(REGION_ASSIGN_DIR)/region_assign_bad.log 2>&1
+	grep '^region_assign:' $(REGION_ASSIGN_DIR)/region_assign_bad.log
+	grep -q 'swapped_enable buffer is region, not always-on' $(REGION_ASSIGN_DIR)/region_assign_bad.log
+	grep -q 'swapped_data buffer is always-on, not region' $(REGION_ASSIGN_DIR)/region_assign_bad.log
+	@echo "check-region-assign-bad: the pin-name rule puts both buffers of the swapped clamps on the wrong side"
+
+# ----------------------------------------------------------------------------
 # Timing by class
 # ----------------------------------------------------------------------------
 # Setup endpoints at SS in mode func by class, each layout with its own final
