@@ -238,7 +238,8 @@ node and the ring half of the configuration crossing. Both run at 10 ns in
 scan_shift. Uncertainty is 30 ps for setup and 10 ps for hold, and derates are
 5 % on cells and nets and 10 % on the typical-only macros. Only synchronized
 handshakes cross between the clocks, and the chip needs no relation between
-them.
+them. Either clock may stop and restart at any time, and the crossing waits for
+it.
 
 The port budgets are listed below. Each is the time outside the block for
 inputs and outputs alike, counted from the clock arrival at the registers of

@@ -159,10 +159,11 @@ Bytes    Field     Value
 
 A report is dropped, and the RX drop counter rises by one, in each of these
 cases: its length is outside 32 to 48 (the rest of the packet is then dropped
-up to rx_tlast), rx_tlast arrives before its last byte, or a beat with rx_tuser
-arrives before the previous packet ended (the new packet is then processed).
-After a core reset the aligner drops beats until one with rx_tuser arrives, and
-processes that packet. A report of a type not listed above is processed and
+up to rx_tlast or rx_tuser and not counted again), rx_tlast arrives before its
+last byte, or a beat with rx_tuser arrives while a report of the previous
+packet is partly received (the new packet is then processed). After a core
+reset the aligner drops beats, without counting them, until one with rx_tuser
+arrives, and processes that packet. A report of a type not listed above is processed and
 completed with result UNKNOWN_OP, and changes no record.
 
 6 Completions
@@ -232,7 +233,7 @@ Bits        Field   Meaning
 [31:0]      tag     order ID
 [63:32]     price   price
 [87:64]     leaves  leaves quantity
-[111:88]    cum     cumulative quantity
+[111:88]    cum     cumulative quantity, counted modulo 2^24
 [112]       side    side
 [120:113]   sym     symbol index
 [123:121]   status  0 FREE, 1 NEW_SENT, 2 LIVE, 3 CANCEL_SENT, 4 REPLACE_SENT
@@ -398,7 +399,8 @@ Bank count or seed change with records present  Refused, with the reason in CFG_
 Table clear against traffic                     Ports are closed for the whole clear
 tx_tready or cpl_tready low                     Operations stop at issue when the TX buffer (3 messages) or
                                                 the completion buffer (4 completions) has no credit; no
-                                                beat is lost or reordered
+                                                beat is lost or reordered. A report needs only a
+                                                completion credit, so reports go on while TX is stalled
 Read and write on one bank in one cycle         The read goes first; the write waits in the window
 ==============================================  ==============================================================
 
@@ -417,16 +419,18 @@ Symbol   Field      Meaning
 =======  =========  ============================================================
 0        hop        number of nodes to pass before the addressed one
 1        command    8'h01 write, 8'h02 read; bit 7 set in a response, bit 6 set
-                    in a response to an unmapped address or read-only register
+                    in a response to an unmapped address or to a write of a
+                    read-only register
 2        address    register address
 3..6     data       32-bit data, least significant byte first
 =======  =========  ============================================================
 
-Each node forwards every symbol one ring_clk cycle later. A request frame whose
-hop is not zero is forwarded with hop minus one. A request frame with hop zero
-is executed and forwarded as its response with hop zero. A read response
-carries the register value in place of the data, and a write response echoes
-the written data. Responses are forwarded unchanged. The length of a frame is
+Each node forwards every symbol one ring_clk cycle later. A frame whose hop is
+not zero, request or response, is forwarded with hop minus one. A request
+frame with hop zero is executed and forwarded as its response with hop zero.
+A read response carries the register value in place of the data, and a write
+response echoes the written data. Nodes make responses with hop zero, which
+pass unchanged. The length of a frame is
 known only at its end, so a frame of another length is changed as it passes,
 as a request of seven symbols would be, and is never executed. The ring master
 must discard a returned frame that is not seven symbols long. After its reset is released a node forwards
@@ -439,9 +443,10 @@ While ring_rst_n is asserted ring_out_valid is low.
 The registers are listed below. Writes to BANKS, SEED0, SEED1, SESSION, FIRM,
 ACCOUNT_LO, ACCOUNT_HI, MBIST and SYM_WRITE start a configuration change, in
 which the core receives the whole register image, applies it at a drained point
-(section 8.3), and returns its applied values and status. The configuration
-registers then read back the applied values, so a refused change reads back
-the old value.
+(section 8.3), and returns its applied values and status. From the write until
+CFG_STATUS[7] clears, a written register reads the written value. The
+configuration registers then read back the applied values, so a refused change
+reads back the old value.
 
 =======  ===========  ====  ============  ===================================================
 Addr     Name         Acc   Reset         Content
@@ -456,7 +461,7 @@ Addr     Name         Acc   Reset         Content
 8'h1C    ACCOUNT_HI   RW    0             account [63:32]
 8'h20    CFG_STATUS   RO    0             [3:0] applied bank count, [6:4] sequencer state,
                                           [7] change in progress, [10:8] refusal reason,
-                                          [31:16] number of applied changes
+                                          [31:16] number of applied changes, modulo 2^16
 8'h24    MBIST        RW    0             [0] start (write 1), [8] busy, [9] done, [10] fail,
                                           [19:16] first failing macro
 8'h28    SYM_INDEX    RW    0             [7:0] symbol index
@@ -473,7 +478,9 @@ Addr     Name         Acc   Reset         Content
 
 The sequencer states are 0 OFF, 1 POWER_UP, 2 ON, 3 POWER_DOWN. The refusal
 reasons are 0 none, 1 bank count other than 4 or 8, 2 banks 4 to 7 not empty,
-3 table not empty. A write of another value to BANKS is refused with reason 1.
+3 table not empty. A write of a bank count other than 4 or 8 to BANKS is
+refused with reason 1. Bits outside a register's fields are ignored on a write
+and read 0.
 Raising the bank count and changing a seed need the whole table empty, and
 lowering the bank count needs banks 4 to 7 empty. MBIST destroys the table and
 leaves every tested macro, the symbol table included, at zero. The macros are
@@ -532,12 +539,18 @@ rst_n        Clears the pipeline, window, buffers and counters. The sequencer go
              cycles), powers the region up if the image asks for 8 banks, and only
              then raises act_tready and rx_tready. The message sequence restarts at 1.
              A TX message cut by the reset is not completed. The next message starts
-             with tx_tuser, so the receiver drops the unfinished one.
+             with tx_tuser, so the receiver drops the unfinished one. A change not yet
+             answered at the reset, an MBIST start or symbol write included, is carried
+             out through the image and not counted.
 ring_rst_n   Returns the ring registers to their reset values, drops frames in flight
              and holds ring_out_valid low. The core keeps its applied values and goes
              on. After release the ring side reads the core's applied values and status
-             back, so a ring reset never changes the core's configuration.
+             back, so a ring reset alone never changes the core's configuration.
 ===========  ==========================================================================
+
+A core reset that overlaps a ring reset, or starts before the registers read
+the core's values again after one, brings the core up with the ring's reset
+values.
 
 A change that the core is applying when ring_rst_n is asserted is completed,
 and until it ends the registers read the values applied before it. A write

@@ -49,6 +49,8 @@ Throughput                          one action and one report every 3 cycles,
                                     concurrently
 Latency                             at most 8 cycles, action to first TX beat and
                                     last RX beat to completion, no contention
+                                    (each stream at most one operation every 3
+                                    cycles, both outputs ready)
 Utilization                         53 % at the floorplan
 Routing layers                      signals M1 to M7, power M8 and M9
 SLVT share                          at most 32 % of instances
@@ -306,7 +308,9 @@ The ring node holds the register map of Irsina-OEC Interface, section 9. A
 write to a configuration register marks the image changed, and the ring side
 sends the whole image to the core. The core applies it at a drained point and
 returns its applied values and status, which the ring registers then show.
-Status crosses back continually. The occupancy counters live in the core.
+Status crosses back continually: the status registers show the core's state at
+most 16 ring_clk cycles later, at the rated clocks. The occupancy counters live
+in the core.
 
 8 Clock-Domain Crossings
 ========================
