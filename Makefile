@@ -146,7 +146,8 @@ help:
 	@echo "                 0.8 GHz part (GRADE=g900: the 0.9 GHz part)"
 	@echo "make release-3.0 release 3.0 rebuilt from its commit against its digests"
 	@echo "make release-4.0 release 4.1 rebuilt from its commit against 4.0's digests"
-	@echo "make check-digest-5.0  the part's layout against the digests of release 5.0"
+	@echo "make check-digest-5.1  the part's layout against the digests of release 5.1"
+	@echo "make check-digest-5.0  the derivative's layout against the digests of release 5.0"
 
 # ----------------------------------------------------------------------------
 # Tool rules
@@ -460,13 +461,14 @@ ci_step = @start=$$SECONDS; $(MAKE) $(CI_JOBS) $(1); echo "ci: make $(1): $$((SE
 
 ci-8bank:
 	$(call ci_step,GRADE=g900 ci-grade)
-	$(call ci_step,GRADE=g900 check-digest-5.0 check-digest-5.0-bad)
+	$(call ci_step,GRADE=g900 check-digest-5.1 check-digest-5.1-bad)
+	$(call ci_step,GRADE=g900 check-region-assign check-region-assign-bad)
 	$(call ci_step,tx-fifo-bench tx-fifo-bench-bad)
 	$(call ci_step,bench)
 
 ci-b4:
 	$(call ci_step,GRADE=b4 ci-grade)
-	$(call ci_step,GRADE=b4 check-digest-5.0 check-digest-5.0-bad)
+	$(call ci_step,GRADE=b4 check-digest-5.1 check-digest-5.1-bad check-digest-5.0)
 
 ci:
 	@mkdir -p $(CI_LOGS)

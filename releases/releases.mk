@@ -132,21 +132,23 @@ $(eval $(call release_rules,3.0,e8b0179d61c4e34edc8ad38d51fb72f9483e5b16,8,GRADE
 $(eval $(call release_rules,4.0,2dcc4d4ba9618882d65fba99391444d31c804ee6,8,GRADE=b4 layout-final synth,b4/final/oec_top_b4.gds,b4/final/oec_top_b4.def b4/final/oec_top_b4.v b4/synth/oec_top_b4.v))
 
 # ----------------------------------------------------------------------------
-# Release 5.0
+# Releases 5.0 and 5.1
 # ----------------------------------------------------------------------------
 # The layouts of this tree at their pinned thread count against the digests
-# of release 5.0's release run, one part at a time, so that each CI part
-# checks the layout it builds. Paths count from the build folder.
-DIGEST_5_0_FILES := $(if $(filter b4,$(GRADE)),b4/final/oec_top_b4.gds b4/final/oec_top_b4.def \
+# of a release's release run, one part at a time, so that each CI part checks
+# the layout it builds. Paths count from the build folder. Release 5.1 lays
+# out the 8-bank part anew; its derivative is that of release 5.0, so the
+# derivative of this tree is checked against both, and the 8-bank part
+# against 5.1's alone.
+DIGEST_FILES := $(if $(filter b4,$(GRADE)),b4/final/oec_top_b4.gds b4/final/oec_top_b4.def \
     b4/final/oec_top_b4.v b4/synth/oec_top_b4.v,g900/final/oec_top.gds g900/final/oec_top.def \
     g900/final/oec_top.v g900/synth/oec_top.v)
-DIGEST_5_0_DIR   := $(PART_DIR)/digest_5_0
 
-# $(call digests_5_0,BUILD FOLDER,OUTPUT): the GDS without its dates, then
+# $(call part_digests,BUILD FOLDER,OUTPUT): the GDS without its dates, then
 # the other files as they are
-define digests_5_0
+define part_digests
 	mkdir -p $(dir $(2))
-	{ for file in $(DIGEST_5_0_FILES); do \
+	{ for file in $(DIGEST_FILES); do \
 	    if [ "$${file##*.}" = gds ]; then \
 	      python3 scripts/gds_digest.py $(1)/$$file | cut -d ' ' -f 1 | sed "s|$$|  $$file|"; \
 	    else \
@@ -155,40 +157,45 @@ define digests_5_0
 	  done; } > $(2)
 endef
 
-digest_5_0_expected = grep -v '^\#' releases/release-5.0.sha256 | grep -F -f <(printf '  %s\n' $(DIGEST_5_0_FILES))
+# $(call digest_expected,RELEASE): the release's digests of this part
+digest_expected = grep -v '^\#' releases/release-$(1).sha256 | grep -F -f <(printf '  %s\n' $(DIGEST_FILES))
 
-.PHONY: check-digest-5.0 check-digest-5.0-bad
-check-digest-5.0: $(addprefix build/,$(DIGEST_5_0_FILES)) releases/release-5.0.sha256 scripts/gds_digest.py
-	$(call digests_5_0,build,$(DIGEST_5_0_DIR)/found.sha256)
-	test "$$($(digest_5_0_expected) | wc -l)" -eq 4
-	diff <($(digest_5_0_expected)) $(DIGEST_5_0_DIR)/found.sha256
-	@echo "releases.mk: the layout of $(TOP) in this tree is release 5.0"
+# $(call digest_rules,RELEASE): check-digest-RELEASE, its bad input (a copy of
+# the build whose synthesis netlist holds one added cell, which must fail on
+# that file alone), and digests-RELEASE, which writes the digest file from a
+# build in the release run
+define digest_rules
+.PHONY: check-digest-$(1) check-digest-$(1)-bad digests-$(1) digest-$(1)-part
+check-digest-$(1): $$(addprefix build/,$$(DIGEST_FILES)) releases/release-$(1).sha256 scripts/gds_digest.py
+	$$(call part_digests,build,$$(PART_DIR)/digest_$(1)/found.sha256)
+	test "$$$$($$(call digest_expected,$(1)) | wc -l)" -eq 4
+	diff <($$(call digest_expected,$(1))) $$(PART_DIR)/digest_$(1)/found.sha256
+	@echo "releases.mk: the layout of $$(TOP) in this tree is that of release $(1)"
 
-# The same check on a copy of the build whose synthesis netlist holds one
-# added cell must fail on that file alone
-check-digest-5.0-bad: $(addprefix build/,$(DIGEST_5_0_FILES)) releases/release-5.0.sha256 scripts/gds_digest.py
-	rm -rf $(DIGEST_5_0_DIR)/bad
-	for file in $(DIGEST_5_0_FILES); do mkdir -p $(DIGEST_5_0_DIR)/bad/$$(dirname $$file); \
-	  ln -s $(CURDIR)/build/$$file $(DIGEST_5_0_DIR)/bad/$$file; done
-	synth=$(filter %/synth/$(TOP).v,$(DIGEST_5_0_FILES)); rm $(DIGEST_5_0_DIR)/bad/$$synth; \
-	  sed 's/^endmodule$$/  TIELOx1_ASAP7_75t_R added_tie ();\nendmodule/' build/$$synth > $(DIGEST_5_0_DIR)/bad/$$synth
-	$(call digests_5_0,$(DIGEST_5_0_DIR)/bad,$(DIGEST_5_0_DIR)/bad.sha256)
-	! diff <($(digest_5_0_expected)) $(DIGEST_5_0_DIR)/bad.sha256 > $(DIGEST_5_0_DIR)/bad.diff
-	test "$$(grep -c '^[<>]' $(DIGEST_5_0_DIR)/bad.diff)" -eq 2
-	grep -q '/synth/$(TOP).v$$' $(DIGEST_5_0_DIR)/bad.diff
-	@echo "releases.mk: a synthesis netlist with one added cell fails release 5.0's digests"
+check-digest-$(1)-bad: $$(addprefix build/,$$(DIGEST_FILES)) releases/release-$(1).sha256 scripts/gds_digest.py
+	rm -rf $$(PART_DIR)/digest_$(1)/bad
+	for file in $$(DIGEST_FILES); do mkdir -p $$(PART_DIR)/digest_$(1)/bad/$$$$(dirname $$$$file); \
+	  ln -s $$(CURDIR)/build/$$$$file $$(PART_DIR)/digest_$(1)/bad/$$$$file; done
+	synth=$$(filter %/synth/$$(TOP).v,$$(DIGEST_FILES)); rm $$(PART_DIR)/digest_$(1)/bad/$$$$synth; \
+	  sed 's/^endmodule$$$$/  TIELOx1_ASAP7_75t_R added_tie ();\nendmodule/' build/$$$$synth > $$(PART_DIR)/digest_$(1)/bad/$$$$synth
+	$$(call part_digests,$$(PART_DIR)/digest_$(1)/bad,$$(PART_DIR)/digest_$(1)/bad.sha256)
+	! diff <($$(call digest_expected,$(1))) $$(PART_DIR)/digest_$(1)/bad.sha256 > $$(PART_DIR)/digest_$(1)/bad.diff
+	test "$$$$(grep -c '^[<>]' $$(PART_DIR)/digest_$(1)/bad.diff)" -eq 2
+	grep -q '/synth/$$(TOP).v$$$$' $$(PART_DIR)/digest_$(1)/bad.diff
+	@echo "releases.mk: a synthesis netlist with one added cell fails release $(1)'s digests"
 
-# The digest file itself, written from a build by its release run
-.PHONY: digests-5.0
-digests-5.0:
-	$(MAKE) GRADE=g900 --no-print-directory digest-5.0-part
-	$(MAKE) GRADE=b4 --no-print-directory digest-5.0-part
-	{ echo "# Release 5.0: date-free GDS digest by scripts/gds_digest.py, then sha256sum; paths from the build folder; written by make digests-5.0 and checked by make check-digest-5.0 in releases/releases.mk"; \
-	  cat build/parts/oec_top_g900/digest_5_0/part.sha256 build/parts/oec_top_b4/digest_5_0/part.sha256; } > releases/release-5.0.sha256
+digests-$(1):
+	$$(MAKE) GRADE=g900 --no-print-directory digest-$(1)-part
+	$$(MAKE) GRADE=b4 --no-print-directory digest-$(1)-part
+	{ echo "# Release $(1): date-free GDS digest by scripts/gds_digest.py, then sha256sum; paths from the build folder; written by make digests-$(1) and checked by make check-digest-$(1) in releases/releases.mk"; \
+	  cat build/parts/oec_top_g900/digest_$(1)/part.sha256 build/parts/oec_top_b4/digest_$(1)/part.sha256; } > releases/release-$(1).sha256
 
-.PHONY: digest-5.0-part
-digest-5.0-part: $(addprefix build/,$(DIGEST_5_0_FILES)) scripts/gds_digest.py
-	$(call digests_5_0,build,$(DIGEST_5_0_DIR)/part.sha256)
+digest-$(1)-part: $$(addprefix build/,$$(DIGEST_FILES)) scripts/gds_digest.py
+	$$(call part_digests,build,$$(PART_DIR)/digest_$(1)/part.sha256)
+endef
+
+$(eval $(call digest_rules,5.0))
+$(eval $(call digest_rules,5.1))
 
 .PHONY: check-lef-2.0
 # The abstract of 3.0 against release 2.0's, byte for byte
