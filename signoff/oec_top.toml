@@ -125,8 +125,9 @@ plusargs  = ["+test=power"]
 # Faults of revision 3
 # -----------------------------------------------------------------------------
 # Each undoes one part of the FILL of quantity 0, of the ID, of the ring read
-# data or of the zero-quantity rejection of revision 2, and the last runs the
-# region clock while the sequencer is OFF, so the bench must fail on every one.
+# data or of the zero-quantity rejection of revision 2, and two run the region
+# clock while the sequencer is OFF (the gate's test enable stuck at 1, or its
+# enable reset to 1 in core reset), so the bench must fail on every one.
 [[fault]]
 patch = "tests/faults/fill0_completes_ok.patch"
 fails = "bench"
@@ -181,6 +182,10 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/region_clock_test_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/region_clock_in_reset.patch"
 fails = "bench"
 
 [[fault]]
