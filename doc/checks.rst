@@ -1506,8 +1506,9 @@ clamps no longer hold their outputs at 0. The layout flow of releases 1.1 to
 that it drives is a region cell or a clamp input (flow/region_supply.tcl),
 and it counted the enable pin of a clamp as a clamp input. The final layouts
 of releases 1.1 and 2.0 (and so 2.1) have 72 and 28 such cells driving clamp
-enable pins directly. The flow of release 3.0 counts only the data pin of a
-clamp as a region load, so the enable tree stays always-on outside the fence.
+enable pins directly. The flow now counts only the data input of a clamp as
+a region load, so the enable tree stays always-on outside the fence. It finds
+that input from the netlist, never by pin name (section 13.4).
 On the final layout of release 3.0 (run r20) the check printed the following
 lines. The scan clamp is enabled by _09530_ directly.
 
@@ -1536,6 +1537,48 @@ The UPF of the RTL, which releases 1.1, 2.0 and 2.1 handed off, read against
 the same database, gives a supply failure for every instance on VDD_SW and
 for the element u_bank_region, which is no netlist instance, and the check
 stops because PD_BANKHI holds no netlist instance.
+
+13.4 Region Assignment of New Cells
+-----------------------------------
+
+Each stage that adds cells (global and detailed placement, scan stitching,
+clock tree and routing, after each round of repair) assigns every new cell by
+assign_new_cells in flow/region_supply.tcl. A new cell joins PD_BANKHI when
+every load that it drives is a region cell or the data input of a clamp, and
+stays always-on otherwise. Timing repair may swap the two inputs of a clamp,
+so the data input is found from the netlist: each clamp input is traced back
+through buffers and inverters to the cell that drives it, the input that a
+region cell drives is the data input and the other the enable, and a clamp
+with any other pair stops the flow. The power intent writer finds the
+isolation signal the same way (Irsina-OEC Integration, section 13.2).
+
+``make GRADE=g900 check-region-assign`` runs tests/cases/region_assign.tcl
+on the placed database of the 8-bank part. It swaps the inputs of two clamps
+that share an enable net, so that the enable is on pin A, and adds a buffer
+on that enable driving only those clamps and one on the data input of one of
+them; it adds the same two buffers at two clamps that keep their pins. The
+enable buffers must stay always-on and the data buffers join the region.
+``make GRADE=g900 check-region-assign-bad`` runs the same test with
+tests/cases/region_assign_by_pin_name.tcl, which brings back the rule that
+took pin A for a clamp's data input; it must put both buffers of the swapped
+clamps on the wrong side. The lines below are from run r29, the check and
+then its bad input.
+
+::
+
+  region_assign: 513 clamps, data input on A 513, on B 0
+  region_assign: swapped_enable buffer is always-on, as it must be
+  region_assign: swapped_data buffer is region, as it must be
+  region_assign: plain_enable buffer is always-on, as it must be
+  region_assign: plain_data buffer is region, as it must be
+  region_assign: PASS every new buffer on its side
+
+  region_assign: swapped_enable buffer is region, not always-on
+  region_assign: swapped_data buffer is always-on, not region
+
+No clamp of the final layout of run r29 has its inputs swapped (513 clamps,
+data input on pin A at every stage from detailed placement to the final
+database).
 
 14 The 4-Bank Derivative
 ========================

@@ -236,8 +236,8 @@ in revision 2 or, where they need a full build, listed for it.
    * - P1
      - With the test enable of u_region_clock_gate stuck at 1, the always-on gate drives a running clock into the region while the sequencer is OFF, which spends always-on power and drives an unpowered domain's inputs, and no test failed.
      - medium
-     - RTL assertion that the region clock has no edge unless the gate's enable or scan_en was high, and a probe bench bound onto the gate cell.
-     - fault region_clock_test_enable (main bench); mutant 25 (probe bench)
+     - RTL assertions that the region clock has no edge unless the gate's enable or scan_en was high, and none while the sequencer is OFF unless scan_en is high, core reset included, and a probe bench bound onto the gate cell. The gate's enable resets to 0 from release 5.1, since it ran the region clock through every core reset.
+     - faults region_clock_test_enable and region_clock_in_reset (main bench); mutant 25 (probe bench)
    * - P2
      - Two copies in series form a path through both ring decodes that the chip had no constraint for, and a false path needs a proof.
      - medium
@@ -570,7 +570,9 @@ The outcome of each cover at the release run r12 of release 1.1 (commit e6d73d9)
        resized; every layer from the devices to M7 changed
    * - P1
      - pass: the fault region_clock_test_enable fails the main bench; the
-       probe bench catches mutant 25
+       probe bench catches mutant 25; from run r29 the fault
+       region_clock_in_reset fails the main bench too, and the main bench
+       fails on the RTL of release 5.0 at region_clock_off
    * - P2
      - pass: check-ring-pair and check-ring-sdc pass, and their bad inputs fail
    * - P3

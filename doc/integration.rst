@@ -620,10 +620,10 @@ Scan chains     Eight chains. Chains 0 to 5 on clk, chain 6 on ring_clk and chai
 15 Known Limits and Open Items
 ==============================
 
-15.1 Release 3.0
-----------------
+15.1 Current Release
+--------------------
 
-The items below are open at release 3.0.
+The items below are open at release 5.1, as they were from release 3.0 on.
 
 * The macro views are typical only. Paths through a macro are estimates at SS
   and FF, and the macro power and the IR drop are estimates at TT.
@@ -638,8 +638,17 @@ The items below are open at release 3.0.
 -------------------
 
 The items below stay open for the releases named, whose layouts are fixed.
-Release 3.0 has none of them.
+Release 5.1 has none of them.
 
+* In the 8-bank part of releases 1.1 to 5.0 the region clock gate's enable
+  resets to 1, so during every core reset the region clock runs while the
+  sequencer reads OFF, the reset's first cycles at power-up included. The
+  region's clock buffers lie on VDD_SW, so with the rail off that clock
+  spends always-on power and drives the inputs of an unpowered domain. No
+  port shows it.
+  From release 5.1 the enable resets to 0 and the region clock has no edge
+  while the sequencer is OFF, core reset included; the region takes its
+  reset in POWER_UP (Irsina-OEC Interface, section 10).
 * Isolation in func_off is not assured in releases 1.1, 2.0 and 2.1. The
   layout flow put a buffer in the region when its loads were region cells or
   clamp inputs, and it counted the enable pin of a clamp as a clamp input, so
@@ -649,10 +658,13 @@ Release 3.0 has none of them.
   off the enables of those clamps are undriven, and the clamps do not hold
   their outputs at 0. The netlist isolation check of those releases took the
   region from the name prefix u_bank_region and forced the clamp inputs, so
-  it did not see the fault. In release 3.0 a clamp counts as a region load at
-  its data pin only, the enable buffers are always-on, and the domain check
-  requires every enable cell and clamp to be on the isolation supply
-  (Irsina-OEC Simulation and Layout Checks, section 13).
+  it did not see the fault. From release 3.0 a clamp counts as a region load
+  at its data input only, the enable buffers are always-on, and the domain
+  check requires every enable cell and clamp to be on the isolation supply
+  (Irsina-OEC Simulation and Layout Checks, section 13). The layout flow
+  finds a clamp's data input from the netlist, as the input that a region
+  cell drives through buffers and inverters, so a swap of the clamp's inputs
+  by timing repair leaves its enable buffers always-on.
 * The hand-off UPF of releases 1.1, 2.0 and 2.1 is the RTL's. Its element
   u_bank_region of PD_BANKHI and its isolation signal
   u_control/u_region_seq/clamp_n are no objects of the flat netlist that

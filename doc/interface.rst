@@ -534,7 +534,8 @@ The two resets are independent. The behaviour of each alone is listed below.
 Reset        Behaviour
 ===========  ==========================================================================
 rst_n        Clears the pipeline, window, buffers and counters. The sequencer goes to
-             OFF with the clamps on from the first cycle of its reset. After release the
+             OFF with the clamps on from the first cycle of its reset, and the region
+             clock has no edge after that cycle until a power-up. After release the
              core requests the ring's register image, clears the enabled banks (256
              cycles), powers the region up if the image asks for 8 banks, and only
              then raises act_tready and rx_tready. The message sequence restarts at 1.

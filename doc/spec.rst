@@ -350,7 +350,9 @@ refused unless every counter is zero. With the rail on, it starts the region
 clock with the reset held, releases the reset, clears banks 4 to 7, releases
 the clamps, applies 8 banks and reports ON. A core reset returns the sequencer
 to OFF with the clamps on from the first cycle in which the synchronized core
-reset is asserted.
+reset is asserted. While the sequencer is OFF, core reset included, the region
+clock has no edge, and only scan_en opens its gate; the region takes its reset
+in POWER_UP, with the clock running.
 
 10 Test
 =======

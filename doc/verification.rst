@@ -382,10 +382,16 @@ count_q                                       without power_up and held on power
 The test enable of u_region_clock_gate stuck at 1 survived release 1.0. It is
 a real fault: the gate then drives a running clock into the region while the
 sequencer is OFF, which spends always-on power and drives the inputs of an
-unpowered domain, though no port shows it. The RTL now asserts that the
-region clock has no edge unless the gate's enable or scan_en was high, and
-the planted fault region_clock_test_enable of both sign-off configurations
-fails the main bench on that assertion. The sign-off's mutant runs read the RTL
+unpowered domain, though no port shows it. The RTL asserts that the region
+clock has no edge unless the gate's enable or scan_en was high
+(region_clock_stopped), and none while the sequencer is OFF unless scan_en is
+high (region_clock_off), both in core reset too, and the planted faults
+region_clock_test_enable and region_clock_in_reset (the gate's enable reset
+to 1, so the clock runs through every core reset) of both 8-bank sign-off
+configurations fail the main bench on them. region_clock_off fails every run
+of the main bench on the RTL of release 5.0, whose enable reset to 1, at the
+power-on reset; the core_reset run gives an edge in every cycle of both its
+core resets, the second with the region off. The sign-off's mutant runs read the RTL
 without assertions and with its nets renamed, so a second bench (top oec_tb,
 run power) binds tests/region_clock/oec_region_clock_probe.sv onto the clock
 gate cell, the one element that keeps its name there. The probe requires every
@@ -402,9 +408,10 @@ when a macro fails. The config run catches such a mutant with its stuck cell
 not.
 
 The draw of the function run of run r20 has no mutant in the lines that
-revisions 2 and 3 added. The fourteen planted faults of both sign-off
-configurations stand for them, each applied to rtl/ and listed below. The
-main bench caught all fourteen in that run.
+revisions 2 and 3 added. The first fourteen planted faults of both 8-bank
+sign-off configurations, listed below, stand for them, each applied to rtl/,
+and the main bench caught all fourteen in that run. The fifteenth,
+region_clock_in_reset, joined in release 5.1.
 
 =========================  ==================================================
 Fault                      Change
@@ -426,10 +433,11 @@ zero_qty_taken             a rejected action sends its message
 zero_qty_keep              a rejected action kept in the window
 zero_qty_occupancy         a rejected NEW counted in the occupancy
 region_clock_test_enable   test enable of the region clock gate at 1
+region_clock_in_reset      region clock gate enable reset to 1
 =========================  ==================================================
 
 The first seven stand for revision 3 and the next six for revision 2, and the
-last is the region clock fault above. The fault block_id_revision1 of the
+last two are the region clock faults above. The fault block_id_revision1 of the
 earlier configurations no longer applies, because rtl/ holds 32'h4F454303.
 
 8 Running
