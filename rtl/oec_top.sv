@@ -348,14 +348,15 @@ module oec_top (
   // The gate passes an edge only where its enable, sampled before the edge,
   // or scan_en was high, core reset included.
   region_clock_stopped : assert property (
-    @(posedge region_clk) disable iff ($isunknown(region_clock_enable)) region_clock_enable || scan_en
+    @(posedge region_clk) $isunknown(region_clock_enable) || region_clock_enable || scan_en
   );
 
   // With the sequencer OFF, core reset included, the region may be unpowered
-  // and its clock buffers lie on VDD_SW, so only scan_en opens the gate. The
-  // check starts once the sequencer's state is known.
+  // and its clock buffers lie on VDD_SW, so only scan_en opens the gate. Both
+  // checks read the values sampled before the edge and start once those are
+  // known, from the first clk edge of the power-on reset.
   region_clock_off : assert property (
-    @(posedge region_clk) disable iff ($isunknown(region_state)) region_state != 2'd0 || scan_en
+    @(posedge region_clk) $isunknown(region_state) || region_state != 2'd0 || scan_en
   );
 
   assign region_reset_n = core_reset_n && control_region_reset_n;
