@@ -185,7 +185,7 @@ check-floorplan: layout-place $(FINAL_DIR)/final/$(TOP).def
 
 # The README picture is generated: this rule writes it, and says so inside it
 PICTURE_STAGE ?= place_detail
-PICTURE_NAME  ?= oec_top_5_0
+PICTURE_NAME  ?= oec_top_5_1
 PICTURE_DIR    = $(if $(filter final,$(PICTURE_STAGE)),$(FINAL_DIR),$(BUILD_DIR))
 picture: $(PICTURE_DIR)/$(PICTURE_STAGE)/$(TOP).def
 	QT_QPA_PLATFORM=offscreen STAGE=$(PICTURE_STAGE) RESULTS_DIR=$(PICTURE_DIR) \

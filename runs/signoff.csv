@@ -9,19 +9,19 @@ oec_top,bench_pair8_report_interval_cycles,3
 oec_top,bench_report_interval_cycles,3
 oec_top,bench_report_latency_cycles,7
 oec_top,bench_zero_quantity_rejects,65
-oec_top,cell_area_um2,6876.42
+oec_top,cell_area_um2,6885.8
 oec_top,core_area_um2,30000.2
 oec_top,die_area_um2,36824.2
-oec_top,excepted_endpoints,7254
+oec_top,excepted_endpoints,7250
 oec_top,exceptions,15
-oec_top,hold_slack_ns,0.016551
+oec_top,hold_slack_ns,0.016712
 oec_top,max_delays_ns,11.25
 oec_top,period_ns,1.25
-oec_top,power_mw,60.6018
-oec_top,setup_slack_ns,0.254245
-oec_top,synth_cells,37317
-oec_top,timed_endpoints,57308
-oec_top,wire_length_um,543479
+oec_top,power_mw,60.597
+oec_top,setup_slack_ns,0.207708
+oec_top,synth_cells,37030
+oec_top,timed_endpoints,57306
+oec_top,wire_length_um,535235
 oec_top_b4,bench_action_interval_cycles,3
 oec_top_b4,bench_action_latency_cycles,7
 oec_top_b4,bench_fill_zero_reports,103
@@ -53,16 +53,16 @@ oec_top_g900,bench_pair8_report_interval_cycles,3.013
 oec_top_g900,bench_report_interval_cycles,3
 oec_top_g900,bench_report_latency_cycles,7
 oec_top_g900,bench_zero_quantity_rejects,55
-oec_top_g900,cell_area_um2,6876.42
+oec_top_g900,cell_area_um2,6885.8
 oec_top_g900,core_area_um2,30000.2
 oec_top_g900,die_area_um2,36824.2
-oec_top_g900,excepted_endpoints,7254
+oec_top_g900,excepted_endpoints,7250
 oec_top_g900,exceptions,15
-oec_top_g900,hold_slack_ns,0.016551
+oec_top_g900,hold_slack_ns,0.016712
 oec_top_g900,max_delays_ns,11.111
 oec_top_g900,period_ns,1.111
-oec_top_g900,power_mw,67.51
-oec_top_g900,setup_slack_ns,0.115245
-oec_top_g900,synth_cells,37317
-oec_top_g900,timed_endpoints,57308
-oec_top_g900,wire_length_um,543479
+oec_top_g900,power_mw,67.5102
+oec_top_g900,setup_slack_ns,0.068708
+oec_top_g900,synth_cells,37030
+oec_top_g900,timed_endpoints,57306
+oec_top_g900,wire_length_um,535235
