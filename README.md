@@ -11,13 +11,14 @@ macros. Banks 4 to 7 and their lanes sit in PD_BANKHI, a fenced region along
 the east edge on the switched rail VDD_SW. A derivative, oec_top_b4, fits
 banks 0 to 3 only, with no switched region, in an outline of its own.
 
-The block has seven releases. Releases 1.1 to 3.0 and 5.0 take the same
-place on the chip with the same outline, pins and abstract; releases 4.0 and
-4.1 are the derivative, with oec_top's ports in the same order on each edge,
-and release 5.0 holds both parts:
+The block has eight releases. Releases 1.1 to 3.0, 5.0 and 5.1 take the
+same place on the chip with the same outline, pins and abstract; releases
+4.0 and 4.1 are the derivative, with oec_top's ports in the same order on
+each edge, and releases 5.0 and 5.1 hold both parts:
 
 | Release | Part | Revision | Made as | Release commit | Run |
 |---|---|---|---|---|---|
+| 5.1 | 0.9 GHz and 0.8 GHz, one layout; oec_top_b4 (5.0's layout) | 3 | full build of the 8-bank part: region clock stopped in core reset, clamp data input from the netlist | cacca07 | r29, r30 |
 | 5.0 | 0.9 GHz and 0.8 GHz, one layout; oec_top_b4 | 3 | full builds of both, TX buffer off tx_tready, bounded clock tree | 86731da | r27, r28 |
 | 4.1 | oec_top_b4, 4 banks, 0.8 GHz | 3 | release 4.0's layout, signed off with a changed configuration and bench | 2dcc4d4 | r22, r25 |
 | 4.0 | oec_top_b4, 4 banks, 0.8 GHz | 3 | full build at 1.25 ns, own outline (not signed off) | 02aecee | r22, r23 |
@@ -29,16 +30,92 @@ and release 5.0 holds both parts:
 rtl/ and tb/ hold revision 3. Its function was frozen at commit 60bdc5f,
 which applied release 2.1's patches to the sources of revision 2; release 5.0
 rewrites the TX buffer of oec_tx_build.sv with the same behaviour at every
-port. rtl/b4/ holds the derivative's own top, package and units, and one
-testbench in tb/ drives either part. This tree builds release 5.0's two
-layouts, the 8-bank one in build/g900 and the derivative in build/b4, each
-equal to releases/release-5.0.sha256. Releases 1.1, 2.0, 2.1, 3.0 and 4.1
+port, and release 5.1 keeps the region clock stopped while the sequencer is
+OFF, core reset included. rtl/b4/ holds the derivative's own top, package and
+units, and one testbench in tb/ drives either part. This tree builds release
+5.1's two layouts, the 8-bank one in build/g900 and the derivative in
+build/b4, each equal to releases/release-5.1.sha256; the derivative's also
+equals releases/release-5.0.sha256. Releases 1.1, 2.0, 2.1, 3.0 and 4.1
 stay products and are rebuilt from their release commits (below). The
-figures below are those of release 5.0 (runs r27 and r28), with those of the
+figures below are those of release 5.1 (runs r29 and r30), with those of the
 releases before it from their own runs.
 
-![oec_top, release 5.0, final layout of run r27](doc/images/oec_top_5_0_final.png)
-![oec_top_b4, release 5.0, final layout of run r27](doc/images/oec_top_b4_5_0_final.png)
+![oec_top, release 5.1, final layout of run r29](doc/images/oec_top_5_1_final.png)
+![oec_top_b4, release 5.0 and 5.1, final layout of run r27](doc/images/oec_top_b4_5_0_final.png)
+
+## Release 5.1, region clock in core reset and the clamps' data input
+
+Release 5.1 mends two faults of the 8-bank part and lays it out again; the
+derivative has neither and keeps its layout.
+
+* Region clock: the region clock gate's enable reset to 1, so the region
+  clock ran into PD_BANKHI during every core reset while the sequencer read
+  OFF, with the region's clock buffers on VDD_SW. It now resets to 0: the
+  region clock has no edge while the sequencer is OFF, core reset included,
+  and the region takes its reset in POWER_UP (Irsina-OEC Specification,
+  section 9; Irsina-OEC Interface, section 10). The RTL assertion
+  region_clock_off fails on any such edge unless scan_en is high; with the
+  old reset value it fails every run of the locked bench. The planted fault
+  region_clock_in_reset brings the old value back in both 8-bank sign-off
+  configurations, and both catch it (Irsina-OEC Verification, section 7).
+* Clamp data input: the layout flow took a clamp's pin A for its data input,
+  though timing repair may swap a clamp's inputs; a repair buffer on the
+  clamp enable whose loads were only swapped clamps would then have gone on
+  VDD_SW. The flow now finds the data input from the netlist, as the input
+  that a region cell drives (Irsina-OEC Simulation and Layout Checks,
+  section 13.4). `make GRADE=g900 check-region-assign` swaps the inputs of
+  two clamps of the placed database and adds buffers on their enable and
+  data inputs, and `check-region-assign-bad` brings the pin-name rule back,
+  which must fail; both run in CI. No clamp of the new layout has swapped
+  inputs, and the domain check passes with 30 always-on enable buffers.
+* Layout: the new RTL gives a synthesis netlist of 37,030 cells (287 fewer),
+  so the 8-bank part was laid out again with the flow of release 5.0 and the
+  new region assignment: outline, pins, pin order, fence, keep-out, macro
+  places and grid are kept (frozen check against 1.1 passes). The spare
+  list is regenerated. The derivative's synthesis netlist, final netlist, DEF
+  and GDS equal release 5.0's digests.
+* CI checks the 8-bank layout against releases/release-5.1.sha256 and the
+  derivative's against 5.1's and 5.0's (`make GRADE=g900 check-digest-5.1`,
+  `make GRADE=b4 check-digest-5.1 check-digest-5.0`, with bad inputs).
+* Documents: Irsina-OEC Interface, the specification and the integration
+  notes now state eleven points of the block's behaviour that a reader had
+  to guess, and two sentences that were false are mended (a response whose
+  hop is not zero is forwarded with hop minus one; a core reset that
+  overlaps a ring reset brings the core up with the ring's reset values).
+
+No ECO script or patch was needed, so none is added. Release 5.1 is commit
+cacca07. Run r29 gave SIGNOFF PASS for both 8-bank parts with the lock
+applied and every own check; the release run r30 from a clean checkout of
+that commit, with the release bars, is not recorded yet, so 5.1 is open
+until it is. The figures are those of the development
+sign-off, run r29 (runs/r29_release_5_1_build.rst), and the derivative's are
+release 5.0's, whose layout it keeps:
+
+| Figure | 0.9 GHz | 0.8 GHz | oec_top_b4 |
+|---|---|---|---|
+| Setup WNS at SS, func / func_off | +69.0 / +68.7 ps (5.0: +115.2 / +115.2) | +208.0 / +207.7 ps (5.0: +254.2) | +91.2 ps, as 5.0 |
+| Hold WNS at FF | +16.7 ps | +16.7 ps | +17.9 ps |
+| clk skew / port skew, sign-off | 20.2 / 10.8 ps (5.0: 17.3 / 9.1) | the same | 17.8 / 8.7 ps |
+| clk spread / port span, skew check (bars) | 14.6 / 11.1 ps (18 / 12) | the same | 18.8 / 8.8 ps (25 / 15) |
+| Power, worst IR drop: func | 67.5 mW, 1.44 % | 60.6 mW, 1.32 % | 42.1 mW, 1.26 % |
+| func_off | 64.6 mW, 1.38 % | 57.4 mW, 1.23 % | - |
+| scan_shift | 38.8 mW, 0.69 % | 35.2 mW, 0.62 % | 21.1 mW, 0.56 % |
+| Cells synthesized / placed, SLVT | 37,030 / 45,757, 3.5 % | the same | 33,656 / 40,373, 2.8 % |
+| Bench | 3.0 / 3.0 cycles, 7 / 7 latency; 99.5 % lines, 97.6 % branches | the same; 99.5 %, 97.8 % | the same; 99.8 %, 98.1 % |
+| Mutants (main bench), faults | 28/30, 19/20; 19 faults | the same | 29/30, 20/20; 25 faults |
+
+Open for 5.1, with their reasons:
+
+* setup margin at 0.9 GHz fell from +115.2 to +68.7 ps with the new layout,
+  still above the +40 ps of release 5.0's plan: on tx_tready to the TX
+  credit counter, hold repair put a buffer ahead of the port's input buffer,
+  which stayed RVT with five loads, and setup repair stopped at its 50 ps
+  margin (run r29, section 5)
+* sign-off clk skew rose from 17.3 to 20.2 ps; the project's skew check
+  stays within its bars (14.6 and 11.1 ps)
+* the open items of 5.0 below stand for 5.1 as well; the mutant that no port
+  can show in oec_region_seq.sv is now on line 60
+
 
 ## Release 5.0, setup margin of the 0.9 GHz part, all three configurations
 
@@ -508,6 +585,10 @@ Open for 1.1, with their reasons:
 
 ## Targets and results
 
+The figures of release 5.1 come from run r29, the development sign-off of
+both 8-bank parts on the working tree up to commit cacca07
+(runs/r29_release_5_1_build.rst), and its release run r30 from a clean
+checkout of cacca07; the derivative keeps release 5.0's layout and figures.
 The figures of release 5.0 come from run r27, the development sign-off of
 all three configurations on commit 86731da (runs/r27_release_5_0_build.rst),
 and its release run r28 from a clean checkout of that commit. The figures of releases 4.0 and 4.1 come from run r22, the development
@@ -523,31 +604,31 @@ run r15 on commit bf88612 (the release run; its layout equals that of the
 development build r14), those of release 1.1 from run r12 on commit
 e6d73d9. Figures that rest on the typical-only macro views are estimates.
 
-| Target | Specification | Release 5.0, 0.9 GHz (runs r27, r28) | Release 5.0, 0.8 GHz (runs r27, r28) | Release 5.0, oec_top_b4 (runs r27, r28) | Release 4.1 and 4.0, oec_top_b4 (runs r22, r25) | Release 3.0, 0.9 GHz (runs r20, r21) | Release 3.0, 0.8 GHz (runs r20, r21) | Release 1.1 (run r12) | Release 2.0 (run r15) | Release 2.1 (runs r18, r19) | 
-|---|---| --- | --- | --- | --- | --- | --- |---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.25 ns (1.1, 3.0 at 0.8 GHz, 4.0), 1.111 ns (2.0, 2.1, 3.0 at 0.9 GHz); 30 ps setup uncertainty, 5 % OCV, 10 % on macros | setup slack +115.2 ps (func and func_off), +812.9 ps in scan_shift | setup slack +254.2 ps (func and func_off), +951.9 ps in scan_shift | setup slack +91.2 ps (func), +903.9 ps in scan_shift | setup slack +74.9 ps (func), +960.4 ps in scan_shift | setup slack +15.6 ps (func), +16.1 ps (func_off), +860.9 ps in scan_shift | setup slack +154.6 ps (func), +155.1 ps (func_off), +999.9 ps in scan_shift | setup slack +30.4 ps (func and func_off), +944.4 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift; worst through the ECO spares +53.9 ps | 
-| Ring clock | 10 ns, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | 
-| Hold, SS and FF | 10 ps uncertainty | +16.6 ps at FF | +16.6 ps at FF | +17.9 ps at FF | +13.0 ps at FF | +17.9 ps at FF | +17.9 ps at FF | +15.9 ps at FF | +16.4 ps at FF | +16.4 ps at FF | 
-| Port budgets | host 450 ps, TX/RX 550 ps, ring 4.0 ns | met; port skew 9.1 ps | met; port skew 9.1 ps | met; port skew 8.7 ps | met; port skew 19.4 ps | met; port skew 13.6 ps | met; port skew 13.6 ps | met; port skew 13.0 ps | met; port skew 21.4 ps | met; port skew 21.4 ps | 
-| Clock skew | port registers within 5 % of the period or 30 ps | clk 17.3 ps (skew check 16.6 ps, bar 18 ps) | clk 17.3 ps | clk 17.8 ps (skew check 18.8 ps, bar 25 ps) | clk 33.0 ps (limit 62.5 ps) | clk 23.8 ps (limit 55.6 ps at port registers) | clk 23.8 ps (limit 62.5 ps) | clk 22 ps | clk 33.0 ps | clk 33.0 ps | 
-| Modes | func, func_off, scan_shift | all three at SS, TT, FF | all three at SS, TT, FF | func and scan_shift at SS, TT, FF | func and scan_shift at SS, TT, FF; func_off has no object | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | 
-| Throughput | at most 3.0 cycles per action and per report | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 
-| Latency, no contention | at most 8 cycles | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 
-| Outline | die at most 37,000 um2 | 3.0's; pins, pin order and outline held against 1.1 | the same | 4.1's, 144.50 x 172.80 um; pins equal 4.1's | its own, 1.2:1: 144.50 x 172.80 um, 24,970 um2 | the same; LEF equal to 2.0's and 2.1's | the same; LEF equal to 1.1's | 172.42 x 213.57 um, 36,824 um2 | the same; LEF equal to 1.1's | the same; LEF equal to 2.0's | 
-| Utilization | 53 % at the floorplan | 65.7 % after routing | as 0.9 GHz | 53.1 % at the floorplan; 56.2 % after routing | 52.9 %; 56.1 % after routing; always-on 57.6 % with macros | 53.1 %; 65.5 % after routing; always-on core 57.8 %, fence 54.8 % with macros | as 0.9 GHz | 52.9 %; 65.0 % after routing | 53.1 %; 65.2 % after routing; always-on core 57.5 %, fence 54.8 % with macros | 65.2 % after routing, placement of 2.0 | 
-| Area budget of the grade | scan netlist cell area at most about 380 um2 over 1.1's | synthesized cell area 6,876.4 um2 after layout | as 0.9 GHz | - | - | synthesized cell area 6,817.4 um2 after layout (2.0: 6,733.6) | as 0.9 GHz | - | +36.1 um2 (synthesized logic 5,113.3 against 5,077.2 um2) | - (no cell added) | 
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7; ECO wiring on M1 to M7, M8 and M9 unchanged | 
-| SLVT share | at most 32 % of logic cells | 6.3 % (PD_AON 6.5 %, PD_BANKHI 3.2 %) | as 0.9 GHz | 2.8 % | 0.8 % | 3.9 % (PD_AON 4.1 %, PD_BANKHI 1.0 % by the UPF) | as 0.9 GHz | 0 % | 4.1 % (PD_AON 4.2 %, PD_BANKHI 0 %) | 4.1 %, as 2.0 | 
-| Static IR drop, func | 3 % at 1.25 x peak (2.4 % at the workload) | worst 1.45 % (VSS) at 67.5 mW | worst 1.29 % (VSS) at 60.6 mW | worst 1.26 % (VDD) at 42.1 mW | worst 1.20 % (VDD) at 41.6 mW | worst 1.26 % (VSS) at 66.9 mW | worst 1.14 % (VSS) at 60.1 mW | worst 1.59 % (VSS) at 60.2 mW | worst 1.30 % (VSS) at 66.8 mW | worst 1.30 % (VSS) at 66.8 mW | 
-| Static IR drop, func_off and scan_shift | as func | 1.49 % (64.6 mW) and 0.69 % (38.9 mW) | 1.33 % (57.5 mW) and 0.62 % (35.3 mW) | - and 0.56 % (21.1 mW) | - and 0.56 % (20.9 mW) | 1.39 % (64.1 mW) and 0.69 % (38.9 mW) | 1.24 % (57.0 mW) and 0.62 % (35.3 mW) | 1.60 % (57.1 mW) and 0.62 % (35.2 mW) | 1.33 % (63.9 mW) and 0.69 % (38.8 mW) | 1.33 % (63.9 mW) and 0.69 % (38.8 mW) | 
-| Leakage, TT, every mode | - | 1.34 mW | as 0.9 GHz | 0.79 mW | 0.78 mW | 1.33 mW; func_off with PD_BANKHI off 0.81 mW | as 0.9 GHz | 1.30 mW | 1.32 mW | 1.32 mW; func_off with PD_BANKHI off 0.81 mW | 
-| Isolation, region off | no unknown on always-on nets or ports | pass, RTL and final netlist, region from the UPF; domain check pass | as 0.9 GHz | no object: no switched region | no object: no switched region | pass, RTL and final netlist, region from the UPF; domain check pass | as 0.9 GHz | pass, RTL and final netlist | pass, RTL and final netlist | pass, RTL and final netlist | 
-| Scan | eight chains, shift at 100 MHz | all eight flushed; spare flops on no chain | as 0.9 GHz | all eight flushed, all always-on | all eight flushed, all always-on | all eight flushed; spare flops on no chain | as 0.9 GHz | all eight flushed, chains of 1.0 | all eight flushed; spare flops on no chain | all eight flushed, chains of 2.0 | 
-| MBIST | all ten macros | pass | pass | six macros, pass | six macros, pass; a stuck cell in bank 3 and in each symbol table half reported as macro 3, 8 and 9 | pass | pass | pass | pass | pass | 
-| DRC, LVS | no class beyond a stock block's | pass, pass; router rule check 0 | pass, pass | pass, pass; router rule check 0 | pass, pass; router rule check 0 | pass, pass; router rule check 0 | pass, pass | pass, pass; 1 rule-check marker left by the router | pass, pass; router rule check 0 | pass, pass; router rule check 0 | 
-| Spare cells | about 1 % of instances (2.0) | spare list regenerated (doc/spare_cells.csv) | as 0.9 GHz | 406 spares and 29 ties, list regenerated | 406 spares and 29 ties in 29 groups | 532 spares and 38 ties in 38 groups, OR2 and AO21 added | as 0.9 GHz | none | 456 spares and 38 ties (1.1 %) | 4 used (2 AO22, INV, AOI21), 452 left | 
-| Window depth | 6 to 12, nearest 50,000 instances | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | 
-| Cells | planned size, ceiling 100,000 | 37,317 synthesized, 46,055 placed | as 0.9 GHz | 33,656 synthesized, 40,373 placed | 33,425 synthesized, 40,353 placed (ceiling 84,000) | 37,064 synthesized, 45,886 placed | as 0.9 GHz | 36,913 synthesized, 44,187 placed | 37,192 synthesized, 45,514 placed | 37,064 synthesized (revision 3), 45,514 placed; 0 added, removed, resized or moved; 12 nets routed again | 
+| Target | Specification | Release 5.1, 0.9 GHz (runs r29, r30) | Release 5.1, 0.8 GHz (runs r29, r30) | Release 5.0, 0.9 GHz (runs r27, r28) | Release 5.0, 0.8 GHz (runs r27, r28) | Release 5.0 and 5.1, oec_top_b4 (runs r27, r28) | Release 4.1 and 4.0, oec_top_b4 (runs r22, r25) | Release 3.0, 0.9 GHz (runs r20, r21) | Release 3.0, 0.8 GHz (runs r20, r21) | Release 1.1 (run r12) | Release 2.0 (run r15) | Release 2.1 (runs r18, r19) | 
+|---|---| --- | --- | --- | --- | --- | --- | --- | --- |---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.25 ns (1.1, 3.0 at 0.8 GHz, 4.0), 1.111 ns (2.0, 2.1, 3.0 at 0.9 GHz); 30 ps setup uncertainty, 5 % OCV, 10 % on macros | setup slack +69.0 ps (func), +68.7 ps (func_off), +834.7 ps in scan_shift | setup slack +208.0 ps (func), +207.7 ps (func_off), +973.7 ps in scan_shift | setup slack +115.2 ps (func and func_off), +812.9 ps in scan_shift | setup slack +254.2 ps (func and func_off), +951.9 ps in scan_shift | setup slack +91.2 ps (func), +903.9 ps in scan_shift | setup slack +74.9 ps (func), +960.4 ps in scan_shift | setup slack +15.6 ps (func), +16.1 ps (func_off), +860.9 ps in scan_shift | setup slack +154.6 ps (func), +155.1 ps (func_off), +999.9 ps in scan_shift | setup slack +30.4 ps (func and func_off), +944.4 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift | setup slack +48.3 ps (func and func_off), +851.2 ps in scan_shift; worst through the ECO spares +53.9 ps | 
+| Ring clock | 10 ns, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | 
+| Hold, SS and FF | 10 ps uncertainty | +16.7 ps at FF | +16.7 ps at FF | +16.6 ps at FF | +16.6 ps at FF | +17.9 ps at FF | +13.0 ps at FF | +17.9 ps at FF | +17.9 ps at FF | +15.9 ps at FF | +16.4 ps at FF | +16.4 ps at FF | 
+| Port budgets | host 450 ps, TX/RX 550 ps, ring 4.0 ns | met; port skew 10.8 ps | met; port skew 10.8 ps | met; port skew 9.1 ps | met; port skew 9.1 ps | met; port skew 8.7 ps | met; port skew 19.4 ps | met; port skew 13.6 ps | met; port skew 13.6 ps | met; port skew 13.0 ps | met; port skew 21.4 ps | met; port skew 21.4 ps | 
+| Clock skew | port registers within 5 % of the period or 30 ps | clk 20.2 ps (skew check 14.6 ps, bar 18 ps) | clk 20.2 ps | clk 17.3 ps (skew check 16.6 ps, bar 18 ps) | clk 17.3 ps | clk 17.8 ps (skew check 18.8 ps, bar 25 ps) | clk 33.0 ps (limit 62.5 ps) | clk 23.8 ps (limit 55.6 ps at port registers) | clk 23.8 ps (limit 62.5 ps) | clk 22 ps | clk 33.0 ps | clk 33.0 ps | 
+| Modes | func, func_off, scan_shift | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | func and scan_shift at SS, TT, FF | func and scan_shift at SS, TT, FF; func_off has no object | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | all three at SS, TT, FF | 
+| Throughput | at most 3.0 cycles per action and per report | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 3.0 and 3.0 | 
+| Latency, no contention | at most 8 cycles | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 7 and 7 | 
+| Outline | die at most 37,000 um2 | 3.0's; pins, pin order and outline held against 1.1 | the same | 3.0's; pins, pin order and outline held against 1.1 | the same | 4.1's, 144.50 x 172.80 um; pins equal 4.1's | its own, 1.2:1: 144.50 x 172.80 um, 24,970 um2 | the same; LEF equal to 2.0's and 2.1's | the same; LEF equal to 1.1's | 172.42 x 213.57 um, 36,824 um2 | the same; LEF equal to 1.1's | the same; LEF equal to 2.0's | 
+| Utilization | 53 % at the floorplan | 65.7 % after routing | as 0.9 GHz | 65.7 % after routing | as 0.9 GHz | 53.1 % at the floorplan; 56.2 % after routing | 52.9 %; 56.1 % after routing; always-on 57.6 % with macros | 53.1 %; 65.5 % after routing; always-on core 57.8 %, fence 54.8 % with macros | as 0.9 GHz | 52.9 %; 65.0 % after routing | 53.1 %; 65.2 % after routing; always-on core 57.5 %, fence 54.8 % with macros | 65.2 % after routing, placement of 2.0 | 
+| Area budget of the grade | scan netlist cell area at most about 380 um2 over 1.1's | synthesized cell area 6,885.8 um2 after layout | as 0.9 GHz | synthesized cell area 6,876.4 um2 after layout | as 0.9 GHz | - | - | synthesized cell area 6,817.4 um2 after layout (2.0: 6,733.6) | as 0.9 GHz | - | +36.1 um2 (synthesized logic 5,113.3 against 5,077.2 um2) | - (no cell added) | 
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | signals M2 to M7; ECO wiring on M1 to M7, M8 and M9 unchanged | 
+| SLVT share | at most 32 % of logic cells | 3.5 % (PD_AON 3.6 %, PD_BANKHI 0.8 %) | as 0.9 GHz | 6.3 % (PD_AON 6.5 %, PD_BANKHI 3.2 %) | as 0.9 GHz | 2.8 % | 0.8 % | 3.9 % (PD_AON 4.1 %, PD_BANKHI 1.0 % by the UPF) | as 0.9 GHz | 0 % | 4.1 % (PD_AON 4.2 %, PD_BANKHI 0 %) | 4.1 %, as 2.0 | 
+| Static IR drop, func | 3 % at 1.25 x peak (2.4 % at the workload) | worst 1.44 % (VSS) at 67.5 mW | worst 1.32 % (VSS) at 60.6 mW | worst 1.45 % (VSS) at 67.5 mW | worst 1.29 % (VSS) at 60.6 mW | worst 1.26 % (VDD) at 42.1 mW | worst 1.20 % (VDD) at 41.6 mW | worst 1.26 % (VSS) at 66.9 mW | worst 1.14 % (VSS) at 60.1 mW | worst 1.59 % (VSS) at 60.2 mW | worst 1.30 % (VSS) at 66.8 mW | worst 1.30 % (VSS) at 66.8 mW | 
+| Static IR drop, func_off and scan_shift | as func | 1.38 % (64.6 mW) and 0.69 % (38.8 mW) | 1.23 % (57.4 mW) and 0.62 % (35.2 mW) | 1.49 % (64.6 mW) and 0.69 % (38.9 mW) | 1.33 % (57.5 mW) and 0.62 % (35.3 mW) | - and 0.56 % (21.1 mW) | - and 0.56 % (20.9 mW) | 1.39 % (64.1 mW) and 0.69 % (38.9 mW) | 1.24 % (57.0 mW) and 0.62 % (35.3 mW) | 1.60 % (57.1 mW) and 0.62 % (35.2 mW) | 1.33 % (63.9 mW) and 0.69 % (38.8 mW) | 1.33 % (63.9 mW) and 0.69 % (38.8 mW) | 
+| Leakage, TT, every mode | - | 1.32 mW | as 0.9 GHz | 1.34 mW | as 0.9 GHz | 0.79 mW | 0.78 mW | 1.33 mW; func_off with PD_BANKHI off 0.81 mW | as 0.9 GHz | 1.30 mW | 1.32 mW | 1.32 mW; func_off with PD_BANKHI off 0.81 mW | 
+| Isolation, region off | no unknown on always-on nets or ports | pass, RTL and final netlist, region from the UPF; domain check pass; region clock stopped while OFF | as 0.9 GHz | pass, RTL and final netlist, region from the UPF; domain check pass | as 0.9 GHz | no object: no switched region | no object: no switched region | pass, RTL and final netlist, region from the UPF; domain check pass | as 0.9 GHz | pass, RTL and final netlist | pass, RTL and final netlist | pass, RTL and final netlist | 
+| Scan | eight chains, shift at 100 MHz | all eight flushed; spare flops on no chain | as 0.9 GHz | all eight flushed; spare flops on no chain | as 0.9 GHz | all eight flushed, all always-on | all eight flushed, all always-on | all eight flushed; spare flops on no chain | as 0.9 GHz | all eight flushed, chains of 1.0 | all eight flushed; spare flops on no chain | all eight flushed, chains of 2.0 | 
+| MBIST | all ten macros | pass | pass | pass | pass | six macros, pass | six macros, pass; a stuck cell in bank 3 and in each symbol table half reported as macro 3, 8 and 9 | pass | pass | pass | pass | pass | 
+| DRC, LVS | no class beyond a stock block's | pass, pass; router rule check 0 | pass, pass | pass, pass; router rule check 0 | pass, pass | pass, pass; router rule check 0 | pass, pass; router rule check 0 | pass, pass; router rule check 0 | pass, pass | pass, pass; 1 rule-check marker left by the router | pass, pass; router rule check 0 | pass, pass; router rule check 0 | 
+| Spare cells | about 1 % of instances (2.0) | spare list regenerated (doc/spare_cells.csv) | as 0.9 GHz | spare list regenerated (doc/spare_cells.csv) | as 0.9 GHz | 406 spares and 29 ties, list regenerated | 406 spares and 29 ties in 29 groups | 532 spares and 38 ties in 38 groups, OR2 and AO21 added | as 0.9 GHz | none | 456 spares and 38 ties (1.1 %) | 4 used (2 AO22, INV, AOI21), 452 left | 
+| Window depth | 6 to 12, nearest 50,000 instances | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | W = 12 | 
+| Cells | planned size, ceiling 100,000 | 37,030 synthesized, 45,757 placed | as 0.9 GHz | 37,317 synthesized, 46,055 placed | as 0.9 GHz | 33,656 synthesized, 40,373 placed | 33,425 synthesized, 40,353 placed (ceiling 84,000) | 37,064 synthesized, 45,886 placed | as 0.9 GHz | 36,913 synthesized, 44,187 placed | 37,192 synthesized, 45,514 placed | 37,064 synthesized (revision 3), 45,514 placed; 0 added, removed, resized or moved; 12 nets routed again | 
 
 ## Tests
 
@@ -573,7 +654,9 @@ signed off. Outside CI:
 | `make GRADE=g900 leakage-domains leakage-domains-bad` | power of every mode by power domain, with the domains of the UPF |
 | `make release-1.1`, `make release-2.0`, `make release-2.1` | each older release rebuilt from its release commit and checked against its digests |
 | `make release-3.0`, `make release-4.0` | releases 3.0 and 4.1 rebuilt from their release commits (e8b0179, 2dcc4d4) against the digests of 3.0 and 4.0 |
-| `make GRADE=g900 check-digest-5.0 check-digest-5.0-bad`, the same with GRADE=b4 | the part's layout in this tree against release 5.0's digests, and a netlist with one added cell that must fail |
+| `make GRADE=g900 check-digest-5.1 check-digest-5.1-bad`, the same with GRADE=b4 | the part's layout in this tree against release 5.1's digests, and a netlist with one added cell that must fail |
+| `make GRADE=b4 check-digest-5.0 check-digest-5.0-bad` | the derivative's layout against release 5.0's digests, which 5.1 keeps |
+| `make GRADE=g900 check-region-assign check-region-assign-bad` | the region assignment of new cells around clamps whose inputs are swapped, on the placed database, and the pin-name rule that must fail |
 | `make tx-fifo-bench tx-fifo-bench-bad` | the TX FIFO testbench on four seeds beside release 3.0's unit, and three bad units that must fail |
 | `make GRADE=b4 signoff` | the derivative: its layout in build/b4, the 8-bank layout in build/g900 for the pin order reference, the sign-off of signoff/oec_top_b4.toml, its own checks (floorplan, pin order against the 8-bank layout, bump map, spares, scan, skew, Vt, reset four-state, MBIST, equivalence, ring pair; the region's checks say they have no object) and the scan_shift power run |
 | `signoff run signoff/oec_top_b4.toml --release --out build/signoff/release_b4` | the derivative's release bars |
@@ -584,9 +667,11 @@ signed off. Outside CI:
 
 `make ci` runs the function checks, the placement, floorplan, bump map and
 Vt checks, equivalence and the early sign-off for the 0.9 GHz part, holds
-the 8-bank layout to release 5.0's digests with its bad input, runs the TX
-FIFO testbench with its bad units and the bench at the 0.8 GHz part's
-period, and runs the same checks and the digest check for the derivative. The
+the 8-bank layout to release 5.1's digests with its bad input, runs the
+region assignment test with its bad input, the TX FIFO testbench with its
+bad units and the bench at the 0.8 GHz part's period, and runs the same
+checks for the derivative, whose layout it holds to the digests of 5.1 and
+5.0. The
 two parts run side by side, each with its output in build/ci (ci-8bank.log,
 ci-b4.log), and a failed part's log tail is printed. The derivative's pin
 order against the 8-bank final layout is checked last, with its bad inputs.
