@@ -452,8 +452,8 @@ u_region_clock_gate, with its buffers inside the fence, and the region's taps
 stay below that gate. ring_clk has its own tree over the ring node and the
 ring half of the crossing. Port registers stay within 5 % of the period or
 30 ps of the mean arrival of their clock. Run r07 measured 22 ps of skew on
-clk and 13 ps at the port registers, and run r27 of release 5.0 17.3 ps and
-9.1 ps at sign-off.
+clk and 13 ps at the port registers, run r27 of release 5.0 17.3 ps and
+9.1 ps at sign-off, and run r29 of release 5.1 20.2 ps and 10.8 ps.
 
 15 Revisions
 ============
