@@ -31,3 +31,4 @@ r26,1215d85,SRAM clock taps: both parts built to final with the new tap stage + 
 r27,86731da,first full build of release 5.0 (TX buffer at a pointer + repair margin 50 ps + beat register strip + SRAM taps + bounded tree) + sign-off of all three configurations with --record + own checks + class tables + tables,+115.2 (SS 0.9 GHz func and func_off); +254.2 (SS 0.8 GHz); +91.2 (SS derivative),0,+16.6 (FF); +17.9 (FF derivative),0,0,6876,46055 placed; 40373 placed (derivative),release 5.0 development: SIGNOFF PASS for oec_top_g900 oec_top and oec_top_b4 with the lock applied; every own check passes; clk skew 17.3 and 17.8 ps and port skew 9.1 and 8.7 ps at sign-off; derivative outline regrew once until its core was kept; power 67.5 mW at 0.9 GHz (66.9 in 3.0)
 r28,86731da,release run of 5.0 from clean checkouts beside the project: both layouts + the three sign-offs with the release bars + own checks + power runs + views + digests of 5.0 + release-3.0 release-4.0 + tables + make ci with an empty HOME,+115.2 (SS 0.9 GHz); +254.2 (SS 0.8 GHz); +91.2 (SS derivative),0,+16.6 (FF); +17.9 (FF derivative),0,0,6876,46055 placed; 40373 placed (derivative),release 5.0: SIGNOFF PASS with the release bars for oec_top_g900 oec_top and oec_top_b4; every own check passes; layouts equal to the 5.0 digests and every figure equal to run r27 (mutants 28/30 by the main bench); releases 3.0 and 4.1 rebuilt equal; make ci 1226 s
 r29,cacca07,first build of release 5.1 (region clock gate enable reset to 0 + region_clock_off assertion + clamp data input from the netlist) + sign-off of both 8-bank parts with --record + own checks + class table + tables,+69.0 (SS 0.9 GHz func); +68.7 (SS 0.9 GHz func_off); +207.7 (SS 0.8 GHz),0,+16.7 (FF),0,0,6886,45757 placed,release 5.1 development: SIGNOFF PASS for oec_top_g900 and oec_top with the lock applied; every own check passes; old RTL fails all 16 bench runs on region_clock_off; region assignment test passes and its pin-name rule fails; make ci on 05ff173 failed the four-state checks on the new assertions (mended in 7f3237a); derivative equal to the 5.0 digests
+r30,cacca07,release run of 5.1 from clean checkouts beside the project: both layouts + the three sign-offs with the release bars + own checks + power runs + digests of 5.1 and 5.0 + region assignment test + views + tables + make ci with an empty HOME + release-3.0 release-4.0,+69.0 (SS 0.9 GHz func); +68.7 (SS 0.9 GHz func_off); +207.7 (SS 0.8 GHz); +91.2 (SS derivative),0,+16.7 (FF); +17.9 (FF derivative),0,0,6886,45757 placed; 40373 placed (derivative),release 5.1: SIGNOFF PASS with the release bars for oec_top_g900 oec_top and oec_top_b4; every own check passes; 8-bank layout equal to the 5.1 digests and the derivative to 5.0 and 5.1; every figure equal to run r29 (mutants 28/30 by the main bench; 19 faults); releases 3.0 and 4.1 rebuilt equal; make ci 2302 s

@@ -84,10 +84,16 @@ derivative has neither and keeps its layout.
   overlaps a ring reset brings the core up with the ring's reset values).
 
 No ECO script or patch was needed, so none is added. Release 5.1 is commit
-cacca07. Run r29 gave SIGNOFF PASS for both 8-bank parts with the lock
-applied and every own check; the release run r30 from a clean checkout of
-that commit, with the release bars, is not recorded yet, so 5.1 is open
-until it is. The figures are those of the development
+cacca07, and all three configurations are signed off. The release run r30
+(runs/r30_release_5_1.rst) ran from two clean checkouts of that commit beside
+the project, each with an empty build folder: both layouts equal to release
+5.1's digests and the derivative's to 5.0's, SIGNOFF PASS with the release
+bars and the lock applied for oec_top_g900, oec_top and oec_top_b4, every
+own check with its bad input, power and IR per mode, the region assignment
+test and its bad input, views with check-views, tables equal to run r29's,
+releases 3.0 and 4.1 rebuilt equal to their digests, and `make ci` with an
+empty HOME (2,302 s). Later commits hold only records, documents and this
+file. The figures are those of the development
 sign-off, run r29 (runs/r29_release_5_1_build.rst), and the derivative's are
 release 5.0's, whose layout it keeps:
 
