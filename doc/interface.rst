@@ -551,7 +551,8 @@ ring_rst_n   Returns the ring registers to their reset values, drops frames in f
 
 A core reset that overlaps a ring reset, or starts before the registers read
 the core's values again after one, brings the core up with the ring's reset
-values.
+values. A ring reset that starts after a core reset's release, before the ports
+open, may do the same.
 
 A change that the core is applying when ring_rst_n is asserted is completed,
 and until it ends the registers read the values applied before it. A write

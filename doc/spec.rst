@@ -50,7 +50,8 @@ Throughput                          one action and one report every 3 cycles,
 Latency                             at most 8 cycles, action to first TX beat and
                                     last RX beat to completion, no contention
                                     (each stream at most one operation every 3
-                                    cycles, both outputs ready)
+                                    cycles, both outputs ready, no bank
+                                    contention)
 Utilization                         53 % at the floorplan
 Routing layers                      signals M1 to M7, power M8 and M9
 SLVT share                          at most 32 % of instances
@@ -216,8 +217,10 @@ rule 4.
 An entry lives about 9 cycles from issue to retirement. At two operations every
 three cycles that is 6 entries in use with spread traffic. Both streams on one
 bank pair leave one free cycle in three at each bank, which the two write buses
-use for one write into each bank. Traffic whose distinct orders all fall into
-one bank is bank contention and may run below the rate.
+use for one write into each bank. Both streams keep the rate, and the latency
+of section 2, while the action and the report of each 3 cycles write different
+banks. Traffic whose records fall into one bank more often is bank contention
+and may run below the rate.
 
 5.5 Drain
 ---------

@@ -104,8 +104,8 @@ tx_tvalid, cpl_tvalid      Low from the fourth clk edge of a core reset
 ring_out_valid             Low whenever ring_rst_n is low, also 0.1 ns after it is asserted
                            mid-symbol. No symbol leaves without one entering a ring_clk cycle before
 Ring responses             Seven symbols one ring_clk behind the request, hop, command with bit 7
-                           (and bit 6 for a read-only or unmapped address), address, echoed data or
-                           register value
+                           (and bit 6 for an unmapped address or a write of a read-only register),
+                           address, echoed data or register value
 Configuration registers    Every RW register of the image reads its applied value after each change
 CFG_STATUS                 [31:16] rises by one for each applied change, [10:8] is 0 after an
                            applied change and the model's reason after a refused one, [3:0] and
@@ -337,26 +337,28 @@ follows.
 1. A change has ended when CFG_STATUS[7] is 0 and [31:16] has risen by one.
    A change whose count has not risen after six reads with [7] low is taken
    as refused, and its reason must then be non-zero.
-2. The status registers on the ring follow the core through the status
-   handshake, so the bench reads them again until they settle (up to 100
-   reads of CFG_STATUS, four rounds of the counters).
-3. A core reset clears RX_DROPS. Beats discarded after a reset up to the
-   next rx_tuser are not counted.
-4. A report whose length is out of range counts once, and the rest of its
-   packet is not counted. The bench never cuts a packet at a report
-   boundary with rx_tuser.
-5. The reason of a REJECT report is copied to its completion whatever its
-   result.
-6. A frame that starts in the first ring_clk cycle after ring_rst_n is
-   released may be dropped while the reset synchronizer releases. Its reply
-   must then be missing entirely or correct. A frame that starts after an
-   idle cycle must be answered.
-7. After a ring reset the registers must hold the core's values within 20
+2. A node parses only frames that start after the first idle cycle after
+   its reset is released (Irsina-OEC Interface, section 9.1), and the
+   interface does not say in which ring_clk cycle after ring_rst_n rises
+   that release takes effect. A frame that starts in the first ring_clk
+   cycle after ring_rst_n is released may be dropped while the reset
+   synchronizer releases. Its reply must then be missing entirely or
+   correct. A frame that starts after an idle cycle must be answered.
+3. After a ring reset the registers must hold the core's values within 20
    reads.
-8. The symbol table keeps its entries through a core reset, which clears
+4. The symbol table keeps its entries through a core reset, which clears
    only the banks.
-9. MBIST is started on a quiet core and polled until done before traffic
+5. MBIST is started on a quiet core and polled until done before traffic
    resumes.
+
+The lag of the status registers behind the core is set in Irsina-OEC
+Specification, section 7, and the bench reads them again until they settle
+(up to 100 reads of CFG_STATUS, four rounds of the counters). The reports
+that are dropped, and the drops that are not counted, are set in Irsina-OEC
+Interface, section 5, and the clear of the counters by a core reset in its
+section 10; the bench never cuts a packet at a report boundary with
+rx_tuser. The copy of a REJECT report's reason into its completion is
+set in Irsina-OEC Interface, section 6.
 
 7 Mutants Left
 ==============

@@ -43,6 +43,17 @@ releases before it from their own runs.
 ![oec_top, release 5.1, final layout of run r29](doc/images/oec_top_5_1_final.png)
 ![oec_top_b4, release 5.0 and 5.1, final layout of run r27](doc/images/oec_top_b4_5_0_final.png)
 
+## Documents after release 5.1
+
+Commits after release 5.1's records change documents only; RTL, benches,
+layouts, digests and figures are those of release 5.1. The specification's
+latency target now excludes bank contention (sections 2 and 5.4), Irsina-OEC
+Interface, section 10, states that a ring reset between a core reset's
+release and the opening of the ports may bring the core up with the ring's
+reset values, and Irsina-OEC Verification, sections 3 and 6, follows the
+interface on bit 6 of a ring response and refers to the points that the
+interface and specification now state.
+
 ## Release 5.1, region clock in core reset and the clamps' data input
 
 Release 5.1 mends two faults of the 8-bank part and lays it out again; the
